@@ -12,8 +12,9 @@ Conventions
 
 - A port is sampled at the rising edge of its clock. "Presented in cycle n" means
   the inputs are stable before edge n and are sampled at edge n.
-- An output "in cycle n" is driven from a register loaded at edge n and is seen
-  by the receiver at edge n+1.
+- An output "in cycle n" is likewise seen by the receiver at edge n. It is
+  driven from a register loaded at edge n-1. A transfer on a valid/ready pair
+  happens in cycle n when both are high at edge n.
 - All outputs are driven by registers. Outputs other than valids carry zero when
   their valid is low.
 - VRF is 12 bits, destination and prefix are 32 bits, a key is
@@ -230,9 +231,10 @@ partitions.
   lookup that is accepted is one presented in cycle E + 263, and ``upd_ready``
   is high in cycle E + 263. Lookups presented before are discarded.
 - Let F be the first ``clk`` edge at which ``rst_n`` is sampled low. Results of
-  lookups accepted before F may still leave up to cycle F + 3. From cycle F + 4
+  lookups accepted before F may still leave up to cycle F + 4. From cycle F + 5
   no result leaves, ``upd_ready`` and ``upd_ack_valid`` are low, and no lookup
-  presented from cycle F on is answered.
+  presented from cycle F on is answered. An update transferred from cycle F on
+  is discarded without an acknowledge.
 - ``rst_n`` must stay low for at least 8 ``clk`` cycles. The sweep itself runs
   after release, so no longer reset is needed to clear the memories.
 - ``ring_rst_n`` low clears the ring node. A frame held or being received is

@@ -1,0 +1,568 @@
+Cartmel-LPM specification
+=========================
+
+Cartmel-LPM answers VRF-scoped IPv4 longest-prefix-match lookups for four
+ingress pipes of the switch. Each pipe has its own lane, which holds a 4-way
+result cache in four 256x64 SRAMs and answers cache hits at a fixed latency.
+Misses go to one shared engine, which holds the route table in eight 256x128
+SRAMs. The top level holds the miss arbiter, the fill return, the route
+counters, the register-ring node and the update sequencer, and it keeps the
+caches coherent with the table when routes change.
+
+Everything runs on ``clk`` (889 ps) except the ring node, which runs on
+``ring_clk`` (4 ns). The ports, encodings, latencies and reset behaviour seen
+from outside are given in the Cartmel-LPM interface document and are not
+repeated here. This note covers how the design meets them, and derives the
+sizes, budgets and floorplan.
+
+Levels
+------
+
+=================  ============================  ======  ==============================
+module             instances                     SRAMs   function
+=================  ============================  ======  ==============================
+``lpm_top``        top level                     none    arbiter, fill return, sequencer,
+                                                         counters, ring node, resets
+``lpm_lane``       ``u_lane0`` to ``u_lane3``    4       result cache, pending misses
+``lpm_engine``     ``u_engine``                  8       route table and search
+=================  ============================  ======  ==============================
+
+The lane and the engine are hardened partitions. Memories, clock gates and
+synchronisers are used only through ``lpm_sram_256x64``, ``lpm_sram_256x128``,
+``lpm_clock_gate`` and ``lpm_sync``.
+
+Lane
+----
+
+The lane takes one lookup per cycle and never stalls the pipe. A hit returns
+exactly 6 cycles after the lookup was sampled, from register L6.
+
+=====  ======================================================================
+stage  work
+=====  ======================================================================
+L1     port registers, placed at the pipe pins
+L2     set index (XOR fold of the 44-bit key to 8 bits), SRAM slot
+       arbitration and address, pending-table key compare
+L3     SRAM read of all four ways, four 44-bit key compares, way select
+L4     hit select, pending match result, forwarding of SRAM writes made
+       after the read
+L5     miss handling (hit, merge, allocate or untracked), result formation
+L6     result registers, placed at the pipe pins
+=====  ======================================================================
+
+Tables
+~~~~~~
+
+- Cache. Each SRAM word is one way of one set: key (44 bits), next hop (16),
+  valid (1) and 3 spare bits, which are written as zero. A lookup that finds
+  a valid way with its key is a hit, and the lowest such way is used.
+- Pending table. ``PENDING_ENTRIES`` entries of key, state, victim way, next
+  hop and stale flag. One key never holds two entries.
+- Waiter store. 2 x ``PENDING_ENTRIES`` tags, each linked to one entry.
+- Fill queue. 4 cache writes (key, way, next hop). A write that finds the
+  queue full is dropped and counted as ``evt_fill_drop``.
+
+Miss handling
+~~~~~~~~~~~~~
+
+The pending compare starts at L2, three cycles before the decision, so L5
+does two more things before it uses the match:
+
+- It confirms that the matched entry is still allocated with the same key,
+  because the entry can be freed and reused in between.
+- It merges into an entry that a lookup ahead of it allocated at L5 while it
+  was in L2 to L4 (the allocation bypass), because its own compare ran
+  before that entry was written.
+
+A miss with a confirmed match becomes a waiter of that entry. A miss without
+one allocates a free entry, records the victim way (the first invalid way of
+the set, else a round-robin pointer per lane) and sends a miss with the entry
+index. A miss that finds no free entry or no free waiter slot is returned at
+the hit latency as untracked. A merge in the same cycle in which the entry's
+last waiter leaves keeps the entry allocated.
+
+A fill with a route sets the entry to returning, stores the next hop and
+queues the cache write. Its waiters leave one per cycle in cycles in which no
+hit or untracked result leaves, and the entry is freed after the last one.
+A fill with no route is never written to the cache, and its waiters get the
+no-route result from the entry.
+
+Idle slots and the scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A cycle in which L2 holds no lookup is an idle slot, and the SRAMs are free
+in the next cycle. Idle slots go to fill writes, except while a scan runs,
+when contested slots alternate between the scan and fill writes, starting
+with the scan. The scan reads a set in one slot and clears the ways inside
+the prefix in a later slot, and fill writes to that set wait in between, so
+the read and the write-back are atomic against fills. A set with nothing to
+clear takes no write-back. Lookups never wait for either.
+
+SRAM writes made after a lookup's L3 read are forwarded to it at L4, so L5
+decides on the set as it stands at the start of the L5 cycle. A write in the
+L5 cycle itself is not forwarded. A write that has been given a slot is made
+even if an invalidation arrives in between, because it lands before the
+scan's first read.
+
+Engine
+------
+
+The table holds 4,096 entries of 64 bits in four banks (length mod 4), each
+of two SRAMs used as a two-choice hash table. The entry format, hashes and
+insert rule are in the Cartmel-LPM interface document, section Insert and
+the hash tables.
+
+=====  ======================================================================
+stage  work
+=====  ======================================================================
+E0     input register (new miss, recirculated pass or update), arbitration
+E1     start length S from the bitmap (highest set bit below the current
+       length), four length masks
+E2     masked keys, eight hashes, SRAM addresses
+E3     eight SRAM reads, sixteen entry compares, one hit per bank
+E4     longest-hit select, then the fill, or recirculation to E1
+=====  ======================================================================
+
+- A pass probes S, S-1, S-2 and S-3. The first pass with a hit ends the
+  search, and a pass that runs out of populated lengths answers no route.
+- A recirculated pass takes E0 for that cycle, so the engine accepts one new
+  miss per cycle while every miss resolves in one pass.
+- An update holds new misses, reads the two candidate words of its bank,
+  writes one back and reports its status. Passes in flight are not drained,
+  so a miss sent before the update may be answered from the old table.
+- The bitmap comes from the top's counters and changes only after the
+  sequencer has applied the status.
+
+Top
+---
+
+- Miss arbiter. One 8-entry queue per lane, filled over a credit hop, and a
+  round-robin arbiter feeding the engine's 8-entry input queue over a
+  second credit hop.
+- Fill return. The engine's fill (lane, index, found, next hop) is registered
+  once and steered to one lane.
+- Update sequencer. It takes one update at a time, acknowledges an illegal
+  op or a length above 32 as bad request, and masks the prefix to its length
+  once for both the engine and the broadcast. It then sends the update to
+  the engine, applies the status to the counters and the bitmap, broadcasts
+  the invalidation to all four lanes when the table changed, waits for all
+  four ``inv_done`` and acknowledges.
+- Route counters. 33 counters of 12 bits and the bitmap of non-zero
+  counters.
+- Ring node. It receives a frame, serves or forwards it, and reads or writes
+  ``clk`` registers through a request and acknowledge handshake across
+  ``lpm_sync``.
+- Reset path. A two-stage synchroniser per reset and one pipeline register
+  to each partition.
+
+Ordering
+--------
+
+An update U writes the table at cycle Tw and is broadcast to the lanes at
+Tb. Tb follows Tw and the bitmap change.
+
+1. At Tb each lane marks stale every pending entry whose key lies inside U's
+   prefix, including an entry allocated in cycle Tb. A marked entry that is
+   already returning sends its miss again at once, and its remaining
+   waiters wait for the new answer. In the same cycle the lane drops every
+   queued fill write inside the prefix, including one queued in cycle Tb.
+2. The fill of a stale entry is dropped, and the miss is sent again with the
+   same index.
+3. From Tb the lane scans all 256 sets in idle slots and clears every valid
+   way inside the prefix.
+4. The lane raises ``inv_done`` once the scan is complete and 6 cycles have
+   passed since its last scan write.
+5. The sequencer acknowledges U only when all four lanes are done. Refused
+   and not-found updates are acknowledged without a broadcast.
+
+Why this is enough. After the acknowledge, a result comes from a cached way
+or from a pending entry. Every way inside the prefix that was valid at Tb
+has been cleared by the scan, and rule 4 lets every lookup that read such a
+way leave first. A way written after Tb comes from a fill write that was
+queued after Tb, because older queued writes were dropped and a write
+already given a slot lands before the scan's first read. That fill answered
+a miss sent after Tb, because every entry pending at Tb was marked. A miss
+sent after Tb starts its pass after Tw and after the bitmap change, so its
+answer is the new table's. The same argument covers results that waiters
+take from an entry. The guarantee is the interface's version rule: a result
+leaving at t comes from a table version between A(t) and P(t).
+
+The broadcast must follow the bitmap change. A pass that starts between Tw
+and the bitmap change can skip a newly populated length and give the old
+answer, and the lane would take it as new if its miss was sent after Tb.
+
+Protocol models
+---------------
+
+The protocol is model-checked with rumur. There are two models, both
+at the smallest size at which a miss, a fill, a lookup and an update
+collide:
+
+- ``lpm_messages`` has the messages between one lane, the sequencer and the
+  engine (miss, fill, update, engine done, bitmap, invalidation, done,
+  acknowledge). A message that its receiver does not expect in its state is
+  an error.
+- ``lpm_lane_pipeline`` has the lane cycle by cycle: L2 to L6, one cache set,
+  the pending table, the waiters, the fill queue, the SRAM slot and the
+  scan, with the allocation bypass and the confirmation at L5. The engine
+  answers a miss from the table as it stood at any time between the miss
+  and its fill.
+
+Both check ownership (one entry per key, one miss per entry, every waiter in
+an allocated entry), data (every result within the allowed table versions,
+every cached way current after the acknowledge), order (no second
+invalidation or update before done, no fill without a miss) and progress
+(from every state the update can be acknowledged and every waiter
+answered). ``make model`` runs them.
+
+====================================  ==========  =====  =========
+run                                   states      time   result
+====================================  ==========  =====  =========
+messages, four kinds of update        228,762     6 s    no error
+pipeline, two ways, safety            4,269,027   141 s  no error
+pipeline, one way, safety, progress   705,921     54 s   no error
+====================================  ==========  =====  =========
+
+Each ordering measure was then left out once, and each omission gives a
+counterexample. These runs are part of the model script (``--switches``),
+which fails if one of them passes. Times are on two threads.
+
+===========================  ================================================  ======================================
+measure left out             counterexample                                    property that fails
+===========================  ================================================  ======================================
+drop of queued fill writes   the write of a fill that arrived at or just       cached way current after the
+(rule 1)                     before Tb lands after the scan has passed its     acknowledge
+                             set, and the key hits the old next hop after
+                             the acknowledge
+broadcast after the bitmap   insert at an unpopulated length, a miss sent      cached way current after the
+                             after Tb is searched before the bitmap change     acknowledge
+                             and its old answer is cached
+allocation bypass            two lookups of a new key in consecutive cycles    one pending entry per key
+                             allocate two entries
+confirmation at L5           the matched entry's last waiter leaves between    every waiter belongs to an allocated
+                             L2 and L5 and the lookup merges into the free     entry
+                             entry, so its tag never returns
+resend of a returning entry  a fill with the old answer arrives in cycle Tb,   result within the allowed versions
+                             lookups keep merging, and a waiter leaves with
+                             the old next hop after the acknowledge
+===========================  ================================================  ======================================
+
+Decisions taken in the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan left these open. The RTL follows them.
+
+- A marked entry that is already returning is sent again at once (rule 1).
+  Without this the model fails as in the last row above.
+- Within one cycle the lane applies its updates in this order: L5 (merge or
+  allocate), the bypass to L2 to L4, the waiter that leaves, the fill, the
+  invalidation, the SRAM access, then the slot arbitration. A fill and an
+  invalidation in the same cycle therefore give a returning entry that is
+  sent again and a queued write that is dropped.
+- The bypass match is confirmed at L5 like the L2 match.
+- Contested idle slots alternate, and the scan takes the first one after Tb.
+- A no-route answer is never cached, and its waiters are answered from the
+  entry.
+
+A key can be filled into two ways, which the plan had ruled out. Two new
+keys K and J miss in an empty set and both choose way 0. K's write lands in
+way 0. J's entry is freed while J's write still waits in the fill queue, so
+a new lookup of J misses, allocates again and chooses way 1. J's queued write
+then lands in way 0 and the second fill in way 1. Results stay correct (the
+two-way run checks them with such duplicates present), and the extra way is
+lost only until it is replaced. No change is made for it.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models were cut down to run in minutes. They leave out:
+
+- More than one lane. The sequencer waits for one ``inv_done``.
+- Credits, because two entries never use more than two of the eight.
+- L1, because it only delays an input that is free in every cycle.
+- The rule of one idle cycle in eight. The pipeline model also checks input
+  sequences that the pipe never sends, and progress is checked as
+  reachability, which idle cycles give.
+- Size. Two keys and two entries, with two waiter slots in the pipeline
+  model and four in the message model, one fill-queue slot, and one set of
+  two ways (one way in the progress run).
+- The 6 cycles of rule 4, which the pipeline model shortens to 1. A longer
+  wait only moves the acknowledge later, which allows more results, so the
+  check holds for 6 as well.
+- More than one update per run. Each run takes one, from insert at a new
+  length, delete, replacement and not found in the message model, or insert
+  and delete in the pipeline model.
+- The ring, the resets and the SRAM parity of the later change.
+
+Resets
+------
+
+Both resets are asynchronous, active low, and synchronised by two
+flip-flops in their own domain. Every flip-flop has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one.
+
+``rst_n``
+~~~~~~~~~
+
+``rst_n`` reaches a partition through four registers: the two synchroniser
+stages, one pipeline register in the top and the partition's pin register.
+Its sweep counter is held at zero throughout the reset. After release every
+lane writes all 256 sets invalid and the engine writes all 256 words of each
+SRAM empty, and the partition keeps its ports closed until the sweep ends.
+
+With E the first edge at which ``rst_n`` is sampled high, the first lookup
+accepted is presented in cycle E + 263:
+
+=======================================================  ======
+step                                                     cycles
+=======================================================  ======
+second synchroniser stage, top pipeline register,         3
+partition pin register (the first stage samples at E)
+sweep writes                                              256
+start and end of the sweep, opening of the ports           4
+**first accepted lookup, after E**                        263
+=======================================================  ======
+
+The minimum length of ``rst_n`` is 8 ``clk`` cycles. One clean low sample
+at the first synchroniser stage clears every flip-flop, because the reset
+path carries a one-cycle pulse intact to every partition and the resets are
+synchronous. An asynchronous pulse of 8 cycles gives at least 6 clean
+samples. No longer reset is needed for the memories, because the sweep runs
+after release.
+
+A ``clk`` reset leaves the ring node running. While the ``clk`` domain is in
+reset or sweeping, a level synchronised into ``ring_clk`` tells the node so,
+and frames that need a ``clk`` register return with status 2. A request that
+is waiting for the ``clk`` domain when that level falls is completed with
+status 2 too, so a ``clk`` reset never holds a frame.
+
+``ring_rst_n``
+~~~~~~~~~~~~~~
+
+``ring_rst_n`` reaches the ring node through its two synchroniser stages and
+one pipeline register, and must stay low for at least 8 ``ring_clk`` cycles
+(one clean sample is enough, as above). A frame held or being received is
+lost, and after release the node ignores its input until it has sampled
+``ring_in_valid`` low, so a frame cut by the reset is discarded whole.
+
+A ring reset leaves the ``clk`` domain running. An access already handed to
+it is made, and its acknowledge is ignored. After the reset the node sends
+no new request until the acknowledge of the previous one has returned low,
+so a late acknowledge is never taken as the answer to a new request.
+
+Clocks and modes
+----------------
+
+==========  ========  ==========================================  ========  ========
+mode        clock     period                                      setup     hold
+                                                                  uncert.   uncert.
+==========  ========  ==========================================  ========  ========
+``func``    clk       889 ps (1.125 GHz)                          27 ps     8 ps
+``func``    ring_clk  4 ns (250 MHz), asynchronous to clk         120 ps    120 ps
+``shift``   clk       10 ns (100 MHz)                             27 ps     8 ps
+``shift``   ring_clk  10 ns (100 MHz)                             120 ps    120 ps
+==========  ========  ==========================================  ========  ========
+
+- Timing is closed in both modes at the slow corner (SS, 0.63 V, 100 C) and
+  at the fast corner, with 5% OCV.
+- ``clk`` and ``ring_clk`` are asynchronous clock groups. The only paths
+  between them pass through ``lpm_sync``.
+- In ``shift``, ``scan_en`` is 1 and ``rst_n`` and ``ring_rst_n`` are held
+  inactive by case analysis. Each partition has its own chains, one clock
+  per chain, with the ICG test enable tied to ``scan_en``.
+- The top drives each partition's ``clk`` pin from a balanced trunk, and
+  each partition's tree is built to a stated insertion delay, so the budgets
+  below hold flat.
+
+Partition port budgets
+----------------------
+
+Every signal between partitions leaves from a register at the source pin and
+lands in a register at the destination pin, so a partition pin has one
+register and a wire inside. Budgets are measured from the mean clock arrival
+at the registers.
+
+================================  ==========================================  ========  =====================
+level                             ports                                       outside   inside
+================================  ==========================================  ========  =====================
+``lpm_lane`` and ``lpm_engine``   miss, credit, fill, invalidation, done,     533 ps    329 ps
+                                  events, bitmap, update, status and
+                                  ``rst_n``, in and out
+``lpm_lane``                      ``lk_req_*`` in, ``lk_res_*`` out           588 ps    274 ps
+``lpm_top``                       ``lkN_req_*`` in, ``lkN_res_*`` out         578 ps    284 ps
+``lpm_top``                       ``upd_*``                                   400 ps    462 ps
+``lpm_top``                       ``ring_*``                                  2.0 ns    1.88 ns
+every level, ``shift``            ``scan_in``, ``scan_out``, ``scan_en``      5.0 ns    4.97 ns (clk),
+                                                                                        4.88 ns (ring_clk)
+================================  ==========================================  ========  =====================
+
+- Between partitions, 60% of the period (533 ps) is outside. Inside is
+  889 - 533 - 27 = 329 ps for clock-to-output and the wire to the pin, or
+  the pin wire and setup. A path from one partition's register to another's
+  uses 329 + 329 ps, and leaves 889 - 27 - 658 = 204 ps for the top's wire
+  between the pins.
+- The lane's pipe ports lie on the lane's outer edge, which lies on the die
+  edge. Their outside is the top's 578 ps plus 10 ps for the top's wire from
+  the die pin to the lane pin, and inside is 889 - 588 - 27 = 274 ps. L1 and
+  L6 therefore hold no logic.
+- The ``shift`` budgets apply at 10 ns in both domains.
+
+Sizes and margins
+-----------------
+
+Credit loops
+~~~~~~~~~~~~
+
+Both miss hops, lane to top and top to engine, run on credits, because every
+boundary is registered. A credit spent at the sender comes back after 6
+cycles:
+
+1. grant at the sender,
+2. the sender's pin register,
+3. the receiver's pin register and the queue write,
+4. the pop,
+5. the credit at the receiver's pin register,
+6. the credit at the sender's pin register and the counter.
+
+Six credits keep one miss per cycle moving. Each receiving queue holds 8
+entries and each sender starts with 8 credits, which leaves two to spare and
+a queue of a power of two. One lane alone can then keep the engine at one
+miss per cycle.
+
+Scan bound
+~~~~~~~~~~
+
+The pipe leaves at least one idle cycle in eight. While fill writes contend,
+the scan gets every other idle slot, one in 16 cycles. It needs 256 reads
+and at most 256 write-backs:
+
+   512 x 16 = 8,192 cycles, + 6 for rule 4 = 8,198 cycles.
+
+The bound stated at the lane port is 8,300 cycles from ``inv_valid`` to
+``inv_done``, which leaves about 100 cycles for the pin registers and the
+first slot.
+
+L3 budget
+~~~~~~~~~
+
+At SS the L3 stage has 889 ps. The SRAM model is typical-only (218 ps at
+0.7 V, 25 C), so we derate it by 10% to 240 ps:
+
+   889 - 27 uncertainty - 240 read - about 45 setup and wire = about 575 ps
+
+for the four 44-bit compares and the way select, before the 5% OCV. At
+placement L3 must keep at least 150 ps of setup slack, which is held for
+the parity check of the later change. These figures rest on the typical SRAM
+model and are estimates.
+
+Pending table and cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``PENDING_ENTRIES`` is planned at 16, and the allowed range is 8 to 24. It
+is set after the first synthesis to bring the lane nearest 20,000 cells.
+The waiter store holds 2 x ``PENDING_ENTRIES`` tags and the fill queue 4
+writes. Miss throughput grows with ``PENDING_ENTRIES``.
+
+==========  =========  ========
+level       estimate   limit
+==========  =========  ========
+lane        20,000     40,000
+engine      21,000     42,000
+top, own    12,000     24,000
+==========  =========  ========
+
+Floorplan
+---------
+
+The outline is portrait, with two lanes in a north row, the engine in a
+center band and two lanes in a south row. The engine's SRAMs are 84 um tall
+and the lanes' 42 um, so one band of engine SRAMs and two rows of lane
+columns stack well in height.
+
+========================  =====================================================
+region                    placement
+========================  =====================================================
+north row                 ``u_lane0`` west, ``u_lane1`` east, pipe pins north
+center band               top logic in a west column and in strips along the
+                          engine, then ``u_engine``
+south row                 ``u_lane2`` west, ``u_lane3`` east, both MX, pipe
+                          pins south
+channels                  at most 12 um between partitions
+west edge                 update port, ring input
+east edge                 ring output
+========================  =====================================================
+
+Utilization is standard-cell area over the core less the SRAMs. The cell
+area per cell is taken as 0.133 um2, from the top's 12,000 cells in about
+1,600 um2. The SRAM sizes are those of the kit's abstracts (256x64: 16.72 x
+42 um, 256x128: 16.72 x 84 um).
+
+Lane
+~~~~
+
+The lane is about 80 x 95 um at 54%.
+
+   80 x 95 = 7,600 um2, less 4 x 16.72 x 42 = 2,809 um2 of SRAM, = 4,791 um2
+
+   4,791 x 0.54 = 2,587 um2 of cells, about 19,500 cells
+
+The SRAMs stand in two columns of two (84 um tall) on the west and east
+edges, pins facing the central logic, which is 80 - 2 x 16.72 = 46.6 um
+wide. The port registers lie along the outer edge and the pending table,
+waiter store and interface registers along the inner edge, which faces the
+engine band.
+
+Engine
+~~~~~~
+
+The engine is about 165 x 100 um at 52%.
+
+   165 x 100 = 16,500 um2, less 8 x 16.72 x 84 = 11,236 um2 of SRAM,
+   = 5,264 um2
+
+   5,264 x 0.52 = 2,737 um2 of cells, about 20,600 cells
+
+The eight SRAMs stand in one row as four facing pairs, one pair per bank
+with its compares between them. They take 133.8 um of the width and 84 um of
+the height, which leaves 31.2 um of width for the compare gaps and the west
+end (miss input, longest-hit select, fill output) and 16 um of height along
+the row.
+
+Top and die
+~~~~~~~~~~~
+
+The top's own logic needs 1,600 um2 of cells, so its region is sized at 50%
+to 3,200 um2. It is a west column in the band, 20 um wide, joined to strips
+along the engine of total height h:
+
+   20 x (100 + h) + 165 x h = 3,200, so h = 6.5 um
+
+The strips are split into two of about 3.3 um (12 rows), one on each long
+side of the engine, next to each row of lanes.
+
+==================  ==============================================  ========
+direction           stack                                           um
+==================  ==============================================  ========
+width, lane rows    80 + 12 + 80, with 6.5 um at each end            185
+width, band         20 west column + 165 engine                      185
+height              95 + 12 + (100 + 6.5) + 12 + 95                  320.5
+==================  ==============================================  ========
+
+The outline is therefore about 185 x 321 um, a ratio of 1.73:1 against the
+required 2:1. A 2:1 outline at this width would be 370 um tall and leave
+about 50 um of the band empty, while the narrowest die that the lane rows
+allow (172 um) gives 1.91:1 but only a 7 um west column. We keep the height
+that the rows need. These are estimates until RTL freeze, when the outlines
+are fixed by the same arithmetic from the synthesized cell areas, and the
+ratio is reported against 2:1 again.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+- The partitions route M1 to M6 and have their supply pins on M6.
+- The top routes signals up to M7, over the partitions too, and builds its
+  grid on M7 to M9. Its feed points are bump sites on M9.
+- Static IR drop is 3% per rail in all, shared as 1% inside a partition and
+  2% at the top, because the two drops add.
+- The SRAMs draw 4 mW (256x64) and 7 mW (256x128) at full read rate, so 16 mW
+  in each lane and 56 mW in the engine, 120 mW in all.
