@@ -1,0 +1,112 @@
+include = "signoff/lpm_top.limits.toml"
+design = "designs/lpm_top.json"
+patience = 4
+
+[files]
+synth = "build/lpm_top/synth.v"
+odb = "build/lpm_top/final.odb"
+gds = "build/lpm_top/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "lpm_lane"
+lef = "build/lpm_lane/abstract/lpm_lane.lef"
+gds = "build/lpm_lane/final.gds"
+lib = { slow = "build/lpm_lane/abstract/lpm_lane_slow.lib", typical = "build/lpm_lane/abstract/lpm_lane_typical.lib", fast = "build/lpm_lane/abstract/lpm_lane_fast.lib" }
+
+[[macro]]
+name = "lpm_engine"
+lef = "build/lpm_engine/abstract/lpm_engine.lef"
+gds = "build/lpm_engine/final.gds"
+lib = { slow = "build/lpm_engine/abstract/lpm_engine_slow.lib", typical = "build/lpm_engine/abstract/lpm_engine_typical.lib", fast = "build/lpm_engine/abstract/lpm_engine_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/lpm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/lpm_top.shift.sdc"]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "shift"]
+reason = "asynchronous resets, each synchronised by two flops in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_regs.ring_acknowledge", "u_reset.core_ready"]
+reason = "four-phase request and acknowledge of the ring node's register access, and the core's ready level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.frame*", "u_regs.read_data"]
+reason = "address, write data and read data are held stable while the synchronised request or acknowledge is up"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"
+
+[[timing.port]]
+name = ["clk", "ring_clk", "rst_n", "ring_rst_n", "scan_en"]
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["lk*_req_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.578]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["lk*_res_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.578]
+load_ff = 5.0
+
+[[timing.port]]
+name = ["upd_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["ring_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+load_ff = 5.0
