@@ -66,8 +66,7 @@
   "flow": {
     "config": "flow/config/lpm_top.mk",
     "sdc": [
-      "flow/sdc/lpm_top.func.sdc",
-      "flow/sdc/lpm_top.shift.sdc"
+      "flow/sdc/lpm_top.func.sdc"
     ]
   },
   "goal": {

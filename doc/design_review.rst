@@ -1,12 +1,12 @@
 Cartmel-LPM design review
 =========================
 
-The plan was reviewed by engineers who had no part in it and were given only
-the requirements and the plan. They worked concrete cases through it and
-reported only faults they could show with a failing case. A second review
-took five further cases. The faults found later, while the specification
-was written and the protocol models were run, are listed last. Every fix is
-in the plan and the Cartmel-LPM specification.
+The plan was reviewed in independent passes, each given only the
+requirements and the plan. Each pass worked concrete cases through it and
+kept only faults shown by a failing case. A second review added five cases.
+Faults found later, while the specification was written and the protocol
+models were run, are listed last. Every fix is in the Cartmel-LPM
+specification.
 
 First review
 ------------

@@ -1,0 +1,27 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(FLOW_ROOT)/flow/config/common.mk
+
+# SYNTHESIS
+export DESIGN_NAME = lpm_lane
+export DESIGN_NICKNAME = lpm_lane
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(FLOW_ROOT)/rtl/*_pkg.sv)) \
+                       $(sort $(wildcard $(FLOW_ROOT)/rtl/lpm_lane*.sv)) \
+                       $(addprefix $(FLOW_ROOT)/rtl/,lpm_sram_256x64.sv lpm_clock_gate.sv lpm_sync.sv)
+export SDC_FILE = $(FLOW_ROOT)/flow/sdc/lpm_lane.func.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ABC_CLOCK_PERIOD_IN_PS = 889
+
+# FLOORPLAN
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 1.11
+export CORE_MARGIN = 1.08
+export MACRO_HALO = 1.08
+export LOGIC_MIN_WIDTH = 21.6
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.66
+# The read stage keeps this much setup slack (ps) at placement for the parity check of the later change.
+export READ_STAGE_SLACK = 150

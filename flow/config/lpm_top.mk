@@ -1,0 +1,29 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(FLOW_ROOT)/flow/config/common.mk
+
+# SYNTHESIS
+export DESIGN_NAME = lpm_top
+export DESIGN_NICKNAME = lpm_top
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(FLOW_ROOT)/rtl/*_pkg.sv)) \
+                       $(sort $(filter-out %_pkg.sv,$(wildcard $(FLOW_ROOT)/rtl/lpm_*.sv)))
+export SYNTH_BLACKBOXES = lpm_lane lpm_engine
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SDC_FILE = $(FLOW_ROOT)/flow/sdc/lpm_top.func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 889
+
+# FLOORPLAN
+export CORE_UTILIZATION = 50
+export CORE_MARGIN = 2.16
+export MACRO_HALO = 1.08
+export CHANNEL_WIDTH = 10.8
+export MAX_CHANNEL_WIDTH = 12
+export LOGIC_MIN_WIDTH = 5.4
+export LOGIC_MIN_HEIGHT = 2.16
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+# The lanes hold miss_index[4] at zero while they have 16 pending entries, so the queue bit that stores it has no timed path.
+export PLACE_DENSITY = 0.58
+export READ_STAGE_SLACK = 0

@@ -1,0 +1,39 @@
+FLOW_THREADS ?= 4
+FLOW_MAKE = $(MAKE) --no-print-directory -f flow/level.mk THREADS=$(FLOW_THREADS)
+
+.PHONY: flow-ci check-floorplan-bad
+
+# LEVELS
+synth-%:
+	$(FLOW_MAKE) LEVEL=$* synth
+
+floorplan-%:
+	$(FLOW_MAKE) LEVEL=$* floorplan
+
+global-place-%:
+	$(FLOW_MAKE) LEVEL=$* global_place
+
+place-%:
+	$(FLOW_MAKE) LEVEL=$* place record
+
+abstract-%:
+	$(FLOW_MAKE) LEVEL=$* abstract
+
+check-floorplan-%:
+	python3 scripts/check_floorplan.py $* build/$*/placed.odb
+
+# The top places its partitions from their abstracts and timing models.
+floorplan-lpm_top global-place-lpm_top place-lpm_top: abstract-lpm_lane abstract-lpm_engine
+
+# CONTINUOUS INTEGRATION
+# The lane through global placement. Each stage stops on a constraint that matches nothing, an unconstrained
+# endpoint, an illegal macro or an unconnected supply, and the floorplan check then holds it to its targets.
+flow-ci:
+	$(FLOW_MAKE) LEVEL=lpm_lane global_place
+	python3 scripts/check_floorplan.py lpm_lane build/lpm_lane/global_place.odb
+
+# The floorplan check must report every planted fault of the bad lane, and not pass or crash on it.
+check-floorplan-bad:
+	python3 scripts/check_floorplan.py lpm_lane tests/cases/floorplan/bad_lane.def > build/check_floorplan_bad.txt; \
+	  status=$$?; cat build/check_floorplan_bad.txt; \
+	  test $$status -eq 1 && grep -q "^lpm_lane: 7 of 9 floorplan checks missed" build/check_floorplan_bad.txt

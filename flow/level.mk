@@ -1,0 +1,128 @@
+LEVEL ?= lpm_lane
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+DESIGN_CONFIG := $(PROJECT_ROOT)/flow/config/$(LEVEL).mk
+include $(DESIGN_CONFIG)
+include $(PLATFORM_DIR)/config.mk
+
+export BUILD_DIR := $(PROJECT_ROOT)/build/$(LEVEL)
+export THREADS
+export QT_QPA_PLATFORM := offscreen
+SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/$(LEVEL)/base
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place global_place abstract record FORCE
+
+# LIBRARIES
+# Yosys maps plain flops to DFFHQx4, which has no scan twin, so it is barred here and on every later stage.
+SYNTH_DONT_USE := $(DONT_USE_CELLS) DFFHQx4_ASAP7*
+export STAGE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+export STAGE_LEFS := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+export SLOW_LIBS := $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIBS := $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIBS := $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FUNC_SDC := $(PROJECT_ROOT)/flow/sdc/$(LEVEL).func.sdc
+
+ifeq ($(LEVEL),lpm_top)
+BLOCK_NAMES := lpm_lane lpm_engine
+export STAGE_LEFS += $(foreach b,$(BLOCK_NAMES),$(PROJECT_ROOT)/build/$(b)/abstract/$(b).lef)
+export SLOW_LIBS += $(foreach b,$(BLOCK_NAMES),$(PROJECT_ROOT)/build/$(b)/abstract/$(b)_slow.lib)
+export TYPICAL_LIBS += $(foreach b,$(BLOCK_NAMES),$(PROJECT_ROOT)/build/$(b)/abstract/$(b)_typical.lib)
+export FAST_LIBS += $(foreach b,$(BLOCK_NAMES),$(PROJECT_ROOT)/build/$(b)/abstract/$(b)_fast.lib)
+BLOCK_VIEWS := $(foreach b,$(BLOCK_NAMES),$(PROJECT_ROOT)/build/$(b)/abstract/$(b).lef $(PROJECT_ROOT)/build/$(b)/abstract/$(b)_slow.lib)
+endif
+
+# STAGE INPUTS
+# A stage runs again when the content of its inputs or of an earlier stage's inputs changes, never for a date alone.
+SYNTH_VARS := DESIGN_NAME VERILOG_FILES SYNTH_BLACKBOXES ADDITIONAL_LIBS ABC_CLOCK_PERIOD_IN_PS CORNER \
+              SYNTH_HDL_FRONTEND SYNTH_ARGS ADDER_MAP_FILE ASAP7_USE_VT SYNTH_DONT_USE
+FLOORPLAN_VARS := CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CHANNEL_WIDTH MAX_CHANNEL_WIDTH MACRO_HALO LOGIC_MIN_WIDTH \
+                  LOGIC_MIN_HEIGHT PAIR_GAP PLACE_SITE TAP_CELL \
+                  TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL STAGE_LEFS
+PLACE_VARS := PLACE_DENSITY STAGE_DONT_USE SLOW_LIBS UNTIMED_ENDPOINTS
+REPAIR_VARS := READ_STAGE_SLACK
+
+define stamp
+	@mkdir -p $(dir $@)
+	@{ $(foreach v,$(2),echo '$(v)=$($(v))';) cat /dev/null $(3); sha256sum /dev/null $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+STAMPS := $(BUILD_DIR)/stamps
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(VERILOG_FILES),$(SYNTH_VARS))
+
+$(STAMPS)/floorplan: $(BUILD_DIR)/synth.v FORCE
+	$(call stamp,$(SCRIPTS)/floorplan.tcl $(SCRIPTS)/floorplan_top.tcl $(SCRIPTS)/common.tcl $(BUILD_DIR)/synth.v $(BLOCK_VIEWS),$(FLOORPLAN_VARS))
+
+$(STAMPS)/scan: $(STAMPS)/floorplan FORCE
+	$(call stamp,$(SCRIPTS)/scan.tcl,,$<)
+
+$(STAMPS)/pdn: $(STAMPS)/scan FORCE
+	$(call stamp,$(SCRIPTS)/pdn.tcl,,$<)
+
+$(STAMPS)/global_place: $(STAMPS)/pdn FORCE
+	$(call stamp,$(SCRIPTS)/global_place.tcl $(FUNC_SDC),$(PLACE_VARS),$<)
+
+$(STAMPS)/place: $(STAMPS)/global_place FORCE
+	$(call stamp,$(SCRIPTS)/place.tcl,$(REPAIR_VARS),$<)
+
+$(STAMPS)/abstract: $(STAMPS)/place FORCE
+	$(call stamp,$(SCRIPTS)/abstract.tcl $(SCRIPTS)/timing_model.tcl,,$<)
+
+# SYNTHESIS
+# ORFS runs in a clean environment, because this file's exports would be added to its own a second time.
+synth: $(BUILD_DIR)/synth.v
+
+$(BUILD_DIR)/synth.v: $(STAMPS)/synth
+	rm -rf $(BUILD_DIR)/orfs
+	env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	  DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(BUILD_DIR)/orfs NUM_CORES=$(THREADS) \
+	  VERILOG_FILES='$(strip $(VERILOG_FILES))' DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	$(if $(SYNTH_BLACKBOXES),python3 $(SCRIPTS)/strip_parameters.py $@ $(SYNTH_BLACKBOXES))
+	python3 $(SCRIPTS)/synth_cells.py $(LEVEL) $(BUILD_DIR)/orfs/reports/asap7/$(LEVEL)/base/synth_stat.txt $(PROJECT_ROOT)/runs/synth_cells.txt
+
+# OWN STAGES
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+run_stage = mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports && cd $(BUILD_DIR) && \
+            $(OPENROAD) $(SCRIPTS)/$(1).tcl > logs/$(1).log 2>&1 || { tail -20 logs/$(1).log; exit 1; }
+
+floorplan: $(BUILD_DIR)/pdn.odb
+global_place: $(BUILD_DIR)/global_place.odb
+place: $(BUILD_DIR)/placed.odb
+abstract: $(BUILD_DIR)/abstract/$(LEVEL).lef
+
+$(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan
+	$(call run_stage,$(if $(filter lpm_top,$(LEVEL)),floorplan_top,floorplan))
+
+$(BUILD_DIR)/scan.odb: $(STAMPS)/scan | $(BUILD_DIR)/floorplan.odb
+	$(call run_stage,scan)
+
+$(BUILD_DIR)/pdn.odb: $(STAMPS)/pdn | $(BUILD_DIR)/scan.odb
+	$(call run_stage,pdn)
+
+$(BUILD_DIR)/global_place.odb: $(STAMPS)/global_place | $(BUILD_DIR)/pdn.odb
+	$(call run_stage,global_place)
+
+$(BUILD_DIR)/placed.odb: $(STAMPS)/place | $(BUILD_DIR)/global_place.odb
+	$(call run_stage,place)
+
+$(BUILD_DIR)/abstract/$(LEVEL).lef: $(STAMPS)/abstract | $(BUILD_DIR)/placed.odb
+	$(call run_stage,abstract)
+	cd $(BUILD_DIR) && for corner in slow typical fast; do \
+	  CORNER_NAME=$$corner $(OPENROAD) $(SCRIPTS)/timing_model.tcl > logs/timing_model_$$corner.log 2>&1 \
+	    || { tail -20 logs/timing_model_$$corner.log; exit 1; }; \
+	done
+
+# RUN RECORD
+record: $(BUILD_DIR)/placed.odb
+	mkdir -p $(PROJECT_ROOT)/runs/images
+	cd $(BUILD_DIR)/reports && { cat place_summary.txt; echo; echo "Worst path"; echo; sed -n '1,/slack/p' place_paths.txt; \
+	  echo; echo "Worst path from an SRAM output"; echo; sed -n '1,/slack/p' place_macro_paths.txt; } > $(PROJECT_ROOT)/runs/$(LEVEL).place.txt
+	cp $(BUILD_DIR)/reports/placed.png $(PROJECT_ROOT)/runs/images/$(LEVEL).placed.png
