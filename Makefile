@@ -7,9 +7,10 @@ PYTHON ?= python3
 include flow/flow.mk
 
 # FUNCTION
+# The testbenches, their mutants and the lock, one level at a time.
 bench:
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants || exit 1; \
 	done
 
 pytest:
@@ -19,5 +20,12 @@ pytest:
 model:
 	bash model/murphi/run.sh
 
+# EARLY SIGN-OFF
+# The lane is judged on its placed database, the engine and the top on their synthesized netlists.
+early: flow-ci synth-lpm_engine synth-lpm_top
+	$(SIGNOFF) run signoff/lpm_lane.toml --early build/lpm_lane/global_place.odb
+	$(SIGNOFF) run signoff/lpm_engine.toml --early build/lpm_engine/synth.v
+	$(SIGNOFF) run signoff/lpm_top.toml --early build/lpm_top/synth.v
+
 # CONTINUOUS INTEGRATION
-ci: pytest bench flow-ci check-floorplan-bad
+ci: pytest check-floorplan-bad early bench

@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is setup slack
+at the slow corner (SS, 0.63 V, 100 C) with the functional constraints, ideal
+clocks and placement parasitics, so hold, overflow and DRC are not measured
+yet. Area is standard-cell area. The SRAM delays come from a typical-only view
+derated by 10%, so every slack is an estimate until sign-off timing.
+
+=====  ==========  ==========  =========  ========  ======  ======  ========  =====  ===========  ===================
+run    commit      level       stage      WNS (ps)  TNS     hold    overflow  DRC    area (um2)   record
+=====  ==========  ==========  =========  ========  ======  ======  ========  =====  ===========  ===================
+S1     2c66d41     all         synthesis  n/a       n/a     n/a     n/a       n/a    see record   first_synthesis
+L1     (a)         lpm_lane    placement  0 (+114)  0       n/a     n/a       n/a    2,334        lane_placement
+L2     37d8946     lpm_lane    placement  0 (+72)   0       n/a     n/a       n/a    2,785        lane_placement
+E1     37d8946     lpm_engine  placement  0 (+113)  0       n/a     n/a       n/a    1,292        engine_placement
+T1     (a)         lpm_top     placement  0 (+67)   0       n/a     n/a       n/a    2,161        top_placement
+T2     37d8946     lpm_top     placement  0 (+30)   0       n/a     n/a       n/a    2,135        top_placement
+=====  ==========  ==========  =========  ========  ======  ======  ========  =====  ===========  ===================
+
+(a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
+at 16, and is kept because it decided the parameter and the L3 margin.
+
+WNS is clipped at zero by the tools, so the worst slack follows in
+parentheses.
+The placed report of each level is in ``NAME.place.txt`` and its picture in
+``images/``.
