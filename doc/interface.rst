@@ -85,6 +85,12 @@ miss, no route              0             0x0000              later, in a cycle 
   are therefore returned in order, one per cycle.
 - A lookup is untracked when it misses and its lane has no free pending entry or
   no free waiter slot for it. The pipe must present it again.
+- Each lane has 20 pending entries (``PENDING_ENTRIES``), 40 waiter slots and
+  a fill queue of 4 cache writes. An entry is held from the miss that
+  allocates it until its last waiter has left the port and its cache write
+  has been made or dropped. With every earlier lookup answered and the lane
+  idle for 16 cycles, 20 lookups of distinct new keys are all tracked, and a
+  further new key while they are all pending is untracked.
 - Miss results leave only in cycles in which no hit or untracked result leaves.
   The order of miss results among themselves and against hits is free.
 - A no-route result (hit 0, next hop 0) is never cached. Each lookup of such a

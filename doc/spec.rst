@@ -458,8 +458,11 @@ model and are estimates.
 Pending table and cells
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``PENDING_ENTRIES`` is planned at 16, and the allowed range is 8 to 24. It
-is set after the first synthesis to bring the lane nearest 20,000 cells.
+``PENDING_ENTRIES`` was planned at 16, and the allowed range is 8 to 24. It
+is set after the first synthesis to bring the lane nearest 20,000 cells. At
+16 the lane came to 15,706 cells, and each entry adds about 870, so the
+parameter is set to 20 (19,168 cells). The first synthesis run record gives
+the figures.
 The waiter store holds 2 x ``PENDING_ENTRIES`` tags and the fill queue 4
 writes. Miss throughput grows with ``PENDING_ENTRIES``.
 
