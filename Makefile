@@ -5,6 +5,7 @@ PYTHON ?= python3
 .PHONY: ci bench early pytest model
 
 include flow/flow.mk
+include checks/checks.mk
 
 # FUNCTION
 # The testbenches, their mutants and the lock, one level at a time.

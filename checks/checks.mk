@@ -1,0 +1,83 @@
+CHECKS_BUILD := build/checks
+# Databases and netlists the checks read. Before routing, give CHECK_DB=placed (or stitched for scan) and FLAT_STAGE=placed.
+CHECK_DB ?= final
+SCAN_DB ?= final
+FLAT_STAGE ?= final
+XSTATE_NETLIST ?= synth.v
+
+.PHONY: checks check-xstate check-slvt check-flat-timing check-scan check-channels checks-bad \
+        check-xstate-bad check-slvt-bad check-flat-timing-bad check-scan-bad check-cell-models-bad check-channels-bad
+
+checks: check-xstate check-slvt check-flat-timing check-scan check-channels
+
+# A bad input must give exactly the miss named, and the check must fail on it.
+define expect_miss
+	mkdir -p $(CHECKS_BUILD)
+	$(1) > $(CHECKS_BUILD)/$(2).txt 2>&1; status=$$?; cat $(CHECKS_BUILD)/$(2).txt; \
+	  test $$status -eq 1 && grep -q '$(3)' $(CHECKS_BUILD)/$(2).txt && grep -q '^CHECK FAIL' $(CHECKS_BUILD)/$(2).txt
+endef
+
+# FOUR-STATE RESET
+check-xstate:
+	status=0; \
+	for level in $(LEVELS); do python3 checks/xstate.py $$level || status=1; done; \
+	python3 checks/xstate.py lpm_lane --netlist build/lpm_lane/$(XSTATE_NETLIST) || status=1; \
+	python3 checks/xstate.py lpm_engine --netlist build/lpm_engine/$(XSTATE_NETLIST) || status=1; \
+	python3 checks/xstate.py lpm_top --netlist build/lpm_top/$(XSTATE_NETLIST) build/lpm_lane/$(XSTATE_NETLIST) \
+	  build/lpm_engine/$(XSTATE_NETLIST) || status=1; \
+	exit $$status
+
+# The engine's input queue loses the reset of its count, which then stays unknown and reaches miss_credit.
+check-xstate-bad:
+	rm -rf $(CHECKS_BUILD)/xstate-bad && mkdir -p $(CHECKS_BUILD)/xstate-bad && cp -r rtl $(CHECKS_BUILD)/xstate-bad/
+	sed -i "s/^\(\s*\)count <= '0;/\1\/\/ reset removed/" $(CHECKS_BUILD)/xstate-bad/rtl/lpm_engine_queue.sv
+	! cmp -s rtl/lpm_engine_queue.sv $(CHECKS_BUILD)/xstate-bad/rtl/lpm_engine_queue.sv
+	$(call expect_miss,python3 checks/xstate.py lpm_engine --rtl $(CHECKS_BUILD)/xstate-bad/rtl --name xstate-bad/lpm_engine,xstate-bad,^MISS  miss_credit unknown)
+
+# SLVT SHARE
+check-slvt:
+	python3 checks/slvt_share.py build/lpm_lane/$(CHECK_DB).odb build/lpm_engine/$(CHECK_DB).odb build/lpm_top/$(CHECK_DB).odb
+
+check-slvt-bad:
+	$(call expect_miss,python3 checks/slvt_share.py tests/cases/checks/slvt_heavy.def,slvt-bad,^MISS  slvt_heavy .*3 of 4 cells SLVT)
+
+# FLAT TIMING
+check-flat-timing:
+	python3 checks/flat_timing.py --stage $(FLAT_STAGE) --name flat-timing-$(FLAT_STAGE)
+
+# The top's functional constraints with the clk period cut to 444.5 ps, which no input budget of 578 ps can meet.
+check-flat-timing-bad:
+	mkdir -p $(CHECKS_BUILD)/flat-timing-bad
+	sed 's/-period 889 /-period 444.5 /' flow/sdc/lpm_top.func.sdc > $(CHECKS_BUILD)/flat-timing-bad/lpm_top.func.sdc
+	! cmp -s flow/sdc/lpm_top.func.sdc $(CHECKS_BUILD)/flat-timing-bad/lpm_top.func.sdc
+	$(call expect_miss,python3 checks/flat_timing.py --stage $(FLAT_STAGE) --name flat-timing-bad --corners slow \
+	  --sdc func=$(CHECKS_BUILD)/flat-timing-bad/lpm_top.func.sdc,flat-timing-bad,^MISS  setup/func/slow: worst slack -[1-9][0-9][0-9])
+
+# SCAN SHIFT
+check-scan:
+	status=0; \
+	python3 checks/scan_shift.py lpm_lane build/lpm_lane/$(SCAN_DB).odb || status=1; \
+	python3 checks/scan_shift.py lpm_engine build/lpm_engine/$(SCAN_DB).odb || status=1; \
+	python3 checks/scan_shift.py lpm_top build/lpm_top/$(SCAN_DB).odb build/lpm_lane/$(SCAN_DB).odb \
+	  build/lpm_engine/$(SCAN_DB).odb || status=1; \
+	exit $$status
+
+# The bench must pass the small stitched netlist and find the break in its copy.
+check-scan-bad:
+	python3 checks/scan_shift.py scan_tiny tests/cases/checks/scan_tiny.v --name scan/tiny
+	$(call expect_miss,python3 checks/scan_shift.py scan_tiny tests/cases/checks/scan_tiny_broken.v --name scan/tiny-broken,scan-bad,^MISS  chain 0: a one shifted in never reached)
+
+# A cell with no model in any threshold voltage must stop the netlist simulations.
+check-cell-models-bad:
+	$(call expect_miss,(python3 checks/cell_models.py $(CHECKS_BUILD)/cell-models-bad/cells.v tests/cases/checks/unknown_cell.v \
+	  && echo 'CHECK PASS cell-models' || { echo 'CHECK FAIL cell-models'; exit 1; }),cell-models-bad,no model for NAND9x1_ASAP7_75t_L)
+
+# CHANNELS AT THE TOP
+# The top region's utilization is held to its target by scripts/check_floorplan.py.
+check-channels:
+	python3 checks/channels.py build/lpm_top/$(CHECK_DB).odb
+
+check-channels-bad:
+	$(call expect_miss,python3 checks/channels.py tests/cases/checks/wide_channel.def,channels-bad,^MISS  channel from .* 20.00 um wide)
+
+checks-bad: check-xstate-bad check-slvt-bad check-flat-timing-bad check-scan-bad check-cell-models-bad check-channels-bad

@@ -1,0 +1,151 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+TIME_LIMIT = 7200
+SCAN_FLOP = re.compile(r"^\s*SDFH\w+\s+\S", re.MULTILINE)
+
+
+def finish(name, passed, why=""):
+    if why:
+        print(why)
+    print(f"CHECK {'PASS' if passed else 'FAIL'} {name}")
+    sys.exit(0 if passed else 1)
+
+
+def export(database, work):
+    netlist = work / (Path(database).parent.name + "_" + Path(database).stem + ".v")
+    script = work / "export.tcl"
+    script.write_text(f"read_db {database}\nwrite_verilog {netlist}\n")
+    subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], check=True,
+                   stdout=subprocess.DEVNULL, timeout=TIME_LIMIT)
+    return netlist
+
+
+def ports(netlist, top):
+    text = netlist.read_text()
+    match = re.search(rf"^module\s+{top}\s*\(.*?^endmodule", text, re.MULTILINE | re.DOTALL)
+    if not match:
+        return None
+    found = []
+    for direction, width, names in re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*([^;]+);", match.group(0),
+                                              re.MULTILINE):
+        for name in names.split(","):
+            found.append((direction, width, name.strip()))
+    return found
+
+
+def wrapper(top, declared):
+    # Shift mode holds scan_en high and both resets inactive. Every clock port runs on the one test clock.
+    connections = []
+    chains = 0
+    for direction, width, name in declared:
+        if name == "scan_in":
+            connections.append(".scan_in(scan_in)")
+            chains = int(re.match(r"\[(\d+):", width).group(1)) + 1 if width else 1
+        elif name == "scan_out":
+            connections.append(".scan_out(scan_out)")
+        elif direction == "output":
+            continue
+        elif name.endswith("clk"):
+            connections.append(f".{name}(clk)")
+        elif name.endswith("rst_n") or name == "scan_en":
+            connections.append(f".{name}(1'b1)")
+        else:
+            connections.append(f".{name}('0)")
+    text = (f"module scan_dut (input clk, input [{chains - 1}:0] scan_in, output [{chains - 1}:0] scan_out);\n"
+            f"  {top} u_design (\n    " + ",\n    ".join(connections) + "\n  );\nendmodule\n")
+    return chains, text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("top", help="module with the scan ports")
+    parser.add_argument("designs", nargs="+", help="stitched netlists or databases (.odb), the top's first")
+    parser.add_argument("--name")
+    args = parser.parse_args()
+    name = args.name or f"scan/{args.top}"
+    work = ROOT / "build" / "checks" / name.replace("/", "_")
+    work.mkdir(parents=True, exist_ok=True)
+
+    # NETLISTS
+    netlists = []
+    for design in map(Path, args.designs):
+        if not design.is_file():
+            finish(name, False, f"MISS  {design} not found")
+        try:
+            netlists.append(export(design.resolve(), work) if design.suffix == ".odb" else design)
+        except (subprocess.CalledProcessError, subprocess.TimeoutExpired) as error:
+            finish(name, False, f"MISS  {design}: netlist not written ({error})")
+    declared = ports(netlists[0], args.top)
+    if not declared:
+        finish(name, False, f"MISS  no module {args.top} in {netlists[0]}")
+    if not {"scan_in", "scan_out", "scan_en"} <= {port for _, _, port in declared}:
+        finish(name, False, f"MISS  {args.top} has no scan_in, scan_out and scan_en ports")
+    chains, text = wrapper(args.top, declared)
+    (work / "scan_dut.v").write_text(text)
+    longest = max(len(SCAN_FLOP.findall(n.read_text())) for n in netlists) + 2
+    print(f"{chains} chains, at most {longest - 2} scan flops in one module")
+
+    # COMPILE
+    cells = work / "cells.v"
+    result = subprocess.run([sys.executable, str(ROOT / "checks" / "cell_models.py"), str(cells),
+                             *map(str, netlists)], capture_output=True, text=True)
+    if result.returncode != 0:
+        finish(name, False, f"MISS  cell models: {result.stderr.strip()}")
+    shipped = sorted((KIT / "verilog" / "stdcell").glob("asap7sc7p5t_*_RVT_*.v"))
+    macros = sorted((ROOT / "tb" / "models").glob("fakeram_*.v"))
+    image = work / "bench.vvp"
+    image.unlink(missing_ok=True)
+    command = ["iverilog", "-g2012", f"-DCHAINS={chains}", f"-DLONGEST={longest}", "-s", "scan_shift_tb",
+               "-o", str(image), *map(str, netlists), *map(str, shipped), str(cells), *map(str, macros),
+               str(work / "scan_dut.v"), str(ROOT / "checks" / "scan" / "scan_shift_tb.sv")]
+    result = subprocess.run(command, capture_output=True, text=True)
+    (work / "compile.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0 or not image.is_file():
+        errors = [line for line in (result.stdout + result.stderr).splitlines() if "error" in line.lower()]
+        finish(name, False, "\n".join(errors[:20]) + f"\nMISS  compile failed, see {work / 'compile.log'}")
+
+    # SIMULATE
+    try:
+        result = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True, timeout=TIME_LIMIT,
+                                cwd=work)
+    except subprocess.TimeoutExpired:
+        finish(name, False, f"MISS  simulation still running after {TIME_LIMIT} s")
+    output = result.stdout + result.stderr
+    (work / "simulation.log").write_text(output)
+
+    # RESULTS
+    passes = misses = 0
+    done = False
+    unparsed = []
+    for line in output.splitlines():
+        if line.startswith("ok    "):
+            passes += 1
+            print(line)
+        elif line.startswith("MISS  "):
+            misses += 1
+            print(line)
+        elif line.startswith("scan done:"):
+            done = True
+        elif "$finish called at" in line or not line.strip():
+            continue
+        else:
+            unparsed.append(line)
+    for line in unparsed[:20]:
+        print(f"MISS  unexpected simulator output: {line}")
+    if not done or result.returncode != 0:
+        print("MISS  testbench did not reach its end")
+    passed = done and result.returncode == 0 and passes == chains and misses == 0 and not unparsed
+    print(f"{name}: {misses} of {chains} chains failed")
+    finish(name, passed)
+
+
+if __name__ == "__main__":
+    main()
