@@ -152,6 +152,42 @@ def shared_words():
     return case
 
 
+def prefixes_on_words(length, vrf, word_a, word_b, count):
+    # The top byte is solved for so that every candidate lands on word_a.
+    prefixes = []
+    for index in range(1 << 16):
+        low = (index << 8) & 0x00FFFF00
+        top = m.hash_a(m.hash_value(length, vrf, low)) ^ word_a
+        prefix = m.mask_prefix(low | (top << 24), length)
+        v = m.hash_value(length, vrf, prefix)
+        if m.hash_a(v) == word_a and m.hash_b(v) == word_b and prefix not in prefixes:
+            prefixes.append(prefix)
+            if len(prefixes) == count:
+                return prefixes
+    raise ValueError("no prefixes found")
+
+
+def paired_words():
+    # hash_a and hash_b have the same parity, so two B words that differ only in the lowest
+    # address bit belong to routes of different A words. Four routes of length 25 fill A word
+    # 0x30 and B word 0x22, then four more on A word 0x10 and B word 0x23 fill both of theirs.
+    # B words that aliased would refuse the third of these. One bank is enough, because every
+    # broadcast costs the top-level bench a scan of the caches.
+    case = Case()
+    vrf = 0x2B1
+    length = 25
+    first = prefixes_on_words(length, vrf, 0x30, 0x22, 5)
+    second = prefixes_on_words(length, vrf, 0x10, 0x23, 5)
+    for index, prefix in enumerate(first + second):
+        case.update(m.OP_INSERT, length, vrf, prefix, 0x2510 + index)
+    for prefix in first + second:
+        case.lookup(m.make_key(vrf, prefix | 0x1))
+    case.update(m.OP_DELETE, length, vrf, second[0])
+    case.update(m.OP_INSERT, length, vrf, second[4], 0x25F1)
+    case.lookup(m.make_key(vrf, second[4] | 0x2))
+    return case
+
+
 def nested_routes():
     # Lengths 0 to 32 nested in one VRF, host bits set, illegal words and misses.
     case = Case()
@@ -193,6 +229,7 @@ def main():
     length_class().write(arguments.out / "length_class.hex", "Length 24 filled to refusal.")
     shared_words().write(arguments.out / "shared_words.hex", "Length 24 in one A word and two B words.")
     nested_routes().write(arguments.out / "nested_routes.hex", "Nested lengths and illegal updates.")
+    paired_words().write(arguments.out / "paired_words.hex", "B words that differ in the lowest address bit.")
 
 
 if __name__ == "__main__":

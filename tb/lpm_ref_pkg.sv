@@ -296,10 +296,16 @@ package lpm_ref_pkg;
         length_count[length] = 0;
     endfunction
 
+    // Copied word by word, because Verilator expands a whole-array assignment
+    // into one statement per element and the build then takes minutes.
     function void copy_from(lpm_route_table other);
-      word_a       = other.word_a;
-      word_b       = other.word_b;
-      length_count = other.length_count;
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int index = 0; index < WORDS; index++) begin
+          word_a[bank][index] = other.word_a[bank][index];
+          word_b[bank][index] = other.word_b[bank][index];
+        end
+      for (int length = 0; length <= MAX_LENGTH; length++)
+        length_count[length] = other.length_count[length];
     endfunction
 
     // Returns 0 to 3 for (A, entry 0), (A, entry 1), (B, entry 0), (B, entry 1), else -1.

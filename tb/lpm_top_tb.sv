@@ -8,6 +8,7 @@ module lpm_top_tb;
   localparam int QUIET_CYCLE  = LAST_RESULT_CYCLE + 2;   // first edge after F that samples no result
   localparam int READY_CYCLE  = FIRST_ACCEPT_CYCLE;      // an update is accepted from cycle E + 263
   localparam int ENTRIES_MIN  = 8;
+  localparam int LANE_ENTRIES = 20;                      // PENDING_ENTRIES of the lanes as built
   localparam int ACK_BOUND    = 8400;                    // lane invalidation bound plus the sequencer
   localparam int RING_QUIET   = 5;                       // ring_out_valid low after the fourth edge
   localparam int RING_OPEN    = 4;
@@ -17,6 +18,7 @@ module lpm_top_tb;
   localparam int EXPECT_ANY  = 0;
   localparam int EXPECT_HIT  = 1;
   localparam int EXPECT_MISS = 2;
+  localparam int EXPECT_TRACKED = 3;
 
   // RUN SELECTION
   string test_name = "workload";
@@ -163,6 +165,18 @@ module lpm_top_tb;
 
   function automatic logic [43:0] ip_key(logic [11:0] vrf, int a, int b, int c, int d);
     return {vrf, ip(a, b, c, d)};
+  endfunction
+
+  function automatic logic [7:0] cache_set(logic [43:0] key);
+    return key[7:0] ^ key[15:8] ^ key[23:16] ^ key[31:24] ^ key[39:32] ^ {4'd0, key[43:40]};
+  endfunction
+
+  // The last byte is chosen to place the key in the given cache set.
+  function automatic logic [43:0] key_in_set(logic [11:0] vrf, int a, int b, int c, logic [7:0] set);
+    logic [43:0] key;
+    key = ip_key(vrf, a, b, c, 0);
+    key[7:0] = cache_set(key) ^ set;
+    return key;
   endfunction
 
   // TABLE VERSIONS
@@ -463,6 +477,8 @@ module lpm_top_tb;
                        tag_load[lane][tag]));
       if (tag_expect[lane][tag] == EXPECT_HIT)
         fail($sformatf("lane %0d key %h untracked, expected a cache hit", lane, key));
+      if (tag_expect[lane][tag] == EXPECT_TRACKED)
+        fail($sformatf("lane %0d key %h untracked, expected a free pending entry or a merge", lane, key));
       if (resubmit_untracked)
         lane_queue[lane].push_front('{key: key, gap: 0, at_edge: 0, expectation: tag_expect[lane][tag],
                                        exact: tag_exact[lane][tag], result: tag_result[lane][tag]});
@@ -1363,9 +1379,41 @@ module lpm_top_tb;
     return {MISS_VRF, first, 8'(lane), 16'(index)};
   endfunction
 
+  // STALE FILLS AT A NEW LENGTH
+  // Each round floods every lane with new keys under 72.0.0.0/8, spread over sets 0 to 7, and
+  // inserts a /16 over them part way through. Searches that start before the bitmap change skip
+  // length 16 and give the /8, so the lanes must drop those fills and send the misses again, and
+  // drop queued writes of them. The update comes 5 cycles later in each round, so that the
+  // broadcast meets other entries. After the acknowledge every key must give the /16.
+  localparam logic [11:0] STALE_VRF  = 12'h2A2;
+  localparam int          STALE_KEYS = 96;
+
+  function automatic logic [43:0] stale_key(int round, int index);
+    return key_in_set(STALE_VRF, 72, round, index, 8'(index % 8));
+  endfunction
+
+  task automatic stale_fill_rounds(int rounds);
+    apply_update(OP_INSERT, 8, STALE_VRF, ip(72, 0, 0, 0), 16'h7208);
+    resubmit_untracked = 1'b1;
+    for (int round = 0; round < rounds; round++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        for (int index = 0; index < STALE_KEYS; index++)
+          lookup(lane, stale_key(round, index), 0);
+      wait_cycles(10 + 5 * round);
+      apply_update(OP_INSERT, 16, STALE_VRF, ip(72, round, 0, 0), 16'h7300 + 16'(round));
+      drain();
+      for (int lane = 0; lane < LANES; lane++)
+        for (int index = 0; index < STALE_KEYS; index++)
+          lookup(lane, stale_key(round, index), 0);
+      drain();
+      apply_update(OP_DELETE, 16, STALE_VRF, ip(72, round, 0, 0));
+    end
+    resubmit_untracked = 1'b0;
+  endtask
+
   task automatic run_misses();
     real misses_per_cycle;
-    max_cycles = 30000;
+    max_cycles = 50000;
     start_run();
     send_update(OP_INSERT, 8, MISS_VRF, ip(20, 0, 0, 0), 16'h0814);
     send_update(OP_INSERT, 7, MISS_VRF, ip(22, 0, 0, 0), 16'h0716);
@@ -1389,6 +1437,9 @@ module lpm_top_tb;
     if (misses_per_cycle < 0.9)
       fail($sformatf("miss throughput %0.3f per cycle, below 0.9", misses_per_cycle));
     drain();
+    check_event_counters(1'b1);
+    resubmit_untracked = 1'b0;
+    stale_fill_rounds(6);
     end_run();
   endtask
 
@@ -1554,7 +1605,8 @@ module lpm_top_tb;
     // a full bucket, and one length crowded into three words until inserts are refused
     replay_case("tests/cases/full_bucket.hex", records);
     replay_case("tests/cases/shared_words.hex", records);
-    check_route_counters(20, 24);
+    replay_case("tests/cases/paired_words.hex", records);
+    check_route_counters(20, 25);
     end_run();
   endtask
 
@@ -1562,6 +1614,7 @@ module lpm_top_tb;
   localparam logic [11:0] HOST_VRF   = 12'h606;
   localparam logic [11:0] EDGE_VRF   = 12'h607;
   localparam logic [11:0] NOWAY_VRF  = 12'h608;
+  localparam logic [11:0] MASK_VRF   = 12'h609;
 
   task automatic lookup_all_lanes(logic [43:0] key, int expectation = EXPECT_ANY);
     for (int lane = 0; lane < LANES; lane++)
@@ -1619,6 +1672,16 @@ module lpm_top_tb;
     lookup_all_lanes(ip_key(EDGE_VRF, 0, 0, 0, 0));
     drain();
 
+    // Bank 2 probes lengths 2, 6 and so on to 30. Destination bits 6 to 13 are set in these
+    // keys, so its mask must drop all of them for length 18 and keep them for length 26.
+    apply_update(OP_INSERT, 18, MASK_VRF, ip(62, 1, 0, 0), 16'h6218);
+    apply_update(OP_INSERT, 26, MASK_VRF, ip(62, 1, 63, 192), 16'h6226);
+    lookup_all_lanes(ip_key(MASK_VRF, 62, 1, 63, 193));
+    lookup_all_lanes(ip_key(MASK_VRF, 62, 1, 63, 65));
+    lookup_all_lanes(ip_key(MASK_VRF, 62, 1, 62, 200));
+    lookup_all_lanes(ip_key(MASK_VRF, 62, 1, 1, 1));
+    drain();
+
     // each illegal op code and length leaves the table and counters as they were
     send_update(2'd0, 16, HOST_VRF, ip(60, 1, 0, 0), 16'h6666);
     send_update(2'd3, 16, HOST_VRF, ip(60, 1, 0, 0), 16'h6666);
@@ -1673,7 +1736,23 @@ module lpm_top_tb;
   // Keys covered only by the default route take five passes. Every lane sends new keys at full
   // rate while updates hold the engine. Every key is tracked exactly once in the end.
   localparam logic [11:0] HOLD_VRF  = 12'h707;
+  localparam logic [11:0] EMPTY_HOLD_VRF = 12'h70A;
   localparam int          HOLD_KEYS = 260;
+
+  // Keys under the default route of HOLD_VRF, or with no route at all, take six passes once the
+  // hold run's routes are in, so every lane holds all its pending entries at once. The first key
+  // is looked up twice, which puts the waiter of entry N in slot N + 1. Every lookup must be
+  // tracked, and the later lookups of the same keys must merge or hit.
+  task automatic pending_capacity(logic [11:0] vrf, int round);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lookup(lane, ip_key(vrf, 74, lane, round, 0), 0, EXPECT_TRACKED);
+      for (int index = 0; index < LANE_ENTRIES; index++)
+        lookup(lane, ip_key(vrf, 74, lane, round, index), 0, EXPECT_TRACKED);
+      for (int index = 1; index < LANE_ENTRIES - 1; index++)
+        lookup(lane, ip_key(vrf, 74, lane, round, index), 0, EXPECT_TRACKED);
+    end
+    drain();
+  endtask
 
   task automatic run_hold();
     max_cycles = 50000;
@@ -1698,7 +1777,46 @@ module lpm_top_tb;
     send_update(OP_INSERT, 12, HOLD_VRF, ip(71, 0, 0, 0), 16'h7112);
     for (int i = 0; i < 6; i++)
       send_update(OP_DELETE, 20 + i, HOLD_VRF, ip(71, 1, 0, 0));
+    drain();
+    check_event_counters(1'b1);
+
+    // A no-route answer is not cached, so its entry is freed as soon as its waiters leave. The
+    // second round then needs every entry again, and its keys have a route, so each lane sends
+    // exactly one miss per key.
+    resubmit_untracked = 1'b0;
+    pending_capacity(EMPTY_HOLD_VRF, 0);
+    check_event_counters(1'b1);
+    pending_capacity(HOLD_VRF, 1);
+    for (int lane = 0; lane < LANES; lane++)
+      expect_miss[lane] = LANE_ENTRIES;
     end_run();
+  endtask
+
+  // VICTIM WAYS
+  // Four new keys of one set fill its four ways in turn, because each takes the first invalid
+  // way. Every later key replaces the way under the lane's round-robin pointer, which is 0 after
+  // reset, so exactly the last four keys hit.
+  localparam logic [7:0] VICTIM_SET = 8'h3C;
+
+  task automatic victim_ways(logic [11:0] vrf);
+    logic [43:0] keys [9];
+    for (int k = 0; k < 9; k++)
+      keys[k] = key_in_set(vrf, 80, 2, k, VICTIM_SET);
+    for (int k = 0; k < 9; k++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        lookup(lane, keys[k], 0, EXPECT_MISS);
+      drain();
+      wait_cycles(12);
+      for (int held = (k < 4 ? 0 : k - 3); held <= k; held++)
+        for (int lane = 0; lane < LANES; lane++)
+          lookup(lane, keys[held], 0, EXPECT_HIT);
+      drain();
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_miss[lane] = 9;
+      expect_merge[lane] = 0;
+    end
+    check_event_counters(1'b1);
   endtask
 
   // ONE NEW KEY LOOKED UP AGAIN 1 TO 4 CYCLES LATER
@@ -1716,6 +1834,7 @@ module lpm_top_tb;
     send_update(OP_INSERT, 24, MERGE_VRF, ip(80, 1, 1, 0), 16'h8002);
     wait_updates();
     check_event_counters(1'b1);
+    victim_ways(MERGE_VRF);
 
     // Every group is one new key, looked up 2 to 4 times with a fixed spacing of 1 to 4 cycles.
     start = cycle + 10;
