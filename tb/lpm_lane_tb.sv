@@ -6,10 +6,8 @@ module lpm_lane_tb;
   localparam int OPEN_CYCLE   = 260;   // first lookup accepted, after the edge sampling rst_n high
   localparam int CREDITS      = 8;
   localparam int INV_BOUND    = 8300;
-  localparam int ENTRIES_MIN  = 8;
-  localparam int ENTRIES_MAX  = 24;
-  localparam int WAITERS_MIN  = 2 * ENTRIES_MIN;
-  localparam int WAITERS_MAX  = 2 * ENTRIES_MAX;
+  localparam int ENTRIES      = 20;    // pending entries per lane
+  localparam int WAITERS      = 2 * ENTRIES;
   localparam int STALE_MARGIN = 10;    // invalidation at the pin to its entries being marked
 
   typedef enum int {
@@ -233,6 +231,7 @@ module lpm_lane_tb;
   logic [11:0] last_inv_vrf;
   logic [31:0] last_inv_prefix;
   int          last_inv_length;
+  int          last_old_hit = -100000;   // presented cycle of the last hit on a way being cleared
 
   // COUNTS SINCE THE LAST RESET
   int accepted;
@@ -356,6 +355,10 @@ module lpm_lane_tb;
       untracked_results++;
     if (fixed && lk_res_hit)
       fixed_hit_results++;
+    if (inv_outstanding && fixed && lk_res_hit
+        && covers(last_inv_vrf, last_inv_prefix, last_inv_length, tag_key[tag])
+        && current_answer(tag_key[tag]) != {1'b1, lk_res_next_hop})
+      last_old_hit = tag_presented[tag];
   endfunction
 
   function automatic void take_lookup();
@@ -419,6 +422,11 @@ module lpm_lane_tb;
       fail("inv_done without an invalidation");
       return;
     end
+    // The way read by the last old hit is cleared no earlier than 2 cycles after that lookup
+    // was presented, and inv_done comes at least 6 cycles after the write.
+    if (cycle < last_old_hit + 8)
+      fail($sformatf("inv_done %0d cycles after a lookup that hit a way being cleared",
+                     cycle - last_old_hit));
     latency = cycle - inv_edge;
     if (latency > inv_latency_max)
       inv_latency_max = latency;
@@ -427,6 +435,7 @@ module lpm_lane_tb;
   endfunction
 
   function automatic void take_inv();
+    last_old_hit    = -100000;
     last_inv_edge   = cycle;
     last_inv_vrf    = inv_vrf;
     last_inv_prefix = inv_prefix;
@@ -833,7 +842,12 @@ module lpm_lane_tb;
 
   // KEYS
   // VRF 1 holds nested routes, VRF 2 a few wide ones, VRF 3 none.
+  bit routes_loaded = 1'b0;
+
   function automatic void standard_routes();
+    if (routes_loaded)
+      return;
+    routes_loaded = 1'b1;
     initial_route(12'h001, 32'h0000_0000, 0, 16'h1000);
     initial_route(12'h001, 32'h0A00_0000, 8, 16'h1008);
     initial_route(12'h001, 32'h0A01_0000, 16, 16'h1016);
@@ -1005,6 +1019,7 @@ module lpm_lane_tb;
       fail($sformatf("%0d hits at the hit latency, expected 84", fixed_hit_results));
     if (events_fill_drop != 0)
       fail("fill writes dropped with an idle pipe");
+    probe_entries();
     check_counts(1'b1);
   endtask
 
@@ -1044,8 +1059,8 @@ module lpm_lane_tb;
       end
     end
     $display("pending entries in use: %0d", tracked);
-    if (tracked < ENTRIES_MIN || tracked > ENTRIES_MAX)
-      fail($sformatf("%0d lookups tracked before untracked ones", tracked));
+    if (tracked != ENTRIES)
+      fail($sformatf("%0d lookups tracked before untracked ones, expected %0d", tracked, ENTRIES));
     if (misses_received != tracked)
       fail($sformatf("%0d misses sent for %0d tracked lookups", misses_received, tracked));
 
@@ -1089,8 +1104,8 @@ module lpm_lane_tb;
       end
     end
     $display("waiters tracked for one key: %0d", tracked);
-    if (tracked < WAITERS_MIN || tracked > WAITERS_MAX)
-      fail($sformatf("%0d waiters tracked for one key", tracked));
+    if (tracked != WAITERS)
+      fail($sformatf("%0d waiters tracked for one key, expected %0d", tracked, WAITERS));
     release_all();
     wait_drained();
     for (int i = 0; i < 60; i++)
@@ -1219,6 +1234,37 @@ module lpm_lane_tb;
       answer = versions[table_version].expected_result(target);
       expect_result(number, 1'b1, answer[15:0], "invalidated key after its queued write");
     end
+
+    // a fill write made between a miss's read and its decision takes the way it wrote
+    // Set 0 holds two ways. B's write waits for the idle slot after A, so it lands in A's L3
+    // cycle and A must choose way 3.
+    for (int offset = 0; offset < 7; offset++) begin
+      logic [43:0] ways [4];
+      int          start;
+      reset_lane(8);
+      for (int i = 0; i < 4; i++)
+        ways[i] = set_zero_key(100 + 4 * offset + i);
+      for (int i = 0; i < 2; i++) begin
+        lookup(ways[i], EXPECT_MISS);
+        wait_drained();
+      end
+      hold_new_misses = 1'b1;
+      lookup(ways[2], EXPECT_MISS);
+      wait_miss_of(ways[2], 1);
+      hold_new_misses = 1'b0;
+      while ((cycle + 1) % 8 != 1)
+        step();
+      start = cycle + 1;
+      release_key(ways[2], start + offset);
+      for (int i = 0; i < 6; i++)
+        lookup(ways[i % 2], EXPECT_HIT);
+      lookup(ways[3], EXPECT_MISS);
+      wait_drained();
+      for (int i = 0; i < 4; i++)
+        lookup(ways[i], EXPECT_HIT);
+      wait_drained();
+    end
+    probe_entries();
     check_counts(1'b0);
   endtask
 
@@ -1380,6 +1426,269 @@ module lpm_lane_tb;
     $display("waiters of the filled stale entry: %0d old, %0d new", old_results, new_results);
     if (new_results == 0)
       fail("no waiter was still waiting at the invalidation");
+    probe_entries();
+    check_counts(1'b0);
+  endtask
+
+  // CAPACITY PROBES
+  int probe_counter = 5000;
+
+  function automatic int next_probe();
+    probe_counter++;
+    return probe_counter;
+  endfunction
+
+  task automatic wait_misses_out(int count, int limit = 400);
+    int start;
+    start = cycle;
+    while (outstanding_misses() < count) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d misses outstanding, expected %0d", outstanding_misses(), count));
+        return;
+      end
+      step();
+    end
+  endtask
+
+  // Keeps one idle cycle in eight while the scenario presents lookups back to back.
+  task automatic lookup_paced(logic [43:0] key, expect_t expectation);
+    if ((cycle + 1) % 8 == 0)
+      step();
+    lookup(key, expectation);
+  endtask
+
+  task automatic settle();
+    wait_drained();
+    idle(16);
+    while ((cycle + 1) % 8 != 1)
+      step();
+  endtask
+
+  // A leaked entry shows as an early untracked result.
+  task automatic probe_entries();
+    settle();
+    hold_new_misses = 1'b1;
+    for (int i = 0; i <= ENTRIES; i++)
+      lookup_paced(key_no_route(next_probe()), i < ENTRIES ? EXPECT_MISS : EXPECT_UNTRACKED);
+    wait_misses_out(ENTRIES);
+    release_all();
+    wait_drained();
+  endtask
+
+  // Entry e holds slot e and slot 20 + (e - rotation) mod 20. The fills come in falling
+  // entry order, spaced so that each pair leaves alone, or in rising order back to back.
+  task automatic probe_waiters(int rotation, bit spaced);
+    logic [43:0] keys [ENTRIES];
+    settle();
+    for (int e = 0; e < ENTRIES; e++)
+      keys[e] = key_no_route(next_probe());
+    hold_new_misses = 1'b1;
+    for (int i = 0; i < WAITERS; i++)
+      lookup_paced(keys[(i + rotation * (i / ENTRIES)) % ENTRIES], EXPECT_MISS);
+    lookup_paced(keys[rotation], EXPECT_UNTRACKED);
+    wait_misses_out(ENTRIES);
+    hold_new_misses = 1'b0;
+    for (int e = 0; e < ENTRIES; e++)
+      if (spaced)
+        release_key(keys[ENTRIES - 1 - e], cycle + 2 + 8 * e);
+      else
+        release_key(keys[e], cycle + 2 + e);
+    wait_drained();
+  endtask
+
+  // CAPACITY RUN
+  task automatic test_capacity();
+    logic [43:0] hits [4];
+    logic [43:0] keys [4];
+    logic [43:0] fillers [$];
+    logic [43:0] key;
+    logic [43:0] parked;
+    logic [15:0] hop;
+    int          start;
+
+    standard_routes();
+    reset_lane(8);
+    probe_entries();
+    probe_entries();
+
+    // every entry paired with every upper waiter slot
+    for (int rotation = 0; rotation < ENTRIES; rotation++) begin
+      probe_waiters(rotation, 1'b1);
+      probe_waiters(rotation, 1'b0);
+    end
+    probe_entries();
+
+    // an entry is held while its cache write waits behind three others
+    hits[0] = make_key(12'h001, 32'h0A01_0203);
+    hits[1] = make_key(12'h002, 32'hC0A8_0701);
+    hits[2] = make_key(12'hABC, 32'h0102_0304);
+    hits[3] = make_key(12'h001, 32'hAC11_0001);
+    for (int i = 0; i < 4; i++)
+      lookup(hits[i], EXPECT_MISS);
+    wait_drained();
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      settle();
+      fillers.delete();
+      hold_new_misses = 1'b1;
+      for (int i = 0; i < entry; i++) begin
+        fillers.push_back(i >= entry - 3 && entry >= 4 ? key16(next_probe())
+                                                       : key_no_route(next_probe()));
+        lookup_paced(fillers[i], EXPECT_MISS);
+      end
+      key = key16(next_probe());
+      lookup_paced(key, EXPECT_MISS);
+      if (entry >= 4) begin
+        parked = fillers[0];
+        for (int i = 0; i < 3; i++)
+          keys[i] = fillers[entry - 3 + i];
+      end
+      else begin
+        for (int i = 0; i < 3; i++) begin
+          keys[i] = key16(next_probe());
+          lookup_paced(keys[i], EXPECT_MISS);
+        end
+        parked = key_no_route(next_probe());
+        lookup_paced(parked, EXPECT_MISS);
+      end
+      wait_misses_out(entry >= 4 ? entry + 1 : entry + 5);
+      while ((cycle + 1) % 8 != 1)
+        step();
+      start = cycle + 1;
+      for (int i = 0; i < 3; i++)
+        release_key(keys[i], start + i);
+      release_key(key, start + 3);
+      // merges into the parked entry keep the pipe busy without taking the result port
+      while (cycle + 1 < start + 36) begin
+        if ((cycle + 1) % 8 == 0)
+          step();
+        else if (cycle + 1 < start + 10)
+          lookup(parked, EXPECT_MISS);
+        else if ((cycle + 1 - start) % 5 == 2)
+          lookup(key, EXPECT_TRACKED);
+        else
+          lookup(hits[(cycle + 1) % 4], EXPECT_ANY);
+      end
+      release_all();
+      wait_drained();
+      expect_misses(key, 1, 1);
+    end
+    probe_entries();
+
+    // pending entries inside and just outside an invalidated prefix
+    for (int round = 0; round < 4; round++) begin
+      logic [43:0] pending [ENTRIES];
+      bit          covered [ENTRIES];
+      int          length;
+      settle();
+      hold_new_misses = 1'b1;
+      for (int e = 0; e < ENTRIES; e++) begin
+        covered[e] = round == 0 || (e + round) % 2 == 0;
+        case (round)
+          0, 1:    pending[e] = make_key(12'h001, {covered[e] ? 8'h0A : 8'h4A, 8'h01,
+                                                   8'(40 + 4 * round + e / 8), 8'(e * 9)});
+          default: pending[e] = make_key(12'h001, {16'h0A01, covered[e] ? 8'h14 : 8'h34,
+                                                   8'(round * 40 + e)});
+        endcase
+        lookup_paced(pending[e], EXPECT_MISS);
+      end
+      wait_misses_out(ENTRIES);
+      length = round < 2 ? 17 : 19;
+      update_route(1'b0, 12'h001, 32'h0A01_0000, length, new_next_hop());
+      wait_inv_done();
+      release_all();
+      wait_drained();
+      for (int e = 0; e < ENTRIES; e++)
+        expect_misses(pending[e], covered[e] ? 2 : 1, covered[e] ? 2 : 1);
+    end
+    probe_entries();
+    check_counts(1'b0);
+  endtask
+
+  // SCAN RUN
+  task automatic test_scan();
+    logic [43:0] last_key;
+    logic [43:0] key;
+    int          start;
+
+    standard_routes();
+    reset_lane(8);
+
+    // a way in set 255 is the last write, and lookups read it until the write
+    last_key = make_key(12'h001, 32'h0A01_03F6);
+    lookup(last_key, EXPECT_MISS);
+    wait_drained();
+    lookup(last_key, EXPECT_HIT);
+    wait_drained();
+    background_keys.delete();
+    background_keys.push_back(last_key);
+    fresh_percent = 0;
+    background    = 1;
+    idle(16);
+    update_route(1'b0, 12'h001, last_key[31:0], 32, new_next_hop());
+    wait_inv_done();
+    idle(12);
+    background = 0;
+    wait_drained();
+    probe_entries();
+
+    // fill writes get their turn while a scan runs
+    background_keys.delete();
+    for (int i = 0; i < 4; i++) begin
+      key = key_vrf2(3000 + i);
+      lookup(key, EXPECT_MISS);
+      background_keys.push_back(key);
+    end
+    wait_drained();
+    fill_delay_min = 6;
+    fill_delay_max = 6;
+    background     = 1;
+    idle(16);
+    update_route(1'b0, 12'h001, 32'h0A01_0300, 24, new_next_hop());
+    start = inv_edge;
+    for (int i = 0; i < 6; i++) begin
+      while (cycle + 1 < start + 150 + 250 * i || (cycle + 1) % 8 == 0)
+        step();
+      key = key_vrf2(3100 + i);
+      lookup(key, EXPECT_MISS);
+      idle(72);
+      while ((cycle + 1) % 8 == 0)
+        step();
+      lookup(key, EXPECT_HIT);
+    end
+    if (!inv_outstanding)
+      fail("scan finished before the fill writes were checked");
+    wait_inv_done();
+    background = 0;
+    wait_drained();
+    probe_entries();
+
+    // every set has a way to clear, and fill writes contend for every idle slot
+    reset_lane(8);
+    fill_delay_min = 4;
+    fill_delay_max = 12;
+    for (int round = 0; round < 2; round++) begin
+      for (int y = 0; y < 256; y++) begin
+        lookup_paced(make_key(12'h001, {24'h0A01_03, 8'(y)}), EXPECT_ANY);
+        if (y % 14 == 13)
+          wait_drained();
+      end
+      wait_drained();
+    end
+    background_keys.delete();
+    for (int i = 0; i < 3000; i++)
+      background_keys.push_back(key_vrf2(4000 + i));
+    background = 1;
+    idle(200);
+    inv_latency_max = 0;
+    update_route(1'b0, 12'h001, 32'h0A01_0300, 24, new_next_hop());
+    wait_inv_done();
+    background = 0;
+    wait_drained();
+    $display("scan with every set to clear: %0d cycles, fill writes dropped %0d", inv_latency_max,
+             events_fill_drop);
+    if (events_fill_drop == 0)
+      fail("fill writes never contended with the scan");
+    probe_entries();
     check_counts(1'b0);
   endtask
 
@@ -1624,6 +1933,7 @@ module lpm_lane_tb;
     wait (started);
     if (test_name == "untracked") begin
       test_untracked();
+      test_capacity();
       end_run();
     end
   end
@@ -1640,6 +1950,7 @@ module lpm_lane_tb;
     wait (started);
     if (test_name == "invalidation") begin
       test_invalidation();
+      test_scan();
       end_run();
     end
   end
