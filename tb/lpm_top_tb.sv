@@ -1446,11 +1446,57 @@ module lpm_top_tb;
   // UPDATES RACING MISSES, AND FILL WRITES QUEUED AT AN INVALIDATION
   localparam logic [11:0] RACE_VRF = 12'h404;
 
+  // Every pending entry in turn, on all lanes. The lookups ahead of the key hold the lower
+  // entries, and the last three are in the key's /29, so their cache writes queue ahead of its
+  // write. The key's old fill then arrives shortly before the broadcast while its write is still
+  // queued. The key is in set 0, which the scan reads first, so a write that is not dropped lands
+  // behind the scan and the key hits the old next hop after the acknowledge.
+  task automatic race_every_entry();
+    logic [43:0] warm [$];
+    for (int index = 0; index < 8; index++)
+      warm.push_back(ip_key(RACE_VRF, 42, 0, 0, index));
+
+    // a host route keeps length 32 populated, so every /29 is found in the first pass
+    send_update(OP_INSERT, 32, RACE_VRF, ip(41, 0, 0, 1), 16'h4132);
+    for (int entry = 0; entry < LANE_ENTRIES; entry++)
+      send_update(OP_INSERT, 29, RACE_VRF, key_destination(key_in_set(RACE_VRF, 40, 1, 32 + entry, 8'd0)),
+                  16'h4500 + 16'(entry));
+    wait_updates();
+
+    for (int entry = 0; entry < LANE_ENTRIES; entry++) begin
+      logic [43:0] key;
+      int          delay;
+      key = key_in_set(RACE_VRF, 40, 1, 32 + entry, 8'd0);
+
+      // Each entry ahead delays the key's fill by about 12 cycles. Below entry 3 fewer writes
+      // queue ahead of the key's write, so the update comes later. Entries 0 and 1 write too
+      // soon to be caught queued, and only check that the lookups see the new route.
+      delay = 12 * entry + (entry < 3 ? -2 : -7);
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int i = 0; i < entry; i++)
+          if (i < entry - 3)
+            lookup(lane, ip_key(EMPTY_VRF, 44, entry, lane, i), 0);
+          else
+            lookup(lane, key ^ 44'(entry - i), 0);
+        lookup(lane, key, 0);
+        for (int i = 0; i < delay + 32; i++)
+          lookup(lane, warm[pick(0, 7)], 0);
+      end
+      wait_cycles(delay);
+      send_update(OP_INSERT, 29, RACE_VRF, key_destination(key), 16'h4600 + 16'(entry));
+      wait_updates();
+      for (int lane = 0; lane < LANES; lane++)
+        for (int i = 0; i < 4; i++)
+          lookup(lane, key ^ 44'(i), 1);
+      drain();
+    end
+  endtask
+
   task automatic run_race();
     logic [43:0] pool [$];
     logic [43:0] warm [$];
     int          lengths [7] = '{0, 8, 16, 24, 25, 30, 32};
-    max_cycles = 60000;
+    max_cycles = 100000;
     start_run();
     send_update(OP_INSERT, 8, RACE_VRF, ip(40, 0, 0, 0), 16'h4000);
     send_update(OP_INSERT, 16, RACE_VRF, ip(40, 1, 0, 0), 16'h4001);
@@ -1537,6 +1583,7 @@ module lpm_top_tb;
           lookup(lane, fresh[i], 1);
       drain();
     end
+    race_every_entry();
     end_run();
   endtask
 
