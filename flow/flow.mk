@@ -16,14 +16,23 @@ global-place-%:
 place-%:
 	$(FLOW_MAKE) LEVEL=$* place record
 
+scan-stitch-%:
+	$(FLOW_MAKE) LEVEL=$* scan_stitch
+
+cts-%:
+	$(FLOW_MAKE) LEVEL=$* cts
+
+route-%:
+	$(FLOW_MAKE) LEVEL=$* route route_record
+
 abstract-%:
 	$(FLOW_MAKE) LEVEL=$* abstract
 
 check-floorplan-%:
 	python3 scripts/check_floorplan.py $* build/$*/placed.odb
 
-# The top places its partitions from their abstracts and timing models.
-floorplan-lpm_top global-place-lpm_top place-lpm_top: abstract-lpm_lane abstract-lpm_engine
+# The top places and routes its partitions from their routed abstracts and timing models.
+floorplan-lpm_top global-place-lpm_top place-lpm_top scan-stitch-lpm_top cts-lpm_top route-lpm_top: abstract-lpm_lane abstract-lpm_engine
 
 # CONTINUOUS INTEGRATION
 # The lane through global placement. Each stage stops on a constraint that matches nothing, an unconstrained

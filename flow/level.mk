@@ -15,7 +15,7 @@ SCRIPTS := $(PROJECT_ROOT)/flow/scripts
 ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/$(LEVEL)/base
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place global_place abstract record FORCE
+.PHONY: synth floorplan place global_place scan_stitch cts global_route route abstract record route_record FORCE
 
 # LIBRARIES
 # Yosys maps plain flops to DFFHQx4, which has no scan twin, so it is barred here and on every later stage.
@@ -33,7 +33,9 @@ export STAGE_LEFS += $(foreach b,$(BLOCK_NAMES),$(PROJECT_ROOT)/build/$(b)/abstr
 export SLOW_LIBS += $(foreach b,$(BLOCK_NAMES),$(PROJECT_ROOT)/build/$(b)/abstract/$(b)_slow.lib)
 export TYPICAL_LIBS += $(foreach b,$(BLOCK_NAMES),$(PROJECT_ROOT)/build/$(b)/abstract/$(b)_typical.lib)
 export FAST_LIBS += $(foreach b,$(BLOCK_NAMES),$(PROJECT_ROOT)/build/$(b)/abstract/$(b)_fast.lib)
-BLOCK_VIEWS := $(foreach b,$(BLOCK_NAMES),$(PROJECT_ROOT)/build/$(b)/abstract/$(b).lef $(PROJECT_ROOT)/build/$(b)/abstract/$(b)_slow.lib)
+STREAM_GDS := $(foreach b,$(BLOCK_NAMES),$(PROJECT_ROOT)/build/$(b)/final.gds)
+BLOCK_VIEWS := $(foreach b,$(BLOCK_NAMES),$(PROJECT_ROOT)/build/$(b)/abstract/$(b).lef $(PROJECT_ROOT)/build/$(b)/abstract/$(b)_slow.lib \
+                                   $(PROJECT_ROOT)/build/$(b)/abstract/$(b)_fast.lib)
 endif
 
 # STAGE INPUTS
@@ -45,6 +47,9 @@ FLOORPLAN_VARS := CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CHANNEL_WIDTH M
                   TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL STAGE_LEFS
 PLACE_VARS := PLACE_DENSITY STAGE_DONT_USE SLOW_LIBS UNTIMED_ENDPOINTS
 REPAIR_VARS := READ_STAGE_SLACK
+CTS_VARS := FAST_LIBS CLOCK_BUFFER CLOCK_ROOT_BUFFER CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_LEAF_SPAN CLOCK_LEAF_BUFFER CLOCK_INSERTION SETUP_MARGIN HOLD_MARGIN
+ROUTE_VARS := FILL_CELLS
+STREAM_VARS := GDS_FILES STREAM_GDS
 
 define stamp
 	@mkdir -p $(dir $@)
@@ -72,7 +77,22 @@ $(STAMPS)/global_place: $(STAMPS)/pdn FORCE
 $(STAMPS)/place: $(STAMPS)/global_place FORCE
 	$(call stamp,$(SCRIPTS)/place.tcl,$(REPAIR_VARS),$<)
 
-$(STAMPS)/abstract: $(STAMPS)/place FORCE
+$(STAMPS)/scan_stitch: $(STAMPS)/place FORCE
+	$(call stamp,$(SCRIPTS)/scan_stitch.tcl,,$<)
+
+$(STAMPS)/cts: $(STAMPS)/scan_stitch FORCE
+	$(call stamp,$(SCRIPTS)/cts.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/reports.tcl $(FUNC_SDC),$(CTS_VARS),$<)
+
+$(STAMPS)/global_route: $(STAMPS)/cts FORCE
+	$(call stamp,$(SCRIPTS)/global_route.tcl,ROUTE_ADJUSTMENT,$<)
+
+$(STAMPS)/route: $(STAMPS)/global_route FORCE
+	$(call stamp,$(SCRIPTS)/route.tcl,$(ROUTE_VARS),$<)
+
+$(STAMPS)/stream: $(STAMPS)/route FORCE
+	$(call stamp,$(SCRIPTS)/stream.py $(STREAM_GDS),$(STREAM_VARS),$<)
+
+$(STAMPS)/abstract: $(STAMPS)/route FORCE
 	$(call stamp,$(SCRIPTS)/abstract.tcl $(SCRIPTS)/timing_model.tcl,,$<)
 
 # SYNTHESIS
@@ -96,6 +116,10 @@ run_stage = mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports && cd $(BUILD_DIR) &
 floorplan: $(BUILD_DIR)/pdn.odb
 global_place: $(BUILD_DIR)/global_place.odb
 place: $(BUILD_DIR)/placed.odb
+scan_stitch: $(BUILD_DIR)/stitched.odb
+cts: $(BUILD_DIR)/cts.odb
+global_route: $(BUILD_DIR)/global_route.odb
+route: $(BUILD_DIR)/final.gds
 abstract: $(BUILD_DIR)/abstract/$(LEVEL).lef
 
 $(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan
@@ -113,7 +137,25 @@ $(BUILD_DIR)/global_place.odb: $(STAMPS)/global_place | $(BUILD_DIR)/pdn.odb
 $(BUILD_DIR)/placed.odb: $(STAMPS)/place | $(BUILD_DIR)/global_place.odb
 	$(call run_stage,place)
 
-$(BUILD_DIR)/abstract/$(LEVEL).lef: $(STAMPS)/abstract | $(BUILD_DIR)/placed.odb
+$(BUILD_DIR)/stitched.odb: $(STAMPS)/scan_stitch | $(BUILD_DIR)/placed.odb
+	$(call run_stage,scan_stitch)
+
+$(BUILD_DIR)/cts.odb: $(STAMPS)/cts | $(BUILD_DIR)/stitched.odb
+	$(call run_stage,cts)
+
+$(BUILD_DIR)/global_route.odb: $(STAMPS)/global_route | $(BUILD_DIR)/cts.odb
+	$(call run_stage,global_route)
+
+$(BUILD_DIR)/final.odb: $(STAMPS)/route | $(BUILD_DIR)/global_route.odb
+	$(call run_stage,route)
+
+# KLayout reads the DEF with the stage's LEFs and puts the cells' own layouts under their instances.
+$(BUILD_DIR)/final.gds: $(STAMPS)/stream | $(BUILD_DIR)/final.odb
+	cd $(BUILD_DIR) && klayout -zz -rd design=$(DESIGN_NAME) -rd tech=$(KLAYOUT_TECH_FILE) \
+	  -rd lefs='$(STAGE_LEFS)' -rd cells='$(GDS_FILES) $(STREAM_GDS)' -rd in_def=final.def -rd out=final.gds \
+	  -r $(SCRIPTS)/stream.py > logs/stream.log 2>&1 || { tail -20 logs/stream.log; exit 1; }
+
+$(BUILD_DIR)/abstract/$(LEVEL).lef: $(STAMPS)/abstract | $(BUILD_DIR)/final.odb
 	$(call run_stage,abstract)
 	cd $(BUILD_DIR) && for corner in slow typical fast; do \
 	  CORNER_NAME=$$corner $(OPENROAD) $(SCRIPTS)/timing_model.tcl > logs/timing_model_$$corner.log 2>&1 \
@@ -126,3 +168,12 @@ record: $(BUILD_DIR)/placed.odb
 	cd $(BUILD_DIR)/reports && { cat place_summary.txt; echo; echo "Worst path"; echo; sed -n '1,/slack/p' place_paths.txt; \
 	  echo; echo "Worst path from an SRAM output"; echo; sed -n '1,/slack/p' place_macro_paths.txt; } > $(PROJECT_ROOT)/runs/$(LEVEL).place.txt
 	cp $(BUILD_DIR)/reports/placed.png $(PROJECT_ROOT)/runs/images/$(LEVEL).placed.png
+
+route_record: $(BUILD_DIR)/final.gds
+	mkdir -p $(PROJECT_ROOT)/runs/images
+	cd $(BUILD_DIR) && { cat reports/route_summary.txt; echo; echo "Global route"; echo; \
+	  sed -n '/Final congestion report/,/^Total/p' logs/global_route.log; echo; \
+	  echo "Clock skew"; echo; cat reports/route_skew.txt; echo; \
+	  echo "Worst paths"; echo; awk '/^(Startpoint|Endpoint|Path Type|Corner)/ {print} /slack \(/ {print; print ""}' reports/route_paths.txt; } \
+	  > $(PROJECT_ROOT)/runs/$(LEVEL).route.txt
+	cp $(BUILD_DIR)/reports/routed.png $(PROJECT_ROOT)/runs/images/$(LEVEL).routed.png

@@ -23,6 +23,17 @@ export LOGIC_MIN_WIDTH = 10.8
 export LOGIC_MIN_HEIGHT = 8.64
 export MAX_ROUTING_LAYER = M6
 
+# CLOCK TREE
+# The flops lie thinly along the SRAM row, so leaf buffers farther than this (um) from their flops are moved to
+# them, and wider groups of flops are split.
+export CLOCK_LEAF_SPAN = 24
+export CLOCK_LEAF_BUFFER = BUFx4_ASAP7_75t_L
+
+# ROUTING
+# With 25% of each layer held back, 40 global-route overflows remained where bank 0's read words turn into the
+# west column, at 41% usage over the whole partition.
+export ROUTE_ADJUSTMENT = 0.15
+
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export READ_STAGE_SLACK = 0

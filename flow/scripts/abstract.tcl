@@ -2,7 +2,7 @@ source $::env(PROJECT_ROOT)/flow/scripts/common.tcl
 
 # READ
 read_libraries
-read_db placed.odb
+read_db final.odb
 
 # ABSTRACT
 # Every layer that the partition uses is blocked whole, so the top routes over it on M7 only.

@@ -6,11 +6,14 @@ set libraries [dict get {slow SLOW_LIBS typical TYPICAL_LIBS fast FAST_LIBS} $co
 
 # READ
 read_libraries $libraries
-read_db placed.odb
+read_db final.odb
+read_spef final.spef
+
+# The port budgets follow the built tree. A load set after the parasitics is timed wrongly until they are read again.
 set ::timing_model_view 1
+set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
-set_layers
-estimate_parasitics -placement
+read_spef final.spef
 
 # TIMING MODEL
 write_timing_model -library_name ${design}_$corner -cell_name $design abstract/${design}_$corner.lib
