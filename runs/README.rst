@@ -16,10 +16,16 @@ L2     37d8946     lpm_lane    placement  0 (+72)   0       n/a     n/a       n/
 E1     37d8946     lpm_engine  placement  0 (+113)  0       n/a     n/a       n/a    1,292        engine_placement
 T1     (a)         lpm_top     placement  0 (+67)   0       n/a     n/a       n/a    2,161        top_placement
 T2     37d8946     lpm_top     placement  0 (+30)   0       n/a     n/a       n/a    2,135        top_placement
+L3     83065bc     lpm_lane    glob. rt.  0 (+18)   0       +3      0         n/a    3,033        partition_route
+E2     83065bc     lpm_engine  glob. rt.  0         0       -15     0         n/a    1,483        partition_route
 =====  ==========  ==========  =========  ========  ======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
 at 16, and is kept because it decided the parameter and the L3 margin.
+
+L3 and E2 are read at global route with the slow and fast corners together,
+clock trees built; hold is the worst at either corner. Detailed routing of
+both had not finished at this state.
 
 WNS is clipped at zero by the tools, so the worst slack follows in
 parentheses.

@@ -1,8 +1,9 @@
 Partition clock tree and routing
 ================================
 
-The lane and the engine were taken from placement to GDS with the stages
-``scan_stitch``, ``cts``, ``global_route`` and ``route``. Timing is read
+The lane and the engine are being taken from placement to GDS with the
+stages ``scan_stitch``, ``cts``, ``global_route`` and ``route``. Both reached
+global route with no overflow; detailed routing had not finished. Timing is read
 at the slow and fast corners together, with the functional constraints and
 ``scan_en`` left free, so that the shift paths between chained flops are
 repaired for hold as well. The SRAM delays come from a typical-only view
@@ -93,7 +94,7 @@ Detailed routing
 
 Detailed routing was still running when this record was written. Its first
 pass took 36 minutes on four threads for the lane and 17 for the engine, and
-left the usual count of markers for the later passes to clear:
+left these markers for the later passes to clear:
 
 =====================  ======  ======
 markers after pass 0   lane    engine
