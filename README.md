@@ -11,8 +11,8 @@ ASAP7 at 1.125 GHz (889 ps).
 ![Top level after placement](runs/images/lpm_top.placed.png)
 
 **Status: not signed off.** Every level is synthesized at full size and placed
-on its floorplan. Clock trees, routing, GDS and the full sign-off runs are not
-done yet. The figures below come from commit `COMMIT` (runs listed in
+on its floorplan, and the partitions have clock trees and a global route. No
+level has a GDS or a full sign-off run yet. The figures below come from commit `COMMIT` (runs listed in
 [runs/README.rst](runs/README.rst)).
 
 ## Targets and results
@@ -24,7 +24,7 @@ done yet. The figures below come from commit `COMMIT` (runs listed in
 | single-pass misses per cycle at the top | 1.0 | 1.0 | top bench, misses, RTL |
 | hit latency | 6 cycles | 6 cycles | top and lane benches |
 | RTL lines / branches covered by the benches | at least 90% / 90% | lane 99.5% / 99.3%, engine 100% / 100%, top 99.4% / 99.0% | `signoff --only coverage` |
-| mutants caught, all modules / control | 85% / 70% | lane 97% / 85%, engine 87% / 90%, top 83% / 90% (open) | `signoff --only mutants` |
+| mutants caught, all modules / control | 85% / 70% | lane 97% / 85%, engine 87% / 90%, top 87% / 95% | `signoff --only mutants` |
 | lane cells (estimate 20,000) | 40,000 | 19,168 | first synthesis, `PENDING_ENTRIES` = 20 |
 | engine cells (estimate 21,000) | 42,000 | 7,737 | first synthesis |
 | top's own cells (estimate 12,000) | 24,000 | 12,578 | first synthesis |
@@ -60,14 +60,16 @@ Open (listed in `signoff/pending` where the sign-off tool judges them):
 - Clock trees, routing, GDS, hand-off views and the full `signoff run` at
   every level, and with them gate-level simulation, equivalence, crossings,
   power, IR drop, DRC and LVS. Coverage has run and passes, but joins CI only
-  at RTL freeze. Clock tree and routing scripts for
-  the partitions are being brought up and are not part of this state.
-- Top mutants: 25 of 30 caught (26 needed). Four survivors need a stale fill
-  write timed to one lane entry after the scan has passed its set, and two
-  are equivalent by reasoning, which the tool did not prove. The lane passes
-  its bars with four survivors left (waiter slots 8 and 14, a leaked waiter
-  flag and the scan's slot alternation), and the engine with six. These are
-  weaknesses of the testbenches and are listed, not waived.
+  at RTL freeze. The lane and the engine have
+  stitched scan chains and clock trees and route globally with no overflow
+  (runs L3 and E2); detailed routing has not finished, and the top has not
+  been taken past placement.
+- Surviving mutants, all levels above their bars: the lane keeps four (waiter
+  slots 8 and 14, a leaked waiter flag and the scan's slot alternation), the
+  engine six, and the top four (two entry-specific stale cases that no port
+  sequence found so far reaches, and two that are equivalent by reasoning but
+  not proved by the tool). These are weaknesses of the testbenches and are
+  listed, not waived.
 - Engine utilization is 28.8% against 52%: the plan's single row of eight
   SRAMs sets the outline, and the engine has 7,737 cells against an estimate
   of 21,000 because its function needs no more. The first synthesis record
