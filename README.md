@@ -12,7 +12,7 @@ ASAP7 at 1.125 GHz (889 ps).
 
 **Status: not signed off.** Every level is synthesized at full size and placed
 on its floorplan, and the partitions have clock trees and a global route. No
-level has a GDS or a full sign-off run yet. The figures below come from commit `9483be4` (the placements ran at 37d8946 and the global routes at 83065bc; the bench, coverage and mutation figures were read at 9483be4) (runs listed in
+level has a GDS or a full sign-off run yet. The figures below come from commit `9483be4` (the placements ran at 37d8946 and the global routes at 83065bc; the bench and mutation figures were read at 9483be4, with the same RTL and benches as CI's rehearsal, and coverage at dbcd26f) (runs listed in
 [runs/README.rst](runs/README.rst)).
 
 ## Targets and results
