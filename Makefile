@@ -2,7 +2,7 @@ LEVELS := lpm_lane lpm_engine lpm_top
 SIGNOFF := signoff
 PYTHON ?= python3
 
-.PHONY: ci bench early pytest model
+.PHONY: ci bench early pytest model handoff signoff
 
 include flow/flow.mk
 include checks/checks.mk
@@ -30,3 +30,20 @@ early: flow-ci synth-lpm_engine synth-lpm_top
 
 # CONTINUOUS INTEGRATION
 ci: pytest check-floorplan-bad early bench
+
+# HAND-OFF
+# Partition views first, because the top is built from them.
+handoff: handoff-lpm_lane handoff-lpm_engine handoff-lpm_top
+
+# SIGN-OFF
+# Every level is rebuilt to its GDS from the committed files, then judged by the sign-off command and by the
+# project's own checks. Every step runs, and the target fails at the end if any of them failed.
+signoff:
+	status=0; \
+	$(MAKE) handoff || status=1; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml > build/signoff_$$level.txt 2>&1 || status=1; \
+	  tail -n 1 build/signoff_$$level.txt; \
+	done; \
+	$(MAKE) checks || status=1; \
+	exit $$status

@@ -559,6 +559,38 @@ that the rows need. These are estimates until RTL freeze, when the outlines
 are fixed by the same arithmetic from the synthesized cell areas, and the
 ratio is reported against 2:1 again.
 
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outlines are fixed at RTL freeze from the synthesized cell areas, with
+every flop counted at the size of its scan twin. Die sizes are rounded up to
+a 0.432 x 2.16 um grid and the core lies 1.08 um inside the die.
+
+   Lane: 2,805.7 um2 of cells / 0.54 = 5,195.7 um2, plus 2,809.0 um2 of
+   SRAM = 8,004.7 um2 of core. At the planned ratio the core is
+   85.104 x 95.040 um (8,088.3 um2, 53.1%), and the die is 87.264 x 97.200 um.
+
+   Engine: 1,245.5 um2 of cells / 0.52 = 2,395.2 um2, plus 11,236.0 um2 of
+   SRAM = 13,631.2 um2 of core. The row of eight SRAMs needs 133.8 um of
+   width and four pair gaps, the west logic column at least 10.8 um, and
+   84 um of height plus the strips along the row, so the core is
+   165.456 x 95.040 um (15,724.9 um2, 27.7%) and the die 167.616 x 97.200 um.
+   The 52% target is not met, because the engine has far fewer cells than
+   estimated and its outline is set by the SRAM row.
+
+   Top: the lane rows (2 x 87.264 + 10.8 um of channel) and the band give a
+   core of 185.328 x 326.160 um, with a band 110.16 um high and a west
+   column 17.71 um wide, and the die is 189.648 x 330.480 um, 1.74:1. The
+   top's own cells (2,122.1 um2) fill 51.5% of their region.
+
+==========  ===================  =====================  ===============
+level       die (um)             core (um)              utilization
+==========  ===================  =====================  ===============
+lpm_lane    87.264 x 97.200      85.104 x 95.040        53.1%
+lpm_engine  167.616 x 97.200     165.456 x 95.040       27.7%
+lpm_top     189.648 x 330.480    185.328 x 326.160      51.5% of region
+==========  ===================  =====================  ===============
+
 Layers and power
 ~~~~~~~~~~~~~~~~
 

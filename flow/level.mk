@@ -15,7 +15,7 @@ SCRIPTS := $(PROJECT_ROOT)/flow/scripts
 ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/$(LEVEL)/base
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place global_place scan_stitch cts global_route route abstract record route_record FORCE
+.PHONY: synth floorplan place global_place scan_stitch cts global_route detailed_route route abstract handoff record route_record FORCE
 
 # LIBRARIES
 # Yosys maps plain flops to DFFHQx4, which has no scan twin, so it is barred here and on every later stage.
@@ -48,7 +48,7 @@ FLOORPLAN_VARS := CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CHANNEL_WIDTH M
 PLACE_VARS := PLACE_DENSITY STAGE_DONT_USE SLOW_LIBS UNTIMED_ENDPOINTS
 REPAIR_VARS := READ_STAGE_SLACK
 CTS_VARS := FAST_LIBS CLOCK_BUFFER CLOCK_ROOT_BUFFER CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_LEAF_SPAN CLOCK_LEAF_BUFFER CLOCK_INSERTION SETUP_MARGIN HOLD_MARGIN
-ROUTE_VARS := FILL_CELLS
+FINISH_VARS := FILL_CELLS SETUP_MARGIN HOLD_MARGIN
 STREAM_VARS := GDS_FILES STREAM_GDS
 
 define stamp
@@ -58,6 +58,8 @@ define stamp
 endef
 
 STAMPS := $(BUILD_DIR)/stamps
+# The top's tree drives partitions, whose clock pins carry their own insertion delay, and no SRAM.
+CTS_SCRIPT := $(if $(filter lpm_top,$(LEVEL)),cts_top,cts)
 
 $(STAMPS)/synth: FORCE
 	$(call stamp,$(VERILOG_FILES),$(SYNTH_VARS))
@@ -81,18 +83,21 @@ $(STAMPS)/scan_stitch: $(STAMPS)/place FORCE
 	$(call stamp,$(SCRIPTS)/scan_stitch.tcl,,$<)
 
 $(STAMPS)/cts: $(STAMPS)/scan_stitch FORCE
-	$(call stamp,$(SCRIPTS)/cts.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/reports.tcl $(FUNC_SDC),$(CTS_VARS),$<)
+	$(call stamp,$(SCRIPTS)/$(CTS_SCRIPT).tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/reports.tcl $(FUNC_SDC),$(CTS_VARS),$<)
 
 $(STAMPS)/global_route: $(STAMPS)/cts FORCE
-	$(call stamp,$(SCRIPTS)/global_route.tcl,ROUTE_ADJUSTMENT,$<)
+	$(call stamp,$(SCRIPTS)/global_route.tcl,ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENT,$<)
 
 $(STAMPS)/route: $(STAMPS)/global_route FORCE
-	$(call stamp,$(SCRIPTS)/route.tcl,$(ROUTE_VARS),$<)
+	$(call stamp,$(SCRIPTS)/route.tcl,,$<)
 
-$(STAMPS)/stream: $(STAMPS)/route FORCE
+$(STAMPS)/finish: $(STAMPS)/route FORCE
+	$(call stamp,$(SCRIPTS)/finish.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/reports.tcl $(FUNC_SDC),$(FINISH_VARS),$<)
+
+$(STAMPS)/stream: $(STAMPS)/finish FORCE
 	$(call stamp,$(SCRIPTS)/stream.py $(STREAM_GDS),$(STREAM_VARS),$<)
 
-$(STAMPS)/abstract: $(STAMPS)/route FORCE
+$(STAMPS)/abstract: $(STAMPS)/finish FORCE
 	$(call stamp,$(SCRIPTS)/abstract.tcl $(SCRIPTS)/timing_model.tcl,,$<)
 
 # SYNTHESIS
@@ -119,6 +124,7 @@ place: $(BUILD_DIR)/placed.odb
 scan_stitch: $(BUILD_DIR)/stitched.odb
 cts: $(BUILD_DIR)/cts.odb
 global_route: $(BUILD_DIR)/global_route.odb
+detailed_route: $(BUILD_DIR)/routed.odb
 route: $(BUILD_DIR)/final.gds
 abstract: $(BUILD_DIR)/abstract/$(LEVEL).lef
 
@@ -141,13 +147,16 @@ $(BUILD_DIR)/stitched.odb: $(STAMPS)/scan_stitch | $(BUILD_DIR)/placed.odb
 	$(call run_stage,scan_stitch)
 
 $(BUILD_DIR)/cts.odb: $(STAMPS)/cts | $(BUILD_DIR)/stitched.odb
-	$(call run_stage,cts)
+	$(call run_stage,$(CTS_SCRIPT))
 
 $(BUILD_DIR)/global_route.odb: $(STAMPS)/global_route | $(BUILD_DIR)/cts.odb
 	$(call run_stage,global_route)
 
-$(BUILD_DIR)/final.odb: $(STAMPS)/route | $(BUILD_DIR)/global_route.odb
+$(BUILD_DIR)/routed.odb: $(STAMPS)/route | $(BUILD_DIR)/global_route.odb
 	$(call run_stage,route)
+
+$(BUILD_DIR)/final.odb: $(STAMPS)/finish | $(BUILD_DIR)/routed.odb
+	$(call run_stage,finish)
 
 # KLayout reads the DEF with the stage's LEFs and puts the cells' own layouts under their instances.
 $(BUILD_DIR)/final.gds: $(STAMPS)/stream | $(BUILD_DIR)/final.odb
@@ -161,6 +170,19 @@ $(BUILD_DIR)/abstract/$(LEVEL).lef: $(STAMPS)/abstract | $(BUILD_DIR)/final.odb
 	  CORNER_NAME=$$corner $(OPENROAD) $(SCRIPTS)/timing_model.tcl > logs/timing_model_$$corner.log 2>&1 \
 	    || { tail -20 logs/timing_model_$$corner.log; exit 1; }; \
 	done
+
+# HAND-OFF VIEWS
+# Layout, abstract, one timing view a corner, netlist, parasitics, constraints by mode and the pin order.
+HANDOFF := $(PROJECT_ROOT)/build/handoff/$(LEVEL)
+handoff: $(BUILD_DIR)/final.gds $(if $(filter lpm_top,$(LEVEL)),,$(BUILD_DIR)/abstract/$(LEVEL).lef)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(BUILD_DIR)/final.gds $(HANDOFF)/$(LEVEL).gds
+	cp $(BUILD_DIR)/final.v $(HANDOFF)/$(LEVEL).v
+	cp $(BUILD_DIR)/final.spef $(HANDOFF)/$(LEVEL).spef
+	cp $(PROJECT_ROOT)/flow/sdc/$(LEVEL).func.sdc $(PROJECT_ROOT)/flow/sdc/$(LEVEL).shift.sdc $(HANDOFF)/
+	$(if $(filter lpm_top,$(LEVEL)),,cp $(BUILD_DIR)/abstract/$(LEVEL).lef $(BUILD_DIR)/abstract/$(LEVEL)_*.lib $(HANDOFF)/)
+	cd $(BUILD_DIR) && PIN_ORDER_FILE=$(HANDOFF)/$(LEVEL).pins.txt $(OPENROAD) $(SCRIPTS)/pin_order.tcl > logs/pin_order.log 2>&1 \
+	  || { tail -20 logs/pin_order.log; exit 1; }
 
 # RUN RECORD
 record: $(BUILD_DIR)/placed.odb

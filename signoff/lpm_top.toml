@@ -1,4 +1,4 @@
-include = "signoff/lpm_top.limits.toml"
+include = ["signoff/lpm_top.limits.toml", "signoff/lpm_top.sources.toml"]
 design = "designs/lpm_top.json"
 patience = 4
 

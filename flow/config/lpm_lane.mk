@@ -25,3 +25,8 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.66
 # The read stage keeps this much setup slack (ps) at placement for the parity check of the later change.
 export READ_STAGE_SLACK = 150
+
+# ROUTING
+# With 25% held back on every layer, the first detailed-route pass left 13,057 markers, most of them on M2 and
+# M3, which carried 52% and 61% of their tracks while M6 carried 7.5%. More of M2 and M3 is held back here.
+export ROUTE_LAYER_ADJUSTMENT = M2 0.55 M3 0.45 M4 0.2 M5 0.2 M6 0.15

@@ -24,6 +24,5 @@ export LOGIC_MIN_HEIGHT = 2.16
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-# The lanes hold miss_index[4] at zero while they have 16 pending entries, so the queue bit that stores it has no timed path.
 export PLACE_DENSITY = 0.58
 export READ_STAGE_SLACK = 0

@@ -20,6 +20,12 @@ set block [ord::get_db_block]
 if {[info exists ::env(ROUTE_ADJUSTMENT)]} {
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 }
+# A level may also hold back more of the lower layers, so that longer wires climb and pin access keeps its room.
+if {[info exists ::env(ROUTE_LAYER_ADJUSTMENT)]} {
+  foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
 
 # The route stops on any overflow that remains after its congestion iterations.
 pin_access

@@ -70,6 +70,9 @@ set_output_delay {*}$ring_outside -max 2000 $scan_ring_out
 set_output_delay {*}$ring_outside -min 0 $scan_ring_out
 
 # ASYNCHRONOUS INPUTS
+# Each reset is launched by its own clock at the port, so that the bound below has a start point.
+set_input_delay {*}$outside 0 [get_ports rst_n]
+set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 # rst_n enters a two-flop synchroniser, and the bound of one clk period keeps its release to one edge.
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
 # The synchroniser takes the reset at any phase, so there is no hold requirement.
