@@ -8,11 +8,12 @@ include flow/flow.mk
 include checks/checks.mk
 
 # FUNCTION
-# The testbenches, their mutants and the lock, one level at a time.
-bench:
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants || exit 1; \
-	done
+# The lock, the testbenches, their mutants and, from RTL freeze, coverage. Each level writes its own folder
+# under build/signoff, so the levels may run side by side.
+bench: $(addprefix bench-,$(LEVELS))
+
+bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage
 
 pytest:
 	$(PYTHON) -m pytest -q model
@@ -29,7 +30,8 @@ early: flow-ci synth-lpm_engine synth-lpm_top
 	$(SIGNOFF) run signoff/lpm_top.toml --early build/lpm_top/synth.v
 
 # CONTINUOUS INTEGRATION
-ci: pytest check-floorplan-bad early bench
+ci: pytest check-floorplan-bad early
+	$(MAKE) -j3 bench
 
 # HAND-OFF
 # Partition views first, because the top is built from them.

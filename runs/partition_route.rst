@@ -92,9 +92,9 @@ corners.
 Detailed routing
 ----------------
 
-Detailed routing was still running when this record was written. Its first
-pass took 36 minutes on four threads for the lane and 17 for the engine, and
-left these markers for the later passes to clear:
+The first attempt was stopped after the router's first pass, which took 36
+minutes on four threads for the lane and 17 for the engine, and left these
+markers:
 
 =====================  ======  ======
 markers after pass 0   lane    engine
@@ -105,5 +105,56 @@ M2 short               1,173   726
 M3 spacing             1,675   722
 =====================  ======  ======
 
-Not yet measured: the routed setup and hold, the router's final marker
-count, the GDS, the partitions' routed abstracts and sign-off.
+In the lane M2 and M3 carried 52% and 61% of their global-route tracks and M6
+7.5%, so most markers lay on the two lowest routing layers. The lane now
+holds back 55% of M2, 45% of M3, 20% of M4 and M5 and 15% of M6
+(``ROUTE_LAYER_ADJUSTMENT``), and its global route moved wire up:
+
+=====================  ===========  ===========
+lane global route      all at 25%   per layer
+=====================  ===========  ===========
+M2 demand              70,240       45,081
+M3 demand              109,783      85,343
+M4 demand              47,956       67,333
+M5 demand              54,416       77,806
+M6 demand              9,975        29,801
+overflow               0            0
+=====================  ===========  ===========
+
+Both partitions then routed to zero markers. The lane ran on eight threads
+and the engine on four.
+
+==================  ==============================================  =========
+level               markers after each pass                         time
+==================  ==============================================  =========
+lpm_lane (L4)       10,622, 1,992, 1,726, 70, 7, 7, 0               98 min
+lpm_engine (E3)     7,999, 2,489, 2,127, 251, 82, 55, 17, 9, 8, 8,  109 min
+                    7, 7, 0
+==================  ==============================================  =========
+
+Routed timing
+-------------
+
+The finish stage extracts the routed database and reads it at both corners.
+
+==========  ===========  ===========  ==========  ==========
+level       setup slow   setup fast   hold slow   hold fast
+==========  ===========  ===========  ==========  ==========
+lpm_lane    -34.1 ps     +147.4 ps    +27.2 ps    +0.3 ps
+lpm_engine  -2.2 ps      +128.6 ps    +14.8 ps    -9.3 ps
+==========  ===========  ===========  ==========  ==========
+
+Three timing ECOs on the routed database were tried and none is in the flow:
+
+- Buffering and sizing with ``repair_timing``, then an incremental global
+  route and a detailed route. The incremental route had no global-route
+  state to start from, and the router then saw 368,844 markers in the lane
+  and 230,151 in the engine halfway through its first pass. It was stopped.
+- Threshold-voltage swaps alone (``repair_timing -sequence vt_swap``), which
+  keep every pin and wire. The resizer crashed in the global router's
+  callback (``grt::GlobalRouter::addDirtyNet``) on the first swap.
+- The same swaps with the global router's layers left unset. It crashed in
+  the same place.
+
+The finish stage therefore keeps the routed result as it is, and the misses
+stand in the sign-off records.

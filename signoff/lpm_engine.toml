@@ -59,4 +59,4 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
 [power]
-workload = "test=random +seed=1"
+workload = "test=saturation"

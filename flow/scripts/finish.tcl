@@ -7,8 +7,8 @@ read_corners
 read_db routed.odb
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
-set_layers
 unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
 
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
@@ -20,97 +20,14 @@ proc extract {name} {
   read_spef -corner fast $name
 }
 
-# Endpoints whose hold slack at either corner is below the margin, from the timer's end-point report
-proc hold_endpoints {margin} {
-  set endpoints {}
-  foreach corner {fast slow} {
-    set report [sta::redirect_string_begin]
-    report_checks -path_delay min -scenes $corner -slack_max $margin -group_path_count 100000 \
-      -endpoint_path_count 1 -format end
-    set report [sta::redirect_string_end]
-    foreach line [split $report "\n"] {
-      if {[regexp {^(\S+) \(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin required arrival slack]} {
-        dict set endpoints $pin 1
-      }
-    }
-  }
-  return [dict keys $endpoints]
-}
-
 proc worst {corner side} {
   return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $side]}]
 }
 
-extract routed.spef
-
 # TIMING ECO
-# Setup and hold are read on the extracted routing. Where either misses its margin, the routed database is
-# repaired in place. Hold endpoints that repair_timing leaves (RSZ-0064) get a delay cell in front of the pin.
-# Only the nets whose pins changed or moved lose their wiring, and the router then finishes them.
-set hold_margin [expr {$::env(HOLD_MARGIN) * 1e-12}]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-set missed [expr {[worst slow max] < 0 || [worst fast max] < 0 || [worst slow min] < $::env(HOLD_MARGIN) || [worst fast min] < $::env(HOLD_MARGIN)}]
-puts [format "Routed slack: setup %.1f / %.1f ps, hold %.1f / %.1f ps (slow / fast)" \
-  [worst slow max] [worst fast max] [worst slow min] [worst fast min]]
-
-if {$missed} {
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
-  set eco_index 0
-  for {set round 1} {$round <= 3} {incr round} {
-    set endpoints [hold_endpoints $hold_margin]
-    puts "Hold round $round: [llength $endpoints] endpoints below the margin"
-    foreach name $endpoints {
-      # Output ports keep their own budget and are not delayed here.
-      set pin [get_pins -quiet $name]
-      if {[llength $pin] == 0} {
-        continue
-      }
-      set net [get_nets -of_objects $pin]
-      incr eco_index
-      insert_buffer -buffer_cell [get_full_name $delay_cell] -net $net -load_pins $pin \
-        -buffer_name hold_eco_$eco_index -net_name hold_eco_net_$eco_index
-    }
-    if {[llength $endpoints] == 0} {
-      break
-    }
-  }
-  set_dont_use $::env(STAGE_DONT_USE)
-  detailed_placement
-
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set touched [$net getName] $net
-        }
-      }
-    }
-  }
-  puts "Timing ECO: [dict size $touched] nets rerouted"
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -congestion_report_file reports/congestion_eco.rpt
-  detailed_route -output_drc reports/route_drc.rpt -verbose 1
-  extract routed.spef
-  puts [format "ECO slack: setup %.1f / %.1f ps, hold %.1f / %.1f ps (slow / fast)" \
-    [worst slow max] [worst fast max] [worst slow min] [worst fast min]]
-}
+# No repair is made on the routed database. An incremental route after buffering re-routed every net (over
+# 300,000 markers), and a threshold-voltage swap, which keeps the routing, crashes the resizer in the global
+# router's callback (addDirtyNet) when no route is loaded. The routed slack stands as the result.
 
 # ANTENNAS
 # The ASAP7 technology LEF has no antenna rules, so this check passes by construction and no diodes are inserted.
@@ -125,7 +42,12 @@ check_placement -verbose
 write_db final.odb
 write_def final.def
 write_verilog final.v
+
+# EXTRACTION
+# Only after the database and DEF are written, because extraction drops the router's patches.
 extract final.spef
+puts [format "Routed slack: setup %.1f / %.1f ps, hold %.1f / %.1f ps (slow / fast)" \
+  [worst slow max] [worst fast max] [worst slow min] [worst fast min]]
 
 # REPORTS
 report_stage route
