@@ -5,10 +5,10 @@ SCAN_DB ?= final
 FLAT_STAGE ?= final
 XSTATE_NETLIST ?= synth.v
 
-.PHONY: checks check-xstate check-slvt check-flat-timing check-scan check-channels checks-bad \
-        check-xstate-bad check-slvt-bad check-flat-timing-bad check-scan-bad check-cell-models-bad check-channels-bad
+.PHONY: checks check-xstate check-slvt check-flat-timing check-scan check-channels check-levels checks-bad \
+        check-xstate-bad check-slvt-bad check-flat-timing-bad check-scan-bad check-cell-models-bad check-channels-bad check-levels-bad
 
-checks: check-xstate check-slvt check-flat-timing check-scan check-channels
+checks: check-xstate check-slvt check-flat-timing check-scan check-channels check-levels
 
 # A bad input must give exactly the miss named, and the check must fail on it.
 define expect_miss
@@ -80,4 +80,14 @@ check-channels:
 check-channels-bad:
 	$(call expect_miss,python3 checks/channels.py tests/cases/checks/wide_channel.def,channels-bad,^MISS  channel from .* 20.00 um wide)
 
-checks-bad: check-xstate-bad check-slvt-bad check-flat-timing-bad check-scan-bad check-cell-models-bad check-channels-bad
+checks-bad: check-xstate-bad check-slvt-bad check-flat-timing-bad check-scan-bad check-cell-models-bad check-channels-bad \
+            check-levels-bad
+
+# IR DROP AND CLOCK TREES ACROSS LEVELS
+# Read from the sign-off reports of the three levels, so it runs after them.
+check-levels:
+	python3 checks/levels.py
+
+check-levels-bad:
+	$(call expect_miss,python3 checks/levels.py --lane tests/cases/checks/levels/lane.json \
+	  --engine tests/cases/checks/levels/engine.json --top tests/cases/checks/levels/top.json --name levels-bad,levels-bad,^MISS  ir/VSS: 3.40%)

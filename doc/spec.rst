@@ -374,6 +374,19 @@ mode        clock     period                                      setup     hold
   each partition's tree is built to a stated insertion delay, so the budgets
   below hold flat.
 
+Each partition's tree is built to the insertion delay below, measured at the
+slow corner as the mean arrival at its registers, and the partition's timing
+model carries it to the top's tree builder. The arrivals at the registers
+spread by at most 60 ps, so that a port register switches within the
+partition's budget of the mean.
+
+==========  ==================  ==========
+partition   insertion (slow)    spread
+==========  ==================  ==========
+lpm_lane    240 +/- 25 ps       60 ps
+lpm_engine  340 +/- 25 ps       60 ps
+==========  ==================  ==========
+
 Partition port budgets
 ----------------------
 

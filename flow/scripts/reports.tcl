@@ -21,7 +21,7 @@ proc report_stage {stage} {
   foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
       set box [$blockage getBBox]
-      set reserved_area [expr {$reserved_area + [microns [$box dx]] * [microns [$box dy]]}]
+      set reserved_area [expr {$reserved_area + [microns [$box getDX]] * [microns [$box getDY]]}]
     }
   }
 

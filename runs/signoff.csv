@@ -1,0 +1,28 @@
+name,figure,value
+lpm_engine,bench_cycles,3819
+lpm_engine,bench_engine_misses_per_cycle,1
+lpm_engine,cell_area_um2,1482.9
+lpm_engine,core_area_um2,15724.9
+lpm_engine,die_area_um2,16292.3
+lpm_engine,excepted_endpoints,0
+lpm_engine,exceptions,3
+lpm_engine,hold_slack_ns,-0.004924
+lpm_engine,period_ns,0.889
+lpm_engine,power_mw,86.8168
+lpm_engine,setup_slack_ns,0.000238
+lpm_engine,synth_cells,7864
+lpm_engine,timed_endpoints,8795
+lpm_engine,wire_length_um,189613
+lpm_lane,bench_cycles,9919
+lpm_lane,cell_area_um2,3035.25
+lpm_lane,core_area_um2,8088.28
+lpm_lane,die_area_um2,8482.06
+lpm_lane,excepted_endpoints,0
+lpm_lane,exceptions,3
+lpm_lane,hold_slack_ns,0.005525
+lpm_lane,period_ns,0.889
+lpm_lane,power_mw,34.1279
+lpm_lane,setup_slack_ns,-0.034057
+lpm_lane,synth_cells,19168
+lpm_lane,timed_endpoints,13647
+lpm_lane,wire_length_um,179069
