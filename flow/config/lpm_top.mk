@@ -26,3 +26,13 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY = 0.58
 export READ_STAGE_SLACK = 0
+
+# ROUTING
+# The top's own logic lies in a 17.7 um column and two 6.5 um strips, and every signal that crosses a
+# partition has M7 alone. With 25% of each layer held back the global route did not clear its overflow in
+# 25 iterations, so 10% is held back, and the overflow that remains goes to the detailed router and the
+# sign-off record.
+export ROUTE_ADJUSTMENT = 0.10
+export ROUTE_ALLOW_OVERFLOW = 1
+# The detailed router stops after this many passes, with the markers that remain in the record.
+export ROUTE_END_ITERATION = 8

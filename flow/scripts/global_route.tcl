@@ -27,9 +27,11 @@ if {[info exists ::env(ROUTE_LAYER_ADJUSTMENT)]} {
   }
 }
 
-# The route stops on any overflow that remains after its congestion iterations.
+# The route stops on any overflow that remains after its congestion iterations, unless the level states
+# that it goes on to detailed routing with the overflow reported.
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file reports/congestion.rpt -verbose
+set congestion [expr {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] ? "-allow_congestion" : ""}]
+global_route -congestion_iterations 50 -congestion_report_file reports/congestion.rpt -verbose {*}$congestion
 estimate_parasitics -global_routing
 
 # REPAIR

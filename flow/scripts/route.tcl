@@ -7,7 +7,9 @@ read_db global_route.odb
 set_layers
 
 # DETAILED ROUTE
-detailed_route -output_drc reports/route_drc.rpt -verbose 1
+# A level may bound the router's passes, so that a route that cannot converge still ends with its markers.
+set passes [expr {[info exists ::env(ROUTE_END_ITERATION)] ? [list -droute_end_iter $::env(ROUTE_END_ITERATION)] : {}}]
+detailed_route -output_drc reports/route_drc.rpt -verbose 1 {*}$passes
 
 # WRITE
 write_db routed.odb
