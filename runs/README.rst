@@ -18,6 +18,9 @@ T1     (a)         lpm_top     placement  0 (+67)   0       n/a     n/a       n/
 T2     37d8946     lpm_top     placement  0 (+30)   0       n/a     n/a       n/a    2,135        top_placement
 L3     83065bc     lpm_lane    glob. rt.  0 (+18)   0       +3      0         n/a    3,033        partition_route
 E2     83065bc     lpm_engine  glob. rt.  0         0       -15     0         n/a    1,483        partition_route
+L4     11a4028     lpm_lane    sign-off   -34.1     -593    +5.5    0         0      3,035        partition_signoff
+E3     11a4028     lpm_engine  sign-off   +0.2      0       -4.9    0         0      1,483        partition_signoff
+T3     a5e3f9d     lpm_top     clock tr.  -164.3    -17,568 0       n/a       n/a    2,691        top_clock_tree
 =====  ==========  ==========  =========  ========  ======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -26,6 +29,14 @@ at 16, and is kept because it decided the parameter and the L3 margin.
 L3 and E2 are read at global route with the slow and fast corners together,
 clock trees built; hold is the worst at either corner. Detailed routing of
 both had not finished at this state.
+
+L4 and E3 are read by ``signoff run`` on the routed and extracted layouts,
+worst over the slow, typical and fast corners in the functional mode; DRC is
+the router's violations in the routed database, and the sign-off DRC and LVS
+passed as well. T3 is read after the top's clock tree with placement
+parasitics, at the slow and fast corners together.
+
+RTL is frozen from commit ``a5e3f9d`` (see ``rtl_freeze.rst``).
 
 WNS is clipped at zero by the tools, so the worst slack follows in
 parentheses.

@@ -8,12 +8,16 @@ resolves the misses. The top level holds the miss arbiter, fill return, update
 sequencer, route and event counters, and the register-ring node. It is built in
 ASAP7 at 1.125 GHz (889 ps).
 
-![Top level after placement](runs/images/lpm_top.placed.png)
+![Lane after routing](runs/images/lpm_lane.routed.png)
 
-**Status: not signed off.** Every level is synthesized at full size and placed
-on its floorplan, and the partitions have clock trees and a global route. No
-level has a GDS or a full sign-off run yet. The figures below come from commit `9483be4` (the placements ran at 37d8946 and the global routes at 83065bc; the bench and mutation figures were read at 9483be4, with the same RTL and benches as CI's rehearsal, and coverage at dbcd26f) (runs listed in
-[runs/README.rst](runs/README.rst)).
+**Status: not signed off.** RTL is frozen. The lane and the engine are
+routed to GDS and judged by `signoff run` in full: both are SIGNOFF OPEN,
+with every miss in `signoff/pending`. The top was being routed when these
+figures were taken, so it has no GDS or full sign-off run yet, and flat
+timing across the levels has not run on routed netlists. The partition
+layouts come from commit `11a4028` (runs L4 and E3) and their sign-off runs
+from commit `a5e3f9d`; the bench, coverage and mutant figures are those of
+the same sign-off runs (runs listed in [runs/README.rst](runs/README.rst)).
 
 ## Targets and results
 
@@ -23,24 +27,29 @@ level has a GDS or a full sign-off run yet. The figures below come from commit `
 | engine misses per cycle, one-pass misses, one source | at least 1.0 | 1.0 | engine bench, saturation, RTL |
 | single-pass misses per cycle at the top | 1.0 | 1.0 | top bench, misses, RTL |
 | hit latency | 6 cycles | 6 cycles | top and lane benches |
-| RTL lines / branches covered by the benches | at least 90% / 90% | lane 99.5% / 99.3%, engine 100% / 100%, top 99.4% / 99.0% | `signoff --only coverage` |
-| mutants caught, all modules / control | 85% / 70% | lane 97% / 85%, engine 87% / 90%, top 87% / 95% | `signoff --only mutants` |
-| lane cells (estimate 20,000) | 40,000 | 19,168 | first synthesis, `PENDING_ENTRIES` = 20 |
-| engine cells (estimate 21,000) | 42,000 | 7,737 | first synthesis |
-| top's own cells (estimate 12,000) | 24,000 | 12,578 | first synthesis |
-| lane placed setup slack, slow corner, ideal clocks | WNS at least -45 ps | +71.9 ps | lane placement L2 |
-| lane L3 (SRAM read stage) slack at placement | at least 150 ps | +256.8 ps | lane placement L2 |
-| engine placed setup slack | WNS at least -45 ps | +113.2 ps | engine placement E1 |
-| top placed setup slack | WNS at least -45 ps | +30.2 ps | top placement T2 |
-| lane utilization | 54% | 52.7% | lane placement L2 |
-| top region utilization, channels | about 50%, at most 12 um | 51.8%, 10.8 um | top placement T2 |
-| engine utilization | 52% | 28.8% (open) | engine placement E1 |
-| top outline | about 2:1 | 189.6 x 330.5 um, 1.74:1 (open) | top placement T2 |
-| SLVT share | at most 35% | lane 7.7%, engine 30.2%, top 23.7% | placements |
+| RTL lines / branches covered | at least 90% / 90% | lane 99.5% / 99.3%, engine 100% / 100%, top 99.4% / 99.0% | sign-off coverage |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | lane 29 / 17, engine 26 / 18, top 26 / 19 | sign-off mutants |
+| lane cells (estimate 20,000) | 40,000 | 19,168 synthesized, 19,846 placed | S1, L4 |
+| engine cells (estimate 21,000) | 42,000 | 7,737 synthesized, 9,520 placed | S1, E3 |
+| top's own cells (estimate 12,000) | 24,000 | 12,578 synthesized | S1 |
+| lane setup / hold, func, slow to fast | 0 ps | -34.1 ps (slow) / +5.5 ps (fast) (open) | L4 sign-off |
+| engine setup / hold, func, slow to fast | 0 ps | +0.2 ps (slow) / -4.9 ps (fast) (open) | E3 sign-off |
+| shift mode setup, slow | 0 ps | lane +4.68 ns, engine +4.66 ns | L4, E3 sign-off |
+| router violations, DRC, LVS | none | 0, pass, pass in both partitions | L4, E3 sign-off |
+| slew at the slow corner | 320 ps | lane 328.9 ps on 11 pins, engine 428.3 ps on 37 pins (open) | L4, E3 sign-off |
+| static IR drop in a partition | 1% | lane 0.31%, engine 1.61% on VSS (open) | L4, E3 sign-off |
+| partition clock insertion, slow | 240 / 340 ps +/- 25 ps | lane 237.7 ps, engine 342.0 ps | L4, E3 sign-off |
+| register arrival spread in a partition | 60 ps | lane 52.7 ps, engine 165.1 ps (open) | L4, E3 sign-off |
+| lane L3 slack at placement | at least 150 ps | +256.8 ps | L2 |
+| lane utilization | 54% | 53.1% at the floorplan | L4 |
+| engine utilization | 52% | 27.7% (open) | E3 |
+| top region utilization, channels | about 50%, at most 12 um | 51.5%, 10.8 um | T2 |
+| top outline | about 2:1 | 189.6 x 330.5 um, 1.74:1 (open) | T2 |
+| SLVT share | at most 35% | lane 7.7%, engine 30.2%, top 23.7% at placement | L2, E1, T2 |
 
-Placed slack is read with ideal clocks and placement parasitics. The SRAM
-delays come from a typical-only view, derated 10%, so every slack that crosses
-an SRAM is an estimate.
+The SRAM delays come from a typical-only view, derated 10%, so every slack
+that crosses an SRAM is an estimate, and so are power and IR drop, which
+count the SRAMs at the stated 4 and 7 mW.
 
 ## What is closed and what is open
 
@@ -50,38 +59,32 @@ Closed:
 - Two Murphi models of the update, fill and invalidation ordering (`make
   model`). Both pass, and each variant with one ordering measure removed gives
   its counterexample.
-- RTL of all three levels at full size, and self-checking testbenches. The top
-  testbench's ten runs pass on the RTL under `signoff run --only
-  lock,design,bench`.
-- Synthesis, floorplan, power grid, scan-flop swap and placement of the lane,
-  the engine and the top, with the partitions entering the top as abstracts.
+- RTL of all three levels at full size, frozen, with the outlines fixed in the
+  specification (lane 87.264 x 97.200 um, engine 167.616 x 97.200 um, top
+  189.648 x 330.480 um). Self-checking testbenches at every level; lock,
+  design, bench, mutants and coverage run in CI for every level.
+- Lane and engine: scan chains, clock trees, global and detailed routing
+  with no router violation, GDS, DRC and LVS passing, routed abstracts and
+  timing models written one corner a session, and hand-off views
+  (`make handoff-lpm_lane`).
 
-Open (listed in `signoff/pending` where the sign-off tool judges them):
-- Clock trees, routing, GDS, hand-off views and the full `signoff run` at
-  every level, and with them gate-level simulation, equivalence, crossings,
-  power, IR drop, DRC and LVS. Coverage has run and passes, but joins CI only
-  at RTL freeze. The lane and the engine have
-  stitched scan chains and clock trees and route globally with no overflow
-  (runs L3 and E2); detailed routing has not finished, and the top has not
-  been taken past placement.
-- Surviving mutants, all levels above their bars: the lane keeps four (waiter
-  slots 8 and 14, a leaked waiter flag and the scan's slot alternation), the
-  engine six, and the top four (two entry-specific stale cases that no port
-  sequence found so far reaches, and two that are equivalent by reasoning but
-  not proved by the tool). These are weaknesses of the testbenches and are
-  listed, not waived.
-- Engine utilization is 28.8% against 52%: the plan's single row of eight
-  SRAMs sets the outline, and the engine has 7,737 cells against an estimate
-  of 21,000 because its function needs no more. The first synthesis record
-  gives the breakdown.
-- The top outline is 1.74:1, not 2:1, because the height is set by the lane
-  rows and the band (design review F2).
-- Flat timing across both levels has run only as a placement estimate
-  (setup -122 ps inside the lanes, hold not yet repaired), so it is open
-  until routed netlists and extracted parasitics exist.
-- The top's reset synchronizers' first stages are reported unconstrained by
-  the flat timing check in OpenSTA, although `signoff --early` passes; the
-  func SDC needs an input delay on `rst_n` and `ring_rst_n`.
+Open (listed in `signoff/pending`):
+- The top: the clock tree misses setup by 164 ps on the pipe inputs into the
+  lanes (the lanes' registers are clocked about 100 ps before the top's, and
+  the input buffer and wire take 90 ps against the 10 ps budgeted), its
+  global route does not clear its overflow, and detailed routing, GDS and
+  the full sign-off run had not finished when these figures were taken.
+- Flat timing across the levels with extracted parasitics, and the total IR
+  drop of partition and top (`check-levels`), need the top's sign-off run.
+- Lane setup (-34.1 ps) and slew, engine hold (-4.9 ps), slew, VSS drop
+  (1.61%) and register arrival spread (165 ps). A timing ECO on the routed
+  databases was tried three ways and none works with the installed tools
+  (see runs/partition_route.rst), so these are the routed results.
+- Engine utilization 27.7% against 52% (the SRAM row sets the outline) and
+  the top's 1.74:1 outline against about 2:1 (design review F2).
+- Surviving mutants at every level, above the bars, are listed in each
+  sign-off report; they are weaknesses of the testbenches.
+- The parity ECO on the lane has not started.
 
 ## Using it
 
@@ -92,8 +95,12 @@ also needs rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, testbenches under `signoff`, lane flow through global placement, floorplan checks, early sign-off of every level |
+| `make ci` | the test command: model tests, lane flow through global placement, floorplan checks, early sign-off of every level, then lock, testbenches, mutants and coverage of every level under `signoff` |
 | `make place-lpm_lane` | synthesis to placement of one level (`lpm_lane`, `lpm_engine`, `lpm_top`) |
+| `make route-lpm_lane` | the level to GDS (`build/NAME/final.gds`) with its run record |
+| `make handoff` | hand-off views of every level in `build/handoff/NAME`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC by mode and pin order |
+| `make signoff` | rebuilds every level to GDS and hand-off, runs `signoff run` on each and the project's own checks (hours, outside CI) |
+| `make checks` | the project's own checks on the final layouts: four-state reset, SLVT share, flat timing, scan shift, channels, IR and clock trees across levels |
 | `make model` | the protocol models (outside CI) |
 
 `build/` is the build folder. Every result is rebuilt from the committed
