@@ -1,0 +1,54 @@
+Top clock tree
+==============
+
+The top's clock tree is built by its own stage (``cts_top.tcl``). It leaves
+the partitions' clock pins on the tree as sinks whose timing models give
+their insertion delay (``max_clock_tree_path``), so that the tree builder
+clocks each pin early by that much. The first build ran on partition views
+left over from placement and stopped in hold repair (RSZ-0060, 3,383
+buffers, -394 ps left), with the lane pins clocked up to 967 ps. With the
+routed partitions' views (T3):
+
+::
+
+   clock     corner  insertion  spread  (ps)
+   clk       slow        673.1   204.5
+   clk       fast        411.3   169.1
+   clock pin slew           327.3 ps at most, slow corner
+
+   partition clock pin arrival (ps), latest over the corners
+   u_engine     244.0
+   u_lane0      424.7  ...  u_lane3  487.8
+
+Hold repair took 2,322 buffers and met hold at both corners. Setup misses
+by 164.3 ps (TNS -17.6 ns, 217 endpoints), all on the pipe inputs into the
+lanes:
+
+::
+
+   578.0 1305.9 v input external delay
+    41.1 1346.9 v lk0_req_key[37] (in)
+    35.2 1382.1 v input31/Y (BUFx6f_ASAP7_75t_SL)
+    13.7 1395.8 v u_lane0/lk_req_key[37] (lpm_lane)
+        1258.9 ^ u_lane0/clk (lpm_lane)
+        -164.3   slack (VIOLATED)
+
+Two causes add up. The top's registers are clocked late (673 ps mean, 205 ps
+spread), because the builder put the 86 clock gates and the partitions on
+one macro tree and delayed the register tree with chains of up to ten
+buffers to match it, while each lane's registers switch at about 370 + 238
+ps. And the port buffer with its wire takes 90 ps, where the lane's budget
+allows 10 ps of top wire. These are the next work on the top: drive the
+partitions' clock pins from a trunk of our own at their stated insertion
+delays, and leave the pipe inputs unbuffered or with a small buffer at the
+lane pin.
+
+Global route
+------------
+
+With 25% of each layer held back the global route ran 25 congestion
+iterations without clearing its overflow. The top now holds back 10%
+(``ROUTE_ADJUSTMENT``), carries any overflow that remains to the detailed
+router (``ROUTE_ALLOW_OVERFLOW``) and bounds the router at eight passes
+(``ROUTE_END_ITERATION``), so that the run ends with a GDS and its markers
+on record.
