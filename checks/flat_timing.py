@@ -14,6 +14,8 @@ PARTITIONS = {"u_lane0": "lpm_lane", "u_lane1": "lpm_lane", "u_lane2": "lpm_lane
 LEVELS = ("lpm_lane", "lpm_engine", "lpm_top")
 ITEMS = ("parasitics", "constrained", "setup", "hold")
 TIME_LIMIT = 3600
+# The sign-off run names its parasitics by corner
+SIGNOFF_CORNERS = {"slow": "SS", "fast": "FF"}
 
 
 def flow_libs(variable):
@@ -58,7 +60,7 @@ def final_views():
         else:
             errors.append(f"no final netlist of {level} ({', '.join(map(str, candidates))})")
         for corner in ("slow", "fast"):
-            spef = ROOT / "build" / "signoff" / level / "parasitics" / f"{corner}.spef"
+            spef = ROOT / "build" / "signoff" / level / "parasitics" / f"{SIGNOFF_CORNERS[corner]}.spef"
             if spef.is_file():
                 spefs[(level, corner)] = spef
             else:

@@ -49,6 +49,23 @@ Global route
 With 25% of each layer held back the global route ran 25 congestion
 iterations without clearing its overflow. The top now holds back 10%
 (``ROUTE_ADJUSTMENT``), carries any overflow that remains to the detailed
-router (``ROUTE_ALLOW_OVERFLOW``) and bounds the router at eight passes
+router (``ROUTE_ALLOW_OVERFLOW``) and bounds the router at three passes
 (``ROUTE_END_ITERATION``), so that the run ends with a GDS and its markers
-on record.
+on record. With 10% held back the route still ended with overflow:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              391824        110133           28.11%             3 /  0 / 12792
+   M3              482190        133794           27.75%             0 /  3 / 6613
+   M4              358927         87479           24.37%             3 /  0 / 4033
+   M5              337479         42325           12.54%             0 /  2 / 108
+   M6              259487         26740           10.30%             3 /  0 / 135
+   M7              263803         11343            4.30%             0 /  0 /  0
+   Total          2093710        411814           19.67%             9 /  5 / 23681
+
+The whole die is lightly used, and the overflow lies where the top's own
+cells sit: after the clock tree and 2,322 hold buffers they fill 65% of a
+region that was sized at 50% and is a 17.7 um column and two 6.5 um strips,
+so M2 to M4 run out of tracks there. The region needs to grow with the hold
+buffers, or the hold buffers need to shrink with a better balanced tree.

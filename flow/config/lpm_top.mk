@@ -35,4 +35,4 @@ export READ_STAGE_SLACK = 0
 export ROUTE_ADJUSTMENT = 0.10
 export ROUTE_ALLOW_OVERFLOW = 1
 # The detailed router stops after this many passes, with the markers that remain in the record.
-export ROUTE_END_ITERATION = 8
+export ROUTE_END_ITERATION = 3
