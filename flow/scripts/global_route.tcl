@@ -35,6 +35,14 @@ global_route -congestion_iterations 50 -congestion_report_file reports/congestio
 estimate_parasitics -global_routing
 
 # REPAIR
+# A level whose route keeps overflow skips the repair here, which on that route had not finished its first
+# pass after 15 minutes, and carries the tree stage's repair to routing.
+if {[info exists ::env(ROUTE_ALLOW_OVERFLOW)]} {
+  check_placement -verbose
+  report_stage global_route
+  write_db global_route.odb
+  exit
+}
 repair_design
 global_route -start_incremental
 detailed_placement
