@@ -124,4 +124,11 @@ For each of the frozen design and the design after the parity change:
 - ``lpm_lane`` and ``lpm_engine``: LEF abstract, Liberty timing model,
   netlist, SPEF, SDC with the partition port budgets, and the pin order.
 
-``make`` builds these views from a clean checkout.
+``make handoff`` builds these views from a clean checkout into
+``build/handoff/NAME``. Each partition's Liberty views (slow, typical and
+fast) are written one corner per session, from the functional SDC without
+the clock port's driving cell, because with several corners loaded the fast
+view takes the slow clock-to-output, and a driving cell on the clock adds its
+delay to every arc. The pin order lists each pin along the north, east,
+south and west edges with its layer and centre in um. The top's views are
+written once its layout exists; it has no LEF or Liberty view yet.
