@@ -21,6 +21,7 @@ E2     83065bc     lpm_engine  glob. rt.  0         0       -15     0         n/
 L4     11a4028     lpm_lane    sign-off   -34.1     -593    +5.5    0         0      3,035        partition_signoff
 E3     11a4028     lpm_engine  sign-off   +0.2      0       -4.9    0         0      1,483        partition_signoff
 T3     a5e3f9d     lpm_top     clock tr.  -164.3    -17,568 0       n/a       n/a    2,691        top_clock_tree
+T4     9ce79a4     lpm_top     glob. rt.  -909.2    -66,158 -189    23,681    n/a    2,691        top_clock_tree
 =====  ==========  ==========  =========  ========  ======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -34,7 +35,8 @@ L4 and E3 are read by ``signoff run`` on the routed and extracted layouts,
 worst over the slow, typical and fast corners in the functional mode; DRC is
 the router's violations in the routed database, and the sign-off DRC and LVS
 passed as well. T3 is read after the top's clock tree with placement
-parasitics, at the slow and fast corners together.
+parasitics, at the slow and fast corners together, and T4 after its global
+route with global-route parasitics and no repair.
 
 RTL is frozen from commit ``a5e3f9d`` (see ``rtl_freeze.rst``).
 

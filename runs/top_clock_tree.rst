@@ -69,3 +69,9 @@ cells sit: after the clock tree and 2,322 hold buffers they fill 65% of a
 region that was sized at 50% and is a 17.7 um column and two 6.5 um strips,
 so M2 to M4 run out of tracks there. The region needs to grow with the hold
 buffers, or the hold buffers need to shrink with a better balanced tree.
+
+At global route (T4) the overflowing route detours enough that setup reads
+-909.2 ps at the slow corner and hold -189.1 ps at the fast corner, with
+the registers' arrivals spread over 429 ps. The repair pass of the global
+route stage had not finished its first iteration after 15 minutes on this
+route and was stopped; the top now writes its global route without it.
