@@ -71,9 +71,19 @@ Closed:
 Open (listed in `signoff/pending`):
 - The top: the clock tree misses setup by 164 ps on the pipe inputs into the
   lanes (the lanes' registers are clocked about 100 ps before the top's, and
-  the input buffer and wire take 90 ps against the 10 ps budgeted), its
-  global route does not clear its overflow, and detailed routing, GDS and
-  the full sign-off run had not finished when these figures were taken.
+  the input buffer and wire take 90 ps against the 10 ps budgeted). Its own
+  cells fill 65% of a region sized for 50% after 2,322 hold buffers, and its
+  global route ends with 23,681 overflows there (run T4, setup -909 ps and
+  hold -189 ps on global-route parasitics). Detailed routing, which is
+  bounded at three passes, had 45,609 markers late in its first pass, and
+  the GDS and the full sign-off run had not finished when these figures were
+  taken. The top's floorplan and clock structure need the rework described
+  in runs/top_clock_tree.rst.
+- Project checks on the final layouts: the scan shift passes on the lane's
+  and the engine's routed chains, and the four-state reset check passes on
+  the lane's routed netlist but finds ``scan_out`` unknown after reset in
+  the engine's, whose chains end on registers without reset. The top's
+  chains, SLVT share and channels have not been checked on a routed top.
 - Flat timing across the levels with extracted parasitics, and the total IR
   drop of partition and top (`check-levels`), need the top's sign-off run.
 - Lane setup (-34.1 ps) and slew, engine hold (-4.9 ps), slew, VSS drop
