@@ -75,3 +75,29 @@ At global route (T4) the overflowing route detours enough that setup reads
 the registers' arrivals spread over 429 ps. The repair pass of the global
 route stage had not finished its first iteration after 15 minutes on this
 route and was stopped; the top now writes its global route without it.
+
+Experiment: partitions off the tree
+-----------------------------------
+
+To separate the two causes, the tree stage was run once more on the same
+stitched database outside the flow, with the partitions' clock pins taken
+off before the tree and each driven after it by a BUFx12 beside the pin
+from the clock port's net (hold repair left out). The top's own registers
+still came out late:
+
+::
+
+   clock     corner  insertion  spread  (ps)
+   clk       slow        687.7   171.4
+   clk       fast        398.2   140.4
+
+   partition clock pin arrival (ps), latest over the corners
+   u_engine 316.6, u_lane0 358.2, u_lane1 376.3, u_lane2 339.5, u_lane3 360.4
+
+So the lateness is the top's own tree: its registers spread over the west
+column and two strips 330 um long, and the builder delays the register tree
+by chains of buffers to meet the 86 gated branches. Taking the partitions off
+the tree alone does not help. The next attempt balances the gated branches
+coarsely or not at all, as the partitions do, and builds the top's trunk by
+hand along the band, with each partition's pin tapped at the top's mean
+arrival less the partition's stated insertion delay.
