@@ -49,7 +49,7 @@ Global route
 With 25% of each layer held back the global route ran 25 congestion
 iterations without clearing its overflow. The top now holds back 10%
 (``ROUTE_ADJUSTMENT``), carries any overflow that remains to the detailed
-router (``ROUTE_ALLOW_OVERFLOW``) and bounds the router at three passes
+router (``ROUTE_ALLOW_OVERFLOW``) and bounds the router at passes 0 to 3
 (``ROUTE_END_ITERATION``), so that the run ends with a GDS and its markers
 on record. With 10% held back the route still ended with overflow:
 
@@ -101,3 +101,9 @@ the tree alone does not help. The next attempt balances the gated branches
 coarsely or not at all, as the partitions do, and builds the top's trunk by
 hand along the band, with each partition's pin tapped at the top's mean
 arrival less the partition's stated insertion delay.
+
+Detailed route
+--------------
+
+The router's markers after each pass: 66,992, 16,651, 11,659, with the
+fourth and last pass running when this record was written.

@@ -34,5 +34,5 @@ export READ_STAGE_SLACK = 0
 # sign-off record.
 export ROUTE_ADJUSTMENT = 0.10
 export ROUTE_ALLOW_OVERFLOW = 1
-# The detailed router stops after this many passes, with the markers that remain in the record.
+# The detailed router stops after pass 3 (the passes count from 0), with the markers that remain in the record.
 export ROUTE_END_ITERATION = 3
