@@ -105,5 +105,6 @@ arrival less the partition's stated insertion delay.
 Detailed route
 --------------
 
-The router's markers after each pass: 66,992, 16,651, 11,659, with the
-fourth and last pass running when this record was written.
+The router's markers after each pass: 66,992, 16,651, 11,659 and 8,527,
+in 2 h 20 min on eight threads. The route is not clean, and the top's GDS
+carries these markers.

@@ -75,9 +75,8 @@ Open (listed in `signoff/pending`):
   cells fill 65% of a region sized for 50% after 2,322 hold buffers, and its
   global route ends with 23,681 overflows there (run T4, setup -909 ps and
   hold -189 ps on global-route parasitics). Detailed routing, bounded at
-  passes 0 to 3 (``ROUTE_END_ITERATION`` = 3), left 66,992, 16,651 and
-  11,659 markers after its first three passes, and the GDS and the full
-  sign-off run had not finished when these figures were taken. The top's floorplan and clock structure need the rework described
+  passes 0 to 3 (``ROUTE_END_ITERATION`` = 3), ended with 8,527 markers
+  (66,992, 16,651, 11,659 and 8,527 after each pass). The top's floorplan and clock structure need the rework described
   in runs/top_clock_tree.rst.
 - Project checks on the final layouts: the scan shift passes on the lane's
   and the engine's routed chains, and the four-state reset check passes on
