@@ -8,12 +8,13 @@ resolves the misses. The top level holds the miss arbiter, fill return, update
 sequencer, route and event counters, and the register-ring node. It is built in
 ASAP7 at 1.125 GHz (889 ps).
 
-![Lane after routing](runs/images/lpm_lane.routed.png)
+![Top level after routing](runs/images/lpm_top.routed.png)
 
 **Status: not signed off.** RTL is frozen. The lane and the engine are
 routed to GDS and judged by `signoff run` in full: both are SIGNOFF OPEN,
-with every miss in `signoff/pending`. The top was being routed when these
-figures were taken, so it has no GDS or full sign-off run yet, and flat
+with every miss in `signoff/pending`. The top is routed to a GDS that still
+carries 8,527 router markers and misses timing by far (run T5); its full
+sign-off run had not finished when these figures were taken, and flat
 timing across the levels has not run on routed netlists. The partition
 layouts come from commit `11a4028` (runs L4 and E3) and their sign-off runs
 from commit `a5e3f9d`; the bench, coverage and mutant figures are those of
@@ -76,7 +77,9 @@ Open (listed in `signoff/pending`):
   global route ends with 23,681 overflows there (run T4, setup -909 ps and
   hold -189 ps on global-route parasitics). Detailed routing, bounded at
   passes 0 to 3 (``ROUTE_END_ITERATION`` = 3), ended with 8,527 markers
-  (66,992, 16,651, 11,659 and 8,527 after each pass). The top's floorplan and clock structure need the rework described
+  (66,992, 16,651, 11,659 and 8,527 after each pass). Read by the flow on
+  the extracted route (T5), setup is -943 ps at the slow corner and hold
+  -155 ps at the fast corner, and the clock pins see up to 603 ps of slew. The top's floorplan and clock structure need the rework described
   in runs/top_clock_tree.rst.
 - Project checks on the final layouts: the scan shift passes on the lane's
   and the engine's routed chains, and the four-state reset check passes on
