@@ -57,7 +57,7 @@ reason = "four-phase request and acknowledge of the ring node's register access,
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.frame*", "u_regs.read_data"]
+from = ["u_ring.address", "u_ring.write", "u_regs.read_data"]
 reason = "address, write data and read data are held stable while the synchronised request or acknowledge is up"
 
 [[inserted]]
