@@ -14,8 +14,9 @@ ASAP7 at 1.125 GHz (889 ps).
 routed to GDS and judged by `signoff run` in full: both are SIGNOFF OPEN,
 with every miss in `signoff/pending`. The top is routed to a GDS that still
 carries 8,527 router markers and misses timing by far (run T5); its full
-sign-off run had not finished when these figures were taken, and flat
-timing across the levels has not run on routed netlists. The partition
+sign-off run fails slack, electrical, clocks, routing (8,527 markers and 10
+shorts), IR and LVS, and had not finished DRC when these figures were taken.
+Flat timing across the levels has not run on routed netlists. The partition
 layouts come from commit `11a4028` (runs L4 and E3) and their sign-off runs
 from commit `a5e3f9d`; the bench, coverage and mutant figures are those of
 the same sign-off runs (runs listed in [runs/README.rst](runs/README.rst)).
@@ -76,18 +77,27 @@ Open (listed in `signoff/pending`):
   cells fill 65% of a region sized for 50% after 2,322 hold buffers, and its
   global route ends with 23,681 overflows there (run T4, setup -909 ps and
   hold -189 ps on global-route parasitics). Detailed routing, bounded at
-  passes 0 to 3 (``ROUTE_END_ITERATION`` = 3), ended with 8,527 markers
+  passes 0 to 3 (`ROUTE_END_ITERATION` = 3), ended with 8,527 markers
   (66,992, 16,651, 11,659 and 8,527 after each pass). Read by the flow on
   the extracted route (T5), setup is -943 ps at the slow corner and hold
-  -155 ps at the fast corner, and the clock pins see up to 603 ps of slew. The top's floorplan and clock structure need the rework described
-  in runs/top_clock_tree.rst.
+  -155 ps at the fast corner, and the clock pins see up to 603 ps of slew. The sign-off run on this
+  layout (run T5, built at commit `9ce79a4`, judged at `77a5b28`) reads setup -938 ps and hold -119 ps,
+  237 pins over the slew limit, 10 shorts (one VDD to VSS, which gives the
+  74% VSS drop) and 7.4% VDD drop against 2%. The top's floorplan and clock
+  structure need the rework described in runs/top_clock_tree.rst.
+- The top's crossings check failed in that run because the ring node's
+  qualified crossing named `u_ring.frame*`, which matches no register of the
+  layout. The entry now names `u_ring.address` and `u_ring.write`, and a
+  crossings-only run on the same layout passes; the full run predates it.
 - Project checks on the final layouts: the scan shift passes on the lane's
   and the engine's routed chains, and the four-state reset check passes on
-  the lane's routed netlist but finds ``scan_out`` unknown after reset in
+  the lane's routed netlist but finds `scan_out` unknown after reset in
   the engine's, whose chains end on registers without reset. The top's
   chains, SLVT share and channels have not been checked on a routed top.
-- Flat timing across the levels with extracted parasitics, and the total IR
-  drop of partition and top (`check-levels`), need the top's sign-off run.
+- Flat timing across the levels with extracted parasitics, the total IR
+  drop of partition and top (`check-levels`) and the top's scan shift read
+  the top's sign-off outputs, which came too late in this session for them
+  to run.
 - Lane setup (-34.1 ps) and slew, engine hold (-4.9 ps), slew, VSS drop
   (1.61%) and register arrival spread (165 ps). A timing ECO on the routed
   databases was tried three ways and none works with the installed tools
