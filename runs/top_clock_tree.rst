@@ -108,3 +108,23 @@ Detailed route
 The router's markers after each pass: 66,992, 16,651, 11,659 and 8,527,
 in 2 h 20 min on eight threads. The route is not clean, and the top's GDS
 carries these markers.
+
+Sign-off
+--------
+
+``signoff run`` on this layout (T5) gives SIGNOFF FAIL. It fails slack
+(setup -938 ps at the slow corner, hold -155 ps at the fast corner),
+electrical (237 pins over the slew limit), clocks (596 ps of clock pin slew
+at typical, port registers 90 ps from the mean), routing (10,504 markers by
+its own checker and 10 shorts, one VDD to VSS), IR (7.4% on VDD, 74% on
+VSS behind that short), DRC (11 rules in the sampled windows), LVS and the
+crossings. Levels is open, because the partitions are OPEN. Shift mode
+meets setup at every corner (+0.39 ns at the slow corner). Bench, gate
+simulation, equivalence, coverage, mutants, power (229.8 mW, 223.3 mW of
+it in the partitions and SRAMs) and the constraint checks pass.
+
+The crossings failure was a naming fault of the configuration: the
+qualified crossing named ``u_ring.frame*``, which matches no register in the
+layout, and left the ring node's ``address`` and ``write`` registers
+unlisted. The entry now names them, and ``signoff run --only crossings`` on
+the same layout passes.

@@ -14,7 +14,7 @@ ASAP7 at 1.125 GHz (889 ps).
 routed to GDS and judged by `signoff run` in full: both are SIGNOFF OPEN,
 with every miss in `signoff/pending`. The top is routed to a GDS that still
 carries 8,527 router markers and misses timing by far (run T5); its full
-sign-off run fails slack, electrical, clocks, routing (8,527 markers and 10
+sign-off run fails slack, electrical, clocks, routing (10,504 markers and 10
 shorts), IR and LVS, and had not finished DRC when these figures were taken.
 Flat timing across the levels has not run on routed netlists. The partition
 layouts come from commit `11a4028` (runs L4 and E3) and their sign-off runs
@@ -81,7 +81,7 @@ Open (listed in `signoff/pending`):
   (66,992, 16,651, 11,659 and 8,527 after each pass). Read by the flow on
   the extracted route (T5), setup is -943 ps at the slow corner and hold
   -155 ps at the fast corner, and the clock pins see up to 603 ps of slew. The sign-off run on this
-  layout (run T5, built at commit `9ce79a4`, judged at `77a5b28`) reads setup -938 ps and hold -119 ps,
+  layout (run T5, built at commit `9ce79a4`, judged at `33c7e0d`) reads setup -938 ps and hold -119 ps,
   237 pins over the slew limit, 10 shorts (one VDD to VSS, which gives the
   74% VSS drop) and 7.4% VDD drop against 2%. The top's floorplan and clock
   structure need the rework described in runs/top_clock_tree.rst.
