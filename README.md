@@ -14,8 +14,9 @@ ASAP7 at 1.125 GHz (889 ps).
 routed to GDS and judged by `signoff run` in full: both are SIGNOFF OPEN,
 with every miss in `signoff/pending`. The top is routed to a GDS that still
 carries 8,527 router markers and misses timing by far (run T5); its full
-sign-off run fails slack, electrical, clocks, routing (10,504 markers and 10
-shorts), IR and LVS, and had not finished DRC when these figures were taken.
+sign-off run (SIGNOFF FAIL) fails slack, electrical, clocks, routing (10,504
+markers and 10 shorts), IR, DRC, LVS and, by a naming fault of the
+configuration since mended, crossings.
 Flat timing across the levels has not run on routed netlists. The partition
 layouts come from commit `11a4028` (runs L4 and E3) and their sign-off runs
 from commit `a5e3f9d`; the bench, coverage and mutant figures are those of
