@@ -17,7 +17,7 @@ carries 8,527 router markers and misses timing by far (run T5); its full
 sign-off run (SIGNOFF FAIL) fails slack, electrical, clocks, routing (10,504
 markers and 10 shorts), IR, DRC, LVS and, by a naming fault of the
 configuration since mended, crossings.
-Flat timing across the levels has not run on routed netlists. The partition
+Flat timing across the levels fails by the same margins. The partition
 layouts come from commit `11a4028` (runs L4 and E3) and their sign-off runs
 from commit `a5e3f9d`; the bench, coverage and mutant figures are those of
 the same sign-off runs (runs listed in [runs/README.rst](runs/README.rst)).
@@ -93,12 +93,16 @@ Open (listed in `signoff/pending`):
 - Project checks on the final layouts: the scan shift passes on the lane's
   and the engine's routed chains, and the four-state reset check passes on
   the lane's routed netlist but finds `scan_out` unknown after reset in
-  the engine's, whose chains end on registers without reset. The top's
-  chains, SLVT share and channels have not been checked on a routed top.
-- Flat timing across the levels with extracted parasitics, the total IR
-  drop of partition and top (`check-levels`) and the top's scan shift read
-  the top's sign-off outputs, which came too late in this session for them
-  to run.
+  the engine's, whose chains end on registers without reset. SLVT share
+  and channels have not been checked on the routed top.
+- Flat timing across the levels, on every level's routed netlist and
+  extracted parasitics (`check-flat-timing`), fails: func setup -1,202.8 ps
+  at the slow corner and hold -158.6 ps at the fast corner, shift hold
+  -158.6 ps, and 14,061 endpoints unconstrained in shift mode. The total IR
+  drop (`check-levels`) is 7.94% on VDD and 75.8% on VSS against 3%. The
+  partitions' insertion delays meet the specification, and the engine's
+  spread (165 ps) does not. The top's scan shift simulation had not finished
+  when these figures were taken.
 - Lane setup (-34.1 ps) and slew, engine hold (-4.9 ps), slew, VSS drop
   (1.61%) and register arrival spread (165 ps). A timing ECO on the routed
   databases was tried three ways and none works with the installed tools
