@@ -23,6 +23,7 @@ E3     11a4028     lpm_engine  sign-off   +0.2      0       -4.9    0         0 
 T3     a5e3f9d     lpm_top     clock tr.  -164.3    -17,568 0       n/a       n/a    2,691        top_clock_tree
 T4     9ce79a4     lpm_top     glob. rt.  -909.2    -66,158 -189    23,681    n/a    2,691        top_clock_tree
 T5     9ce79a4     lpm_top     route      -943.3    -52,826 -155    (23,681)  8,527  2,691        top_clock_tree
+F1     33c7e0d     flat        sign-off   -1,202.8  -74,409 -158.6  n/a       n/a    n/a          top_clock_tree
 =====  ==========  ==========  =========  ========  ======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -39,7 +40,10 @@ passed as well. T3 is read after the top's clock tree with placement
 parasitics, at the slow and fast corners together, and T4 after its global
 route with global-route parasitics and no repair. T5 is the top's routed and
 extracted layout read by the flow at both corners; its overflow is that of
-T4's global route, and its DRC count is the router's markers.
+T4's global route, and its DRC count is the router's markers. F1 is the project's flat timing
+check on the routed netlists and the sign-off runs' extracted parasitics of
+all three levels, functional mode, setup at the slow corner and hold at the
+fast corner.
 
 RTL is frozen from commit ``a5e3f9d`` (see ``rtl_freeze.rst``).
 
