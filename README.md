@@ -101,8 +101,9 @@ Open (listed in `signoff/pending`):
   -158.6 ps, and 14,061 endpoints unconstrained in shift mode. The total IR
   drop (`check-levels`) is 7.94% on VDD and 75.8% on VSS against 3%. The
   partitions' insertion delays meet the specification, and the engine's
-  spread (165 ps) does not. The top's scan shift simulation had not finished
-  when these figures were taken.
+  spread (165 ps) does not. The top's scan shift simulation in Icarus ran
+  over 10 minutes at 89,000 cells without finishing and was stopped, so the
+  top's chains are not checked.
 - Lane setup (-34.1 ps) and slew, engine hold (-4.9 ps), slew, VSS drop
   (1.61%) and register arrival spread (165 ps). A timing ECO on the routed
   databases was tried three ways and none works with the installed tools
