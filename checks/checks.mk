@@ -62,10 +62,15 @@ check-scan:
 	  build/lpm_engine/$(SCAN_DB).odb || status=1; \
 	exit $$status
 
-# The bench must pass the small stitched netlist and find the break in its copy.
+# The bench must pass the small stitched netlist in both simulators and find the breaks in its copies.
+# The closed clock gate tests the gate model that Verilator is given in place of the Liberty one.
 check-scan-bad:
 	python3 checks/scan_shift.py scan_tiny tests/cases/checks/scan_tiny.v --name scan/tiny
+	python3 checks/scan_shift.py scan_tiny tests/cases/checks/scan_tiny.v --name scan/tiny-icarus --simulator icarus
 	$(call expect_miss,python3 checks/scan_shift.py scan_tiny tests/cases/checks/scan_tiny_broken.v --name scan/tiny-broken,scan-bad,^MISS  chain 0: a one shifted in never reached)
+	$(call expect_miss,python3 checks/scan_shift.py scan_tiny tests/cases/checks/scan_tiny_broken.v --name scan/tiny-broken-icarus \
+	  --simulator icarus,scan-bad-icarus,^MISS  chain 0: a one shifted in never reached)
+	$(call expect_miss,python3 checks/scan_shift.py scan_tiny tests/cases/checks/scan_tiny_gated.v --name scan/tiny-gated,scan-gated-bad,^MISS  chain 1: a one shifted in never reached)
 
 # A cell with no model in any threshold voltage must stop the netlist simulations.
 check-cell-models-bad:

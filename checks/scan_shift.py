@@ -2,14 +2,18 @@
 import argparse
 import os
 import re
+import shutil
+import signal
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 TIME_LIMIT = 7200
 SCAN_FLOP = re.compile(r"^\s*SDFH\w+\s+\S", re.MULTILINE)
+FINISH = re.compile(r"\$finish called at \d+|^- \S+: Verilog \$finish$")
 
 
 def finish(name, passed, why=""):
@@ -19,12 +23,32 @@ def finish(name, passed, why=""):
     sys.exit(0 if passed else 1)
 
 
-def export(database, work):
+def run(name, step, command, **options):
+    try:
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True,
+                                   start_new_session=True, **options)
+    except OSError as error:
+        finish(name, False, f"MISS  {step} did not start: {error}")
+    try:
+        output, errors = process.communicate(timeout=TIME_LIMIT)
+    except BaseException as error:
+        # Stop the whole process group, or Verilator's make and compiler jobs run on.
+        os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
+        if isinstance(error, subprocess.TimeoutExpired):
+            finish(name, False, f"MISS  {step} still running after {TIME_LIMIT} s")
+        raise
+    return subprocess.CompletedProcess(command, process.returncode, output, errors)
+
+
+def export(name, database, work):
     netlist = work / (Path(database).parent.name + "_" + Path(database).stem + ".v")
     script = work / "export.tcl"
     script.write_text(f"read_db {database}\nwrite_verilog {netlist}\n")
-    subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], check=True,
-                   stdout=subprocess.DEVNULL, timeout=TIME_LIMIT)
+    netlist.unlink(missing_ok=True)
+    result = run(name, "netlist export", ["openroad", "-no_init", "-no_splash", "-exit", str(script)])
+    if result.returncode != 0 or not netlist.is_file():
+        finish(name, False, f"MISS  {database}: netlist not written (openroad exit {result.returncode})")
     return netlist
 
 
@@ -69,6 +93,8 @@ def main():
     parser.add_argument("top", help="module with the scan ports")
     parser.add_argument("designs", nargs="+", help="stitched netlists or databases (.odb), the top's first")
     parser.add_argument("--name")
+    # Verilator is the default because Icarus did not finish the top (89,000 cells) in 10 minutes.
+    parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
     args = parser.parse_args()
     name = args.name or f"scan/{args.top}"
     work = ROOT / "build" / "checks" / name.replace("/", "_")
@@ -79,10 +105,8 @@ def main():
     for design in map(Path, args.designs):
         if not design.is_file():
             finish(name, False, f"MISS  {design} not found")
-        try:
-            netlists.append(export(design.resolve(), work) if design.suffix == ".odb" else design)
-        except (subprocess.CalledProcessError, subprocess.TimeoutExpired) as error:
-            finish(name, False, f"MISS  {design}: netlist not written ({error})")
+        design = design.resolve()
+        netlists.append(export(name, design, work) if design.suffix == ".odb" else design)
     declared = ports(netlists[0], args.top)
     if not declared:
         finish(name, False, f"MISS  no module {args.top} in {netlists[0]}")
@@ -93,33 +117,48 @@ def main():
     longest = max(len(SCAN_FLOP.findall(n.read_text())) for n in netlists) + 2
     print(f"{chains} chains, at most {longest - 2} scan flops in one module")
 
-    # COMPILE
+    # CELL MODELS
     cells = work / "cells.v"
-    result = subprocess.run([sys.executable, str(ROOT / "checks" / "cell_models.py"), str(cells),
-                             *map(str, netlists)], capture_output=True, text=True)
+    liberty = ["--liberty"] if args.simulator == "verilator" else []
+    result = run(name, "cell models", [sys.executable, str(ROOT / "checks" / "cell_models.py"), *liberty, str(cells),
+                                       *map(str, netlists)])
     if result.returncode != 0:
         finish(name, False, f"MISS  cell models: {result.stderr.strip()}")
-    shipped = sorted((KIT / "verilog" / "stdcell").glob("asap7sc7p5t_*_RVT_*.v"))
     macros = sorted((ROOT / "tb" / "models").glob("fakeram_*.v"))
-    image = work / "bench.vvp"
-    image.unlink(missing_ok=True)
-    command = ["iverilog", "-g2012", f"-DCHAINS={chains}", f"-DLONGEST={longest}", "-s", "scan_shift_tb",
-               "-o", str(image), *map(str, netlists), *map(str, shipped), str(cells), *map(str, macros),
-               str(work / "scan_dut.v"), str(ROOT / "checks" / "scan" / "scan_shift_tb.sv")]
-    result = subprocess.run(command, capture_output=True, text=True)
+    bench = [*map(str, netlists), str(cells), *map(str, macros), str(work / "scan_dut.v"),
+             str(ROOT / "checks" / "scan" / "scan_shift_tb.sv")]
+
+    # COMPILE
+    # Verilator is two-state: an undriven or unknown scan path reads as a stuck bit, which the pattern still finds.
+    if args.simulator == "verilator":
+        build = work / "verilator"
+        shutil.rmtree(build, ignore_errors=True)
+        image = build / "bench"
+        command = ["verilator", "--binary", "-j", "2", "--timescale", "1ps/1ps", "-Wno-lint", "-Wno-style",
+                   "--top-module", "scan_shift_tb", f"-DCHAINS={chains}", f"-DLONGEST={longest}",
+                   "-Mdir", str(build), "-o", "bench", *bench]
+        simulate = [str(image), "+verilator+quiet"]
+    else:
+        shipped = sorted((KIT / "verilog" / "stdcell").glob("asap7sc7p5t_*_RVT_*.v"))
+        image = work / "bench.vvp"
+        image.unlink(missing_ok=True)
+        command = ["iverilog", "-g2012", f"-DCHAINS={chains}", f"-DLONGEST={longest}", "-s", "scan_shift_tb",
+                   "-o", str(image), *map(str, shipped), *bench]
+        simulate = ["vvp", "-n", str(image)]
+    start = time.monotonic()
+    result = run(name, f"{args.simulator} compile", command, cwd=work)
     (work / "compile.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0 or not image.is_file():
         errors = [line for line in (result.stdout + result.stderr).splitlines() if "error" in line.lower()]
         finish(name, False, "\n".join(errors[:20]) + f"\nMISS  compile failed, see {work / 'compile.log'}")
+    print(f"{args.simulator}: compiled in {time.monotonic() - start:.0f} s")
 
     # SIMULATE
-    try:
-        result = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True, timeout=TIME_LIMIT,
-                                cwd=work)
-    except subprocess.TimeoutExpired:
-        finish(name, False, f"MISS  simulation still running after {TIME_LIMIT} s")
+    start = time.monotonic()
+    result = run(name, "simulation", simulate, cwd=work)
     output = result.stdout + result.stderr
     (work / "simulation.log").write_text(output)
+    print(f"{args.simulator}: simulated in {time.monotonic() - start:.1f} s")
 
     # RESULTS
     passes = misses = 0
@@ -134,7 +173,7 @@ def main():
             print(line)
         elif line.startswith("scan done:"):
             done = True
-        elif "$finish called at" in line or not line.strip():
+        elif FINISH.search(line) or not line.strip():
             continue
         else:
             unparsed.append(line)

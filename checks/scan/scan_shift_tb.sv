@@ -102,8 +102,8 @@ module scan_shift_tb;
         $display("MISS  chain %0d: %0d flops, %0d of %0d bits wrong or unknown, first at edge %0d",
                  c, length[c], mismatches[c], compared[c], first_mismatch[c]);
       else
-        $display("ok    chain %0d: %0d flops (%0s), %0d bits shifted through, scan_out %0sinverted", c, length[c],
-                 length[c][0] ? "odd" : "even", compared[c], flushed[c] ? "" : "not ");
+        $display("ok    chain %0d: %0d flops (%0s), %0d bits shifted through, scan_out %0s", c, length[c],
+                 length[c][0] ? "odd" : "even", compared[c], flushed[c] ? "inverted" : "not inverted");
     end
     $display("scan done: %0d chains", CHAINS);
     $finish;
