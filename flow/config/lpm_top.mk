@@ -27,12 +27,17 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.58
 export READ_STAGE_SLACK = 0
 
+# CLOCK TREE
+# The top's leaves drive at most eight registers, the Liberty fanout limit. Each partition's clock pin is tapped at
+# the top's mean arrival less the partition's insertion delay, in ps.
+export CLOCK_CLUSTER_SIZE = 8
+export CLOCK_INSERTION = lpm_lane 240 lpm_engine 340
+# The lanes are clocked 40 ps late on purpose. Balanced, the pipe inputs missed setup by up to 38 ps at the slow
+# corner, which is the 5% derate on the top's 440 ps tree and the lane's pin, while the pipe outputs kept 175 ps
+# and the pipe inputs' hold at the fast corner 28 ps or more.
+export CLOCK_TAP_LATE = lpm_lane 40 lpm_engine 0
+
 # ROUTING
-# The top's own logic lies in a 17.7 um column and two 6.5 um strips, and every signal that crosses a
-# partition has M7 alone. With 25% of each layer held back the global route did not clear its overflow in
-# 25 iterations, so 10% is held back, and the overflow that remains goes to the detailed router and the
-# sign-off record.
+# Every signal that crosses a partition has M7 alone, so the lower layers keep most of their tracks for the
+# top's own region and channels.
 export ROUTE_ADJUSTMENT = 0.10
-export ROUTE_ALLOW_OVERFLOW = 1
-# The detailed router stops after pass 3 (the passes count from 0), with the markers that remain in the record.
-export ROUTE_END_ITERATION = 3

@@ -119,5 +119,14 @@ spread_pins [lreverse [port_order {^ring_out_}]] right $band_y0 $band_y1
 
 check_pins
 
+# UNBUFFERED PIPE NETS
+# A pipe port lies straight over its lane pin. A port buffer would take the net off into the channels and back
+# over the lanes, where only M7 crosses, so these nets are marked to keep port buffering and repair off them.
+foreach bterm [$block getBTerms] {
+  if {[string match lk* [$bterm getName]]} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+
 # WRITE
 write_db floorplan.odb
