@@ -87,7 +87,7 @@ $(STAMPS)/cts: $(STAMPS)/scan_stitch FORCE
 	$(call stamp,$(SCRIPTS)/$(CTS_SCRIPT).tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/reports.tcl $(FUNC_SDC),$(CTS_VARS),$<)
 
 $(STAMPS)/global_route: $(STAMPS)/cts FORCE
-	$(call stamp,$(SCRIPTS)/global_route.tcl,ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENT ROUTE_ALLOW_OVERFLOW,$<)
+	$(call stamp,$(SCRIPTS)/global_route.tcl,ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENT ROUTE_ALLOW_OVERFLOW ROUTE_SKIP_REPAIR,$<)
 
 $(STAMPS)/route: $(STAMPS)/global_route FORCE
 	$(call stamp,$(SCRIPTS)/route.tcl,ROUTE_END_ITERATION,$<)

@@ -41,3 +41,6 @@ export CLOCK_TAP_LATE = lpm_lane 40 lpm_engine 0
 # Every signal that crosses a partition has M7 alone, so the lower layers keep most of their tracks for the
 # top's own region and channels.
 export ROUTE_ADJUSTMENT = 0.10
+# The global route must end without overflow. Its repair pass is left out, since on this design it had not
+# finished a first pass after 25 minutes, and the tree stage's repair stands.
+export ROUTE_SKIP_REPAIR = 1

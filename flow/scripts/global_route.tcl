@@ -35,9 +35,10 @@ global_route -congestion_iterations 50 -congestion_report_file reports/congestio
 estimate_parasitics -global_routing
 
 # REPAIR
-# A level whose route keeps overflow skips the repair here, which on that route had not finished its first
-# pass after 15 minutes, and carries the tree stage's repair to routing.
-if {[info exists ::env(ROUTE_ALLOW_OVERFLOW)]} {
+# A level whose route keeps overflow skips the repair here, and so does one that states ROUTE_SKIP_REPAIR.
+# On the top, repair_design with global-route parasitics legalises after every few buffers and had not ended
+# its first pass over 15,272 nets after 25 minutes, so the top carries the tree stage's repair to routing.
+if {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] || [info exists ::env(ROUTE_SKIP_REPAIR)]} {
   check_placement -verbose
   report_stage global_route
   write_db global_route.odb
