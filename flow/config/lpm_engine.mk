@@ -23,11 +23,28 @@ export LOGIC_MIN_WIDTH = 10.8
 export LOGIC_MIN_HEIGHT = 8.64
 export MAX_ROUTING_LAYER = M6
 
+# POWER GRID
+# The logic strip's top VSS rail (y = 9.72 um) lay on the edge of the SRAMs' 1.08 um keep-out, which took away its
+# vias to the M5 straps under every SRAM, and VSS dropped 1.61% there against 0.56% on VDD. With half the keep-out
+# above and below the SRAMs, the rail keeps its vias.
+export SRAM_GRID_HALO = 1.08 0.54 1.08 0.54
+
 # CLOCK TREE
 # The flops lie thinly along the SRAM row, so leaf buffers farther than this (um) from their flops are moved to
 # them, and wider groups of flops are split.
 export CLOCK_LEAF_SPAN = 24
 export CLOCK_LEAF_BUFFER = BUFx4_ASAP7_75t_L
+# The eighteen gated branches came out of the tree builder with 128 ps between the earliest and latest flops,
+# so the leaves are balanced towards this spread (ps) after the tree.
+export CLOCK_SPREAD = 40
+
+# REPAIR
+# Routed scan and data nets from weak flop outputs read up to 47% more slew than at global route, and the
+# upd_* registers missed input hold by 5 ps in the extracted layout. The delay cells that mend that hold take
+# setup slack from the upd_valid paths, which met sign-off by 0.2 ps before.
+export SETUP_MARGIN = 30
+export SLEW_MARGIN = 30
+export HOLD_MARGIN = 15
 
 # ROUTING
 # With 25% of each layer held back, 40 global-route overflows remained where bank 0's read words turn into the

@@ -26,6 +26,12 @@ export PLACE_DENSITY = 0.66
 # The read stage keeps this much setup slack (ps) at placement for the parity check of the later change.
 export READ_STAGE_SLACK = 150
 
+# REPAIR
+# The fill-index paths lost 44 ps from global route to the extracted layout, and one 57-load net grew
+# from under 320 ps of slew to 329 ps, so repair before routing keeps these margins (ps and percent).
+export SETUP_MARGIN = 60
+export SLEW_MARGIN = 20
+
 # ROUTING
 # With 25% held back on every layer, the first detailed-route pass left 13,057 markers, most of them on M2 and
 # M3, which carried 52% and 61% of their tracks while M6 carried 7.5%. More of M2 and M3 is held back here.

@@ -205,6 +205,10 @@ dict for {name net_name} $sram_clocks {
   $buffer setPlacementStatus PLACED
   puts [format "SRAM clock: %s from the parent of %s, %.1f um away" $name [$nearest getName] [microns $nearest_distance]]
 }
+
+if {[info exists ::env(CLOCK_SPREAD)]} {
+  source $::env(PROJECT_ROOT)/flow/scripts/clock_balance.tcl
+}
 detailed_placement
 
 # PORT BUDGETS
@@ -218,7 +222,10 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # REPAIR
-repair_design
+# A level may repair slew against a tighter limit (SLEW_MARGIN, in percent), because its long nets read
+# slower once routed than with the estimated wires here.
+set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? [list -slew_margin $::env(SLEW_MARGIN)] : {}}]
+repair_design {*}$slew_margin
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 # Hold repair may use the HB delay cells, which the platform's *xp* pattern bars from other repair.
 # One gives the delay of several BUFx2, and the SRAM inputs each need 50 ps of hold.

@@ -44,7 +44,8 @@ if {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] || [info exists ::env(ROUTE_SKIP_R
   write_db global_route.odb
   exit
 }
-repair_design
+set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? [list -slew_margin $::env(SLEW_MARGIN)] : {}}]
+repair_design {*}$slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file reports/congestion_repair_design.rpt
@@ -55,7 +56,48 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 # One gives the delay of several BUFx2, and the SRAM inputs each need 50 ps of hold.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# HOLD LEFTOVERS
+# Hold repair leaves an endpoint alone when the net ahead of it also feeds paths with little setup slack
+# (RSZ-0064, as at the engine's upd_* registers). Such an endpoint gets a delay cell in front of the input pin
+# on its path that has the most setup slack, and again on its next worst path if that one still misses.
+# Paths are read out first, because a timing query frees them.
+set patched 0
+for {set round 1} {$round <= 5} {incr round} {
+  set leftovers {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    lappend leftovers [lmap pin [[$path_end path] pins] {get_full_name $pin}]
+  }
+  puts "Hold leftovers, round $round: [llength $leftovers]"
+  foreach names $leftovers {
+    set best ""
+    set best_slack 0.0
+    foreach name [lrange $names 0 end-1] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup > $best_slack} {
+        set best $pin
+        set best_slack $setup
+      }
+    }
+    # The delay cell costs about 70 ps at the slow corner, and a BUFx2 about 30 ps.
+    if {$best eq "" || $best_slack < 60} {
+      continue
+    }
+    set cell [expr {$best_slack > 120 ? "HB1xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+    insert_buffer -buffer_cell $cell -load_pins $best -buffer_name hold_patch_[incr patched] -net_name hold_patch
+  }
+}
+puts "Hold leftovers: $patched delay cells added"
 set_dont_use $::env(STAGE_DONT_USE)
+
+# Timing repair can leave new slew misses on the nets that it buffered, so a level with a slew margin repairs them again.
+if {[info exists ::env(SLEW_MARGIN)]} {
+  repair_design {*}$slew_margin
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file reports/congestion_repair_timing.rpt

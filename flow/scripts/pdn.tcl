@@ -26,14 +26,15 @@ if {$design ne "lpm_top"} {
 
   # SRAM GRID
   # The SRAM supplies are M4 rails across the macro, joined by the core's M5 straps that pass over it.
+  # A level may give the grid's keep-out around the SRAMs its own sides (SRAM_GRID_HALO: left, bottom, right, top).
+  set sram_halo [expr {[info exists ::env(SRAM_GRID_HALO)] ? $::env(SRAM_GRID_HALO) : "$halo $halo $halo $halo"}]
   set sram_masters {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       lappend sram_masters [[$inst getMaster] getName]
     }
   }
-  define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $sram_masters] \
-    -halo "$halo $halo $halo $halo"
+  define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $sram_masters] -halo $sram_halo
   add_pdn_connect -grid sram -layers {M4 M5}
 } else {
   # TOP GRID
