@@ -370,9 +370,17 @@ mode        clock     period                                      setup     hold
 - In ``shift``, ``scan_en`` is 1 and ``rst_n`` and ``ring_rst_n`` are held
   inactive by case analysis. Each partition has its own chains, one clock
   per chain, with the ICG test enable tied to ``scan_en``.
-- The top drives each partition's ``clk`` pin from a balanced trunk, and
-  each partition's tree is built to a stated insertion delay, so the budgets
-  below hold flat.
+- The top builds one tree for each of its clock nets, including one behind
+  each clock gate, and does not balance the gated branches against the free
+  ones. Each partition's ``clk`` pin is driven from the clock port by a chain
+  of its own, so that the pin switches at the top's mean register arrival
+  less the partition's insertion delay below. Where the engine's pin can't
+  switch that early, the top's tree is delayed at its root instead.
+- The lanes are tapped 40 ps later than that. The pipe inputs pass straight
+  from the die pins to the lane pins, and the 5% derate on the top's tree
+  and on the lane's pin takes about 40 ps of their 284 ps inside, while the
+  pipe outputs keep more than 170 ps and the pipe inputs' hold at the fast
+  corner about 28 ps.
 
 Each partition's tree is built to the insertion delay below, measured at the
 slow corner as the mean arrival at its registers, and the partition's timing

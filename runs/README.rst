@@ -24,6 +24,9 @@ T3     a5e3f9d     lpm_top     clock tr.  -164.3    -17,568 0       n/a       n/
 T4     9ce79a4     lpm_top     glob. rt.  -909.2    -66,158 -189    23,681    n/a    2,691        top_clock_tree
 T5     9ce79a4     lpm_top     route      -943.3    -52,826 -155    (23,681)  8,527  2,691        top_clock_tree
 F1     33c7e0d     flat        sign-off   -1,202.8  -74,409 -158.6  n/a       n/a    n/a          top_clock_tree
+T6a    1ae70ca     lpm_top     clock tr.  -16.3     -33     -3.7    n/a       n/a    2,513        top_rework
+T6b    1ae70ca     lpm_top     glob. rt.  -890.3    -54,164 -89.5   0         n/a    2,500        top_rework
+T6     1ae70ca     lpm_top     route      -959.2    -63,021 -128.9  0         0      2,500        top_rework
 =====  ==========  ==========  =========  ========  ======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -44,6 +47,11 @@ T4's global route, and its DRC count is the router's markers. F1 is the project'
 check on the routed netlists and the sign-off runs' extracted parasitics of
 all three levels, functional mode, setup at the slow corner and hold at the
 fast corner.
+
+T6a and T6b are the reworked top (unbuffered pipe nets, own clock taps)
+after its tree with placement parasitics and after its global route with
+global-route parasitics, slow and fast corners together, and T6 is its
+routed and extracted layout read by the flow, with the router's markers.
 
 RTL is frozen from commit ``a5e3f9d`` (see ``rtl_freeze.rst``).
 
