@@ -138,3 +138,27 @@ The worst setup path is the one above, from the miss arbiter's queue 3 to
 ``u_update.inv_done_in[3]`` from ``u_lane3``. The clock spread grew from
 142 ps after the tree to 253 ps, since the tree's own nets take the same
 detours (``wire1148``, a repair buffer in the register tree, takes 162 ps).
+
+Sign-off
+--------
+
+``signoff run`` on the T6 layout (commit ``1ae70ca`` for the layout, pending
+list of commit ``8361d1a``) gives SIGNOFF FAIL, and the four checks that
+fail (routing, DRC, LVS and clocks) fail only because their rows in the
+pending list, written for T5, no longer have a miss under them. Those rows
+are removed. What stays open:
+
+::
+
+   fail setup/func/SS: -0.95921 ns, ...gen_queue[3].u_queue.head_valid... to ...engine_miss_key[16]...; 344 of 7802 endpoints miss
+   fail hold/func/FF: -0.12893 ns, u_lane3/miss_key[33] to ...gen_queue[3].u_queue.in_data[33]...; 656 of 7797 endpoints miss
+   fail output_setup/func/SS: -0.10887 ns, ... to scan_out[10]
+   fail slew/func/SS: 111 pins over; worst _18412_/A2 0.8435 ns (at most 0.32)
+   fail drop/VDD: 7.368 % (at most 2), 51.6 mV at u_engine (103.68, 163.977)
+   fail drop/VSS: 24.828 % (at most 2), 174 mV at output98 (186.975, 115.56)
+
+The VSS drop fell from 74.2% once the VDD to VSS short of T5 was gone; its
+hot spot is the ring's output buffers at the east end of the south strip,
+and VDD's is unchanged from T5. The project's own checks on T6: scan shift
+passes on all 12 chains of the top with its partitions, channels 10.8 um
+against 12 um, SLVT 21.4% of the top's cells.

@@ -12,15 +12,17 @@ ASAP7 at 1.125 GHz (889 ps).
 
 **Status: not signed off.** RTL is frozen. The lane and the engine are
 routed to GDS and judged by `signoff run` in full: both are SIGNOFF OPEN,
-with every miss in `signoff/pending`. The top is routed to a GDS that still
-carries 8,527 router markers and misses timing by far (run T5); its full
-sign-off run (SIGNOFF FAIL) fails slack, electrical, clocks, routing (10,504
-markers and 10 shorts), IR, DRC, LVS and, by a naming fault of the
-configuration since mended, crossings.
-Flat timing across the levels fails by the same margins. The partition
-layouts come from commit `11a4028` (runs L4 and E3) and their sign-off runs
-from commit `a5e3f9d`; the bench, coverage and mutant figures are those of
-the same sign-off runs (runs listed in [runs/README.rst](runs/README.rst)).
+with every miss in `signoff/pending`. The top was reworked and routed again
+(run T6, commit `1ae70ca`): its global route ends without overflow, the
+router ends with no marker, and its clock tree meets the clock checks, but
+signals between the strips above and below the engine are routed round the
+engine, and setup misses by 959 ps. Its full sign-off run gives
+SIGNOFF FAIL, and its only failures are four rows of `signoff/pending` (routing, DRC, LVS and clocks) whose checks now pass; slack, electrical and IR stay open. The partition layouts and views come from commit `11a4028`
+(runs L4 and E3) and their sign-off runs from commit `a5e3f9d`. The
+partition scripts at the head of `main` carry repair margins and grid and
+clock fixes that were judged at global route only (runs L5 and E4). The
+bench, coverage and mutant figures are those of the sign-off runs (runs
+listed in [runs/README.rst](runs/README.rst)).
 
 ## Targets and results
 
@@ -37,6 +39,9 @@ the same sign-off runs (runs listed in [runs/README.rst](runs/README.rst)).
 | top's own cells (estimate 12,000) | 24,000 | 12,578 synthesized | S1 |
 | lane setup / hold, func, slow to fast | 0 ps | -34.1 ps (slow) / +5.5 ps (fast) (open) | L4 sign-off |
 | engine setup / hold, func, slow to fast | 0 ps | +0.2 ps (slow) / -4.9 ps (fast) (open) | E3 sign-off |
+| top setup / hold, func, slow to fast | 0 ps | -959.2 ps (slow) / -128.9 ps (fast) (open) | T6 sign-off |
+| top global-route overflow, router markers | 0 | 0, 0 | T6 |
+| top clock insertion / spread, slow | none stated / 60 ps | 477.0 ps / 253.3 ps (open), clock pin slew 48.7 ps | T6 |
 | shift mode setup, slow | 0 ps | lane +4.68 ns, engine +4.66 ns | L4, E3 sign-off |
 | router violations, DRC, LVS | none | 0, pass, pass in both partitions | L4, E3 sign-off |
 | slew at the slow corner | 320 ps | lane 328.9 ps on 11 pins, engine 428.3 ps on 37 pins (open) | L4, E3 sign-off |
@@ -72,42 +77,47 @@ Closed:
   (`make handoff-lpm_lane`).
 
 Open (listed in `signoff/pending`):
-- The top: the clock tree misses setup by 164 ps on the pipe inputs into the
-  lanes (the lanes' registers are clocked about 100 ps before the top's, and
-  the input buffer and wire take 90 ps against the 10 ps budgeted). Its own
-  cells fill 65% of a region sized for 50% after 2,322 hold buffers, and its
-  global route ends with 23,681 overflows there (run T4, setup -909 ps and
-  hold -189 ps on global-route parasitics). Detailed routing, bounded at
-  passes 0 to 3 (`ROUTE_END_ITERATION` = 3), ended with 8,527 markers
-  (66,992, 16,651, 11,659 and 8,527 after each pass). Read by the flow on
-  the extracted route (T5), setup is -943 ps at the slow corner and hold
-  -155 ps at the fast corner, and the clock pins see up to 603 ps of slew. The sign-off run on this
-  layout (run T5, built at commit `9ce79a4`, judged at `33c7e0d`) reads setup -938 ps and hold -119 ps,
-  237 pins over the slew limit, 10 shorts (one VDD to VSS, which gives the
-  74% VSS drop) and 7.4% VDD drop against 2%. The top's floorplan and clock
-  structure need the rework described in runs/top_clock_tree.rst.
-- The top's crossings check failed in that run because the ring node's
-  qualified crossing named `u_ring.frame*`, which matches no register of the
-  layout. The entry now names `u_ring.address` and `u_ring.write`, and a
-  crossings-only run on the same layout passes; the full run predates it.
-- Project checks on the final layouts: the scan shift passes on the lane's
-  and the engine's routed chains, and the four-state reset check passes on
-  the lane's routed netlist but finds `scan_out` unknown after reset in
-  the engine's, whose chains end on registers without reset. SLVT share
-  and channels have not been checked on the routed top.
-- Flat timing across the levels, on every level's routed netlist and
-  extracted parasitics (`check-flat-timing`), fails: func setup -1,202.8 ps
-  at the slow corner and hold -158.6 ps at the fast corner, shift hold
-  -158.6 ps, and 14,061 endpoints unconstrained in shift mode. The total IR
-  drop (`check-levels`) is 7.94% on VDD and 75.8% on VSS against 3%. The
-  partitions' insertion delays meet the specification, and the engine's
-  spread (165 ps) does not. The top's scan shift simulation in Icarus ran
-  over 10 minutes at 89,000 cells without finishing and was stopped, so the
-  top's chains are not checked.
+- The top (run T6, commit `1ae70ca`, record in runs/top_rework.rst). The
+  pipe nets now run unbuffered from each die pin to the lane pin under it,
+  the partitions are tapped off the clock port by chains of their own at the
+  top's mean arrival less their insertion delay (lanes 40 ps later), and the
+  global route ends with no overflow (T5: 23,681). The router converged to
+  no marker in 1 h 57 min, and the clock tree's pin slew is 48.7 ps. Setup
+  misses by 959.2 ps at the slow corner: the global router uses no M7 over
+  any partition while M7 is the top signal layer (0 of 179 M7 guides; with
+  M8 opened to signals in a trial it put 364 of 640 there), so every signal
+  between the strips above and below the engine goes round through the west
+  column or along the engine's east edge. The same detours raise the clock
+  spread from 142 ps after the tree to 253 ps. The sign-off run on this
+  layout reads setup -959 ps, hold -129 ps at the fast corner, output setup -109 ps at one scan output, and 111 pins over the slew limit (worst 844 ps) on the nets that go round; routing, DRC (sampled windows), LVS (traced metal), clocks, crossings and power pass. Lane 1's pipe inputs missed hold by 3.7 ps
+  after the tree (its tap came 13 ps late, and those nets take no buffer),
+  and the global route's repair pass is left out, since it had not ended a
+  first pass after 25 minutes.
+- Static IR at the top: 7.37% on VDD (51.6 mV at the engine) and 24.8% on
+  VSS at the ring's output buffers at the east end of the south strip,
+  against 2%.
+- Project checks: the scan shift check now simulates with Verilator and
+  passes on every chain of every level of the previous routed databases
+  (the top with its partitions, 12 chains, in 5.5 minutes); it has not been
+  run on T6. The four-state reset check passes on the lane's routed netlist
+  but finds `scan_out` unknown after reset in the engine's, whose chains
+  end on registers without reset. On the routed T6 top, the channels
+  check passes (10.8 um against 12 um) and so does the SLVT share (21.4% of
+  the top's cells, 11.4% with its partitions, against 35%).
+- Flat timing across the levels (`check-flat-timing`) was last run on T5
+  (run F1): func setup -1,202.8 ps at the slow corner and hold -158.6 ps at
+  the fast corner, shift hold -158.6 ps, and 14,061 endpoints unconstrained
+  in shift mode. It has not been run on T6. The total IR drop
+  (`check-levels`) was 7.94% on VDD and 75.8% on VSS against 3% on T5.
 - Lane setup (-34.1 ps) and slew, engine hold (-4.9 ps), slew, VSS drop
   (1.61%) and register arrival spread (165 ps). A timing ECO on the routed
   databases was tried three ways and none works with the installed tools
-  (see runs/partition_route.rst), so these are the routed results.
+  (see runs/partition_route.rst), so these are the routed results. The
+  partition scripts now repair with margins before routing and mend the
+  engine's VSS grid and clock spread; judged at global route (runs L5 and
+  E4, runs/partition_margins.rst), the lane has +41.4 ps setup and +1.9 ps
+  hold and the engine +3.0 ps and +0.1 ps with a 69 ps spread. Their
+  detailed routes had not finished.
 - Engine utilization 27.7% against 52% (the SRAM row sets the outline) and
   the top's 1.74:1 outline against about 2:1 (design review F2).
 - Surviving mutants at every level, above the bars, are listed in each
