@@ -27,6 +27,7 @@ F1     33c7e0d     flat        sign-off   -1,202.8  -74,409 -158.6  n/a       n/
 T6a    1ae70ca     lpm_top     clock tr.  -16.3     -33     -3.7    n/a       n/a    2,513        top_rework
 T6b    1ae70ca     lpm_top     glob. rt.  -890.3    -54,164 -89.5   0         n/a    2,500        top_rework
 T6     1ae70ca     lpm_top     route      -959.2    -63,021 -128.9  0         0      2,500        top_rework
+F2     cfe324c     flat        sign-off   -959.2    -64,320 -135.2  n/a       n/a    n/a          top_rework
 =====  ==========  ==========  =========  ========  ======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -52,6 +53,7 @@ T6a and T6b are the reworked top (unbuffered pipe nets, own clock taps)
 after its tree with placement parasitics and after its global route with
 global-route parasitics, slow and fast corners together, and T6 is its
 routed and extracted layout read by the flow, with the router's markers.
+F2 is the flat timing check with T6 and the partitions of L4 and E3.
 
 RTL is frozen from commit ``a5e3f9d`` (see ``rtl_freeze.rst``).
 

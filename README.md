@@ -104,11 +104,13 @@ Open (listed in `signoff/pending`):
   end on registers without reset. On the routed T6 top, the channels
   check passes (10.8 um against 12 um) and so does the SLVT share (21.4% of
   the top's cells, 11.4% with its partitions, against 35%).
-- Flat timing across the levels (`check-flat-timing`) was last run on T5
-  (run F1): func setup -1,202.8 ps at the slow corner and hold -158.6 ps at
-  the fast corner, shift hold -158.6 ps, and 14,061 endpoints unconstrained
-  in shift mode. It has not been run on T6. The total IR drop
-  (`check-levels`) was 7.94% on VDD and 75.8% on VSS against 3% on T5.
+- Flat timing across the levels (`check-flat-timing`, run F2 on T6 with
+  the partitions of L4 and E3): func setup -959.2 ps at the slow corner and
+  hold -135.2 ps at the fast corner, shift hold -135.2 ps, and 14,061
+  endpoints unconstrained in shift mode (F1 on T5: -1,202.8 ps and
+  -158.6 ps). The total IR drop
+  (`check-levels`) is 7.93% on VDD and 26.44% on VSS against 3% on T6
+  (75.8% on VSS on T5, behind its short).
 - Lane setup (-34.1 ps) and slew, engine hold (-4.9 ps), slew, VSS drop
   (1.61%) and register arrival spread (165 ps). A timing ECO on the routed
   databases was tried three ways and none works with the installed tools
