@@ -75,6 +75,10 @@ Closed:
   with no router violation, GDS, DRC and LVS passing, routed abstracts and
   timing models written one corner a session, and hand-off views
   (`make handoff-lpm_lane`).
+- Top (T6): global route without overflow and detailed route without a
+  marker; in its sign-off run the routing, DRC (sampled windows), LVS
+  (traced metal), clocks, crossings and power checks pass, and the scan
+  shift check passes on all 12 chains of the top with its partitions.
 
 Open (listed in `signoff/pending`):
 - The top (run T6, commit `1ae70ca`, record in runs/top_rework.rst). The
