@@ -36,11 +36,17 @@ export CLOCK_INSERTION = lpm_lane 240 lpm_engine 340
 # corner, which is the 5% derate on the top's 440 ps tree and the lane's pin, while the pipe outputs kept 175 ps
 # and the pipe inputs' hold at the fast corner 28 ps or more.
 export CLOCK_TAP_LATE = lpm_lane 40 lpm_engine 0
+# Slew is repaired against 70% of the limit here, because the global route's repair is left out. With
+# global-route wires the stage's own margin left 15 pins over the limit, worst 416 ps.
+export SLEW_MARGIN = 30
 
 # ROUTING
 # Every signal that crosses a partition has M7 alone, so the lower layers keep most of their tracks for the
 # top's own region and channels.
 export ROUTE_ADJUSTMENT = 0.10
+# The global router leaves its top layer unused over the partitions, so M8, which carries power only, is listed
+# to it with no capacity.
+export ROUTE_SPARE_LAYER = M8
 # The global route must end without overflow. Its repair pass is left out, since on this design it had not
 # finished a first pass after 25 minutes, and the tree stage's repair stands.
 export ROUTE_SKIP_REPAIR = 1

@@ -20,10 +20,11 @@ proc straps {name} {
 }
 
 # BUMPS
-# Bump rows are 50 um apart. Along a row the bumps sit on every strap pair, VDD and VSS taking turns, and the
-# turn flips from row to row. A bump is a 16 um pad, so its rail is fed at points 4 um apart along the
-# strap under the pad.
+# Bump rows are 50 um apart. Along a row the bump sites are 21.6 um apart, VDD and VSS taking turns, and the turn
+# flips from row to row. Each site feeds the strap of its rail nearest to it. A bump is a 16 um pad, so its rail is
+# fed at points 4 um apart along the strap under the pad.
 set row_pitch 50.0
+set site_pitch 21.6
 set pad 16.0
 set point_pitch 4.0
 set height [ord::dbu_to_microns [$die dy]]
@@ -34,16 +35,25 @@ set points {VDD {} VSS {}}
 for {set row 0} {$row < $rows} {incr row} {
   set y [expr {$first_row + $row * $row_pitch}]
   foreach rail $rails {
-    set index 0
-    foreach strap [straps $rail] {
-      lassign $strap x bottom top
-      if {($index + $row + [lsearch $rails $rail]) % 2 == 0} {
-        for {set offset [expr {-$pad / 2}]} {$offset <= $pad / 2} {set offset [expr {$offset + $point_pitch}]} {
-          set point_y [expr {min(max($y + $offset, $bottom), $top)}]
-          dict lappend points $rail [format {["M9", %.3f, %.3f]} $x $point_y]
+    set rail_straps [straps $rail]
+    set first [lindex $rail_straps 0 0]
+    set last [lindex $rail_straps end 0]
+    for {set index 0} {$first + $index * $site_pitch <= $last + 0.001} {incr index} {
+      if {($index + $row + [lsearch $rails $rail]) % 2 != 0} {
+        continue
+      }
+      set site [expr {$first + $index * $site_pitch}]
+      set nearest [lindex $rail_straps 0]
+      foreach strap $rail_straps {
+        if {abs([lindex $strap 0] - $site) < abs([lindex $nearest 0] - $site)} {
+          set nearest $strap
         }
       }
-      incr index
+      lassign $nearest x bottom top
+      for {set offset [expr {-$pad / 2}]} {$offset <= $pad / 2} {set offset [expr {$offset + $point_pitch}]} {
+        set point_y [expr {min(max($y + $offset, $bottom), $top)}]
+        dict lappend points $rail [format {["M9", %.3f, %.3f]} $x $point_y]
+      }
     }
   }
 }

@@ -173,6 +173,7 @@ if {$shortfall > 0} {
 }
 
 # Delay buffers in front of each pin's last buffer, while the pin is early by more than half a buffer
+set delays {}
 foreach inst $partitions {
   set iterm [$inst findITerm clk]
   set target [tap_target $inst]
@@ -189,6 +190,36 @@ foreach inst $partitions {
     [$last_buffer findITerm A] connect $delayed
     incr added
   }
+  dict set delays [$inst getName] $added
+}
+
+# Fine step. Where a pin has delay buffers, the last two buffers take the sizes that bring it nearest its target,
+# because one BUFx12 is 23 ps and the lanes' pipe inputs leave a window of about 25 ps between setup and hold.
+# The trunk's driver keeps its size, since it drives the long wire from the port.
+set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+foreach inst $partitions {
+  if {[dict get $delays [$inst getName]] == 0} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set target [tap_target $inst]
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  set ahead [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+  set best {}
+  set best_error 1e9
+  foreach ahead_size $sizes {
+    $ahead swapMaster [$db findMaster $ahead_size]
+    foreach driver_size $sizes {
+      $driver swapMaster [$db findMaster $driver_size]
+      set error [expr {abs([pin_arrival $iterm] - $target)}]
+      if {$error < $best_error} {
+        set best [list $ahead_size $driver_size]
+        set best_error $error
+      }
+    }
+  }
+  $ahead swapMaster [$db findMaster [lindex $best 0]]
+  $driver swapMaster [$db findMaster [lindex $best 1]]
 }
 global_connect
 detailed_placement
@@ -213,7 +244,9 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # REPAIR
-repair_design
+# The top's global route keeps this stage's repair, so slew is repaired here against a tighter limit.
+set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? [list -slew_margin $::env(SLEW_MARGIN)] : {}}]
+repair_design {*}$slew_margin
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 # Hold repair may use the HB delay cells, which the platform's *xp* pattern bars from other repair.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

@@ -27,6 +27,14 @@ if {[info exists ::env(ROUTE_LAYER_ADJUSTMENT)]} {
   }
 }
 
+# The global router uses its top layer nowhere over a block, so with M7 as the top signal layer every net between
+# the strips above and below the engine went round it. A level that states ROUTE_SPARE_LAYER lists that layer
+# to the router with no capacity, so M7 is no longer its top layer, and the spare layer carries no guide.
+if {[info exists ::env(ROUTE_SPARE_LAYER)]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ROUTE_SPARE_LAYER) -clock M4-$::env(ROUTE_SPARE_LAYER)
+  set_global_routing_layer_adjustment $::env(ROUTE_SPARE_LAYER) 1.0
+}
+
 # The route stops on any overflow that remains after its congestion iterations, unless the level states
 # that it goes on to detailed routing with the overflow reported.
 pin_access
