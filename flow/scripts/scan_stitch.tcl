@@ -108,6 +108,12 @@ proc is_sync_first_stage {inst} {
   return [string match "*_sync.stage1*" [$inst getName]]
 }
 
+# A flop that reset clears whatever its enable, by the cell type that synthesis left in its name
+proc is_reset_flop {inst} {
+  set name [$inst getName]
+  return [expr {[string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]}]
+}
+
 # PORT BUFFERS
 proc new_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -150,10 +156,17 @@ dict for {port bits} $chains {
       set chain [lreverse $chain]
     }
 
-    # A chain that ended on a synchroniser's first stage would give its metastable output a path to scan_out.
+    # The chain ends on the last flop that reset clears, so that scan_out is known after reset, or failing that on
+    # the last flop that is not a synchroniser's first stage, whose metastable output would reach scan_out.
     set last [expr {[llength $chain] - 1}]
-    while {[is_sync_first_stage [lindex $chain $last]]} {
+    while {$last > 0 && !([is_reset_flop [lindex $chain $last]] && ![is_sync_first_stage [lindex $chain $last]])} {
       incr last -1
+    }
+    if {!([is_reset_flop [lindex $chain $last]] && ![is_sync_first_stage [lindex $chain $last]])} {
+      set last [expr {[llength $chain] - 1}]
+      while {[is_sync_first_stage [lindex $chain $last]]} {
+        incr last -1
+      }
     }
     if {$last < [llength $chain] - 1} {
       set moved [lrange $chain $last+1 end]
