@@ -114,6 +114,20 @@ proc is_reset_flop {inst} {
   return [expr {[string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]}]
 }
 
+proc ends_known {inst} {
+  return [expr {[is_reset_flop $inst] && ![is_sync_first_stage $inst]}]
+}
+
+proc known_flops {chain} {
+  set result {}
+  foreach inst $chain {
+    if {[ends_known $inst]} {
+      lappend result $inst
+    }
+  }
+  return $result
+}
+
 # PORT BUFFERS
 proc new_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -142,11 +156,11 @@ dict for {port bits} $chains {
   set count [llength $sequence]
   set pieces [llength $bits]
 
+  # Pieces of the sequence, each started from the end nearer its scan input
+  set piece_chains {}
   for {set index 0} {$index < $pieces} {incr index} {
     set bit [lindex $bits $index]
     set chain [lrange $sequence [expr {$index * $count / $pieces}] [expr {($index + 1) * $count / $pieces - 1}]]
-
-    # The end nearer the scan ports starts the chain.
     set in_box [[lindex [[$block findBTerm scan_in\[$bit\]] getBPins] 0] getBBox]
     lassign [[lindex $chain 0] getLocation] first_x first_y
     lassign [[lindex $chain end] getLocation] last_x last_y
@@ -155,14 +169,53 @@ dict for {port bits} $chains {
     if {$to_last < $to_first} {
       set chain [lreverse $chain]
     }
+    lappend piece_chains $chain
+  }
+
+  # A piece with no flop that reset clears takes the one nearest its end from a piece that has two or more.
+  for {set index 0} {$index < $pieces} {incr index} {
+    set chain [lindex $piece_chains $index]
+    if {[llength [known_flops $chain]] > 0} {
+      continue
+    }
+    lassign [[lindex $chain end] getLocation] end_x end_y
+    set borrowed ""
+    set best_distance 1e18
+    for {set other 0} {$other < $pieces} {incr other} {
+      set candidates [known_flops [lindex $piece_chains $other]]
+      if {[llength $candidates] < 2} {
+        continue
+      }
+      foreach inst $candidates {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$distance < $best_distance} {
+          set borrowed $inst
+          set best_distance $distance
+          set donor $other
+        }
+      }
+    }
+    if {$borrowed ne ""} {
+      set donor_chain [lindex $piece_chains $donor]
+      set position [lsearch -exact $donor_chain $borrowed]
+      lset piece_chains $donor [lreplace $donor_chain $position $position]
+      lset piece_chains $index [concat $chain [list $borrowed]]
+    }
+  }
+
+  for {set index 0} {$index < $pieces} {incr index} {
+    set bit [lindex $bits $index]
+    set chain [lindex $piece_chains $index]
+    set in_box [[lindex [[$block findBTerm scan_in\[$bit\]] getBPins] 0] getBBox]
 
     # The chain ends on the last flop that reset clears, so that scan_out is known after reset, or failing that on
     # the last flop that is not a synchroniser's first stage, whose metastable output would reach scan_out.
     set last [expr {[llength $chain] - 1}]
-    while {$last > 0 && !([is_reset_flop [lindex $chain $last]] && ![is_sync_first_stage [lindex $chain $last]])} {
+    while {$last > 0 && ![ends_known [lindex $chain $last]]} {
       incr last -1
     }
-    if {!([is_reset_flop [lindex $chain $last]] && ![is_sync_first_stage [lindex $chain $last]])} {
+    if {![ends_known [lindex $chain $last]]} {
       set last [expr {[llength $chain] - 1}]
       while {[is_sync_first_stage [lindex $chain $last]]} {
         incr last -1
