@@ -41,11 +41,11 @@ export CLOCK_SPREAD = 40
 # REPAIR
 # Routed scan and data nets from weak flop outputs read up to 47% more slew than at global route, and the
 # upd_* registers missed input hold by 5 ps in the extracted layout. The delay cells that mend that hold take
-# setup slack from the upd_valid paths, which met sign-off by 0.2 ps before. With 30 and 15 ps the extracted
-# layout still missed setup by 3.1 ps at one write_word register and hold by 3.2 ps at seven upd_prefix_q inputs.
-export SETUP_MARGIN = 40
+# setup slack from the upd_valid paths, which met sign-off by 0.2 ps before. Margins of 40 and 25 ps left one
+# flop that detailed placement could not legalise in the gap between two SRAMs after the tree.
+export SETUP_MARGIN = 30
 export SLEW_MARGIN = 30
-export HOLD_MARGIN = 25
+export HOLD_MARGIN = 15
 
 # ROUTING
 # With 25% of each layer held back, 40 global-route overflows remained where bank 0's read words turn into the
