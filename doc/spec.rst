@@ -617,7 +617,14 @@ Layers and power
 
 - The partitions route M1 to M6 and have their supply pins on M6.
 - The top routes signals up to M7, over the partitions too, and builds its
-  grid on M7 to M9. Its feed points are bump sites on M9.
+  grid on M7 to M9. Its feed points are bump sites on M9, in rows 50 um
+  apart with a site every 21.6 um along a row, VDD and VSS taking turns.
+- The top's M7 has a strap pair (0.544 um) every 5.4 um, which keeps about
+  70% of M7's tracks for signals, since M7 is the only layer that crosses a
+  partition. M8 and M9 carry no signal and have 1.8 um straps every 10.8 um.
+- The global router uses no capacity of its top layer over a block. The top
+  therefore lists M8 to it with no capacity, so that M7 is usable over the
+  partitions and no signal is routed on M8.
 - Static IR drop is 3% per rail in all, shared as 1% inside a partition and
   2% at the top, because the two drops add.
 - The SRAMs draw 4 mW (256x64) and 7 mW (256x128) at full read rate, so 16 mW

@@ -28,6 +28,9 @@ T6a    1ae70ca     lpm_top     clock tr.  -16.3     -33     -3.7    n/a       n/
 T6b    1ae70ca     lpm_top     glob. rt.  -890.3    -54,164 -89.5   0         n/a    2,500        top_rework
 T6     1ae70ca     lpm_top     route      -959.2    -63,021 -128.9  0         0      2,500        top_rework
 F2     cfe324c     flat        sign-off   -959.2    -64,320 -135.2  n/a       n/a    n/a          top_rework
+T7a    2e8cbf8     lpm_top     clock tr.  -2.4      -2      0       n/a       n/a    2,490        top_layers
+T7b    2e8cbf8     lpm_top     glob. rt.  -30.8     -216    -9.3    0         n/a    2,490        top_layers
+T7     2e8cbf8     lpm_top     sign-off   -18.5     -176    -29.1   0         0      2,490        top_layers
 =====  ==========  ==========  =========  ========  ======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -54,6 +57,13 @@ after its tree with placement parasitics and after its global route with
 global-route parasitics, slow and fast corners together, and T6 is its
 routed and extracted layout read by the flow, with the router's markers.
 F2 is the flat timing check with T6 and the partitions of L4 and E3.
+
+T7 is the top rebuilt from its power grid with M7 usable over the
+partitions, a denser top grid and finer clock taps (the scan chain order is
+that of the head, see ``top_layers.rst``). T7a and T7b are read by the flow
+as T6a and T6b; T7's figures are those of its ``signoff run``, worst over
+the three corners, with the router's markers. Its partitions are still
+those of L4 and E3.
 
 RTL is frozen from commit ``a5e3f9d`` (see ``rtl_freeze.rst``).
 
