@@ -183,3 +183,18 @@ its partitions; the channels are 10.8 um. The total IR drop (``levels``) is
 (165.1 ps) still misses. The four-state check on the top's netlist finds
 ``scan_out`` unknown after reset, which comes from E3's engine chain that
 ends on a data register.
+
+Flat timing (F3), on the routed netlists and the sign-off runs' extracted
+parasitics of T7, L4 and E3:
+
+::
+
+   MISS  setup/func/slow: worst slack -51.3 ps, total negative -1716.8 ps
+   MISS  hold/func/fast: worst slack -35.1 ps, total negative -2690.8 ps
+   MISS  hold/shift/fast: worst slack -35.1 ps, total negative -2127.6 ps
+   MISS  constrained/shift/slow: 14061 unconstrained endpoints or unclocked register pins
+
+The worst setup path runs from ``u_update.lane_inv_vrf[11]`` into lane 1,
+whose pin is clocked 28 ps early, and the next ones are the lanes' own
+``fill_index_q`` paths (L4). The worst hold path runs from lane 2 into the
+miss arbiter's queue. F2 on T6 read -959.2 ps and -135.2 ps.
