@@ -1,0 +1,44 @@
+Partitions on the head's scripts
+================================
+
+Runs L6 and E6 take the lane and the engine from their floorplans to GDS,
+abstracts and timing views with the scripts at the head: the repair margins,
+SRAM grid keep-out and clock balancing of ``partition_margins.rst``, which
+had been judged at global route only, and the new scan chain ends (every
+chain ends on a flop that reset clears). The views of L4 and E3 are still
+the ones that T7 was built against.
+
+Lane (L6)
+---------
+
+The lane was built with the scripts of ``2e8cbf8``. The chain order at the
+head is the same (checked by stitching its placed database with the head's
+script), so the layout is the head's. Its global route met setup and hold
+with the 60 ps setup and 20% slew margins, and the detailed route converged
+to no marker in 3 h 5 min on four threads. ``signoff run`` gives
+SIGNOFF PASS:
+
+::
+
+   setup/func/SS pass 0.018553 ns (at least 0), u_waiters.staged_valid_q$_SDFFE_PN0N_/QN to u_waiters.take_tag[2]$_DFFE_PN_/D
+   hold/func/FF pass 0.006493 ns (at least 0), p4_tag_q[7]$_DFF_P_/QN to u_waiters.g_slot[12].tag_q[7]$_DFF_P_/D
+   slew/func/SS pass 0 pins over; worst _28964_/B 0.2872 ns (at most 0.32)
+   drop/VDD pass 0.24114 % (at most 1), 1.69 mV at clkbuf_sram_2 (19.44, 46.17)
+   drop/VSS pass 0.30486 % (at most 1), 2.13 mV at clkbuf_sram_4 (67.824, 45.9)
+
+=============================  ================  ================
+figure (sign-off)              L4                L6
+=============================  ================  ================
+setup, SS / TT / FF            -34.1 / +109.1 /  +18.6 / +106.7 /
+                               +151.4 ps         +149.4 ps
+hold, SS / TT / FF             +29.5 / +15.6 /   +31.0 / +16.3 /
+                               +5.5 ps           +6.5 ps
+slew, slow                     11 pins, 328.9    0 pins, 287.2 ps
+IR VDD / VSS                   0.24 / 0.31%      0.24 / 0.30%
+clock insertion (flow, slow)   237.7 ps          240.0 ps
+spread (flow, slow)            52.7 ps           56.6 ps
+verdict                        OPEN              PASS
+=============================  ================  ================
+
+The four-state check passes on L6's routed netlist (10 control outputs
+known after reset) and the scan shift check on both its chains.
