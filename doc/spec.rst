@@ -381,6 +381,10 @@ mode        clock     period                                      setup     hold
   and on the lane's pin takes about 40 ps of their 284 ps inside, while the
   pipe outputs keep more than 170 ps and the pipe inputs' hold at the fast
   corner about 28 ps.
+- A chain's buffers are BUFx12, 23 ps each, so the last two buffers of each
+  chain are then sized from BUFx2 to BUFx12 to bring the pin within a few
+  picoseconds of its target, since the pipe inputs leave a window of about
+  25 ps between setup and hold.
 
 Each partition's tree is built to the insertion delay below, measured at the
 slow corner as the mean arrival at its registers, and the partition's timing

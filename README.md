@@ -10,17 +10,15 @@ ASAP7 at 1.125 GHz (889 ps).
 
 ![Top level after routing](runs/images/lpm_top.routed.png)
 
-**Status: not signed off.** RTL is frozen. The lane and the engine are
-routed to GDS and judged by `signoff run` in full: both are SIGNOFF OPEN,
-with every miss in `signoff/pending`. The top was reworked and routed again
-(run T6, commit `1ae70ca`): its global route ends without overflow, the
-router ends with no marker, and its clock tree meets the clock checks, but
-signals between the strips above and below the engine are routed round the
-engine, and setup misses by 959 ps. Its full sign-off run gives
-SIGNOFF FAIL, and its only failures are four rows of `signoff/pending` (routing, DRC, LVS and clocks) whose checks now pass; slack, electrical and IR stay open. The partition layouts and views come from commit `11a4028`
-(runs L4 and E3) and their sign-off runs from commit `a5e3f9d`. The
-partition scripts at the head of `main` carry repair margins and grid and
-clock fixes that were judged at global route only (runs L5 and E4). The
+**Status: not signed off.** RTL is frozen. The lane, rebuilt on the scripts
+at the head (run L6), gives SIGNOFF PASS. The engine was rebuilt on the same
+scripts (run E6, see below). The top (run T7, commit `2e8cbf8`) now uses M7
+over the partitions, which the global router had left unused, and gives
+SIGNOFF OPEN: routing, DRC, LVS and clocks pass, setup misses by 18.5 ps and
+hold by 29.1 ps, 52 pins are over the slew limit and IR drop is about 4%
+against the top's 2%. T7 was built against the partition views of L4 and E3
+(commit `11a4028`), not those of L6 and E6, so a `make signoff` at the head
+rebuilds the top against the new views; that run has not been made. The
 bench, coverage and mutant figures are those of the sign-off runs (runs
 listed in [runs/README.rst](runs/README.rst)).
 
@@ -34,14 +32,16 @@ listed in [runs/README.rst](runs/README.rst)).
 | hit latency | 6 cycles | 6 cycles | top and lane benches |
 | RTL lines / branches covered | at least 90% / 90% | lane 99.5% / 99.3%, engine 100% / 100%, top 99.4% / 99.0% | sign-off coverage |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | lane 29 / 17, engine 26 / 18, top 26 / 19 | sign-off mutants |
-| lane cells (estimate 20,000) | 40,000 | 19,168 synthesized, 19,846 placed | S1, L4 |
+| lane cells (estimate 20,000) | 40,000 | 19,168 synthesized, 19,940 routed | S1, L6 |
 | engine cells (estimate 21,000) | 42,000 | 7,737 synthesized, 9,520 placed | S1, E3 |
 | top's own cells (estimate 12,000) | 24,000 | 12,578 synthesized | S1 |
-| lane setup / hold, func, slow to fast | 0 ps | -34.1 ps (slow) / +5.5 ps (fast) (open) | L4 sign-off |
+| lane setup / hold, func, slow to fast | 0 ps | +18.6 ps (slow) / +6.5 ps (fast) | L6 sign-off |
 | engine setup / hold, func, slow to fast | 0 ps | +0.2 ps (slow) / -4.9 ps (fast) (open) | E3 sign-off |
-| top setup / hold, func, slow to fast | 0 ps | -959.2 ps (slow) / -128.9 ps (fast) (open) | T6 sign-off |
-| top global-route overflow, router markers | 0 | 0, 0 | T6 |
-| top clock insertion / spread, slow | none stated / 60 ps | 477.0 ps / 253.3 ps (open), clock pin slew 48.7 ps | T6 |
+| top setup / hold, func, slow to fast | 0 ps | -18.5 ps (slow) / -29.1 ps (fast) (open) | T7 sign-off |
+| flat setup / hold, func | 0 ps | -51.3 ps (slow) / -35.1 ps (fast) (open) | F3 (T7 with L4, E3) |
+| top global-route overflow, router markers | 0 | 0, 0 | T7 |
+| top clock insertion / spread, slow | none stated / 60 ps | 445.8 ps / 179.8 ps (open), clock pin slew 47.9 ps | T7 |
+| static IR drop at the top | 2% | VDD 4.06%, VSS 3.97% at the engine (open) | T7 sign-off |
 | shift mode setup, slow | 0 ps | lane +4.68 ns, engine +4.66 ns | L4, E3 sign-off |
 | router violations, DRC, LVS | none | 0, pass, pass in both partitions | L4, E3 sign-off |
 | slew at the slow corner | 320 ps | lane 328.9 ps on 11 pins, engine 428.3 ps on 37 pins (open) | L4, E3 sign-off |
@@ -71,63 +71,51 @@ Closed:
   specification (lane 87.264 x 97.200 um, engine 167.616 x 97.200 um, top
   189.648 x 330.480 um). Self-checking testbenches at every level; lock,
   design, bench, mutants and coverage run in CI for every level.
-- Lane and engine: scan chains, clock trees, global and detailed routing
-  with no router violation, GDS, DRC and LVS passing, routed abstracts and
-  timing models written one corner a session, and hand-off views
-  (`make handoff-lpm_lane`).
-- Top (T6): global route without overflow and detailed route without a
+- Lane (L6, scripts of the head): SIGNOFF PASS in both modes at every
+  corner, and the four-state, scan shift checks pass on its routed netlist
+  (runs/partition_head.rst).
+- Top (T7): global route without overflow and detailed route without a
   marker; in its sign-off run the routing, DRC (sampled windows), LVS
   (traced metal), clocks, crossings and power checks pass, and the scan
-  shift check passes on all 12 chains of the top with its partitions.
+  shift check passes on all 12 chains of the top with its partitions. The
+  global router now uses M7 over the partitions (runs/top_layers.rst).
 
 Open (listed in `signoff/pending`):
-- The top (run T6, commit `1ae70ca`, record in runs/top_rework.rst). The
-  pipe nets now run unbuffered from each die pin to the lane pin under it,
-  the partitions are tapped off the clock port by chains of their own at the
-  top's mean arrival less their insertion delay (lanes 40 ps later), and the
-  global route ends with no overflow (T5: 23,681). The router converged to
-  no marker in 1 h 57 min, and the clock tree's pin slew is 48.7 ps. Setup
-  misses by 959.2 ps at the slow corner: the global router uses no M7 over
-  any partition while M7 is the top signal layer (0 of 179 M7 guides; with
-  M8 opened to signals in a trial it put 364 of 640 there), so every signal
-  between the strips above and below the engine goes round through the west
-  column or along the engine's east edge. The same detours raise the clock
-  spread from 142 ps after the tree to 253 ps. The sign-off run on this
-  layout reads setup -959 ps, hold -129 ps at the fast corner, output setup -109 ps at one scan output, and 111 pins over the slew limit (worst 844 ps) on the nets that go round; routing, DRC (sampled windows), LVS (traced metal), clocks, crossings and power pass. Lane 1's pipe inputs missed hold by 3.7 ps
-  after the tree (its tap came 13 ps late, and those nets take no buffer),
-  and the global route's repair pass is left out, since it had not ended a
-  first pass after 25 minutes.
-- Static IR at the top: 7.37% on VDD (51.6 mV at the engine) and 24.8% on
-  VSS at the ring's output buffers at the east end of the south strip,
-  against 2%.
-- Project checks: the scan shift check now simulates with Verilator and
-  passes on every chain of every level of the previous routed databases
-  (the top with its partitions, 12 chains, in 5.5 minutes); it has not been
-  run on T6. The four-state reset check passes on the lane's routed netlist
-  but finds `scan_out` unknown after reset in the engine's, whose chains
-  end on registers without reset. On the routed T6 top, the channels
-  check passes (10.8 um against 12 um) and so does the SLVT share (21.4% of
-  the top's cells, 11.4% with its partitions, against 35%).
-- Flat timing across the levels (`check-flat-timing`, run F2 on T6 with
-  the partitions of L4 and E3): func setup -959.2 ps at the slow corner and
-  hold -135.2 ps at the fast corner, shift hold -135.2 ps, and 14,061
-  endpoints unconstrained in shift mode (F1 on T5: -1,202.8 ps and
-  -158.6 ps). The total IR drop
-  (`check-levels`) is 7.93% on VDD and 26.44% on VSS against 3% on T6
-  (75.8% on VSS on T5, behind its short).
-- Lane setup (-34.1 ps) and slew, engine hold (-4.9 ps), slew, VSS drop
-  (1.61%) and register arrival spread (165 ps). A timing ECO on the routed
-  databases was tried three ways and none works with the installed tools
-  (see runs/partition_route.rst), so these are the routed results. The
-  partition scripts now repair with margins before routing and mend the
-  engine's VSS grid and clock spread; judged at global route (runs L5 and
-  E4, runs/partition_margins.rst), the lane has +41.4 ps setup and +1.9 ps
-  hold and the engine +3.0 ps and +0.1 ps with a 69 ps spread. Their
-  detailed routes had not finished.
+- The top (run T7, record in runs/top_layers.rst). Setup -18.5 ps at the
+  slow corner (29 endpoints) and hold -29.1 ps at the fast corner (174
+  endpoints, lanes into the miss arbiter's queues). The chains that clock
+  the lane pins are sized with estimated wires, and the long wire to each
+  east lane is routed on M7, so lanes 1 and 3 are clocked 25 to 28 ps before
+  their target; the top's register tree spreads 180 ps. 52 pins are over the
+  slew limit (worst 382.5 ps), since the top's global route keeps no repair
+  pass. The next top run should place the taps after the global route with
+  its parasitics and balance the top's register tree.
+- Static IR at the top: 4.06% on VDD and 3.97% on VSS, both at the engine,
+  against the top's 2% (T6: 7.37% and 24.8%). The sign-off command feeds a
+  partition's power into its M6 straps at its centre line, where the top's
+  M7 to M9 are not yet dense enough. The total (`check-levels`) is 4.62% on
+  VDD and 5.58% on VSS against 3%, with E3's partition drops.
+- The port buffer item of the top's electrical check is listed as a fault
+  of the command (`tool:`): the 316 pipe ports join lane pins directly, as
+  planned, and each of those lane pins meets a buffer or delay cell first
+  inside the lane, which the check does not read. No check of the project's
+  stands in for it yet.
+- Flat timing across the levels (`check-flat-timing`, run F3 on T7 with the
+  partitions of L4 and E3): func setup -51.3 ps at the slow corner into lane
+  1 and hold -35.1 ps at the fast corner, shift hold -35.1 ps, and 14,061
+  endpoints unconstrained in shift mode (F2 on T6: -959.2 ps and -135.2 ps).
+- T7 and F3 use the partition views of L4 and E3. The top has not been
+  rebuilt against L6 and E6, and `make signoff` has never run end to end
+  from a clean checkout.
+- The four-state reset check finds `scan_out` unknown on E3's routed
+  netlist, at the engine and at the top; the head ends every chain on a
+  flop that reset clears (see E6 below).
 - Engine utilization 27.7% against 52% (the SRAM row sets the outline) and
   the top's 1.74:1 outline against about 2:1 (design review F2).
 - Surviving mutants at every level, above the bars, are listed in each
   sign-off report; they are weaknesses of the testbenches.
+- The outlines are stated in the specification but have not joined the
+  locked limits files, which the project does not change.
 - The parity ECO on the lane has not started.
 
 ## Using it
