@@ -42,3 +42,30 @@ verdict                        OPEN              PASS
 
 The four-state check passes on L6's routed netlist (10 control outputs
 known after reset) and the scan shift check on both its chains.
+
+Engine (E5, superseded)
+-----------------------
+
+The engine was first built with the scripts of ``2e8cbf8``, routed to no
+marker in 1 h 45 min on four threads, and signed off. ``signoff run`` gave
+SIGNOFF FAIL, because two rows of the pending list (slew and the VSS drop)
+no longer had a miss under them, with these misses left:
+
+::
+
+   setup/func/SS fail -0.003056 ns (at least 0), upd_op_q$_DFFE_PP_/QN to write_word[103]$_SDFF_PP0_/D; 1 of 4366 endpoints miss
+   hold/func/FF fail -0.003173 ns (at least 0), upd_valid to upd_prefix_q[16]$_DFFE_PP_/D; 7 of 4366 endpoints miss
+   slew/func/SS pass 0 pins over; worst _10640_/C 0.3127 ns (at most 0.32)
+   drop/VDD pass 0.61186 % (at most 1), 4.28 mV at clkbuf_1_1_0_clk_regs (69.336, 79.65)
+   drop/VSS pass 0.56429 % (at most 1), 3.95 mV at clkbuf_1_1_0_clk_regs (69.336, 79.38)
+
+So the slew margin and the SRAM grid's keep-out closed E3's slew (37 pins)
+and VSS (1.61%) misses. The flow read insertion 343.1 ps and a register
+spread of 80.6 ps at the slow corner (E3: 342.0 and 165.1 ps). The
+four-state check still found ``scan_out`` unknown on its routed netlist:
+its first chain held data registers only, so no flop that reset clears
+could end it. The stitch script now lends such a chain the nearest reset
+flop from another chain of the same clock, and the engine was built again
+(E6). Raising the engine's margins to 40 ps setup and 25 ps hold for E6 made
+its tree stage fail to legalise one flop between two SRAMs (DPL-0036), so
+E6 keeps 30 and 15 ps.
