@@ -11,8 +11,11 @@ ASAP7 at 1.125 GHz (889 ps).
 ![Top level after routing](runs/images/lpm_top.routed.png)
 
 **Status: not signed off.** RTL is frozen. The lane, rebuilt on the scripts
-at the head (run L6), gives SIGNOFF PASS. The engine was rebuilt on the same
-scripts (run E6, see below). The top (run T7, commit `2e8cbf8`) now uses M7
+at the head (run L6), gives SIGNOFF PASS. The engine's layout of record is still E3 (commit `11a4028`,
+SIGNOFF OPEN); a rebuild on the scripts of `2e8cbf8` (E5) closed its slew and
+VSS misses and missed setup by 3.1 ps and hold by 3.2 ps, and the rebuild on
+the head's scripts (E6) was still in detailed routing when this was
+written. The top (run T7, commit `2e8cbf8`) now uses M7
 over the partitions, which the global router had left unused, and gives
 SIGNOFF OPEN: routing, DRC, LVS and clocks pass, setup misses by 18.5 ps and
 hold by 29.1 ps, 52 pins are over the slew limit and IR drop is about 4%
@@ -107,9 +110,16 @@ Open (listed in `signoff/pending`):
 - T7 and F3 use the partition views of L4 and E3. The top has not been
   rebuilt against L6 and E6, and `make signoff` has never run end to end
   from a clean checkout.
-- The four-state reset check finds `scan_out` unknown on E3's routed
-  netlist, at the engine and at the top; the head ends every chain on a
-  flop that reset clears (see E6 below).
+- Engine (E3, the views that T7 uses): hold -4.9 ps at the fast corner,
+  37 pins over the slew limit, VSS drop 1.61% and a register spread of
+  165.1 ps. E5 (runs/partition_head.rst) closed slew and VSS and read setup
+  -3.1 ps at one register and hold -3.2 ps at seven `upd_prefix_q` inputs;
+  E6, on the head's scripts, had not finished routing.
+- The four-state reset check finds `scan_out` unknown on E3's and E5's
+  routed netlists, at the engine and at the top, because the engine's first
+  chain held no register with reset. The head lends such a chain a reset
+  register from its neighbour, and the engine's stitched netlist then
+  passes; no routed engine netlist with that order has been checked.
 - Engine utilization 27.7% against 52% (the SRAM row sets the outline) and
   the top's 1.74:1 outline against about 2:1 (design review F2).
 - Surviving mutants at every level, above the bars, are listed in each
