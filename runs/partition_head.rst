@@ -69,3 +69,40 @@ flop from another chain of the same clock, and the engine was built again
 (E6). Raising the engine's margins to 40 ps setup and 25 ps hold for E6 made
 its tree stage fail to legalise one flop between two SRAMs (DPL-0036), so
 E6 keeps 30 and 15 ps.
+
+Engine (E6)
+-----------
+
+E6 is the engine on the head's scripts, with the borrowed chain end and
+margins of 30 ps setup, 15 ps hold and 30% slew. Its first chain now ends on
+``write_word[15]``. The detailed route converged to no marker in 1 h 46 min
+on seven threads, with 11 markers left over three slow passes before the
+last ones cleared. Read by a partial ``signoff run`` (slack, electrical and
+IR) before the full one:
+
+::
+
+   setup/func/SS fail -0.000171 ns (at least 0), upd_op_q$_DFFE_PP_/QN to write_word[123]$_SDFF_PP0_/D; 1 of 4366 endpoints miss
+   hold/func/FF pass 0.001144 ns (at least 0), upd_valid to upd_prefix_q[16]$_DFFE_PP_/D
+   slew/func/SS fail 1 pins over; worst _07223_/A 0.3286 ns (at most 0.32)
+   drop/VDD pass 0.57043 % (at most 1), 3.99 mV at clkbuf_1_1_0_clk_regs (69.336, 79.65)
+   drop/VSS pass 0.537 % (at most 1), 3.76 mV at clkbuf_1_1_0_clk_regs (69.336, 79.38)
+
+=============================  ================  ================
+figure (sign-off)              E3                E6
+=============================  ================  ================
+setup, SS / TT / FF            +0.2 / +91.6 /    -0.2 / +113.4 /
+                               +133.8 ps         +168.5 ps
+hold, SS / TT / FF             +10.7 / +0.6 /    +31.5 / +10.8 /
+                               -4.9 ps           +1.1 ps
+slew, slow                     37 pins, 428.3    1 pin, 328.6 ps
+IR VDD / VSS                   0.56 / 1.61%      0.57 / 0.54%
+clock insertion (flow, slow)   342.0 ps          334.9 ps
+spread (flow, slow)            165.1 ps          86.7 ps
+=============================  ================  ================
+
+The four-state check passes on E6's routed netlist (6 control outputs known
+after reset, E3 and E5: ``scan_out`` unknown), and the scan shift check
+passes on both chains. The setup miss of 0.2 ps and the one slew pin stay
+listed; the spread of 86.7 ps is still over the 60 ps that the partition's
+port budgets assume.
