@@ -11,11 +11,9 @@ ASAP7 at 1.125 GHz (889 ps).
 ![Top level after routing](runs/images/lpm_top.routed.png)
 
 **Status: not signed off.** RTL is frozen. The lane, rebuilt on the scripts
-at the head (run L6), gives SIGNOFF PASS. The engine's layout of record is still E3 (commit `11a4028`,
-SIGNOFF OPEN); a rebuild on the scripts of `2e8cbf8` (E5) closed its slew and
-VSS misses and missed setup by 3.1 ps and hold by 3.2 ps, and the rebuild on
-the head's scripts (E6) was still in detailed routing when this was
-written. The top (run T7, commit `2e8cbf8`) now uses M7
+at the head (run L6), gives SIGNOFF PASS. The engine, rebuilt on the same scripts (run E6, commit
+`9c51151`), gives SIGNOFF OPEN: setup misses by 0.2 ps at one endpoint and
+one pin is 8.6 ps over the slew limit. The top (run T7, commit `2e8cbf8`) now uses M7
 over the partitions, which the global router had left unused, and gives
 SIGNOFF OPEN: routing, DRC, LVS and clocks pass, setup misses by 18.5 ps and
 hold by 29.1 ps, 52 pins are over the slew limit and IR drop is about 4%
@@ -36,21 +34,22 @@ listed in [runs/README.rst](runs/README.rst)).
 | RTL lines / branches covered | at least 90% / 90% | lane 99.5% / 99.3%, engine 100% / 100%, top 99.4% / 99.0% | sign-off coverage |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | lane 29 / 17, engine 26 / 18, top 26 / 19 | sign-off mutants |
 | lane cells (estimate 20,000) | 40,000 | 19,168 synthesized, 19,940 routed | S1, L6 |
-| engine cells (estimate 21,000) | 42,000 | 7,737 synthesized, 9,520 placed | S1, E3 |
+| engine cells (estimate 21,000) | 42,000 | 7,737 synthesized, 9,890 routed | S1, E6 |
 | top's own cells (estimate 12,000) | 24,000 | 12,578 synthesized | S1 |
 | lane setup / hold, func, slow to fast | 0 ps | +18.6 ps (slow) / +6.5 ps (fast) | L6 sign-off |
-| engine setup / hold, func, slow to fast | 0 ps | +0.2 ps (slow) / -4.9 ps (fast) (open) | E3 sign-off |
+| engine setup / hold, func, slow to fast | 0 ps | -0.2 ps (slow) / +1.1 ps (fast) (open) | E6 sign-off |
 | top setup / hold, func, slow to fast | 0 ps | -18.5 ps (slow) / -29.1 ps (fast) (open) | T7 sign-off |
 | flat setup / hold, func | 0 ps | -51.3 ps (slow) / -35.1 ps (fast) (open) | F3 (T7 with L4, E3) |
 | top global-route overflow, router markers | 0 | 0, 0 | T7 |
 | top clock insertion / spread, slow | none stated / 60 ps | 445.8 ps / 179.8 ps (open), clock pin slew 47.9 ps | T7 |
 | static IR drop at the top | 2% | VDD 4.06%, VSS 3.97% at the engine (open) | T7 sign-off |
-| shift mode setup, slow | 0 ps | lane +4.68 ns, engine +4.66 ns | L4, E3 sign-off |
-| router violations, DRC, LVS | none | 0, pass, pass in both partitions | L4, E3 sign-off |
-| slew at the slow corner | 320 ps | lane 328.9 ps on 11 pins, engine 428.3 ps on 37 pins (open) | L4, E3 sign-off |
-| static IR drop in a partition | 1% | lane 0.31%, engine 1.61% on VSS (open) | L4, E3 sign-off |
-| partition clock insertion, slow | 240 / 340 ps +/- 25 ps | lane 237.7 ps, engine 342.0 ps | L4, E3 sign-off |
-| register arrival spread in a partition | 60 ps | lane 52.7 ps, engine 165.1 ps (open) | L4, E3 sign-off |
+| shift mode setup, slow | 0 ps | lane +4.74 ns, engine +4.66 ns | L6, E6 sign-off |
+| router violations, DRC, LVS | none | 0, pass, pass in both partitions | L6, E6 sign-off |
+| slew at the slow corner | 320 ps | lane 287.2 ps, no pin over; engine 328.6 ps on 1 pin (open) | L6, E6 sign-off |
+| static IR drop in a partition | 1% | lane 0.30%, engine 0.57% | L6, E6 sign-off |
+| static IR drop, partition plus top | 3% | VDD 4.63%, VSS 4.50% (open) | `check-levels`, T7 with L6, E6 |
+| partition clock insertion, slow | 240 / 340 ps +/- 25 ps | lane 240.0 ps, engine 334.9 ps | L6, E6 flow |
+| register arrival spread in a partition | 60 ps | lane 56.6 ps, engine 86.7 ps (open) | L6, E6 flow |
 | lane L3 slack at placement | at least 150 ps | +256.8 ps | L2 |
 | lane utilization | 54% | 53.1% at the floorplan | L4 |
 | engine utilization | 52% | 27.7% (open) | E3 |
@@ -77,6 +76,10 @@ Closed:
 - Lane (L6, scripts of the head): SIGNOFF PASS in both modes at every
   corner, and the four-state, scan shift checks pass on its routed netlist
   (runs/partition_head.rst).
+- Engine (E6): hold, IR, clocks, DRC, LVS and routing pass in its sign-off
+  run. The four-state check passes on the routed netlists of L6 and E6, and
+  on T7's netlist with them (it failed on E3's, whose first chain held no
+  register with reset), and the scan shift check passes on both.
 - Top (T7): global route without overflow and detailed route without a
   marker; in its sign-off run the routing, DRC (sampled windows), LVS
   (traced metal), clocks, crossings and power checks pass, and the scan
@@ -96,8 +99,7 @@ Open (listed in `signoff/pending`):
 - Static IR at the top: 4.06% on VDD and 3.97% on VSS, both at the engine,
   against the top's 2% (T6: 7.37% and 24.8%). The sign-off command feeds a
   partition's power into its M6 straps at its centre line, where the top's
-  M7 to M9 are not yet dense enough. The total (`check-levels`) is 4.62% on
-  VDD and 5.58% on VSS against 3%, with E3's partition drops.
+  M7 to M9 are not yet dense enough.
 - The port buffer item of the top's electrical check is listed as a fault
   of the command (`tool:`): the 316 pipe ports join lane pins directly, as
   planned, and each of those lane pins meets a buffer or delay cell first
@@ -110,16 +112,12 @@ Open (listed in `signoff/pending`):
 - T7 and F3 use the partition views of L4 and E3. The top has not been
   rebuilt against L6 and E6, and `make signoff` has never run end to end
   from a clean checkout.
-- Engine (E3, the views that T7 uses): hold -4.9 ps at the fast corner,
-  37 pins over the slew limit, VSS drop 1.61% and a register spread of
-  165.1 ps. E5 (runs/partition_head.rst) closed slew and VSS and read setup
-  -3.1 ps at one register and hold -3.2 ps at seven `upd_prefix_q` inputs;
-  E6, on the head's scripts, had not finished routing.
-- The four-state reset check finds `scan_out` unknown on E3's and E5's
-  routed netlists, at the engine and at the top, because the engine's first
-  chain held no register with reset. The head lends such a chain a reset
-  register from its neighbour, and the engine's stitched netlist then
-  passes; no routed engine netlist with that order has been checked.
+- Engine (E6): setup -0.2 ps at one endpoint at the slow corner
+  (`upd_op_q` to `write_word[123]`), one pin at 328.6 ps against 320 ps,
+  and a register spread of 86.7 ps against 60 ps. Higher repair margins
+  made its tree stage fail to legalise (runs/partition_head.rst).
+- The total IR drop (`check-levels`) with the partition drops of L6 and E6
+  is 4.63% on VDD and 4.50% on VSS against 3%, set by the top's share.
 - Engine utilization 27.7% against 52% (the SRAM row sets the outline) and
   the top's 1.74:1 outline against about 2:1 (design review F2).
 - Surviving mutants at every level, above the bars, are listed in each
