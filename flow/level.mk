@@ -49,7 +49,7 @@ PLACE_VARS := PLACE_DENSITY STAGE_DONT_USE SLOW_LIBS UNTIMED_ENDPOINTS
 REPAIR_VARS := READ_STAGE_SLACK
 CTS_VARS := FAST_LIBS CLOCK_BUFFER CLOCK_ROOT_BUFFER CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_LEAF_SPAN CLOCK_LEAF_BUFFER CLOCK_INSERTION \
             CLOCK_SPREAD SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN
-CTS_VARS += $(if $(filter lpm_top,$(LEVEL)),CLOCK_TAP_LATE)
+CTS_VARS += $(if $(filter lpm_top,$(LEVEL)),CLOCK_TAP_LATE MAX_FANOUT)
 FINISH_VARS := FILL_CELLS SETUP_MARGIN HOLD_MARGIN
 STREAM_VARS := GDS_FILES STREAM_GDS
 
@@ -94,7 +94,10 @@ $(STAMPS)/global_route: $(STAMPS)/cts FORCE
 $(STAMPS)/route: $(STAMPS)/global_route FORCE
 	$(call stamp,$(SCRIPTS)/route.tcl,ROUTE_END_ITERATION,$<)
 
-$(STAMPS)/finish: $(STAMPS)/route FORCE
+$(STAMPS)/eco: $(STAMPS)/route FORCE
+	$(call stamp,$(SCRIPTS)/eco.tcl $(SCRIPTS)/corners.tcl $(FUNC_SDC),ECO_SETUP_MARGIN ECO_HOLD_MARGIN,$<)
+
+$(STAMPS)/finish: $(STAMPS)/eco FORCE
 	$(call stamp,$(SCRIPTS)/finish.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/reports.tcl $(FUNC_SDC),$(FINISH_VARS),$<)
 
 $(STAMPS)/stream: $(STAMPS)/finish FORCE
@@ -158,7 +161,11 @@ $(BUILD_DIR)/global_route.odb: $(STAMPS)/global_route | $(BUILD_DIR)/cts.odb
 $(BUILD_DIR)/routed.odb: $(STAMPS)/route | $(BUILD_DIR)/global_route.odb
 	$(call run_stage,route)
 
-$(BUILD_DIR)/final.odb: $(STAMPS)/finish | $(BUILD_DIR)/routed.odb
+# Threshold-voltage swaps on the extracted routed layout, listed for the finishing stage
+$(BUILD_DIR)/eco_swaps.txt: $(STAMPS)/eco | $(BUILD_DIR)/routed.odb
+	$(call run_stage,eco)
+
+$(BUILD_DIR)/final.odb: $(STAMPS)/finish | $(BUILD_DIR)/eco_swaps.txt
 	$(call run_stage,finish)
 
 # KLayout reads the DEF with the stage's LEFs and puts the cells' own layouts under their instances.
@@ -199,6 +206,7 @@ route_record: $(BUILD_DIR)/final.gds
 	cd $(BUILD_DIR) && { cat reports/route_summary.txt; echo; echo "Global route"; echo; \
 	  sed -n '/Final congestion report/,/^Total/p' logs/global_route.log; echo; \
 	  echo "Clock skew"; echo; cat reports/route_skew.txt; echo; \
+	  echo "Routed ECO"; echo; cat reports/eco.txt; echo; \
 	  echo "Worst paths"; echo; awk '/^(Startpoint|Endpoint|Path Type|Corner)/ {print} /slack \(/ {print; print ""}' reports/route_paths.txt; } \
 	  > $(PROJECT_ROOT)/runs/$(LEVEL).route.txt
 	cp $(BUILD_DIR)/reports/routed.png $(PROJECT_ROOT)/runs/images/$(LEVEL).routed.png

@@ -23,3 +23,8 @@ export CLOCK_CLUSTER_DIAMETER = 20
 # Margins (ps) kept at both corners by repair after the tree. Hold inside a partition reads a few ps worse in flat timing.
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
+
+# ROUTED ECO
+# Endpoints below these slacks (ps) on the extracted layout take threshold-voltage swaps.
+export ECO_SETUP_MARGIN = 3
+export ECO_HOLD_MARGIN = 2

@@ -25,9 +25,20 @@ proc worst {corner side} {
 }
 
 # TIMING ECO
-# No repair is made on the routed database. An incremental route after buffering re-routed every net (over
-# 300,000 markers), and a threshold-voltage swap, which keeps the routing, crashes the resizer in the global
-# router's callback (addDirtyNet) when no route is loaded. The routed slack stands as the result.
+# The routed ECO stage chose threshold-voltage swaps on the extracted layout. They keep every wire, because the
+# flavours of a cell share one layout. Buffering on the routed database had re-routed every net (over 300,000
+# markers), and the resizer's own swaps crash without a global route loaded.
+set swap_file [open eco_swaps.txt]
+set swapped 0
+foreach line [split [read $swap_file] \n] {
+  # Instance names keep their escapes, so the line is not read as a Tcl list.
+  if {[regexp {^(\S+) (\S+)$} $line -> name master]} {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    incr swapped
+  }
+}
+close $swap_file
+puts "Threshold-voltage swaps: $swapped"
 
 # ANTENNAS
 # The ASAP7 technology LEF has no antenna rules, so this check passes by construction and no diodes are inserted.
