@@ -6,9 +6,10 @@ FLAT_STAGE ?= final
 XSTATE_NETLIST ?= synth.v
 
 .PHONY: checks check-xstate check-slvt check-flat-timing check-scan check-channels check-levels checks-bad \
-        check-xstate-bad check-slvt-bad check-flat-timing-bad check-scan-bad check-cell-models-bad check-channels-bad check-levels-bad
+        check-xstate-bad check-slvt-bad check-flat-timing-bad check-scan-bad check-cell-models-bad check-channels-bad check-levels-bad \
+        check-port-buffers check-port-buffers-bad
 
-checks: check-xstate check-slvt check-flat-timing check-scan check-channels check-levels
+checks: check-xstate check-slvt check-flat-timing check-scan check-channels check-levels check-port-buffers
 
 # A bad input must give exactly the miss named, and the check must fail on it.
 define expect_miss
@@ -86,7 +87,7 @@ check-channels-bad:
 	$(call expect_miss,python3 checks/channels.py tests/cases/checks/wide_channel.def,channels-bad,^MISS  channel from .* 20.00 um wide)
 
 checks-bad: check-xstate-bad check-slvt-bad check-flat-timing-bad check-scan-bad check-cell-models-bad check-channels-bad \
-            check-levels-bad
+            check-levels-bad check-port-buffers-bad
 
 # IR DROP AND CLOCK TREES ACROSS LEVELS
 # Read from the sign-off reports of the three levels, so it runs after them.
@@ -96,3 +97,13 @@ check-levels:
 check-levels-bad:
 	$(call expect_miss,python3 checks/levels.py --lane tests/cases/checks/levels/lane.json \
 	  --engine tests/cases/checks/levels/engine.json --top tests/cases/checks/levels/top.json --name levels-bad,levels-bad,^MISS  ir/VSS: 3.40%)
+
+# PIPE PORT BUFFERS ACROSS LEVELS
+# The top's pipe ports reach the lane pins with no cell between, so the buffer that each pin meets is
+# looked for inside the lane.
+check-port-buffers:
+	python3 checks/port_buffers.py --top build/lpm_top/final.v --lane build/lpm_lane/final.v
+
+check-port-buffers-bad:
+	$(call expect_miss,python3 checks/port_buffers.py --top tests/cases/checks/port_buffers/top.v \
+	  --lane tests/cases/checks/port_buffers/lane.v --name port-buffers-bad,port-buffers-bad,^MISS  lpm_lane lk_req_key\[1\]: load NAND2xp33_ASAP7_75t_R key_nand.A is not a buffer or delay cell$$)
