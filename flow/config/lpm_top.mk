@@ -31,14 +31,18 @@ export READ_STAGE_SLACK = 0
 # The top's leaves drive at most eight registers, the Liberty fanout limit. Each partition's clock pin is tapped at
 # the top's mean arrival less the partition's insertion delay, in ps.
 export CLOCK_CLUSTER_SIZE = 8
-export CLOCK_INSERTION = lpm_lane 240 lpm_engine 340
+export CLOCK_INSERTION = lpm_lane 240 lpm_engine 335
 # The lanes are clocked 40 ps late on purpose. Balanced, the pipe inputs missed setup by up to 38 ps at the slow
 # corner, which is the 5% derate on the top's 440 ps tree and the lane's pin, while the pipe outputs kept 175 ps
 # and the pipe inputs' hold at the fast corner 28 ps or more.
 export CLOCK_TAP_LATE = lpm_lane 40 lpm_engine 0
+# Leaves are balanced towards this spread of register arrivals (ps) after the tree.
+export CLOCK_SPREAD = 60
+export CLOCK_LEAF_BUFFER = BUFx4_ASAP7_75t_L
 # Slew is repaired against 70% of the limit here, because the global route's repair is left out. With
 # global-route wires the stage's own margin left 15 pins over the limit, worst 416 ps.
 export SLEW_MARGIN = 30
+export MAX_FANOUT = 24
 
 # ROUTING
 # Every signal that crosses a partition has M7 alone, so the lower layers keep most of their tracks for the

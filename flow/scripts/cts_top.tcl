@@ -41,6 +41,13 @@ clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_
   -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -repair_clock_nets \
   -clk_nets [join $clock_nets " "]
+
+# With each gated net a tree of its own, T7's register arrivals spread 142 ps after this stage and 180 ps once
+# routed, and most of its setup and hold misses were between top registers or at the queues. The leaves are
+# balanced here, before the taps are measured from the mean arrival.
+if {[info exists ::env(CLOCK_SPREAD)]} {
+  source $::env(PROJECT_ROOT)/flow/scripts/clock_balance.tcl
+}
 detailed_placement
 
 # PORT BUDGETS
@@ -245,7 +252,12 @@ estimate_parasitics -placement
 
 # REPAIR
 # The top's global route keeps this stage's repair, so slew is repaired here against a tighter limit.
+# A fanout limit splits wide data nets as well. In T7 one select net of a miss queue reached 87 inputs over
+# 25 um, passed this stage's slew repair and read 383 ps once routed.
 set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? [list -slew_margin $::env(SLEW_MARGIN)] : {}}]
+if {[info exists ::env(MAX_FANOUT)]} {
+  set_max_fanout $::env(MAX_FANOUT) [current_design]
+}
 repair_design {*}$slew_margin
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 # Hold repair may use the HB delay cells, which the platform's *xp* pattern bars from other repair.
