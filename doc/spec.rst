@@ -372,7 +372,9 @@ mode        clock     period                                      setup     hold
   per chain, with the ICG test enable tied to ``scan_en``.
 - The top builds one tree for each of its clock nets, including one behind
   each clock gate, and does not balance the gated branches against the free
-  ones. Each partition's ``clk`` pin is driven from the clock port by a chain
+  ones. Its leaves are then resized, or given one more buffer, until the
+  register arrivals spread by about 60 ps at the slow corner. Each
+  partition's ``clk`` pin is driven from the clock port by a chain
   of its own, so that the pin switches at the top's mean register arrival
   less the partition's insertion delay below. Where the engine's pin can't
   switch that early, the top's tree is delayed at its root instead.
@@ -385,6 +387,10 @@ mode        clock     period                                      setup     hold
   chain are then sized from BUFx2 to BUFx12 to bring the pin within a few
   picoseconds of its target, since the pipe inputs leave a window of about
   25 ps between setup and hold.
+- The chains are sized with estimated wires, and the routed trunks to the
+  east lanes came out up to 28 ps faster. After routing, each chain's buffers
+  change threshold voltage, which keeps every wire, until its pin is within
+  2 ps of the target on the extracted layout.
 
 Each partition's tree is built to the insertion delay below, measured at the
 slow corner as the mean arrival at its registers, and the partition's timing

@@ -34,6 +34,8 @@ T7     2e8cbf8     lpm_top     sign-off   -18.5     -176    -29.1   0         0 
 F3     2e8cbf8     flat        sign-off   -51.3     -1,717  -35.1   n/a       n/a    n/a          top_layers
 L6     2e8cbf8     lpm_lane    sign-off   +18.6     0       +6.5    0         0      3,039        partition_head
 E6     9c51151     lpm_engine  sign-off   -0.2      -0.2    +1.1    0         0      1,511        partition_head
+L7     38cd891     lpm_lane    sign-off   +18.6     0       +6.5    0         0      3,039        routed_eco
+E7     38cd891     lpm_engine  sign-off   +6.5      0       +4.6    0         0      1,511        routed_eco
 =====  ==========  ==========  =========  ========  ======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -68,7 +70,8 @@ as T6a and T6b; T7's figures are those of its ``signoff run``, worst over
 the three corners, with the router's markers. Its partitions are still
 those of L4 and E3, and F3 is the flat timing check on T7 with them.
 L6 and E6 are the lane and the engine on the head's scripts, read by their
-``signoff run``.
+``signoff run``. L7 and E7 are the same routed databases after the routed
+ECO stage (threshold-voltage swaps), read by their ``signoff run``.
 
 RTL is frozen from commit ``a5e3f9d`` (see ``rtl_freeze.rst``).
 
