@@ -372,9 +372,7 @@ mode        clock     period                                      setup     hold
   per chain, with the ICG test enable tied to ``scan_en``.
 - The top builds one tree for each of its clock nets, including one behind
   each clock gate, and does not balance the gated branches against the free
-  ones. Its leaves are then resized, or given one more buffer, until the
-  register arrivals spread by about 60 ps at the slow corner. Each
-  partition's ``clk`` pin is driven from the clock port by a chain
+  ones. Each partition's ``clk`` pin is driven from the clock port by a chain
   of its own, so that the pin switches at the top's mean register arrival
   less the partition's insertion delay below. Where the engine's pin can't
   switch that early, the top's tree is delayed at its root instead.

@@ -36,9 +36,6 @@ export CLOCK_INSERTION = lpm_lane 240 lpm_engine 335
 # corner, which is the 5% derate on the top's 440 ps tree and the lane's pin, while the pipe outputs kept 175 ps
 # and the pipe inputs' hold at the fast corner 28 ps or more.
 export CLOCK_TAP_LATE = lpm_lane 40 lpm_engine 0
-# Leaves are balanced towards this spread of register arrivals (ps) after the tree.
-export CLOCK_SPREAD = 60
-export CLOCK_LEAF_BUFFER = BUFx4_ASAP7_75t_L
 # Slew is repaired against 70% of the limit here, because the global route's repair is left out. With
 # global-route wires the stage's own margin left 15 pins over the limit, worst 416 ps.
 export SLEW_MARGIN = 30

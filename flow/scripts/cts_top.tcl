@@ -41,13 +41,6 @@ clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_
   -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -repair_clock_nets \
   -clk_nets [join $clock_nets " "]
-
-# With each gated net a tree of its own, T7's register arrivals spread 142 ps after this stage and 180 ps once
-# routed, and most of its setup and hold misses were between top registers or at the queues. The leaves are
-# balanced here, before the taps are measured from the mean arrival.
-if {[info exists ::env(CLOCK_SPREAD)]} {
-  source $::env(PROJECT_ROOT)/flow/scripts/clock_balance.tcl
-}
 detailed_placement
 
 # PORT BUDGETS
