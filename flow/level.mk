@@ -89,7 +89,8 @@ $(STAMPS)/cts: $(STAMPS)/scan_stitch FORCE
 	  $(if $(CLOCK_SPREAD),$(SCRIPTS)/clock_balance.tcl),$(CTS_VARS),$<)
 
 $(STAMPS)/global_route: $(STAMPS)/cts FORCE
-	$(call stamp,$(SCRIPTS)/global_route.tcl,ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENT ROUTE_ALLOW_OVERFLOW ROUTE_SKIP_REPAIR ROUTE_SPARE_LAYER,$<)
+	$(call stamp,$(SCRIPTS)/global_route.tcl $(if $(ROUTE_HOLD_PATCH),$(SCRIPTS)/hold_patch.tcl),ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENT \
+	  ROUTE_ALLOW_OVERFLOW ROUTE_SKIP_REPAIR ROUTE_SPARE_LAYER ROUTE_HOLD_PATCH,$<)
 
 $(STAMPS)/route: $(STAMPS)/global_route FORCE
 	$(call stamp,$(SCRIPTS)/route.tcl,ROUTE_END_ITERATION,$<)

@@ -51,3 +51,6 @@ export ROUTE_SPARE_LAYER = M8
 # The global route must end without overflow. Its repair pass is left out, since on this design it had not
 # finished a first pass after 25 minutes, and the tree stage's repair stands.
 export ROUTE_SKIP_REPAIR = 1
+# Hold misses left by the tree stage's repair (RSZ-0064: route counters into the ring's read register, about
+# 180 ps apart in clock arrival) get delay cells here, on the path's input with the most setup slack.
+export ROUTE_HOLD_PATCH = 1

@@ -47,6 +47,16 @@ estimate_parasitics -global_routing
 # On the top, repair_design with global-route parasitics legalises after every few buffers and had not ended
 # its first pass over 15,272 nets after 25 minutes, so the top carries the tree stage's repair to routing.
 if {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] || [info exists ::env(ROUTE_SKIP_REPAIR)]} {
+  # A level may still mend its hold misses here with delay cells on paths that have setup slack to spare.
+  # The detailed placer is set up first, since insert_buffer legalises each new cell with it.
+  if {[info exists ::env(ROUTE_HOLD_PATCH)]} {
+    detailed_placement
+    global_route -start_incremental
+    source $::env(PROJECT_ROOT)/flow/scripts/hold_patch.tcl
+    detailed_placement
+    global_route -end_incremental -congestion_report_file reports/congestion_hold_patch.rpt
+    estimate_parasitics -global_routing
+  }
   check_placement -verbose
   report_stage global_route
   write_db global_route.odb

@@ -1,0 +1,48 @@
+# HOLD PATCH
+# An endpoint that still misses hold gets a delay cell in front of the input pin on its path that has the
+# most setup slack, and again on its next worst path if that one still misses. Only the data path is looked
+# at, from the endpoint back to the launching register's clock pin. Paths are read out first, because a timing
+# query frees them.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set patched 0
+for {set round 1} {$round <= 5} {incr round} {
+  set leftovers {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    set names {}
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name $pin]
+      if {[regexp {/(CLK|clk)$} $name]} {
+        break
+      }
+      lappend names $name
+    }
+    lappend leftovers $names
+  }
+  puts "Hold patch, round $round: [llength $leftovers] endpoints"
+  if {$leftovers eq {}} {
+    break
+  }
+  foreach names $leftovers {
+    set best ""
+    set best_slack 0.0
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup > $best_slack} {
+        set best $pin
+        set best_slack $setup
+      }
+    }
+    # The delay cell costs about 70 ps at the slow corner, and a BUFx2 about 30 ps.
+    if {$best eq "" || $best_slack < 60} {
+      continue
+    }
+    set cell [expr {$best_slack > 120 ? "HB1xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+    insert_buffer -buffer_cell $cell -load_pins $best -buffer_name hold_patch_[incr patched] -net_name hold_patch
+  }
+}
+puts "Hold patch: $patched delay cells added"
+set_dont_use $::env(STAGE_DONT_USE)
