@@ -39,7 +39,6 @@ export CLOCK_TAP_LATE = lpm_lane 40 lpm_engine 0
 # Slew is repaired against 70% of the limit here, because the global route's repair is left out. With
 # global-route wires the stage's own margin left 15 pins over the limit, worst 416 ps.
 export SLEW_MARGIN = 30
-export MAX_FANOUT = 24
 
 # ROUTING
 # Every signal that crosses a partition has M7 alone, so the lower layers keep most of their tracks for the

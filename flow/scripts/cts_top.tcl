@@ -245,12 +245,7 @@ estimate_parasitics -placement
 
 # REPAIR
 # The top's global route keeps this stage's repair, so slew is repaired here against a tighter limit.
-# A fanout limit splits wide data nets as well. In T7 one select net of a miss queue reached 87 inputs over
-# 25 um, passed this stage's slew repair and read 383 ps once routed.
 set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? [list -slew_margin $::env(SLEW_MARGIN)] : {}}]
-if {[info exists ::env(MAX_FANOUT)]} {
-  set_max_fanout $::env(MAX_FANOUT) [current_design]
-}
 repair_design {*}$slew_margin
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 # Hold repair may use the HB delay cells, which the platform's *xp* pattern bars from other repair.
