@@ -37,7 +37,8 @@
       "+test=saturation",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=buckets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -37,7 +37,9 @@
       "+test=load",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=reset"
+      "+test=reset",
+      "+test=waiter_slots",
+      "+test=scan_turns"
     ]
   },
   "spec": "doc/spec.rst",

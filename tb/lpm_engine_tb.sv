@@ -692,6 +692,76 @@ module lpm_engine_tb;
     check_totals();
   endtask
 
+  // BUCKET RUN
+  // The hashes are linear in the value, so inverting every VRF bit and every prefix bit under
+  // the length keeps a crowd in one bucket. Each crowd is run as it is and inverted, so every
+  // stored bit is seen at both levels in each entry of each word.
+  task automatic crowd_round(logic [11:0] vrf, logic [31:0] target, logic [31:0] crowd [$],
+                             int length);
+    logic [43:0] keys [$];
+    logic [31:0] host;
+
+    keys.delete();
+    host = 32'(next_random()) & ~length_mask(length);
+    keys.push_back(make_key(vrf, target | host));
+    for (int i = 0; i < 4; i++)
+      keys.push_back(make_key(vrf, crowd[i] | host));
+    for (int i = 0; i < 5; i++)
+      keys.push_back(keys[i]);
+
+    // A0, B0, A1, B1, then the fifth is refused
+    for (int i = 0; i < 4; i++)
+      insert(vrf, crowd[i], length, STATUS_INSERTED);
+    insert(vrf, target, length, STATUS_REFUSED);
+    look_up_all(keys);
+    wait_drained();
+
+    // each rewrite keeps the other entry of its word as it was read
+    for (int i = 0; i < 4; i++)
+      insert(vrf, crowd[i], length, STATUS_REPLACED);
+    look_up_all(keys);
+    wait_drained();
+    remove(vrf, crowd[0], length, STATUS_DELETED);
+    remove(vrf, crowd[1], length, STATUS_DELETED);
+    look_up_all(keys);
+    wait_drained();
+    insert(vrf, target, length, STATUS_INSERTED);
+    look_up_all(keys);
+    wait_drained();
+
+    // empty the bucket for the next round
+    remove(vrf, target, length, STATUS_DELETED);
+    for (int i = 2; i < 4; i++)
+      remove(vrf, crowd[i], length, STATUS_DELETED);
+  endtask
+
+  task automatic test_buckets();
+    int          lengths [4] = '{32, 29, 30, 31};   // the longest length of banks 0 to 3
+    logic [11:0] vrf;
+    logic [31:0] target;
+    logic [31:0] crowd [$];
+    logic [31:0] inverted [$];
+    logic [31:0] mask;
+
+    reset_engine(8);
+    vrf = 12'h0B5;
+    for (int bank = 0; bank < 4; bank++) begin
+      mask   = length_mask(lengths[bank]);
+      target = mask_prefix(32'(next_random()), lengths[bank]);
+      crowd.delete();
+      if (same_bucket(vrf, target, lengths[bank], crowd, 4) != 4) begin
+        fail("bench: no routes found that share a bucket");
+        return;
+      end
+      inverted.delete();
+      for (int i = 0; i < 4; i++)
+        inverted.push_back(crowd[i] ^ mask);
+      crowd_round(vrf, target, crowd, lengths[bank]);
+      crowd_round(~vrf, target ^ mask, inverted, lengths[bank]);
+    end
+    check_totals();
+  endtask
+
   // LOOKUPS RUN
   task automatic test_lookups();
     logic [43:0] keys [$];
@@ -940,7 +1010,7 @@ module lpm_engine_tb;
     for (int status = 0; status < 6; status++)
       status_count[status] = 0;
     if (!(test_name inside {"updates", "lookups", "update_traffic", "bank", "saturation", "reset",
-                            "random"})) begin
+                            "random", "buckets"})) begin
       $display("unknown test %s", test_name);
       $display("BENCH FAIL");
       $finish;
@@ -1005,6 +1075,14 @@ module lpm_engine_tb;
     wait (started);
     if (test_name == "random") begin
       test_random();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "buckets") begin
+      test_buckets();
       end_run();
     end
   end

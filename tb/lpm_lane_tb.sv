@@ -571,7 +571,8 @@ module lpm_lane_tb;
   endfunction
 
   // Background lookups, used by the load and random runs.
-  int          background = 0;     // 0 off, 1 seven in every frame of eight, 2 random
+  int          background = 0;     // 0 off, 1 one idle cycle per period, 2 random
+  int          background_period = 8;
   int          background_percent = 50;
   logic [43:0] background_keys [$];
   int          fresh_percent = 0;
@@ -638,7 +639,7 @@ module lpm_lane_tb;
       bit want;
       logic [43:0] chosen;
       if (background == 1)
-        want = (cycle + 1) % 8 != 0;
+        want = (cycle + 1) % background_period != 0;
       else
         want = pick(0, 99) < background_percent;
       if (want) begin
@@ -1796,6 +1797,135 @@ module lpm_lane_tb;
     check_counts(1'b0);
   endtask
 
+  // WAITER SLOT RUN
+  // Entries and waiter slots are both taken lowest first, so from an idle lane the keys below
+  // land on known entry and slot numbers.
+  task automatic wait_answered(logic [43:0] key, int limit = 400);
+    int start;
+    start = cycle;
+    while (busy_with_key(key)) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("key %h: lookups not answered", key));
+        return;
+      end
+      step();
+    end
+  endtask
+
+  // Keys 0 to count - 1 take entries and slots 0 to count - 1, with their misses held.
+  task automatic occupy_entries(ref logic [43:0] keys [ENTRIES], input int count);
+    settle();
+    hold_new_misses = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      keys[i] = key_no_route(next_probe());
+      lookup_paced(keys[i], EXPECT_MISS);
+    end
+    wait_misses_out(count);
+  endtask
+
+  // Answers the held miss of one key, which frees its entry and slots.
+  task automatic answer_one(logic [43:0] key);
+    release_key(key, cycle + 1);
+    wait_answered(key);
+    idle(4);
+  endtask
+
+  task automatic test_waiter_slots();
+    logic [43:0] keys [ENTRIES];
+    logic [43:0] late;
+
+    standard_routes();
+    reset_lane(8);
+
+    // a slot that last held a waiter of another entry
+    // Slot 8 takes a merge into entry 5 and keeps that entry number after the waiter leaves.
+    // Entry 5 must still be freed, so its no-route key misses again.
+    occupy_entries(keys, 9);
+    answer_one(keys[8]);
+    lookup_paced(keys[5], EXPECT_MISS);
+    idle(8);
+    release_all();
+    wait_drained();
+    lookup(keys[5], EXPECT_MISS);
+    wait_drained();
+    expect_misses(keys[5], 2, 2);
+
+    // a low slot waits on a high entry
+    // Slot 1 waits on entry 17 while entry 1 is reused and answered, so the key of entry 1
+    // must miss again.
+    occupy_entries(keys, 18);
+    answer_one(keys[1]);
+    lookup_paced(keys[17], EXPECT_MISS);
+    late = key_no_route(next_probe());
+    lookup_paced(late, EXPECT_MISS);
+    wait_miss_of(late, 1);
+    answer_one(late);
+    lookup_paced(late, EXPECT_MISS);
+    wait_miss_of(late, 2);
+    release_all();
+    wait_drained();
+    expect_misses(late, 2, 2);
+
+    // a high entry whose only waiter is in a low slot
+    // Entry 17 and slot 14 are freed together, then entry 14 is reused with slot 18, so the
+    // next new key takes entry 17 with slot 14 alone.
+    occupy_entries(keys, 18);
+    answer_one(keys[14]);
+    lookup_paced(keys[17], EXPECT_MISS);
+    late = key_no_route(next_probe());
+    lookup_paced(late, EXPECT_MISS);
+    wait_miss_of(late, 1);
+    answer_one(keys[17]);
+    late = key_no_route(next_probe());
+    lookup_paced(late, EXPECT_MISS);
+    wait_miss_of(late, 1);
+    answer_one(late);
+    release_all();
+    wait_drained(2000);
+    probe_entries();
+    check_counts(1'b1);
+  endtask
+
+  // SCAN TURN RUN
+  // The pipe leaves one idle cycle in seven. Contested slots must still alternate between the
+  // scan and fill writes, so a fill that arrives during the scan is written and its key hits.
+  task automatic test_scan_turns();
+    logic [43:0] key;
+    int          start;
+
+    standard_routes();
+    reset_lane(8);
+    for (int i = 0; i < 4; i++) begin
+      key = key_vrf2(6000 + i);
+      lookup(key, EXPECT_MISS);
+      background_keys.push_back(key);
+    end
+    wait_drained();
+    fill_delay_min    = 6;
+    fill_delay_max    = 6;
+    background_period = 7;
+    background        = 1;
+    idle(21);
+    update_route(1'b0, 12'h001, 32'h0A01_0300, 24, new_next_hop());
+    start = inv_edge;
+    for (int i = 0; i < 5; i++) begin
+      while (cycle + 1 < start + 150 + 250 * i || (cycle + 1) % 7 == 0)
+        step();
+      key = key_vrf2(6100 + i);
+      lookup(key, EXPECT_MISS);
+      idle(72);
+      while ((cycle + 1) % 7 == 0)
+        step();
+      lookup(key, EXPECT_HIT);
+    end
+    if (!inv_outstanding)
+      fail("scan finished before the fill writes were checked");
+    wait_inv_done();
+    background = 0;
+    wait_drained();
+    check_counts(1'b0);
+  endtask
+
   // RESET RUN
   // Presents lookups from first to last cycles after the open cycle, with one idle cycle at -2
   // so that the pipe rule holds.
@@ -1908,7 +2038,7 @@ module lpm_lane_tb;
     for (int tag = 0; tag < 256; tag++)
       tag_busy[tag] = 1'b0;
     if (!(test_name inside {"basic", "untracked", "fill_queue", "invalidation", "load", "random",
-                            "reset"})) begin
+                            "reset", "waiter_slots", "scan_turns"})) begin
       $display("unknown test %s", test_name);
       $display("BENCH FAIL");
       $finish;
@@ -1975,6 +2105,22 @@ module lpm_lane_tb;
     wait (started);
     if (test_name == "reset") begin
       test_reset();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "waiter_slots") begin
+      test_waiter_slots();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "scan_turns") begin
+      test_scan_turns();
       end_run();
     end
   end
