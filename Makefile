@@ -39,18 +39,22 @@ handoff: handoff-lpm_lane handoff-lpm_engine handoff-lpm_top
 
 # SIGN-OFF
 # Every level is rebuilt to its GDS from the committed files, then judged by the sign-off command and by the
-# project's own checks. The three sign-off runs write separate folders and run side by side. Every step runs,
-# and the target fails at the end if any of them failed.
+# project's own checks. The partitions' runs go side by side, and the top's after them, because the top reads
+# their reports for its partitions' power and levels. Every step runs, and the target fails at the end if any
+# of them failed.
+PARTITIONS := lpm_lane lpm_engine
+
 signoff:
 	status=0; \
 	$(MAKE) handoff || status=1; \
-	for level in $(LEVELS); do \
+	for level in $(PARTITIONS); do \
 	  { $(SIGNOFF) run signoff/$$level.toml > build/signoff_$$level.txt 2>&1; echo $$? > build/signoff_$$level.status; } & \
 	done; \
 	wait; \
+	$(SIGNOFF) run signoff/lpm_top.toml > build/signoff_lpm_top.txt 2>&1; echo $$? > build/signoff_lpm_top.status; \
 	for level in $(LEVELS); do \
 	  tail -n 1 build/signoff_$$level.txt; \
 	  test "$$(cat build/signoff_$$level.status)" = 0 || status=1; \
 	done; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
