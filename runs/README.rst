@@ -36,10 +36,17 @@ L6     2e8cbf8     lpm_lane    sign-off   +18.6     0       +6.5    0         0 
 E6     9c51151     lpm_engine  sign-off   -0.2      -0.2    +1.1    0         0      1,511        partition_head
 L7     38cd891     lpm_lane    sign-off   +18.6     0       +6.5    0         0      3,039        routed_eco
 E7     38cd891     lpm_engine  sign-off   +6.5      0       +4.6    0         0      1,511        routed_eco
+T8a    (b)         lpm_top     glob. rt.  -58.3     -1,658  -79.9   0         n/a    2,863        top_taps
+T8c    195f6e4     lpm_top     glob. rt.  -42.5     -774    -66.3   0         n/a    2,546        top_taps
+T8     3373134     lpm_top     sign-off   +1.7      0       -23.3   0         0      2,536        top_taps
+F4     3373134     flat        sign-off   -92.6     -123    -23.3   n/a       n/a    n/a          top_taps
 =====  ==========  ==========  =========  ========  ======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
 at 16, and is kept because it decided the parameter and the L3 margin.
+
+(b) ran on the working tree after commit ``5429d58`` with a hold margin of
+30 ps at the tree stage, which was not committed.
 
 L3 and E2 are read at global route with the slow and fast corners together,
 clock trees built; hold is the worst at either corner. Detailed routing of
@@ -72,6 +79,9 @@ those of L4 and E3, and F3 is the flat timing check on T7 with them.
 L6 and E6 are the lane and the engine on the head's scripts, read by their
 ``signoff run``. L7 and E7 are the same routed databases after the routed
 ECO stage (threshold-voltage swaps), read by their ``signoff run``.
+T8a and T8c are trials of the top against L7 and E7, read at global route
+as T7b, and T8 is the top built against them to sign-off, read by its
+``signoff run``; F4 is the flat timing check on T8 with L7 and E7.
 
 RTL is frozen from commit ``a5e3f9d`` (see ``rtl_freeze.rst``).
 

@@ -10,18 +10,18 @@ ASAP7 at 1.125 GHz (889 ps).
 
 ![Top level after routing](runs/images/lpm_top.routed.png)
 
-**Status: not signed off.** RTL is frozen. The lane, rebuilt on the scripts
-at the head (run L6), gives SIGNOFF PASS. The engine, rebuilt on the same scripts (run E6, commit
-`9c51151`), gives SIGNOFF OPEN: setup misses by 0.2 ps at one endpoint and
-one pin is 8.6 ps over the slew limit. The top (run T7, commit `2e8cbf8`) now uses M7
-over the partitions, which the global router had left unused, and gives
-SIGNOFF OPEN: routing, DRC, LVS and clocks pass, setup misses by 18.5 ps and
-hold by 29.1 ps, 52 pins are over the slew limit and IR drop is about 4%
-against the top's 2%. T7 was built against the partition views of L4 and E3
-(commit `11a4028`), not those of L6 and E6, so a `make signoff` at the head
-rebuilds the top against the new views; that run has not been made. The
-bench, coverage and mutant figures are those of the sign-off runs (runs
-listed in [runs/README.rst](runs/README.rst)).
+**Status: not signed off.** RTL is frozen. The lane (run L7) and the engine
+(run E7) give SIGNOFF PASS in both modes at every corner, on the scripts at
+commit `38cd891`, with the routed ECO stage that swaps threshold voltages on
+the extracted layout. The top (run T8, commit `3373134`) is built against
+their views and gives SIGNOFF OPEN: setup, routing, DRC and LVS pass, hold
+misses by 23.3 ps at the fast corner, five pins are over the slew limit, ten
+port registers are outside the clock skew limit and one clock pin is over
+the clock slew limit. Static IR drop reads 4.06% at the engine's centre line
+against 2%, which is listed as a fault of the command. Flat timing across the levels (F4) misses setup by
+92.6 ps on the invalidation broadcast. `make signoff` has run end to end on
+a warm build folder (see below). Figures are from the sign-off runs named
+in the table; the runs are listed in [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
@@ -32,30 +32,31 @@ listed in [runs/README.rst](runs/README.rst)).
 | single-pass misses per cycle at the top | 1.0 | 1.0 | top bench, misses, RTL |
 | hit latency | 6 cycles | 6 cycles | top and lane benches |
 | RTL lines / branches covered | at least 90% / 90% | lane 99.5% / 99.3%, engine 100% / 100%, top 99.4% / 99.0% | sign-off coverage |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | lane 29 / 17, engine 26 / 18, top 26 / 19 | sign-off mutants |
-| lane cells (estimate 20,000) | 40,000 | 19,168 synthesized, 19,940 routed | S1, L6 |
-| engine cells (estimate 21,000) | 42,000 | 7,737 synthesized, 9,890 routed | S1, E6 |
-| top's own cells (estimate 12,000) | 24,000 | 12,578 synthesized | S1 |
-| lane setup / hold, func, slow to fast | 0 ps | +18.6 ps (slow) / +6.5 ps (fast) | L6 sign-off |
-| engine setup / hold, func, slow to fast | 0 ps | -0.2 ps (slow) / +1.1 ps (fast) (open) | E6 sign-off |
-| top setup / hold, func, slow to fast | 0 ps | -18.5 ps (slow) / -29.1 ps (fast) (open) | T7 sign-off |
-| flat setup / hold, func | 0 ps | -51.3 ps (slow) / -35.1 ps (fast) (open) | F3 (T7 with L4, E3) |
-| top global-route overflow, router markers | 0 | 0, 0 | T7 |
-| top clock insertion / spread, slow | none stated / 60 ps | 445.8 ps / 179.8 ps (open), clock pin slew 47.9 ps | T7 |
-| static IR drop at the top | 2% | VDD 4.06%, VSS 3.97% at the engine (open) | T7 sign-off |
-| shift mode setup, slow | 0 ps | lane +4.74 ns, engine +4.66 ns | L6, E6 sign-off |
-| router violations, DRC, LVS | none | 0, pass, pass in both partitions | L6, E6 sign-off |
-| slew at the slow corner | 320 ps | lane 287.2 ps, no pin over; engine 328.6 ps on 1 pin (open) | L6, E6 sign-off |
-| static IR drop in a partition | 1% | lane 0.30%, engine 0.57% | L6, E6 sign-off |
-| static IR drop, partition plus top | 3% | VDD 4.63%, VSS 4.50% (open) | `check-levels`, T7 with L6, E6 |
-| partition clock insertion, slow | 240 / 340 ps +/- 25 ps | lane 240.0 ps, engine 334.9 ps | L6, E6 flow |
-| register arrival spread in a partition | 60 ps | lane 56.6 ps, engine 86.7 ps (open) | L6, E6 flow |
+| mutants caught, all / control | 85% / 70% | lane 30 of 30 / 20 of 20, engine 30 of 30 / 19 of 20, top 26 of 30 / 19 of 20 | sign-off mutants |
+| lane cells (estimate 20,000) | 40,000 | 19,168 synthesized, 19,940 routed | S1, L7 |
+| engine cells (estimate 21,000) | 42,000 | 7,737 synthesized, 9,890 routed | S1, E7 |
+| top's own cells (estimate 12,000) | 24,000 | 12,578 synthesized, 15,270 routed | S1, T8 |
+| lane setup / hold, func, slow to fast | 0 ps | +18.6 ps (slow) / +6.5 ps (fast) | L7 sign-off |
+| engine setup / hold, func, slow to fast | 0 ps | +6.5 ps (slow) / +4.6 ps (fast) | E7 sign-off |
+| top setup / hold, func, slow to fast | 0 ps | +1.7 ps (slow) / -23.3 ps (fast) (open) | T8 sign-off |
+| flat setup / hold, func | 0 ps | -92.6 ps (slow) / -23.3 ps (fast) (open) | F4 (T8 with L7, E7) |
+| top global-route overflow, router markers | 0 | 0, 0 | T8 |
+| top port register skew | 44.45 ps | 72 ps at `upd_ready`, 10 of 84 over (open) | T8 sign-off |
+| top clock insertion / spread, slow | none stated / 60 ps | 441.4 ps / 134.9 ps (open), clock pin slew 79.4 ps at typical against 60 ps (open) | T8 flow, sign-off |
+| static IR drop at the top | 2% | VDD 4.06%, VSS 3.97% at the engine's centre line (open, `tool:`); top cells at most 1.30% / 1.15% | T8 sign-off |
+| shift mode setup, slow | 0 ps | lane +4.74 ns, engine +4.66 ns | L7, E7 sign-off |
+| router violations, DRC, LVS | none | 0, pass, pass at every level | L7, E7, T8 sign-off |
+| slew at the slow corner | 320 ps | lane 287.2 ps, engine 311.5 ps, top 463.0 ps on 5 pins (open) | L7, E7, T8 sign-off |
+| static IR drop in a partition | 1% | lane 0.30%, engine 0.57% | L7, E7 sign-off |
+| static IR drop, partition plus top | 3% | VDD 4.64%, VSS 4.51% (open) | `check-levels`, T8 with L7, E7 |
+| partition clock insertion, slow | 240 / 340 ps +/- 25 ps | lane 240.0 ps, engine 334.9 ps | L6, E6 flow (unchanged in L7, E7) |
+| register arrival spread in a partition | 60 ps | lane 56.6 ps, engine 86.7 ps (open) | L6, E6 flow (unchanged in L7, E7) |
 | lane L3 slack at placement | at least 150 ps | +256.8 ps | L2 |
 | lane utilization | 54% | 53.1% at the floorplan | L4 |
 | engine utilization | 52% | 27.7% (open) | E3 |
-| top region utilization, channels | about 50%, at most 12 um | 51.5%, 10.8 um | T2 |
+| top region utilization, channels | about 50%, at most 12 um | 51.2% at placement, 10.8 um | T8 |
 | top outline | about 2:1 | 189.6 x 330.5 um, 1.74:1 (open) | T2 |
-| SLVT share | at most 35% | lane 7.7%, engine 30.2%, top 23.7% at placement | L2, E1, T2 |
+| SLVT share | at most 35% | lane 7.8%, engine 26.4%, top 20.0%, all 11.3% | `check-slvt`, L7, E7, T8 |
 
 The SRAM delays come from a typical-only view, derated 10%, so every slack
 that crosses an SRAM is an estimate, and so are power and IR drop, which
@@ -72,56 +73,62 @@ Closed:
 - RTL of all three levels at full size, frozen, with the outlines fixed in the
   specification (lane 87.264 x 97.200 um, engine 167.616 x 97.200 um, top
   189.648 x 330.480 um). Self-checking testbenches at every level; lock,
-  design, bench, mutants and coverage run in CI for every level.
-- Lane (L6, scripts of the head): SIGNOFF PASS in both modes at every
-  corner, and the four-state, scan shift checks pass on its routed netlist
-  (runs/partition_head.rst).
-- Engine (E6): hold, IR, clocks, DRC, LVS and routing pass in its sign-off
-  run. The four-state check passes on the routed netlists of L6 and E6, and
-  on T7's netlist with them (it failed on E3's, whose first chain held no
-  register with reset), and the scan shift check passes on both.
-- Top (T7): global route without overflow and detailed route without a
-  marker; in its sign-off run the routing, DRC (sampled windows), LVS
-  (traced metal), clocks, crossings and power checks pass, and the scan
-  shift check passes on all 12 chains of the top with its partitions. The
-  global router now uses M7 over the partitions (runs/top_layers.rst).
+  design, bench, mutants and coverage run in CI for every level. Nine of the
+  fifteen surviving mutants are now killed by new bench runs
+  (runs/mutant_survivors.rst).
+- Lane (L7) and engine (E7): SIGNOFF PASS in both modes at every corner. The
+  four-state and scan shift checks pass on their routed netlists
+  (runs/routed_eco.rst).
+- Top (T8): detailed route without a marker in 1 h 30 min on eight threads;
+  in its sign-off run setup, routing, DRC (sampled windows), LVS (traced
+  metal), crossings and power pass. The routed ECO stage brought the four
+  lane pins from 8 to 37 ps early to within 6 ps of their targets and
+  setup from -50.3 to +1.7 ps (runs/top_taps.rst).
+- `make signoff` ran end to end at commit `3373134` on a build folder whose
+  lane and engine stages were already up to date, so it rebuilt the top from
+  its floorplan, ran the three sign-off runs and the own checks. Its first
+  pass ran the top's sign-off beside the partitions', which read no
+  partition reports; the target now runs the top's after them, and the
+  top's run was repeated that way. A run from a clean checkout, which
+  rebuilds the lane and engine too (about seven hours), has not been made.
+- Own checks on T8 with L7 and E7: four-state reset, SLVT share, scan shift,
+  channels and pipe port buffers pass. The four-state check passes on the
+  RTL and synthesized netlists of every level and on the routed netlists of
+  L7 and E7; it was not run on T8's routed netlist.
 
 Open (listed in `signoff/pending`):
-- The top (run T7, record in runs/top_layers.rst). Setup -18.5 ps at the
-  slow corner (29 endpoints) and hold -29.1 ps at the fast corner (174
-  endpoints, lanes into the miss arbiter's queues). The chains that clock
-  the lane pins are sized with estimated wires, and the long wire to each
-  east lane is routed on M7, so lanes 1 and 3 are clocked 25 to 28 ps before
-  their target; the top's register tree spreads 180 ps. 52 pins are over the
-  slew limit (worst 382.5 ps), since the top's global route keeps no repair
-  pass. The next top run should place the taps after the global route with
-  its parasitics and balance the top's register tree.
-- Static IR at the top: 4.06% on VDD and 3.97% on VSS, both at the engine,
-  against the top's 2% (T6: 7.37% and 24.8%). The sign-off command feeds a
-  partition's power into its M6 straps at its centre line, where the top's
-  M7 to M9 are not yet dense enough.
+- Top hold: -23.3 ps at the fast corner on 52 endpoints, the route and
+  event counters into the ring's read register. The counters behind clock
+  gates are clocked 115 ps before that register at the fast corner, and
+  neither the tree stage's hold repair (RSZ-0064) nor the global route's
+  delay-cell patch mended them all.
+- Top clocks: ten port registers (worst `upd_ready`, +72 ps) are outside the
+  44.45 ps port skew limit, and one clock pin reads 79.4 ps at the typical
+  corner against 60 ps. The top's register tree spreads 135 ps; the leaf
+  balancing used in the engine diverged on it (runs/top_taps.rst).
+- Top slew: five pins over the limit (worst 463.0 ps), each the single load
+  of an OA211x2 that is already SLVT.
+- Static IR at the top: 4.06% on VDD and 3.97% on VSS at the engine against
+  the top's 2%, and 4.64% / 4.51% with the engine's own drop against 3%.
+  The command puts each partition's whole power on the nodes of its M6
+  straps along the partition's centre line, while the top's own cells drop
+  at most 1.30% and 1.15%. Listed as a fault of the command (`tool:`); no
+  own check stands in.
 - The port buffer item of the top's electrical check is listed as a fault
   of the command (`tool:`): the 316 pipe ports join lane pins directly, as
-  planned, and each of those lane pins meets a buffer or delay cell first
-  inside the lane, which the check does not read. No check of the project's
-  stands in for it yet.
-- Flat timing across the levels (`check-flat-timing`, run F3 on T7 with the
-  partitions of L4 and E3): func setup -51.3 ps at the slow corner into lane
-  1 and hold -35.1 ps at the fast corner, shift hold -35.1 ps, and 14,061
-  endpoints unconstrained in shift mode (F2 on T6: -959.2 ps and -135.2 ps).
-- T7 and F3 use the partition views of L4 and E3. The top has not been
-  rebuilt against L6 and E6, and `make signoff` has never run end to end
-  from a clean checkout.
-- Engine (E6): setup -0.2 ps at one endpoint at the slow corner
-  (`upd_op_q` to `write_word[123]`), one pin at 328.6 ps against 320 ps,
-  and a register spread of 86.7 ps against 60 ps. Higher repair margins
-  made its tree stage fail to legalise (runs/partition_head.rst).
-- The total IR drop (`check-levels`) with the partition drops of L6 and E6
-  is 4.63% on VDD and 4.50% on VSS against 3%, set by the top's share.
-- Engine utilization 27.7% against 52% (the SRAM row sets the outline) and
-  the top's 1.74:1 outline against about 2:1 (design review F2).
-- Surviving mutants at every level, above the bars, are listed in each
-  sign-off report; they are weaknesses of the testbenches.
+  planned, and the check reads the lane's abstract pin as logic. The
+  project's `check-port-buffers` stands in and passes.
+- Flat timing (`check-flat-timing`, F4): func setup -92.6 ps at the slow
+  corner from `u_update.lane_inv_prefix[16]` into lane 1. The invalidation
+  broadcast reaches the lane pins with 783 ps of slew, which the top's own
+  timing does not flag because the lane's timing view gives those pins no
+  slew limit, so the top's repair never buffered the net. Hold -23.3 ps at
+  the fast corner, shift hold -18.9 ps, and 14,061 endpoints unconstrained
+  in shift mode.
+- Engine register spread 86.7 ps against 60 ps (`check-levels`), engine
+  utilization 27.7% against 52% (the SRAM row sets the outline), and the
+  top's 1.74:1 outline against about 2:1 (design review F2).
+- Two top mutants (26 and 28) survive, weaknesses of the top bench.
 - The outlines are stated in the specification but have not joined the
   locked limits files, which the project does not change.
 - The parity ECO on the lane has not started.
@@ -140,7 +147,7 @@ also needs rumur.
 | `make route-lpm_lane` | the level to GDS (`build/NAME/final.gds`) with its run record |
 | `make handoff` | hand-off views of every level in `build/handoff/NAME`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC by mode and pin order |
 | `make signoff` | rebuilds every level to GDS and hand-off, runs `signoff run` on each and the project's own checks (hours, outside CI) |
-| `make checks` | the project's own checks on the final layouts: four-state reset, SLVT share, flat timing, scan shift, channels, IR and clock trees across levels |
+| `make checks` | the project's own checks on the final layouts: four-state reset, SLVT share, flat timing, scan shift, channels, IR and clock trees across levels, pipe port buffers |
 | `make model` | the protocol models (outside CI) |
 
 `build/` is the build folder. Every result is rebuilt from the committed
