@@ -105,7 +105,20 @@ LVS, crossings, power and levels pass, and each miss below is listed in
 ``signoff/pending``. The run itself ended SIGNOFF FAIL, because seven rows
 of the pending list no longer had a miss under them (setup and the hold
 rows at the slow and typical corners) and the recorded figures in
-``runs/signoff.csv`` were T7's; both were brought up to date after it.
+``runs/signoff.csv`` were T7's; both were brought up to date after it. A
+second run of the groups that had changed, with the new rows, reads:
+
+::
+
+   OPEN  electrical   6 of 13 items passed
+   OPEN  slack        28 of 30 items passed
+   OPEN  clocks       11 of 16 items passed
+   OPEN  ir           0 of 2 items passed
+   PASS  record       4 of 4 items passed
+   SIGNOFF PARTIAL lpm_top (not signed off): 1 passed; open: ir, slack, clocks, electrical; not run: ...
+
+The other groups passed in the full run, so every miss of T8 is now on the
+pending list, but no full run has given the OPEN verdict itself.
 
 ::
 

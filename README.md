@@ -14,14 +14,17 @@ ASAP7 at 1.125 GHz (889 ps).
 (run E7) give SIGNOFF PASS in both modes at every corner, on the scripts at
 commit `38cd891`, with the routed ECO stage that swaps threshold voltages on
 the extracted layout. The top (run T8, commit `3373134`) is built against
-their views and gives SIGNOFF OPEN: setup, routing, DRC and LVS pass, hold
-misses by 23.3 ps at the fast corner, five pins are over the slew limit, ten
-port registers are outside the clock skew limit and one clock pin is over
-the clock slew limit. Static IR drop reads 4.06% at the engine's centre line
-against 2%, which is listed as a fault of the command. Flat timing across the levels (F4) misses setup by
-92.6 ps on the invalidation broadcast. `make signoff` has run end to end on
-a warm build folder (see below). Figures are from the sign-off runs named
-in the table; the runs are listed in [runs/README.rst](runs/README.rst).
+their views. Its full sign-off run ended SIGNOFF FAIL on stale pending rows
+and recorded figures, which were then brought up to date, and a run of the
+changed groups confirms that every miss is listed. Setup, routing, DRC and
+LVS pass. Hold misses by 23.3 ps at the fast corner, five pins are over the
+slew limit, ten port registers are outside the clock skew limit and one
+clock pin is over the clock slew limit. Static IR drop reads 4.06% at the
+engine's centre line against 2%, which is listed as a fault of the command.
+Flat timing across the levels (F4) misses setup by 92.6 ps on the
+invalidation broadcast. `make signoff` has run end to end on a warm build
+folder (see below). Figures are from the sign-off runs named in the table,
+and the runs are listed in [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
