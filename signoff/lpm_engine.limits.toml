@@ -27,3 +27,7 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_engine_misses_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 16292.3

@@ -68,3 +68,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_hit_lookups_per_cycle"
 min = 3.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 62674.9
