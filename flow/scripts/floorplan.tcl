@@ -59,6 +59,16 @@ if {$height < $min_height} {
 # Die sizes are kept on a 0.432 um by 2.16 um grid, so that a copy placed on that grid at the top has its pins on the top's tracks and its rows in step.
 set die_width [snap [expr {$width + 2 * $margin}] 0.432]
 set die_height [snap [expr {$height + 2 * $margin}] 2.16]
+
+# A frozen outline is given whole. It must still hold the SRAMs and the cells at the target utilization.
+if {[info exists ::env(DIE_OUTLINE)] && $::env(DIE_OUTLINE) ne ""} {
+  lassign $::env(DIE_OUTLINE) die_width die_height
+  set fixed_width [expr {$die_width - 2 * $margin}]
+  set fixed_height [expr {$die_height - 2 * $margin}]
+  if {$fixed_width < $min_width || $fixed_height < $min_height || $fixed_width * $fixed_height < $core_area} {
+    error "outline $die_width x $die_height um is too small for a core of $core_area um2 at least $min_width x $min_height um"
+  }
+}
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
   -core_area "$margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]" \
   -site $::env(PLACE_SITE)
