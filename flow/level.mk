@@ -42,7 +42,7 @@ endif
 # A stage runs again when the content of its inputs or of an earlier stage's inputs changes, never for a date alone.
 SYNTH_VARS := DESIGN_NAME VERILOG_FILES SYNTH_BLACKBOXES ADDITIONAL_LIBS ABC_CLOCK_PERIOD_IN_PS CORNER \
               SYNTH_HDL_FRONTEND SYNTH_ARGS ADDER_MAP_FILE ASAP7_USE_VT SYNTH_DONT_USE
-FLOORPLAN_VARS := DIE_OUTLINE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CHANNEL_WIDTH MAX_CHANNEL_WIDTH MACRO_HALO LOGIC_MIN_WIDTH \
+FLOORPLAN_VARS := DIE_OUTLINE ENGINE_PIN_CHANNEL CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CHANNEL_WIDTH MAX_CHANNEL_WIDTH MACRO_HALO LOGIC_MIN_WIDTH \
                   LOGIC_MIN_HEIGHT PAIR_GAP PLACE_SITE TAP_CELL \
                   TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL STAGE_LEFS
 PLACE_VARS := PLACE_DENSITY STAGE_DONT_USE SLOW_LIBS UNTIMED_ENDPOINTS
@@ -60,6 +60,7 @@ define stamp
 endef
 
 STAMPS := $(BUILD_DIR)/stamps
+FLOORPLAN_SCRIPT := $(if $(filter lpm_top,$(LEVEL)),floorplan_top,floorplan)
 # The top's tree drives partitions, whose clock pins carry their own insertion delay, and no SRAM.
 CTS_SCRIPT := $(if $(filter lpm_top,$(LEVEL)),cts_top,cts)
 
@@ -67,7 +68,7 @@ $(STAMPS)/synth: FORCE
 	$(call stamp,$(VERILOG_FILES),$(SYNTH_VARS))
 
 $(STAMPS)/floorplan: $(BUILD_DIR)/synth.v FORCE
-	$(call stamp,$(SCRIPTS)/floorplan.tcl $(SCRIPTS)/floorplan_top.tcl $(SCRIPTS)/common.tcl $(BUILD_DIR)/synth.v $(BLOCK_VIEWS),$(FLOORPLAN_VARS))
+	$(call stamp,$(SCRIPTS)/$(FLOORPLAN_SCRIPT).tcl $(SCRIPTS)/common.tcl $(BUILD_DIR)/synth.v $(BLOCK_VIEWS),$(FLOORPLAN_VARS))
 
 $(STAMPS)/scan: $(STAMPS)/floorplan FORCE
 	$(call stamp,$(SCRIPTS)/scan.tcl,,$<)
@@ -136,7 +137,7 @@ route: $(BUILD_DIR)/final.gds
 abstract: $(BUILD_DIR)/abstract/$(LEVEL).lef
 
 $(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan
-	$(call run_stage,$(if $(filter lpm_top,$(LEVEL)),floorplan_top,floorplan))
+	$(call run_stage,$(FLOORPLAN_SCRIPT))
 
 $(BUILD_DIR)/scan.odb: $(STAMPS)/scan | $(BUILD_DIR)/floorplan.odb
 	$(call run_stage,scan)

@@ -16,7 +16,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 889
 # FLOORPLAN
 export CORE_UTILIZATION = 54
 # Portrait, so that the two lanes of a row fit within the engine's width and the top reaches about 2:1
-export DIE_OUTLINE = 77.760 108.000
+export DIE_OUTLINE = 78.192 108.000
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 1.08
 export LOGIC_MIN_WIDTH = 21.6

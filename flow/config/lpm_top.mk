@@ -19,7 +19,8 @@ export CORE_MARGIN = 2.16
 export MACRO_HALO = 1.08
 export CHANNEL_WIDTH = 10.8
 export MAX_CHANNEL_WIDTH = 12
-export LOGIC_MIN_WIDTH = 5.4
+# The engine's 189 west pins reach the strips through this channel (12 sites).
+export ENGINE_PIN_CHANNEL = 5.184
 export LOGIC_MIN_HEIGHT = 2.16
 export MAX_ROUTING_LAYER = M7
 

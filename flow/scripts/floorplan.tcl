@@ -34,8 +34,13 @@ set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 set halo $::env(MACRO_HALO)
 set margin $::env(CORE_MARGIN)
 set core_area [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0) + $macro_area}]
-set width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set height [expr {$width * $::env(CORE_ASPECT_RATIO)}]
+if {[info exists ::env(DIE_OUTLINE)]} {
+  set width [expr {[lindex $::env(DIE_OUTLINE) 0] - 2 * $margin}]
+  set height [expr {[lindex $::env(DIE_OUTLINE) 1] - 2 * $margin}]
+} else {
+  set width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
+  set height [expr {$width * $::env(CORE_ASPECT_RATIO)}]
+}
 
 if {$design eq "lpm_lane"} {
   # Two SRAMs stand in each column, with a keep-out between them and at both ends.
@@ -61,7 +66,7 @@ set die_width [snap [expr {$width + 2 * $margin}] 0.432]
 set die_height [snap [expr {$height + 2 * $margin}] 2.16]
 
 # A frozen outline is given whole. It must still hold the SRAMs and the cells at the target utilization.
-if {[info exists ::env(DIE_OUTLINE)] && $::env(DIE_OUTLINE) ne ""} {
+if {[info exists ::env(DIE_OUTLINE)]} {
   lassign $::env(DIE_OUTLINE) die_width die_height
   set fixed_width [expr {$die_width - 2 * $margin}]
   set fixed_height [expr {$die_height - 2 * $margin}]

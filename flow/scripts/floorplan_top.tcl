@@ -21,24 +21,25 @@ set engine_height [microns [$engine getHeight]]
 
 # OUTLINE
 # Partitions are placed on a 0.432 um by 2.16 um grid, which keeps their pins on the top's tracks.
-# The lane row sets the width unless the engine and the top's west column need more.
-# The top's logic takes a west column beside the engine and a strip above and below it, sized for the region's utilization.
+# The engine and the pin channel on its west side set the width, and the lane rows must fit within it.
+# The top's logic takes the pin channel and two full-width strips, one between the engine and each lane row,
+# sized for the region's utilization.
 set channel $::env(CHANNEL_WIDTH)
 set margin $::env(CORE_MARGIN)
-set core_width [snap [expr {max(2 * $lane_width + $channel, $engine_width + $::env(LOGIC_MIN_WIDTH))}] 0.432]
-set west_width [expr {$core_width - $engine_width}]
-set strips [expr {($region_area - $west_width * $engine_height) / ($west_width + $engine_width)}]
+set pin_channel $::env(ENGINE_PIN_CHANNEL)
+set core_width [snap [expr {$engine_width + $pin_channel}] 0.432]
+set row_width [expr {2 * $lane_width + $channel}]
+if {$row_width > $core_width} {
+  error [format "lane row of %.3f um is wider than the band's %.3f um" $row_width $core_width]
+}
+set pin_channel [expr {$core_width - $engine_width}]
+set strips [expr {($region_area - $pin_channel * $engine_height) / $core_width}]
 set strips [expr {max(round($strips / 2.16) * 2.16, 2 * $::env(LOGIC_MIN_HEIGHT))}]
 set south_strip [snap_down [expr {$strips / 2}] 2.16]
 set band_height [expr {$engine_height + $strips}]
-set core_height [expr {2 * $lane_height + 2 * $channel + $band_height}]
+set core_height [expr {2 * $lane_height + $band_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [snap [expr {$core_height + 2 * $margin}] 2.16]
-
-set lane_gap [expr {$core_width - 2 * $lane_width}]
-if {$lane_gap > $::env(MAX_CHANNEL_WIDTH) || $channel > $::env(MAX_CHANNEL_WIDTH)} {
-  error [format "channels of %.2f and %.2f um exceed %.2f um" $lane_gap $channel $::env(MAX_CHANNEL_WIDTH)]
-}
 
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
   -core_area "$margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]" \
@@ -54,16 +55,18 @@ set core_y1 [microns [$core yMax]]
 
 # PARTITIONS
 # Lanes 0 and 1 form the north row and lanes 2 and 3 the south row, mirrored so that their pipe ports face the die edge.
+# Each row is centred on the core with one plain channel between its lanes.
 set north_y [snap_down [expr {$core_y1 - $lane_height}] 2.16]
-set east_x [snap_down [expr {$core_x1 - $lane_width}] 0.432]
-place_macro -macro_name u_lane0 -location "$core_x0 $north_y" -orientation R0 -exact
+set west_x [snap [expr {($core_x0 + $core_x1 - $row_width) / 2}] 0.432]
+set east_x [snap [expr {$west_x + $lane_width + $channel}] 0.432]
+place_macro -macro_name u_lane0 -location "$west_x $north_y" -orientation R0 -exact
 place_macro -macro_name u_lane1 -location "$east_x $north_y" -orientation R0 -exact
-place_macro -macro_name u_lane2 -location "$core_x0 $core_y0" -orientation MX -exact
+place_macro -macro_name u_lane2 -location "$west_x $core_y0" -orientation MX -exact
 place_macro -macro_name u_lane3 -location "$east_x $core_y0" -orientation MX -exact
 
-# The engine closes the band's east end, so its west pins face the top's column.
-set band_y0 [expr {$core_y0 + $lane_height + $channel}]
-set band_y1 [expr {$north_y - $channel}]
+# The engine closes the band's east end, so its west pins face the pin channel.
+set band_y0 [expr {$core_y0 + $lane_height}]
+set band_y1 $north_y
 set engine_x [snap_down [expr {$core_x1 - $engine_width}] 0.432]
 set engine_y [expr {$band_y0 + $south_strip}]
 place_macro -macro_name u_engine -location "$engine_x $engine_y" -orientation R0 -exact
@@ -73,11 +76,15 @@ foreach name {u_lane0 u_lane1 u_lane2 u_lane3 u_engine} {
 }
 check_macros
 
-set region [expr {($engine_x - $core_x0) * ($band_y1 - $band_y0) + $engine_width * ($band_y1 - $band_y0 - $engine_height)}]
+set lane_gap [expr {$east_x - $west_x - $lane_width}]
+if {$lane_gap > $::env(MAX_CHANNEL_WIDTH)} {
+  error [format "channel of %.2f um between lanes exceeds %.2f um" $lane_gap $::env(MAX_CHANNEL_WIDTH)]
+}
+set region [expr {($engine_x - $core_x0) * $engine_height + ($core_x1 - $core_x0) * ($band_y1 - $band_y0 - $engine_height)}]
 puts [format "Outline: die %.3f x %.3f um (%.2f:1), core %.3f x %.3f um" $die_width $die_height \
   [expr {$die_height / $die_width}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
-puts [format "Band %.2f um high, west column %.2f um, strips %.2f um south and %.2f um north, channels %.2f um and %.2f um between lanes" \
-  [expr {$band_y1 - $band_y0}] [expr {$engine_x - $core_x0}] $south_strip [expr {$strips - $south_strip}] $channel $lane_gap]
+puts [format "Band %.2f um high, engine pin channel %.2f um, strips %.2f um south and %.2f um north, channel %.2f um between lanes" \
+  [expr {$band_y1 - $band_y0}] [expr {$engine_x - $core_x0}] $south_strip [expr {$strips - $south_strip}] $lane_gap]
 puts [format "Top cell area %.1f um2 with scan flops, region %.1f um2, utilization %.1f%%" \
   $cell_area $region [expr {100.0 * $cell_area / $region}]]
 
@@ -85,10 +92,11 @@ puts [format "Top cell area %.1f um2 with scan flops, region %.1f um2, utilizati
 # Soft blockages keep logic out of the channels and still let repair place its buffers there.
 set halo $::env(MACRO_HALO)
 cut_rows -halo_width_x $halo -halo_width_y $halo
-create_blockage -region "$core_x0 [expr {$core_y0 + $lane_height}] $core_x1 $band_y0" -soft
-create_blockage -region "$core_x0 $band_y1 $core_x1 $north_y" -soft
-create_blockage -region "[expr {$core_x0 + $lane_width}] $north_y $east_x $core_y1" -soft
-create_blockage -region "[expr {$core_x0 + $lane_width}] $core_y0 $east_x [expr {$core_y0 + $lane_height}]" -soft
+foreach {y0 y1} [list $north_y $core_y1 $core_y0 $band_y0] {
+  create_blockage -region "$core_x0 $y0 $west_x $y1" -soft
+  create_blockage -region "[expr {$west_x + $lane_width}] $y0 $east_x $y1" -soft
+  create_blockage -region "[expr {$east_x + $lane_width}] $y0 $core_x1 $y1" -soft
+}
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x $halo -halo_width_y $halo
 
@@ -111,11 +119,12 @@ foreach index {0 1 2 3} {
 }
 
 # EDGE PINS
-# Update port, clocks, resets, scan and the ring's input on the west edge of the band, the ring's output on the east edge
+# Update port, clocks, resets, scan and the ring's input on the west edge of the band, the ring's output on the
+# east edge beside the north strip
 set west [concat [port_order {^upd_}] [port_order {^(clk|rst_n|ring_clk|ring_rst_n)$}] \
   [port_order {^ring_in_}] [port_order {^scan_}]]
 spread_pins [lreverse $west] left $band_y0 $band_y1
-spread_pins [lreverse [port_order {^ring_out_}]] right $band_y0 $band_y1
+spread_pins [lreverse [port_order {^ring_out_}]] right [expr {$engine_y + $engine_height}] $band_y1
 
 check_pins
 
