@@ -5,11 +5,11 @@ SCAN_DB ?= final
 FLAT_STAGE ?= final
 XSTATE_NETLIST ?= synth.v
 
-.PHONY: checks check-xstate check-slvt check-flat-timing check-scan check-channels check-levels checks-bad \
+.PHONY: check-lane-margins check-lane-margins-bad checks check-xstate check-slvt check-flat-timing check-scan check-channels check-levels checks-bad \
         check-xstate-bad check-slvt-bad check-flat-timing-bad check-scan-bad check-cell-models-bad check-channels-bad check-levels-bad \
         check-port-buffers check-port-buffers-bad
 
-checks: check-xstate check-slvt check-flat-timing check-scan check-channels check-levels check-port-buffers
+checks: check-xstate check-slvt check-flat-timing check-scan check-channels check-levels check-port-buffers check-lane-margins
 
 # A bad input must give exactly the miss named, and the check must fail on it.
 define expect_miss
@@ -86,7 +86,7 @@ check-channels:
 check-channels-bad:
 	$(call expect_miss,python3 checks/channels.py tests/cases/checks/wide_channel.def,channels-bad,^MISS  channel from .* 20.00 um wide)
 
-checks-bad: check-xstate-bad check-slvt-bad check-flat-timing-bad check-scan-bad check-cell-models-bad check-channels-bad \
+checks-bad: check-lane-margins-bad check-xstate-bad check-slvt-bad check-flat-timing-bad check-scan-bad check-cell-models-bad check-channels-bad \
             check-levels-bad check-port-buffers-bad
 
 # IR DROP AND CLOCK TREES ACROSS LEVELS
@@ -107,3 +107,16 @@ check-port-buffers:
 check-port-buffers-bad:
 	$(call expect_miss,python3 checks/port_buffers.py --top tests/cases/checks/port_buffers/top.v \
 	  --lane tests/cases/checks/port_buffers/lane.v --name port-buffers-bad,port-buffers-bad,^MISS  lpm_lane lk_req_key\[1\]: load NAND2xp33_ASAP7_75t_R key_nand.A is not a buffer or delay cell$$)
+
+# LANE MARGINS
+# The routed lane's read stage and SRAM write side, read at the slow corner on the sign-off run's parasitics
+check-lane-margins:
+	python3 checks/lane_margins.py
+
+# The lane's functional constraints with the clk period cut to 444.5 ps, which leaves no read stage margin.
+check-lane-margins-bad:
+	mkdir -p $(CHECKS_BUILD)/lane-margins-bad
+	sed 's/-period 889 /-period 444.5 /' flow/sdc/lpm_lane.func.sdc > $(CHECKS_BUILD)/lane-margins-bad/lpm_lane.func.sdc
+	! cmp -s flow/sdc/lpm_lane.func.sdc $(CHECKS_BUILD)/lane-margins-bad/lpm_lane.func.sdc
+	$(call expect_miss,python3 checks/lane_margins.py --sdc $(CHECKS_BUILD)/lane-margins-bad/lpm_lane.func.sdc \
+	  --name lane-margins-bad,lane-margins-bad,^MISS  read_stage: worst setup slack -)

@@ -515,13 +515,15 @@ columns stack well in height.
 region                    placement
 ========================  =====================================================
 north row                 ``u_lane0`` west, ``u_lane1`` east, pipe pins north
-center band               top logic in a west column and in strips along the
-                          engine, then ``u_engine``
+center band               top logic in the engine's west pin channel and in
+                          a full-width strip on each side of the engine,
+                          then ``u_engine`` at the east end (see Outline
+                          revision)
 south row                 ``u_lane2`` west, ``u_lane3`` east, both MX, pipe
                           pins south
 channels                  at most 12 um between partitions
 west edge                 update port, ring input
-east edge                 ring output
+east edge                 ring output, beside the north strip
 ========================  =====================================================
 
 Utilization is standard-cell area over the core less the SRAMs. The cell
@@ -618,6 +620,50 @@ level       die (um)             core (um)              utilization
 lpm_lane    87.264 x 97.200      85.104 x 95.040        53.1%
 lpm_engine  167.616 x 97.200     165.456 x 95.040       27.7%
 lpm_top     189.648 x 330.480    185.328 x 326.160      51.5% of region
+==========  ===================  =====================  ===============
+
+Outline revision
+~~~~~~~~~~~~~~~~
+
+The outlines above gave the top 1.74:1 against the required 2:1. With
+square lanes the north row alone is at least 186.5 um wide, wider than the
+engine, so no top of about the same area reaches 2:1. The outline freeze was
+therefore reopened once, for the aspect ratio alone, and the RTL stayed
+frozen. The engine (167.616 um, set by its SRAM row) now sets the width, the
+lane rows fit within it, and the west column is gone. These outlines are
+fixed from here on.
+
+   Lane: portrait within its frozen area. Its core must hold 8,004.7 um2 at
+   54%, so with a 105.840 um core height the core is at least 75.63 um wide.
+   On the 0.432 um grid the die is 78.192 x 108.000 um (8,444.7 um2, within
+   8,482.1 um2), the core 76.032 x 105.840 um, and the utilization 53.6%.
+   The 77.760 um width would give 54.03%, just over the target.
+
+   Top: the engine and a pin channel of 5.184 um (12 sites) on its west side
+   give a core 172.800 um wide. The lane row is 2 x 78.192 + 10.8 =
+   167.184 um, centred in that width. The top's cells need 4,244 um2 at 50%
+   of the area that the partitions' 1.08 um keep-outs leave. The pin
+   channel gives (5.184 - 1.08) x 97.2 = 399 um2, and each strip loses two
+   keep-outs, so the strips take 3,845 / 172.8 + 4 x 1.08 = 26.6 um, rounded
+   to 25.92 um, one of 12.96 um between the engine and each lane row
+   (51.4%). The core is then 2 x 108.0 + 97.2 + 25.92 = 339.12 um high,
+   and with the 2.16 um margin the die is 177.120 x 343.440 um
+   (60,830 um2, within 62,674.9 um2), 1.94:1.
+
+A first trial counted the keep-outs as region (strips of 10.8 um, 1.91:1),
+which left the placer 67.6% of the free area, and global placement diverged
+(GPL-0305). A 81.216 x 103.680 um lane gives the same width and a die about
+9 um lower, 1.89:1, and top logic in the lane-row channels would lower the
+ratio further. The strips are sized by the top's cells at 50% and are not padded.
+Whether the pin channel carries the engine's 189 signal pins is judged at
+the top's global route (runs/outline_revision.rst).
+
+==========  ===================  =====================  ===============
+level       die (um)             core (um)              utilization
+==========  ===================  =====================  ===============
+lpm_lane    78.192 x 108.000     76.032 x 105.840       53.6%
+lpm_engine  167.616 x 97.200     165.456 x 95.040       27.7%
+lpm_top     177.120 x 343.440    172.800 x 339.120      51.4% of region
 ==========  ===================  =====================  ===============
 
 Layers and power

@@ -26,6 +26,9 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.66
 # The read stage keeps this much setup slack (ps) at placement for the parity check of the later change.
 export READ_STAGE_SLACK = 150
+# The SRAM write side keeps this much (ps) at placement, because the later change adds one XOR level there and
+# the write enable lost 48 ps from placement to the routed layout (L7).
+export WRITE_STAGE_SLACK = 100
 
 # REPAIR
 # The fill-index paths lost 44 ps from global route to the extracted layout, and one 57-load net grew

@@ -33,7 +33,9 @@ if {$row_width > $core_width} {
   error [format "lane row of %.3f um is wider than the band's %.3f um" $row_width $core_width]
 }
 set pin_channel [expr {$core_width - $engine_width}]
-set strips [expr {($region_area - $pin_channel * $engine_height) / $core_width}]
+# The partitions' keep-outs take one halo from the pin channel and two from each strip.
+set halo $::env(MACRO_HALO)
+set strips [expr {($region_area - ($pin_channel - $halo) * $engine_height) / $core_width + 4 * $halo}]
 set strips [expr {max(round($strips / 2.16) * 2.16, 2 * $::env(LOGIC_MIN_HEIGHT))}]
 set south_strip [snap_down [expr {$strips / 2}] 2.16]
 set band_height [expr {$engine_height + $strips}]
@@ -80,17 +82,16 @@ set lane_gap [expr {$east_x - $west_x - $lane_width}]
 if {$lane_gap > $::env(MAX_CHANNEL_WIDTH)} {
   error [format "channel of %.2f um between lanes exceeds %.2f um" $lane_gap $::env(MAX_CHANNEL_WIDTH)]
 }
-set region [expr {($engine_x - $core_x0) * $engine_height + ($core_x1 - $core_x0) * ($band_y1 - $band_y0 - $engine_height)}]
+set region [expr {($engine_x - $core_x0 - $halo) * $engine_height + ($core_x1 - $core_x0) * ($band_y1 - $band_y0 - $engine_height - 4 * $halo)}]
 puts [format "Outline: die %.3f x %.3f um (%.2f:1), core %.3f x %.3f um" $die_width $die_height \
   [expr {$die_height / $die_width}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
 puts [format "Band %.2f um high, engine pin channel %.2f um, strips %.2f um south and %.2f um north, channel %.2f um between lanes" \
   [expr {$band_y1 - $band_y0}] [expr {$engine_x - $core_x0}] $south_strip [expr {$strips - $south_strip}] $lane_gap]
-puts [format "Top cell area %.1f um2 with scan flops, region %.1f um2, utilization %.1f%%" \
+puts [format "Top cell area %.1f um2 with scan flops, region less keep-outs %.1f um2, utilization %.1f%%" \
   $cell_area $region [expr {100.0 * $cell_area / $region}]]
 
 # KEEP-OUTS, CHANNELS AND TAPS
 # Soft blockages keep logic out of the channels and still let repair place its buffers there.
-set halo $::env(MACRO_HALO)
 cut_rows -halo_width_x $halo -halo_width_y $halo
 foreach {y0 y1} [list $north_y $core_y1 $core_y0 $band_y0] {
   create_blockage -region "$core_x0 $y0 $west_x $y1" -soft

@@ -24,9 +24,28 @@ set read_margin $::env(READ_STAGE_SLACK)
 if {$read_margin > 0} {
   set_max_delay [expr {[get_property [get_clocks clk] period] - $read_margin}] -from $read_clocks
 }
+
+# The SRAM write side gets its own bound, so that the later change's parity bits find room on the routed lane.
+set write_pins {}
+set write_margin [expr {[info exists ::env(WRITE_STAGE_SLACK)] ? $::env(WRITE_STAGE_SLACK) : 0}]
+if {$write_margin > 0} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {![string match */clk [get_full_name $pin]]} {
+          lappend write_pins $pin
+        }
+      }
+    }
+  }
+  set_max_delay [expr {[get_property [get_clocks clk] period] - $write_margin}] -to $write_pins
+}
 repair_timing -setup -skip_last_gasp
 if {$read_margin > 0} {
   unset_path_exceptions -from $read_clocks
+}
+if {$write_margin > 0} {
+  unset_path_exceptions -to $write_pins
 }
 
 # DETAILED PLACEMENT
