@@ -7,9 +7,10 @@ XSTATE_NETLIST ?= synth.v
 
 .PHONY: check-lane-margins check-lane-margins-bad checks check-xstate check-slvt check-flat-timing check-scan check-channels check-levels checks-bad \
         check-xstate-bad check-slvt-bad check-flat-timing-bad check-scan-bad check-cell-models-bad check-channels-bad check-levels-bad \
-        check-port-buffers check-port-buffers-bad
+        check-port-buffers check-port-buffers-bad check-ir-grid check-ir-grid-bad
 
-checks: check-xstate check-slvt check-flat-timing check-scan check-channels check-levels check-port-buffers check-lane-margins
+checks: check-xstate check-slvt check-flat-timing check-scan check-channels check-levels check-port-buffers \
+        check-ir-grid check-lane-margins
 
 # A bad input must give exactly the miss named, and the check must fail on it.
 define expect_miss
@@ -86,8 +87,8 @@ check-channels:
 check-channels-bad:
 	$(call expect_miss,python3 checks/channels.py tests/cases/checks/wide_channel.def,channels-bad,^MISS  channel from .* 20.00 um wide)
 
-checks-bad: check-lane-margins-bad check-xstate-bad check-slvt-bad check-flat-timing-bad check-scan-bad check-cell-models-bad check-channels-bad \
-            check-levels-bad check-port-buffers-bad
+checks-bad: check-xstate-bad check-slvt-bad check-flat-timing-bad check-scan-bad check-cell-models-bad check-channels-bad \
+            check-levels-bad check-port-buffers-bad check-ir-grid-bad check-lane-margins-bad
 
 # IR DROP AND CLOCK TREES ACROSS LEVELS
 # Read from the sign-off reports of the three levels, so it runs after them.
@@ -120,3 +121,15 @@ check-lane-margins-bad:
 	! cmp -s flow/sdc/lpm_lane.func.sdc $(CHECKS_BUILD)/lane-margins-bad/lpm_lane.func.sdc
 	$(call expect_miss,python3 checks/lane_margins.py --sdc $(CHECKS_BUILD)/lane-margins-bad/lpm_lane.func.sdc \
 	  --name lane-margins-bad,lane-margins-bad,^MISS  read_stage: worst setup slack -)
+
+# STATIC IR DROP AT THE TOP
+# The top's routed grid with its partitions' power drawn over their M6 straps. It reads the partitions' sign-off
+# reports and the top's sign-off activity, so it runs after the sign-off of all three levels.
+check-ir-grid:
+	python3 checks/ir_grid.py --database build/lpm_top/final.odb --lane build/signoff/lpm_lane/report.json \
+	  --engine build/signoff/lpm_engine/report.json
+
+# A single bump per rail in one corner of the same top.
+check-ir-grid-bad:
+	$(call expect_miss,python3 checks/ir_grid.py --sources tests/cases/checks/ir_grid/corner_bump.sources.toml \
+	  --name ir-grid-bad,ir-grid-bad,^MISS  top/VDD: [0-9.]*% .* at most 2%)
