@@ -2,10 +2,11 @@ LEVELS := lpm_lane lpm_engine lpm_top
 SIGNOFF := signoff
 PYTHON ?= python3
 
-.PHONY: ci bench early pytest model handoff signoff
+.PHONY: ci bench early pytest model handoff handoff-flat-timing signoff
 
 include flow/flow.mk
 include checks/checks.mk
+include eco/eco.mk
 
 # FUNCTION
 # The lock, the testbenches, their mutants and, from RTL freeze, coverage. Each level writes its own folder
@@ -34,8 +35,18 @@ ci: pytest check-floorplan-bad early
 	$(MAKE) -j3 bench
 
 # HAND-OFF
-# Partition views first, because the top is built from them.
-handoff: handoff-lpm_lane handoff-lpm_engine handoff-lpm_top
+# Partition views first, because the top is built from them. The flat timing results are read from the sign-off
+# runs' parasitics, so make signoff takes them last. Results with misses are handed off as they stand, and their
+# last line gives the verdict.
+HANDOFF_LEVELS := handoff-lpm_lane handoff-lpm_engine handoff-lpm_top
+FLAT_HANDOFF := build/handoff/lpm_top/flat_timing
+
+handoff: $(HANDOFF_LEVELS) handoff-flat-timing
+
+handoff-flat-timing: handoff-lpm_top $(FLAT_RESULTS)
+	rm -rf $(FLAT_HANDOFF) && mkdir -p $(FLAT_HANDOFF)
+	cp -r $(FLAT_RESULTS) $(dir $(FLAT_RESULTS))reports $(FLAT_HANDOFF)/
+	tail -n 1 $(FLAT_HANDOFF)/summary.txt
 
 # SIGN-OFF
 # Every level is rebuilt to its GDS from the committed files, then judged by the sign-off command and by the
@@ -46,7 +57,7 @@ PARTITIONS := lpm_lane lpm_engine
 
 signoff:
 	status=0; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) $(HANDOFF_LEVELS) || status=1; \
 	for level in $(PARTITIONS); do \
 	  { $(SIGNOFF) run signoff/$$level.toml > build/signoff_$$level.txt 2>&1; echo $$? > build/signoff_$$level.status; } & \
 	done; \
@@ -57,4 +68,5 @@ signoff:
 	  test "$$(cat build/signoff_$$level.status)" = 0 || status=1; \
 	done; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) handoff-flat-timing || status=1; \
 	exit $$status

@@ -5,9 +5,10 @@ SCAN_DB ?= final
 FLAT_STAGE ?= final
 XSTATE_NETLIST ?= synth.v
 
-.PHONY: check-lane-margins check-lane-margins-bad checks check-xstate check-slvt check-flat-timing check-scan check-channels check-levels checks-bad \
-        check-xstate-bad check-slvt-bad check-flat-timing-bad check-scan-bad check-cell-models-bad check-channels-bad check-levels-bad \
-        check-port-buffers check-port-buffers-bad check-ir-grid check-ir-grid-bad
+.PHONY: checks check-xstate check-slvt check-flat-timing check-scan check-channels check-levels checks-bad \
+        check-xstate-bad check-slvt-bad check-flat-timing-bad check-flat-timing-shift-bad check-scan-bad check-cell-models-bad \
+        check-channels-bad check-levels-bad check-port-buffers check-port-buffers-bad check-ir-grid check-ir-grid-bad \
+        check-lane-margins check-lane-margins-bad
 
 checks: check-xstate check-slvt check-flat-timing check-scan check-channels check-levels check-port-buffers \
         check-ir-grid check-lane-margins
@@ -47,6 +48,15 @@ check-slvt-bad:
 check-flat-timing:
 	python3 checks/flat_timing.py --stage $(FLAT_STAGE) --name flat-timing-$(FLAT_STAGE)
 
+# The results that the hand-off takes, made again when a view or a constraint changes. A run that timed the design
+# is kept with its misses (status 1), and one that could not time it stops here.
+FLAT_RESULTS := $(CHECKS_BUILD)/flat-timing-final/summary.txt
+FLAT_VIEWS := $(wildcard build/signoff/*/layout/final.v build/signoff/*/parasitics/SS.spef build/signoff/*/parasitics/FF.spef \
+                         build/lpm_lane/final.v build/lpm_engine/final.v build/lpm_top/final.v)
+
+$(FLAT_RESULTS): $(FLAT_VIEWS) flow/sdc/lpm_top.func.sdc flow/sdc/lpm_top.shift.sdc checks/flat_timing.py checks/flat_timing/flat_timing.tcl
+	python3 checks/flat_timing.py --stage final --name flat-timing-final; test $$? -le 1
+
 # The top's functional constraints with the clk period cut to 444.5 ps, which no input budget of 578 ps can meet.
 check-flat-timing-bad:
 	mkdir -p $(CHECKS_BUILD)/flat-timing-bad
@@ -54,6 +64,16 @@ check-flat-timing-bad:
 	! cmp -s flow/sdc/lpm_top.func.sdc $(CHECKS_BUILD)/flat-timing-bad/lpm_top.func.sdc
 	$(call expect_miss,python3 checks/flat_timing.py --stage $(FLAT_STAGE) --name flat-timing-bad --corners slow \
 	  --sdc func=$(CHECKS_BUILD)/flat-timing-bad/lpm_top.func.sdc,flat-timing-bad,^MISS  setup/func/slow: worst slack -[1-9][0-9][0-9])
+
+# The top's shift constraints with scan enable held at the port, which stops the clock at every clock gate and
+# leaves the registers behind it untimed.
+check-flat-timing-shift-bad:
+	mkdir -p $(CHECKS_BUILD)/flat-timing-shift-bad
+	sed 's/^set_case_analysis 1 \[get_pins -of_objects \[all_registers .*$$/set_case_analysis 1 [get_ports scan_en]/' \
+	  flow/sdc/lpm_top.shift.sdc > $(CHECKS_BUILD)/flat-timing-shift-bad/lpm_top.shift.sdc
+	! cmp -s flow/sdc/lpm_top.shift.sdc $(CHECKS_BUILD)/flat-timing-shift-bad/lpm_top.shift.sdc
+	$(call expect_miss,python3 checks/flat_timing.py --stage $(FLAT_STAGE) --name flat-timing-shift-bad --corners slow \
+	  --sdc shift=$(CHECKS_BUILD)/flat-timing-shift-bad/lpm_top.shift.sdc,flat-timing-shift-bad,^MISS  constrained/shift/slow: [1-9][0-9]* unconstrained)
 
 # SCAN SHIFT
 check-scan:
@@ -87,8 +107,9 @@ check-channels:
 check-channels-bad:
 	$(call expect_miss,python3 checks/channels.py tests/cases/checks/wide_channel.def,channels-bad,^MISS  channel from .* 20.00 um wide)
 
-checks-bad: check-xstate-bad check-slvt-bad check-flat-timing-bad check-scan-bad check-cell-models-bad check-channels-bad \
-            check-levels-bad check-port-buffers-bad check-ir-grid-bad check-lane-margins-bad
+checks-bad: check-xstate-bad check-slvt-bad check-flat-timing-bad check-flat-timing-shift-bad check-scan-bad \
+            check-cell-models-bad check-channels-bad check-levels-bad check-port-buffers-bad check-ir-grid-bad \
+            check-lane-margins-bad
 
 # IR DROP AND CLOCK TREES ACROSS LEVELS
 # Read from the sign-off reports of the three levels, so it runs after them.

@@ -103,9 +103,25 @@ def main():
         mode: ROOT / "flow" / "sdc" / f"lpm_top.{mode}.sdc" for mode in ("func", "shift")}
     work = ROOT / "build" / "checks" / args.name
     work.mkdir(parents=True, exist_ok=True)
+    summary = work / "summary.txt"
+    summary.unlink(missing_ok=True)
+    lines = []
+
+    # The lines printed are kept in the work folder too, where the hand-off takes them from.
+    def report(line):
+        print(line)
+        lines.append(line)
+
+    # A run that could not time the design ends with status 2, one that timed it with misses with status 1.
+    def finish(misses, failures):
+        report(f"CHECK {'FAIL' if misses or failures else 'PASS'} {args.name}")
+        summary.write_text("\n".join(lines) + "\n")
+        sys.exit(2 if failures else 1 if misses else 0)
+
     misses = 0
+    failures = 0
     if args.stage == "placed":
-        print("note  parasitics are estimated from placement and clocks are ideal: these figures are estimates")
+        report("note  parasitics are estimated from placement and clocks are ideal: these figures are estimates")
 
     # VIEWS
     libs = {"slow": flow_libs("SLOW_LIBS"), "fast": flow_libs("FAST_LIBS")}
@@ -116,11 +132,16 @@ def main():
     for mode, sdc in modes.items():
         if not Path(sdc).is_file():
             errors.append(f"no constraints for {mode} ({sdc})")
+    for level in LEVELS:
+        report(f"view  {level}: {netlists.get(level, 'no netlist')}")
+    for (level, corner), spef in sorted(spefs.items()):
+        report(f"view  {level}/{corner}: {spef}")
+    for mode, sdc in modes.items():
+        report(f"view  {mode}: {sdc}")
     for error in errors:
-        print(f"MISS  {error}")
+        report(f"MISS  {error}")
     if errors:
-        print(f"CHECK FAIL {args.name}")
-        sys.exit(1)
+        finish(0, len(errors))
 
     # SESSIONS
     # One mode and one corner per session, as sign-off times them.
@@ -138,22 +159,21 @@ def main():
             if match:
                 seen.add(match.group(2))
                 misses += match.group(1) == "MISS "
-                print(line)
+                report(line)
             elif line.startswith("      "):
-                print(line)
+                report(line)
         for error in re.findall(r"^Error.*$", text, re.MULTILINE):
-            print(f"MISS  {mode}/{corner}: {error}")
-            misses += 1
+            report(f"MISS  {mode}/{corner}: {error}")
+            failures += 1
         for item in ITEMS:
             if item not in seen:
-                print(f"MISS  {item}/{mode}/{corner}: not reported, see {log}")
-                misses += 1
+                report(f"MISS  {item}/{mode}/{corner}: not reported, see {log}")
+                failures += 1
         if status != 0:
-            print(f"MISS  {mode}/{corner}: sta ended with status {status}, see {log}")
-            misses += 1
+            report(f"MISS  {mode}/{corner}: sta ended with status {status}, see {log}")
+            failures += 1
 
-    print(f"CHECK {'FAIL' if misses else 'PASS'} {args.name}")
-    sys.exit(1 if misses else 0)
+    finish(misses, failures)
 
 
 if __name__ == "__main__":

@@ -5,8 +5,8 @@ The plan was reviewed in independent passes, each given only the
 requirements and the plan. Each pass worked concrete cases through it and
 kept only faults shown by a failing case. A second review added five cases.
 Faults found later, while the specification was written and the protocol
-models were run, are listed last. Every fix is in the Cartmel-LPM
-specification.
+models were run, are listed next, and the review of the parity change last.
+Every fix is in the Cartmel-LPM specification.
 
 First review
 ------------
@@ -194,3 +194,152 @@ Found while writing the specification
        acknowledge has returned low.
      - Top bench, run ring_reset (ring reset at 28 offsets of a
        transfer).
+
+Review of the parity change
+---------------------------
+
+The later change was reviewed in the same way, with the specification as it
+stood at sign-off. Its fixes are in the Cartmel-LPM specification, section
+Lane parity (ECO), and for P3 and P4 also in the lane's sections and in
+Decisions taken in the models. P7 is a weakness of the frozen lane, seen in
+a simulation without errors. The runs parity_cases and parity_stuck are
+proposed for the lane's ECO testbench and have not been written yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A next-hop bit of key K flips in set s, way 2. During a scan, fill
+       writes get one idle slot in 16 while K is looked up 7 cycles in 8. If
+       every failing read queues a clear in the fill queue, about 14 clears
+       pile into its 4 entries and other keys' fills are dropped. A lookup
+       that reads s while K's new fill waits queues a clear behind it, which
+       erases the fresh copy. With a stuck bit and invalid ways checked too,
+       every read of s queues a clear and the lane caches no new key.
+     - medium
+     - Only ways whose stored valid bit is 1 are checked, and parity is even,
+       so the zero word passes. One pending clear (set, way) per lane, kept
+       out of the fill queue, takes only idle slots that the scan and fill
+       writes leave. Later reads of its way neither record it again nor
+       match, a fill or scan write to that way cancels it, and a failing way
+       is invalid for the victim choice.
+     - Lane ECO bench, run parity_stuck (a stuck bit in a set read 7 cycles
+       in 8 during a scan, and a lookup of the failing way while the key's
+       fill waits), with hits and ``evt_fill_drop`` compared against the same
+       traffic without the error.
+   * - L2
+     - The write data leaves the fill queue through a 4:1 head mux into one
+       bus for all four SRAMs. Three 20-input XOR trees behind that mux add
+       about five XOR levels at the slow corner. At placement the lane's
+       worst path already ran from the fill index into the fill-queue slots
+       (+71.9 ps), its worst setup slack at sign-off was +18.6 ps, and an ECO
+       that keeps the frozen cells in place cannot win those levels back.
+     - medium to high
+     - The key's parity is formed at allocation and kept in the pending
+       entry, and the next hop's when the fill is queued, where it is added
+       ahead of the fill-index select. The sum travels in the fill-queue slot,
+       so nothing is added behind the head mux or on the fill-index path. The
+       write-data endpoints keep a margin as well as L3.
+     - The ECO's run record, with routed slack at the SRAM write-data and
+       write-enable endpoints and at the fill-queue slots, before and after
+       the change.
+   * - P1
+     - A clear for (s, w) is pending, no scan runs, and K's fill for (s, w)
+       is the last queued write. The pipe idles in cycles X and X+1. K's
+       write is granted in slot X, and the head leaves the queue at its
+       grant, so in slot X+1 the queue is empty. The section said that the
+       write record shows a write one cycle later. If the record cancelled
+       the clear only from cycle X+2, the clear would take slot X+1 and
+       erase K's line after K's entry was freed, and K's next lookup would
+       miss.
+     - medium
+     - The section now gives the cycles. A write granted in slot X is made
+       in cycle X+1, the write record holds it in that cycle, and a clear
+       for the same set and way is cancelled there and never granted in it.
+       The head leaves the queue at its grant. The RTL patch already
+       compares the clear with the write record of the current cycle, so
+       only the text changes.
+     - Lane ECO bench, run parity_cases (clear pending, K's fill the last
+       queued write, two idle cycles, K's next lookup a hit at 6 cycles).
+   * - P2
+     - A clear for (s, w) is pending, K's fill writes (s, w), and a lookup
+       of K reads s just after. If the clear still counted as pending when
+       that lookup is at L3, w would fail although it holds K with good
+       parity, and K would miss. At L5 the clear would be free, the lookup
+       would record (s, w) again, and the new clear would erase K's fresh
+       line, on every refill under steady lookups of K.
+     - medium
+     - A clear is pending from the cycle after the L5 that records it up to
+       the cycle in which it is granted or cancelled. The write's slot holds
+       no lookup, so no lookup is at L3 in a cancelling cycle. A way that
+       fails only through the pending-clear match never records a clear,
+       because the write that ends the clear is forwarded at L4 or L5. The
+       RTL patch already behaves so, and the section now says it.
+     - Lane ECO bench, run parity_cases (a lookup of K in every cycle after
+       its write, each a hit at 6 cycles, with K's line kept).
+   * - P3
+     - K is in ways 0 and 1 of set s and way 0 has one flipped bit. With the
+       way select in L3, as the stage table said, and the failing flags
+       registered for L4, way 0 would win the select and only a miss would
+       be possible, while the case row gives a hit from way 1 at 6 cycles.
+     - medium
+     - The frozen lane makes the way select in L4, from the registered match
+       bits and next hops of all four ways, and the stage table now says so.
+       The failing flags are registered beside the match bits, and one AND
+       gate per way removes a failing way ahead of that select, so the row's
+       hit from way 1 stands (section Timing).
+     - Lane ECO bench, run parity_cases (K put into a second way by two
+       flips in one group of another key's word, then one flip in the lower
+       way).
+   * - P4
+     - Three case rows assume that K's entry is held until its cache write
+       is made. The interface says so, while Miss handling freed the entry
+       after its last waiter and Decisions taken in the models freed J's
+       entry while its write still waited.
+     - medium
+     - The RTL holds a filled entry until its write has been made or
+       dropped, so the interface is right. Miss handling and Decisions taken
+       in the models are corrected. The duplicate of F3 comes from the
+       pipeline model, which frees an entry at its last waiter, and the list
+       of what the models leave out now names the hold. The rows say where
+       K's entry must still be allocated.
+     - Lane bench, run untracked (an entry held while its cache write waits
+       behind three others). Lane ECO bench, runs parity_cases and
+       parity_stuck.
+   * - P5
+     - Next-hop bit 0 of way 0 in set s is stuck at 1, and ways 1 to 3 hold
+       A, B and C. Every new key whose next-hop bit 0 is clear fails in way
+       0. A failing way counts as invalid, so way 0 is the victim of every
+       new key and the round-robin pointer does not move. A, B and C stay,
+       and new keys evict each other from way 0.
+     - low
+     - None in the logic. The stuck-bit row states it.
+     - Lane ECO bench, run parity_stuck (this stuck bit, with A, B and C
+       hitting throughout).
+   * - P6
+     - The section said that flips in up to three adjacent word bits are
+       always detected. Bits 62 and 63 (parity bit ``p[2]`` and valid)
+       flipped in a valid word make it read as invalid, and nothing is
+       detected.
+     - low
+     - Such flips are detected or leave the way invalid.
+     - Lane ECO bench, run parity_cases (bits 63 and 62 flipped in K's way,
+       K missing once and then refilled).
+   * - P7
+     - In the frozen lane without errors, a key looked up at least once in
+       four cycles is evicted by another key's fill while its filled entry
+       still has waiters. Its lookups keep merging into that entry, which
+       then always has a waiter and is not freed while they continue, so the
+       key is not cached again. Results stay correct, served through the
+       waiter path.
+     - low
+     - None, the RTL is frozen. Miss handling describes it.
+     - None. Every result is correct, so no bench run fails on it. Run
+       parity_stuck must allow for it, because K's refills stop while its
+       lookups continue.

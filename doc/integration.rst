@@ -30,6 +30,41 @@ clears its memories, and the first lookup and the first update are accepted
 Lookups presented before are discarded without a result. The two resets
 need no order between them.
 
+Clock insertion
+---------------
+
+The port budgets below are measured from the mean clock arrival at the
+block's registers, so the chip's tree must take each clock pin's insertion
+delay into account when it balances the block against its neighbours. T8's
+flow measured these on its routed layout, from the clock port to the mean
+arrival at the top's own registers:
+
+============  ======  =========  ========
+clock         corner  insertion  spread
+============  ======  =========  ========
+``clk``       slow    441.4 ps   134.9 ps
+``clk``       fast    281.5 ps   126.1 ps
+``ring_clk``  slow    83.3 ps    2.4 ps
+``ring_clk``  fast    49.0 ps    2.5 ps
+============  ======  =========  ========
+
+Each partition carries its own tree, and its timing view gives the insertion
+delay at its ``clk`` pin. A level that places a partition must switch the
+partition's ``clk`` pin at its own mean register arrival less the
+partition's insertion, and a lane's pin 40 ps later than that. In T8 the
+targets at the slow corner are 241.8 ps after the clock port for the lanes
+and 106.8 ps for the engine.
+
+==============  =================  ===============  =================
+partition       insertion (slow)   measured (slow)  register spread
+==============  =================  ===============  =================
+``lpm_lane``    240 +/- 25 ps      240.0 ps         56.6 ps
+``lpm_engine``  340 +/- 25 ps      334.9 ps         86.7 ps
+==============  =================  ===============  =================
+
+The spread limit is 60 ps at every level. The engine's 86.7 ps and the
+top's 134.9 ps are over it, and both are open items of sign-off.
+
 Port budgets
 ------------
 
@@ -53,6 +88,26 @@ with a short wire only, so the pipe's parser and next-hop stage may end with
 logic at the port as long as they meet 578 ps. Inputs are timed with a
 ``BUFx2_ASAP7_75t_L`` driver and outputs with a 5 fF load. The pin order of
 each edge is part of the hand-off.
+
+Inside the block every signal between partitions leaves a register at the
+source pin and lands in a register at the destination pin. The partitions'
+budgets are those of the Cartmel-LPM specification, section Partition port
+budgets:
+
+==========================================  ==============  ========  ========
+ports                                       partition       outside   inside
+==========================================  ==============  ========  ========
+miss, credit, fill, invalidation, done,     both            533 ps    329 ps
+events, bitmap, update, status, ``rst_n``
+``lk_req_*`` in, ``lk_res_*`` out           ``lpm_lane``    588 ps    274 ps
+``scan_in``, ``scan_out``, ``scan_en``      both, shift     5.0 ns    4.97 ns
+==========================================  ==============  ========  ========
+
+Every input pin of a partition must see at most 320 ps of slew, the
+specification's limit for every cell input. The top's SDCs set it on the
+whole design, and the partitions' Liberty views carry it on each input pin,
+so that repair at the top buffers every net into a partition. T8 was built
+without it, and its invalidation broadcast reaches lane 1 with 783 ps.
 
 Pipe
 ----
@@ -117,18 +172,118 @@ Power
 Hand-off views
 --------------
 
-For each of the frozen design and the design after the parity change:
+Every view is made by ``make handoff`` from the signed-off databases, into
+``build/handoff/NAME``, and none is committed. The current databases are
+lane L7 and engine E7 (commit ``38cd891``) and top T8 (commit ``3373134``).
+The flat timing on them was F4 at T8's commit, and F5 is the same check with
+the shift constraints corrected, which the hand-off now takes. The lane and
+the top are being rebuilt, and their views will be made again from the new
+runs.
 
-- ``lpm_top``: GDS, LEF abstract, Liberty timing model, Verilog netlist,
-  SPEF and SDC for ``func`` and ``shift``, and the pin order.
-- ``lpm_lane`` and ``lpm_engine``: LEF abstract, Liberty timing model,
-  netlist, SPEF, SDC with the partition port budgets, and the pin order.
+For ``lpm_lane`` and ``lpm_engine``:
 
-``make handoff`` builds these views from a clean checkout into
-``build/handoff/NAME``. Each partition's Liberty views (slow, typical and
-fast) are written one corner per session, from the functional SDC without
-the clock port's driving cell, because with several corners loaded the fast
-view takes the slow clock-to-output, and a driving cell on the clock adds its
-delay to every arc. The pin order lists each pin along the north, east,
-south and west edges with its layer and centre in um. The top's views are
-written once its layout exists; it has no LEF or Liberty view yet.
+======================  ==============================  ==========================================
+view                    file                            made by
+======================  ==============================  ==========================================
+abstract                ``NAME.lef``                    ``abstract.tcl``: every layer the partition
+                                                        uses is blocked, and X and Y symmetry is
+                                                        added for the mirrored lanes
+timing, slow, typical   ``NAME_slow.lib``,              ``timing_model.tcl``, functional mode
+and fast                ``NAME_typical.lib``,
+                        ``NAME_fast.lib``
+netlist                 ``NAME.v``                      finishing stage
+parasitics              ``NAME.spef``                   finishing stage, the kit's extraction rules
+constraints             ``NAME.func.sdc``,              copies of ``flow/sdc``
+                        ``NAME.shift.sdc``
+pin order               ``NAME.pins.txt``               ``pin_order.tcl``
+port budgets            ``NAME.budgets.txt``            ``port_budgets.tcl``, from the two SDCs
+layout                  ``NAME.gds``                    KLayout stream of the finished layout
+======================  ==============================  ==========================================
+
+The pin order lists every pin along the north, east, south and west edges
+with its layer and centre in um. The budget table gives each port's clock,
+outside budget (maximum and minimum) and inside budget in each mode, or the
+constant that the mode holds it at.
+
+For ``lpm_top``, the layout (``lpm_top.gds``, with the partitions' and the
+cells' layouts in it), the netlist, the parasitics, the SDC of each mode and
+the pin order, made in the same way, and the flat timing results in
+``flat_timing``. These are the summary of ``check-flat-timing`` (one line an
+item, for each mode at the slow and fast corners, and its verdict last) and
+the worst paths of each session. They are taken from the routed netlists of
+all three levels with each level's parasitics from its own sign-off run, so
+``make signoff`` hands them off after its checks, and results with misses
+are handed off as they stand. The top has no abstract or timing view.
+
+F5 gives these figures (worst slack, and total negative slack where there is
+a miss):
+
+======  ======  ===================  ===================  ====================
+mode    corner  setup                hold                 unconstrained
+======  ======  ===================  ===================  ====================
+func    slow    -92.6 ps (-123.4)    +16.0 ps             0 of 39,646
+func    fast    +137.3 ps            -23.3 ps (-722.6)    0 of 39,646
+shift   slow    +400.6 ps            +16.0 ps             0 of 40,511
+shift   fast    +659.0 ps            -23.3 ps (-722.6)    0 of 40,511
+======  ======  ===================  ===================  ====================
+
+The setup miss is the invalidation broadcast into lane 1, whose nets T8's
+repair did not buffer (see the partitions' input slew above). The hold
+misses are the top's own, into ``u_regs.read_data``.
+
+Each timing view is written in a session with one corner loaded, because
+with several corners loaded the fast view takes the slow clock-to-output. It
+is written from the functional SDC with ``timing_model_view`` set, which
+leaves out the clock port's driving cell, because ``write_timing_model``
+would add its delay to every arc. We read ``timing_model.tcl`` and the two
+partitions' SDCs, and both hold. ``write_timing_model`` writes no slew
+limit, so the same script then adds ``max_transition : 320`` to every signal
+input pin of the view. The views of L7 and E7 were written before that step
+and have no limit. Written again by the script from copies of their
+databases, they differ from them only by the limit.
+
+The SDCs read the sign-off command's clock arrival helper
+(``/opt/signoff/sdc.tcl``), which puts each budget at the mean register
+arrival of the layout that is read. The budget tables give the same budgets
+as plain figures for a tool without it.
+
+The views after the parity change will be made the same way from the ECO's
+databases into ``build/handoff/eco/NAME`` (``HANDOFF_ROOT``), beside those
+of the frozen design. They have not been made yet.
+
+Estimates
+---------
+
+The SRAMs have a typical view only, which is used at every corner with a
+10% derate in place of the cells' 5%. These figures rest on it and are
+estimates:
+
+- every slack on a path from or to an SRAM, at each level and in the flat
+  results (the lane's L3 read and compare, the engine's bank reads),
+- the SRAM power of 4 mW per 256x64 and 7 mW per 256x128 at full read rate,
+  and the IR drop figures that use it.
+
+The partitions' timing views are not among them, because every partition
+port has its register at the pin and no port arc passes through an SRAM.
+
+Not checked
+-----------
+
+- ``make handoff`` has not been run end to end. Its steps were run by hand
+  on copies of the L7, E7 and T8 databases: the partitions' timing views at
+  the three corners, the pin orders, the budget tables, the file copies and
+  the copy of the flat results.
+- The timing views carry the functional mode only. Shift is timed flat and
+  by each partition's own sign-off.
+- The partitions' shift SDCs still hold ``scan_en`` at the port. Plain
+  OpenSTA then stops the clock at every clock gate (2,841 endpoints of the
+  engine go untimed), which the top's shift SDC avoids by holding the scan
+  flops' SE pins instead. The partitions' sign-off runs pass in shift.
+- In shift, OpenSTA still checks the D pins of the scan flops, so the flat
+  shift hold at the fast corner shows the top's functional hold misses
+  (-23.3 ps into ``u_regs.read_data``).
+- The parasitics in the hand-off are the flow's single extraction. The
+  sign-off runs extract their own at each corner, and the flat results use
+  those.
+- No check compares a partition's timing view with the partition's own
+  netlist timing at the top's loads.

@@ -43,9 +43,9 @@ stage  work
 L1     port registers, placed at the pipe pins
 L2     set index (XOR fold of the 44-bit key to 8 bits), SRAM slot
        arbitration and address, pending-table key compare
-L3     SRAM read of all four ways, four 44-bit key compares, way select
-L4     hit select, pending match result, forwarding of SRAM writes made
-       after the read
+L3     SRAM read of all four ways, four 44-bit key compares
+L4     way select and hit, pending match result, forwarding of SRAM
+       writes made after the read
 L5     miss handling (hit, merge, allocate or untracked), result formation
 L6     result registers, placed at the pipe pins
 =====  ======================================================================
@@ -83,9 +83,18 @@ last waiter leaves keeps the entry allocated.
 
 A fill with a route sets the entry to returning, stores the next hop and
 queues the cache write. Its waiters leave one per cycle in cycles in which no
-hit or untracked result leaves, and the entry is freed after the last one.
-A fill with no route is never written to the cache, and its waiters get the
-no-route result from the entry.
+hit or untracked result leaves. The entry is freed once its last waiter has
+left and its cache write has been made or dropped, so a lookup that read the
+set before the write and is not forwarded still merges into it. A fill with
+no route is never written to the cache, and its waiters get the no-route
+result from the entry.
+
+A returning entry whose key is looked up often enough always holds a waiter,
+and it is not freed while the lookups continue. In an otherwise idle lane one
+lookup in four cycles is enough. If another fill then overwrites the key's
+way, every lookup of the key merges into the entry and takes the next hop
+from it, and the key is not cached again until the lookups pause or an
+invalidation marks the entry. Results stay correct.
 
 Idle slots and the scan
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -103,6 +112,340 @@ decides on the set as it stands at the start of the L5 cycle. A write in the
 L5 cycle itself is not forwarded. A write that has been given a slot is made
 even if an invalidation arrives in between, because it lands before the
 scan's first read.
+
+Lane parity (ECO)
+-----------------
+
+After sign-off the three spare bits of every cache word become even parity
+over three interleaved groups of the other 61 bits. The change is made as an
+ECO on the signed-off lane, and the frozen lane is still built from the text
+above. All four lanes remain one module, and the outline, pins, pin order and
+the 6-cycle hit latency do not change. No port is added, and no error count
+is kept, because it could drive no pin. The RTL change is the lane patch in
+``eco/``, which ``make eco-rtl`` applies to a copy of ``rtl/``.
+
+Without an error every word read passes, and the lane behaves at its ports
+exactly as the frozen lane.
+
+Word layout
+~~~~~~~~~~~
+
+The covered word ``c`` has 61 bits, numbered from the next hop up. Covered
+bit i belongs to group i mod 3, and parity bit ``p[g]`` is the XOR of all
+covered bits of group g. Each group with its parity bit therefore holds an
+even number of ones, and the all-zero word passes.
+
+============  ========  =========  ======================
+covered bits  field     word bits  group
+============  ========  =========  ======================
+c[15:0]       next hop  15:0       i mod 3
+c[59:16]      key       59:16      i mod 3
+c[60]         valid     63         0
+(none)        parity    62:60      ``p[g]`` in bit 60 + g
+============  ========  =========  ======================
+
+Key bit k is covered bit k + 16, so it lies in group (k + 1) mod 3. Group 0
+has 21 covered bits and groups 1 and 2 have 20 each. Word bit i lies in
+group i mod 3 for bits 0 to 59, and bits 60 to 63 lie in groups 0, 1, 2 and
+0, so any one to three adjacent bits of the word fall in different groups.
+
+Writing
+~~~~~~~
+
+Parity is formed where the data enters the lane and travels with it:
+
+- At allocation (L5) the parity of the key and of the valid bit, which is 1,
+  is formed from the lookup's key and stored in the pending entry, 3 bits per
+  entry.
+- When a fill is queued, the parity of its next hop is formed from the fill's
+  port register and XORed with the entry's bits, and the sum is stored in the
+  fill-queue slot beside the key, way and next hop. The XOR is made for every
+  entry ahead of the fill-index select, so the path from the fill index into
+  the slots keeps its frozen depth.
+- The cache write takes the parity from the head slot with the rest of the
+  word, so no logic is added behind the head select.
+
+Sweep, scan and parity clear writes store the all-zero word, so an invalid
+word is all zero unless an error has changed it.
+
+Checking
+~~~~~~~~
+
+Every way read by a lookup or by the scan is checked in L3, beside the key
+compare, and the result is registered with the compare. A way fails when
+its stored valid bit is 1 and either a group's XOR with its parity bit is 1
+or, for a lookup, the way is the set and way of the clear pending in the L3
+cycle. A way whose stored valid bit is 0 is not checked and is invalid, as
+in the frozen lane.
+
+For a lookup, from L4:
+
+- A failing way never matches. The hit comes from the lowest matching way
+  that passes.
+- A failing way counts as invalid for the victim choice. The round-robin
+  pointer moves only when all four ways are valid and pass.
+- Writes made after the read are forwarded at L4 and L5 as in the frozen
+  lane, and a way that a fill, scan or clear write has reached since the read
+  no longer fails.
+- If a failing way is left at L5, the lookup records a clear, whether it hits
+  or misses.
+
+The scan's write-back clears every failing way as well as every valid way
+inside the prefix, since the key of a failing way can't be trusted.
+
+Pending clear
+~~~~~~~~~~~~~
+
+Each lane holds one pending clear.
+
+===================  ====  ==================
+register             bits  content
+===================  ====  ==================
+``clear_valid_q``    1     a clear is pending
+``clear_set_q``      8     set
+``clear_way_q``      2     way
+===================  ====  ==================
+
+Cycles are counted as in Idle slots and the scan. An access granted in slot
+X is made in cycle X+1, and the write record holds a fill or scan write in
+that same cycle, which is also the arbitration cycle of slot X+1. The head
+of the fill queue leaves at its grant, so in cycle X+1 the queue shows the
+next write or is empty.
+
+- A lookup that is at L5 in cycle R with a failing way left records the
+  lowest such way with its set, if no clear is pending in cycle R. The clear
+  is pending from cycle R+1.
+- It stays pending up to and including the cycle in which it is granted, or
+  the first cycle in which the write record holds a fill or scan write to
+  its set and way, and it is never granted in that cycle. A write granted in
+  slot X therefore cancels the clear in cycle X+1, before the clear can take
+  slot X+1, and a clear never erases a write made after the read that
+  recorded it.
+- A lookup that reads the clear's set and is at L3 in a cycle in which the
+  clear is pending fails the clear's way, even if its parity passes. Slot X
+  holds no lookup, so no lookup is at L3 in a cycle in which the clear is
+  cancelled.
+- A way that fails only through this match never records a clear. If the
+  clear ends before the lookup's L5, the write that ends it (the clear's own
+  or the one that cancels it) is forwarded at L4 or L5 and the way no longer
+  fails. Otherwise the clear is still pending at L5 and nothing is recorded.
+- A way that fails while a clear for another set or way is pending is not
+  recorded. It fails again on every read, so it still never matches and
+  still counts as invalid, and the first lookup that reads it after the
+  clear is free records it.
+- The clear writes the all-zero word to its set and way in its slot and is
+  then free.
+- Reset empties it.
+
+Idle slots
+~~~~~~~~~~
+
+Lookups never wait. An idle slot goes first to the scan and to fill writes,
+shared as in the frozen lane: fill writes take every slot outside a scan,
+and during a scan contested slots alternate between them, starting with the
+scan. The pending clear takes a slot only when the scan requests none and
+the fill queue is either empty or held by the scan between a read and its
+write-back.
+
+The clear therefore never delays a scan access or a fill write, and the scan
+bound and the fill queue behave as in the frozen lane. Under a steady miss
+load the clear can wait for a long time. This is accepted, because until it
+lands its way fails on every read, and no result depends on when it lands.
+
+Cases
+~~~~~
+
+K is the lookup's key, s its set and w the failing way. A recorded clear is
+for (s, w), is recorded only if no clear is pending, and always waits for an
+idle slot. Results follow Miss handling: a miss merges, allocates or is
+returned untracked, and a tracked miss is answered later by tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 22 22 18
+
+   * - case
+     - port
+     - pending table and fill queue after
+     - cache after
+     - invalidation write
+   * - Error in K's way, and no other way holds K.
+     - Miss.
+     - As for any miss. A new entry's victim is the lowest invalid or failing
+       way, which is w if every lower way is valid and passes.
+     - w keeps the failed word until the clear, a fill or the scan writes it.
+     - Clear recorded, waits for an idle slot.
+   * - Error in K's way, and another way holds K and passes. Fills do not
+       put a key into two ways (see Decisions taken in the models), but two
+       flips in one group of another key's word can make it read as K.
+     - Hit from the passing way, at 6 cycles.
+     - Unchanged.
+     - w cleared.
+     - Clear recorded, waits for an idle slot.
+   * - Error in a way that holds another key J.
+     - K's result as if w were invalid. J misses until it is filled again.
+     - A new entry for K takes w as its victim if w is the lowest invalid or
+       failing way.
+     - w cleared, or written by K's fill.
+     - Clear recorded, waits for an idle slot.
+   * - Valid bit of a valid way flipped to 0.
+     - As if w were invalid, so K misses if w held it.
+     - As for a miss. w can be the victim.
+     - w keeps the word with valid 0 until it is written. No error is seen.
+     - None.
+   * - Valid bit of an invalid (all-zero) way flipped to 1.
+     - w fails (group 0 is odd), so it does not match even key 0.
+     - As for a miss.
+     - w cleared.
+     - Clear recorded, waits for an idle slot.
+   * - Error in w while a fill for set s or for K waits in the fill queue.
+     - Miss on w. If K's fill waits, K's entry is still allocated (see Miss
+       handling), so the lookup merges into it and takes its next hop from
+       the entry.
+     - Queued fills unchanged. A clear never enters the fill queue.
+     - A queued fill for (s, w) writes w and cancels the clear.
+     - Clear recorded, waits for an idle slot.
+   * - Error in w, and a fill to set s lands after the read and is forwarded
+       at L4 or L5.
+     - Hit with the fill's next hop if the fill is K's, otherwise as in the
+       first three rows.
+     - Unchanged on a hit.
+     - The fill's word in its way.
+     - None if the fill wrote w, else a clear recorded. A fill granted in
+       the recording lookup's L5 cycle is not forwarded to it, and cancels
+       the clear in the next cycle.
+   * - Error in w, and the victim choice takes w.
+     - Miss.
+     - New entry for K with victim w. Its fill is later queued for (s, w).
+     - K in w. Either the clear lands first and K's write follows, or K's
+       write is granted first and cancels the clear in the next cycle,
+       before the clear can take a slot.
+     - Clear recorded, waits for an idle slot.
+   * - Two lookups of set s in consecutive cycles, and the first finds the
+       error.
+     - Both treat w as failing.
+     - Two lookups of K allocate once and merge through the allocation
+       bypass. Two new keys both take w as their victim, as two new keys in
+       an empty set both take way 0.
+     - As in the row above.
+     - One clear, recorded by the first. The second finds it pending and
+       records nothing.
+   * - Error in w in a set that the scan reads, with or without a pending
+       clear for (s, w), or with the scan and the clear asking for the same
+       slot.
+     - Lookups as above until w is written.
+     - Marking and drops as in Ordering.
+     - The scan's write-back writes the zero word to w. The scan wins the
+       slot, and its write-back cancels the clear. A clear that lands while
+       the scan waits for its read writes the same zero word.
+     - Scan write-back, in the scan's own slot.
+   * - An odd number of flipped bits in any group, in any field or parity
+       bit.
+     - Detected, as in the rows above.
+     - As in the rows above.
+     - w cleared.
+     - Clear recorded, waits for an idle slot.
+   * - Two flipped bits in one group.
+     - Not detected. A hit can return a wrong next hop, and a changed key can
+       miss or hit for the key that it now equals.
+     - As for the word as read.
+     - Unchanged.
+     - None.
+   * - Errors in all four ways of s.
+     - Miss.
+     - A new entry's victim is way 0.
+     - Way 0 is cleared or written by K's fill. Ways 1 to 3 are cleared one
+       at a time, as later reads record them.
+     - One clear at a time, each waiting for an idle slot.
+   * - Stuck bit in w, with s read 7 cycles in 8 during a scan.
+     - Other ways of s and other sets hit at 6 cycles as before. K misses
+       whenever its word fails in w. Its lookups merge into K's entry if it
+       is still allocated, and a steady stream of K keeps it allocated (see
+       Miss handling). Otherwise they allocate a new one.
+     - At most one entry and one queued fill for K at a time. Fill writes are
+       given slots exactly as without the error, and no clear takes a queue
+       entry, so the only extra queue traffic is K's own refill.
+     - K's fill writes w while w is the lowest invalid or failing way, and w
+       fails again whenever the stuck bit differs from the written one. A
+       failing or cleared w counts as invalid, so it takes every new key of s
+       while the ways below it are valid and pass, and the round-robin
+       pointer does not move. With next-hop bit 0 of way 0 stuck at 1 and A,
+       B and C in ways 1 to 3, every new key whose next-hop bit 0 is clear
+       fails in way 0, new keys evict each other from way 0, and A, B and C
+       are replaced only after a key whose next-hop bit 0 is set has taken
+       way 0. The scan's write-back clears w if it fails when the scan reads
+       s.
+     - One clear at a time, never in the fill queue, taking only slots that
+       the scan and fills leave. A valid bit stuck at 1 fails again after
+       each clear and is recorded again, still only in those slots.
+   * - A lookup reads w while K's new fill for (s, w) waits in the fill
+       queue.
+     - Miss on w, merged into K's entry, which is still allocated while its
+       write waits.
+     - Unchanged.
+     - K's fill in w. Outside a scan the clear waits for an empty fill queue,
+       so K's write is granted first and cancels the clear in the next cycle,
+       before the clear can take a slot. While the scan holds fill writes the
+       clear can land first, and K's write follows.
+     - Clear recorded, waits for an idle slot.
+
+Parity detects an odd number of flipped bits in a group, so two flips in one
+group pass the check. We accept this. Flips in up to three adjacent word
+bits fall in different groups, so they are detected or leave the way
+invalid. A flip of the valid bit from 1 to 0, alone or with bits 62 and 61,
+makes the way read as invalid, and nothing is detected.
+
+The ordering guarantee holds unchanged. A failing way never gives a result,
+and a clear only stores the invalid zero word, so the argument of Ordering
+still covers every result. Rule 4 counts the scan's write-backs, including
+those of failing ways, but not clears.
+
+Timing
+~~~~~~
+
+The check adds a parity tree of up to 22 inputs per group and way beside the
+44-bit compare in L3, and its result is registered beside the match bits.
+The frozen lane already makes the way select in L4, from the registered
+match bits and next hops of all four ways. In L4 the valid bit is applied to
+the check and one AND gate per way removes a failing way from the match bits
+ahead of that select. A failing way therefore never wins the select, the
+lowest passing way that matches gives the hit at 6 cycles, and the check is
+never in series with the compare. A tree of 22 inputs is five levels of
+two-input XOR, which makes the check rather than the compare the longest
+path of L3. The 150 ps of L3 slack held at placement was kept for this.
+
+The write side has no new logic behind the fill queue's head select. The
+clear's address enters through the scan's input of the address select, and
+its zero word is selected by whether fill writes can use the slot rather
+than by its grant, so a fill's address and data pass the same selects as in
+the frozen lane.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench doesn't reach inside the lane, so errors are injected by a
+simulation model of the SRAM that flips chosen bits of a stored word once (a
+soft error) or holds a bit at a fixed value (a stuck bit). The ECO's sign-off
+configuration names it as the macro's model. A failing way and
+a cleared way behave alike at the ports, so the clear itself is seen only
+through what it must not do: erase a fresh fill, which the key's next lookup
+would then miss, or take slots from fill writes, which shows in
+``evt_fill_drop`` and in how soon filled keys hit, against the same traffic
+without the error. We propose two runs beside the frozen lane's ten:
+``parity_cases`` for the rows above, and ``parity_stuck`` for the stuck bit
+and for the key's own fill waiting in the queue. The timing of the pending
+clear needs three cases of its own in ``parity_cases``:
+
+- A clear pending for (s, w) while K's fill for (s, w) is the last queued
+  write, and the pipe idle in two consecutive cycles. K's next lookup must
+  hit at 6 cycles.
+- The same, with a lookup of K in every cycle after the idle slot. Each must
+  hit at 6 cycles, and no later clear may erase K's line.
+- K in two ways, with a flip in the lower one. The lookup must hit from the
+  upper way at 6 cycles.
+
+With no error injected, every run of the frozen lane's bench must pass on
+the patched RTL.
 
 Engine
 ------
@@ -264,13 +607,17 @@ The plan left these open. The RTL follows them.
 - A no-route answer is never cached, and its waiters are answered from the
   entry.
 
-A key can be filled into two ways, which the plan had ruled out. Two new
-keys K and J miss in an empty set and both choose way 0. K's write lands in
-way 0. J's entry is freed while J's write still waits in the fill queue, so
-a new lookup of J misses, allocates again and chooses way 1. J's queued write
-then lands in way 0 and the second fill in way 1. Results stay correct (the
-two-way run checks them with such duplicates present), and the extra way is
-lost only until it is replaced. No change is made for it.
+The pipeline model frees an entry when its last waiter leaves, even while
+its cache write still waits in the fill queue, and there a key can be filled
+into two ways. Two new keys K and J miss in an empty set and both choose way
+0. K's write lands in way 0. J's entry is freed while J's write still waits,
+so a new lookup of J misses, allocates again and chooses way 1. J's queued
+write then lands in way 0 and the second fill in way 1. Results stay correct
+(the two-way run checks them with such duplicates present).
+
+The RTL holds a filled entry until its cache write has been made or dropped,
+as the Cartmel-LPM interface states. The new lookup of J therefore merges
+into J's entry, and this sequence does not reach the cache.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -292,6 +639,7 @@ The models were cut down to run in minutes. They leave out:
 - More than one update per run. Each run takes one, from insert at a new
   length, delete, replacement and not found in the message model, or insert
   and delete in the pipeline model.
+- The hold of a filled entry until its cache write is made or dropped.
 - The ring, the resets and the SRAM parity of the later change.
 
 Resets
@@ -479,7 +827,8 @@ At SS the L3 stage has 889 ps. The SRAM model is typical-only (218 ps at
 
    889 - 27 uncertainty - 240 read - about 45 setup and wire = about 575 ps
 
-for the four 44-bit compares and the way select, before the 5% OCV. At
+for the four 44-bit compares, before the 5% OCV. The way select is made in
+L4 from the registered match bits and next hops of all four ways. At
 placement L3 must keep at least 150 ps of setup slack, which is held for
 the parity check of the later change. These figures rest on the typical SRAM
 model and are estimates.

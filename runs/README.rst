@@ -40,6 +40,7 @@ T8a    (b)         lpm_top     glob. rt.  -58.3     -1,658  -79.9   0         n/
 T8c    195f6e4     lpm_top     glob. rt.  -42.5     -774    -66.3   0         n/a    2,546        top_taps
 T8     3373134     lpm_top     sign-off   +1.7      0       -23.3   0         0      2,536        top_taps
 F4     3373134     flat        sign-off   -92.6     -123    -23.3   n/a       n/a    n/a          top_taps
+F5     (c)         flat        sign-off   -92.6     -123    -23.3   n/a       n/a    n/a          flat_modes
 =====  ==========  ==========  =========  ========  ======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -47,6 +48,9 @@ at 16, and is kept because it decided the parameter and the L3 margin.
 
 (b) ran on the working tree after commit ``5429d58`` with a hold margin of
 30 ps at the tree stage, which was not committed.
+
+(c) ran on the working tree after commit ``49ddeb8``, with the constraints
+and check of ``flat_modes.rst``.
 
 L3 and E2 are read at global route with the slow and fast corners together,
 clock trees built; hold is the worst at either corner. Detailed routing of
@@ -81,7 +85,10 @@ L6 and E6 are the lane and the engine on the head's scripts, read by their
 ECO stage (threshold-voltage swaps), read by their ``signoff run``.
 T8a and T8c are trials of the top against L7 and E7, read at global route
 as T7b, and T8 is the top built against them to sign-off, read by its
-``signoff run``; F4 is the flat timing check on T8 with L7 and E7.
+``signoff run``; F4 is the flat timing check on T8 with L7 and E7. F5 is
+the same check on the same databases in both modes at both corners, with
+the top's shift constraints corrected; its WNS and TNS are those of the
+functional mode at the slow corner and its hold the worst of both modes.
 
 RTL is frozen from commit ``a5e3f9d`` (see ``rtl_freeze.rst``).
 

@@ -100,7 +100,13 @@ foreach {line number} $counts {
   incr problems $number
 }
 result [expr {$problems == 0 && [regexp -all -line {^Warning} $text] == [llength $counts] / 2}] \
-  "constrained/$item: $problems unconstrained endpoints or unclocked register pins"
+  "constrained/$item: $problems unconstrained endpoints or unclocked register pins of [sta::endpoint_count] endpoints"
+set registers {}
+foreach register [all_registers -edge_triggered] {
+  set name [get_full_name $register]
+  dict incr registers [expr {[regexp {^(u_lane\d|u_engine)/} $name -> level] ? $level : "top"}]
+}
+puts "      registers: [join [lmap {level count} $registers {string cat "$level $count"}] {, }]"
 foreach line [lrange [regexp -all -inline -line {^  \S.*$} $text] 0 9] {
   puts "      [string trim $line]"
 }

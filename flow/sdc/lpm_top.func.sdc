@@ -36,6 +36,12 @@ if {![info exists ::timing_model_view]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
 }
 
+# SLEW
+# The specification's 320 ps is set on the whole design, because OpenSTA takes a slew limit only on a design, a
+# clock or a port. Every cell input has it from its Liberty already, and the partitions' pins gain it here, so
+# that repair buffers every net into a partition (the invalidation broadcast had reached lane 1 with 783 ps).
+set_max_transition 320 [current_design]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -12,8 +12,10 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
 # MODE
-# Shift holds scan enable on for the whole test.
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds scan enable on at every scan flop for the whole test. The case is set on the flops and not on the
+# port, because OpenSTA turns off the clock gate's unconditional CLK to GCLK arc once its conditional one is on
+# (SE constant at 1), and that arc is the gate's only rising one, so the registers behind it would go untimed.
+set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
 # Shift holds both resets off, so the chains keep their contents.
 set_case_analysis 1 [get_ports rst_n]
 # Shift holds both resets off, so the chains keep their contents.
@@ -39,6 +41,12 @@ set_load 5 [all_outputs]
 if {![info exists ::timing_model_view]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
 }
+
+# SLEW
+# The specification's 320 ps is set on the whole design, because OpenSTA takes a slew limit only on a design, a
+# clock or a port. Every cell input has it from its Liberty already, and the partitions' pins gain it here, so
+# that repair buffers every net into a partition (the invalidation broadcast had reached lane 1 with 783 ps).
+set_max_transition 320 [current_design]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
