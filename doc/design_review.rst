@@ -195,6 +195,44 @@ Found while writing the specification
      - Top bench, run ring_reset (ring reset at 28 offsets of a
        transfer).
 
+Review of the outline revision
+------------------------------
+
+The outline freeze was reopened once, for the top's aspect ratio (see the
+specification, Outline revision). The revised floorplan was reviewed for its
+ratio and for the margins that the parity change needs on the routed lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - With square lanes the north row alone is at least 186.5 um wide, so
+       no top of about the frozen area reaches 2:1 (1.74:1 at RTL freeze).
+       A 81.216 x 103.680 um lane gives about 1.89:1 with 26 um of strips,
+       and top logic in the lane-row channels lowers the ratio further.
+     - medium
+     - Portrait lane of 78.192 x 108.000 um at 53.6%, engine pin channel of
+       5.184 um, two full-width strips sized at 51% of the area that the
+       keep-outs leave. The top is 177.120 x 343.440 um, 1.94:1.
+     - Top floorplan trial T9a (outline, region utilization, global route
+       overflow and congestion at the engine's pin channel).
+   * - O2
+     - The 150 ps of read-stage slack for the parity check was shown only at
+       placement, with ideal clocks, while the lane lost about 50 ps from
+       placement to sign-off. The ECO edits the routed lane, where no
+       read-stage or write-side figure was recorded.
+     - medium
+     - The write side is also held at placement (100 ps), and both margins
+       are read on the routed, extracted lane at the slow corner against
+       150 ps and 30 ps.
+     - check-lane-margins on the re-signed lane (L8).
+
 Review of the parity change
 ---------------------------
 

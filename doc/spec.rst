@@ -833,6 +833,13 @@ placement L3 must keep at least 150 ps of setup slack, which is held for
 the parity check of the later change. These figures rest on the typical SRAM
 model and are estimates.
 
+Because the change edits the routed lane, both of its margins are also read
+there, at the slow corner with the sign-off parasitics and 5% OCV. L3 must
+keep 150 ps, and the SRAM write side (data, write enable, chip enable and
+address) 30 ps, which is one XOR2 level and its wire at SS. Placement holds
+the write side to 100 ps, because the write enable lost about 50 ps from
+placement to the routed layout before the outline revision.
+
 Pending table and cells
 ~~~~~~~~~~~~~~~~~~~~~~~
 
