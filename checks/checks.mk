@@ -4,6 +4,7 @@ CHECK_DB ?= final
 SCAN_DB ?= final
 FLAT_STAGE ?= final
 XSTATE_NETLIST ?= synth.v
+XSTATE_ROUTED ?= final.v
 
 .PHONY: checks check-xstate check-slvt check-flat-timing check-scan check-channels check-levels checks-bad \
         check-xstate-bad check-slvt-bad check-flat-timing-bad check-flat-timing-shift-bad check-scan-bad check-cell-models-bad \
@@ -28,6 +29,8 @@ check-xstate:
 	python3 checks/xstate.py lpm_engine --netlist build/lpm_engine/$(XSTATE_NETLIST) || status=1; \
 	python3 checks/xstate.py lpm_top --netlist build/lpm_top/$(XSTATE_NETLIST) build/lpm_lane/$(XSTATE_NETLIST) \
 	  build/lpm_engine/$(XSTATE_NETLIST) || status=1; \
+	python3 checks/xstate.py lpm_top --netlist build/lpm_top/$(XSTATE_ROUTED) build/lpm_lane/$(XSTATE_ROUTED) \
+	  build/lpm_engine/$(XSTATE_ROUTED) --name xstate/lpm_top/routed || status=1; \
 	exit $$status
 
 # The engine's input queue loses the reset of its count, which then stays unknown and reaches miss_credit.

@@ -4,8 +4,8 @@ Surviving mutants
 The benches met the mutant bars at every level, but 15 mutants survived in
 the sign-off runs of the RTL at ``30be892``: six in the engine, four in the
 lane and five in the top. Each was traced from the mutated line to the
-ports, and three directed runs were added where a stimulus could show it.
-The RTL is unchanged.
+ports, and directed runs were added where a stimulus could show it, three
+in the lane and engine benches and two in the top's. The RTL is unchanged.
 
 New runs
 --------
@@ -24,6 +24,22 @@ New runs
   Inserts fill A0, B0, A1 and B1, the fifth is refused, all four are
   replaced, two deleted and inserted again, and full-rate lookups after
   each step pass through every slot of the input queue.
+- ``queued_write`` (top). Twelve lookups ahead put a new key of set 0 in
+  entry 12, and the last three queue their cache writes ahead of its own.
+  New keys without a route then hold the pipe at 7 lookups in 8, so the
+  key's waiter leaves 3 cycles after the fill while its write waits about
+  30 cycles for idle slots. The key's route is replaced 24, 28 and 32
+  cycles after the lookups, on each lane in turn, and the key must give the
+  new next hop after the acknowledge.
+- ``marked_fill`` (top). A /10 is inserted at an unpopulated length over a
+  new key of set 0 that a /8 covers, with the key in entry 7 behind the
+  writes of three new keys. The update is sent 15 cycles after the
+  lookups, which brings the key's fill from a pass that skipped length 10
+  to the lane in the marking cycle. New keys keep the fill queue full, so
+  the write of the resent miss is dropped, and the key must give the /10
+  after the acknowledge. Each lane takes one such round after each of four
+  core resets, with 0 to 3 cache writes before it, so that the key's fill
+  is queued once in each of the four slots of the fill queue.
 
 Results
 -------
@@ -36,9 +52,22 @@ engine, with the new runs:
    lpm_lane:   mutants: 100 % (at least 85), 30 of 30 caught; 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
    lpm_engine: mutants: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent); 95 % (at least 70), 19 of 20 caught
 
-=======  ========================================================  ======================
+The top was run with ``--only design,bench`` and then ``--only mutants``,
+each into its own folder, before and after the two runs were added. All
+twelve bench runs pass, and together they simulate in 20 s against the
+bench's budget of 40 s.
+
+=====================  ==========  ==========  ============
+top bench              all         control     survivors
+=====================  ==========  ==========  ============
+10 runs                26 of 30    19 of 20    14, 19, 26,
+                                               28, 91
+12 runs                28 of 30    19 of 20    14, 19, 91
+=====================  ==========  ==========  ============
+
+=======  ========================================================  ==========================
 level    mutant                                                    result
-=======  ========================================================  ======================
+=======  ========================================================  ==========================
 lane     8, 95, 106: waiter slot to entry match in ``has_waiter``  killed, waiter_slots
 lane     102: ``scan_turn_q`` inverted                             killed, scan_turns
 engine   0: a queue entry's data bit stuck at 0                    killed, buckets
@@ -46,12 +75,12 @@ engine   1, 30: a read-word bit stuck                              killed, bucke
 engine   3: a hash input bit stuck at 1                            killed, buckets
 engine   98: bank 1's SRAM B enable stuck at 0                     killed, buckets
 engine   105: ``!sweep_count[8]`` stuck at 1 in ``sweep_write``    equivalent (1)
+top      26: a constant in the fill-waiting and stale condition    killed, queued_write (5)
+top      28: ``marked_all[7]`` stuck at 0 in ``queue_live_q``      killed, marked_fill (6)
 top      14: bank 1's ``hash_b[3]`` inverted                       equivalent (2)
 top      19: bit 3 of the reset timer's increment inverted         equivalent (3)
 top      91: the allocation case in a pending entry's ``stale_d``  equivalent (4)
-top      26: a constant in the fill-waiting and stale condition    not killed (5)
-top      28: ``marked_all[7]`` stuck at 0 in ``queue_live_q``      not killed (6)
-=======  ========================================================  ======================
+=======  ========================================================  ==========================
 
 1. The sweep writes three more cycles, to words 0 to 2, which it has
    already written empty. Updates and misses are held until the sweep ends,
@@ -65,15 +94,34 @@ top      28: ``marked_all[7]`` stuck at 0 in ``queue_live_q``      not killed (6
 4. ``stale_q`` can only be set while the entry waits for its fill and is
    cleared on the only way out of that state, so the clear on allocation is
    redundant.
-5. Entry 12 of lane 1 forgets its queued cache write, so it is freed as soon
-   as its waiter leaves. With the bench's traffic the write comes about 15
-   cycles after the fill and the waiter leaves about 19 cycles after, so the
-   window never opens. A sweep of 21 update timings on entries 7 and 12 did
-   not show it, and was not kept.
-6. An old fill can be lined up with lane 3's marking cycle, but the entry
-   sends its miss again and the new next hop overwrites the same way before
-   the acknowledge. It would show only if that second write were dropped
-   from a full fill queue, which no stimulus tried here forced.
+5. The mutated case match leaves entry 12 of lane 1 without a record of
+   its queued cache write, so the entry is freed as soon as its waiter
+   leaves. A broadcast then no longer marks it, its write is not dropped,
+   and the write lands behind the scan. In the old runs the write came
+   about 15 cycles after the fill and the waiter left about 19 cycles
+   after, so the window never opened. ``queued_write`` opens it for about
+   25 cycles, and the key hits the old next hop after the acknowledge.
+   With the change made in every lane of a copy of the RTL, the run failed
+   on every lane at each of the three update times.
+6. The mutated select bit feeds slot 3 of the fill queue alone, so only a
+   fill for entry 7 of lane 3 that arrives in the marking cycle and is
+   queued in slot 3 is queued live instead of cancelled. The entry sends
+   its miss again, and the second answer overwrites the same way unless its
+   write finds the fill queue full, which ``marked_fill`` arranges. The run
+   also queues three writes ahead of the key's, because the RTL gives the
+   first contested idle slot after Tb to a fill write when no fill write
+   has had a slot since the previous scan, and a stale write at the head of
+   the queue then lands before the scan's read of set 0 and is cleared. The
+   specification says that the scan takes that slot. The difference does
+   not break ordering, because a write that can take the slot is outside
+   the prefix or was queued after Tb, and it is left as a finding. A first
+   version of the run swept the update time over 13 to 17 cycles without
+   the resets and caught the mutant only when the slot happened to be 3.
+   With the change made in lane 3 of a copy of the RTL, for slot 3 alone
+   and for every slot, the present run fails once and four times.
 
-Mutants 26 and 28 stay as weaknesses of the top bench. The top's bench and
-its mutant run were not changed or run again here.
+Both runs test one entry per lane (12 and 7), and their timing rests on
+the present latencies of the miss, fill and broadcast paths. If those move,
+``queued_write`` keeps a window of about 20 cycles, but ``marked_fill``
+would pass without putting a fill in the marking cycle, since nothing at
+the ports shows that it did.

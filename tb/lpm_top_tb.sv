@@ -1587,6 +1587,104 @@ module lpm_top_tb;
     end_run();
   endtask
 
+  // FILL IN THE MARKING CYCLE
+  // Each round inserts a /10 at an unpopulated length over a new key in set 0 that a /8 covers.
+  // Seven lookups ahead put the key in entry 7, the last three with writes that queue ahead of its
+  // own. Sent 15 cycles after the lookups, the update brings the key's fill from a pass that skipped
+  // length 10 to the lane in the marking cycle. New keys keep the fill queue full, so the write of
+  // the second answer is dropped, and a stale write that is not dropped lands behind the scan's read
+  // of set 0 and hits after the acknowledge. Each lane takes one round after each core reset, with 0
+  // to 3 writes before it, so that the key's write is queued in every slot of the fill queue.
+  localparam logic [11:0] MARK_VRF   = 12'hB0B;
+  localparam int          MARK_DELAY = 15;       // cycles from the lookups to the update
+  localparam int          MARK_FLOOD = 40;
+
+  task automatic marked_fill_round(int lane, int round, int writes);
+    logic [43:0] key;
+    key = key_in_set(MARK_VRF, 34, 64 + round, 1, 8'd0);
+    for (int i = 0; i < writes; i++)
+      lookup(lane, key_in_set(MARK_VRF, 34, round, 100 + i, 8'(64 + i)), 0);
+    drain();
+    wait_cycles(8);
+    for (int i = 0; i < 7; i++)
+      lookup(lane, key_in_set(i < 4 ? EMPTY_VRF : MARK_VRF, 34, round, i, 8'(1 + i)), 0);
+    lookup(lane, key, 0, EXPECT_MISS);
+    for (int i = 0; i < MARK_FLOOD; i++)
+      lookup(lane, key_in_set(MARK_VRF, 34, round, 8 + i, 8'(8 + i)), 0);
+    wait_cycles(MARK_DELAY);
+    send_update(OP_INSERT, 10, MARK_VRF, ip(34, 64, 0, 0), 16'h3410 + 16'(round));
+    wait_updates();
+    drain();
+    lookup(lane, key, 1);
+    drain();
+    apply_update(OP_DELETE, 10, MARK_VRF, ip(34, 64, 0, 0));
+  endtask
+
+  task automatic run_marked_fill();
+    max_cycles = 50000;
+    start_run();
+    for (int pass = 0; pass < 4; pass++) begin
+      if (pass > 0) begin
+        core_reset_pulse(RESET_CYCLES_MIN);
+        wait_open();
+      end
+      apply_update(OP_INSERT, 8, MARK_VRF, ip(34, 0, 0, 0), 16'h3408);
+      resubmit_untracked = 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        marked_fill_round(lane, 4 * pass + lane, (pass + lane) % 4);
+      resubmit_untracked = 1'b0;
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      expect_drop_min[lane] = 1;
+    end_run();
+  endtask
+
+  // CACHE WRITE QUEUED AT A BROADCAST
+  // Twelve lookups ahead put a new key of set 0 in entry 12, the last three with writes that queue
+  // ahead of its own. New keys without a route then hold the pipe at 7 lookups in 8, so the key's
+  // waiter leaves at once while its write waits for idle slots. The key's route is replaced 24 to
+  // 32 cycles after the lookups, between the two. The entry is still held by its write, which must
+  // be dropped, or it lands behind the scan's read of set 0 and hits after the acknowledge.
+  localparam logic [11:0] QUEUE_VRF   = 12'hC0C;
+  localparam int          QUEUE_FIRST = 24;      // update delays, in cycles after the lookups
+  localparam int          QUEUE_STEP  = 4;
+  localparam int          QUEUE_LAST  = 32;
+  localparam int          QUEUE_BUSY  = 40;
+
+  task automatic queued_write_round(int lane, int round, int delay);
+    logic [43:0] key;
+    key = key_in_set(QUEUE_VRF, 36, 1, round, 8'd0);
+    for (int i = 0; i < 9; i++)
+      lookup(lane, key_in_set(EMPTY_VRF, 36, round, i, 8'(1 + i)), 0);
+    for (int i = 0; i < 3; i++)
+      lookup(lane, key_in_set(QUEUE_VRF, 37, 0, 4 * round + i, 8'(16 + i)), 0);
+    lookup(lane, key, 0, EXPECT_MISS);
+    for (int i = 0; i < QUEUE_BUSY; i++)
+      lookup(lane, key_in_set(EMPTY_VRF, 38, round, i, 8'(32 + i)), 0, EXPECT_MISS);
+    wait_cycles(delay);
+    send_update(OP_INSERT, 16, QUEUE_VRF, ip(36, 1, 0, 0), 16'h3610 + 16'(round));
+    wait_updates();
+    drain();
+    lookup(lane, key, 1);
+    drain();
+  endtask
+
+  task automatic run_queued_write();
+    int round;
+    max_cycles = 30000;
+    start_run();
+    send_update(OP_INSERT, 16, QUEUE_VRF, ip(36, 1, 0, 0), 16'h3600);
+    send_update(OP_INSERT, 16, QUEUE_VRF, ip(37, 0, 0, 0), 16'h3700);
+    wait_updates();
+    round = 0;
+    for (int delay = QUEUE_FIRST; delay <= QUEUE_LAST; delay += QUEUE_STEP)
+      for (int lane = 0; lane < LANES; lane++) begin
+        queued_write_round(lane, round, delay);
+        round++;
+      end
+    end_run();
+  endtask
+
   // FULL TABLES
   localparam logic [11:0] TABLE_VRF = 12'h505;
 
@@ -2271,16 +2369,18 @@ module lpm_top_tb;
       end
     #1;
     case (test_name)
-      "workload":   run_workload();
-      "misses":     run_misses();
-      "race":       run_race();
-      "tables":     run_tables();
-      "updates":    run_updates();
-      "hold":       run_hold();
-      "merge":      run_merge();
-      "core_reset": run_core_reset();
-      "ring_reset": run_ring_reset();
-      "ring":       run_ring();
+      "workload":     run_workload();
+      "misses":       run_misses();
+      "race":         run_race();
+      "tables":       run_tables();
+      "updates":      run_updates();
+      "hold":         run_hold();
+      "merge":        run_merge();
+      "core_reset":   run_core_reset();
+      "ring_reset":   run_ring_reset();
+      "ring":         run_ring();
+      "marked_fill":  run_marked_fill();
+      "queued_write": run_queued_write();
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run();

@@ -76,9 +76,9 @@ Closed:
 - RTL of all three levels at full size, frozen, with the outlines fixed in the
   specification (lane 87.264 x 97.200 um, engine 167.616 x 97.200 um, top
   189.648 x 330.480 um). Self-checking testbenches at every level; lock,
-  design, bench, mutants and coverage run in CI for every level. Nine of the
-  fifteen surviving mutants are now killed by new bench runs
-  (runs/mutant_survivors.rst).
+  design, bench, mutants and coverage run in CI for every level. Eleven of
+  the fifteen surviving mutants are now killed by new bench runs, and the
+  other four are argued equivalent (runs/mutant_survivors.rst).
 - Lane (L7) and engine (E7): SIGNOFF PASS in both modes at every corner. The
   four-state and scan shift checks pass on their routed netlists
   (runs/routed_eco.rst).
@@ -96,8 +96,10 @@ Closed:
   rebuilds the lane and engine too (about seven hours), has not been made.
 - Own checks on T8 with L7 and E7: four-state reset, SLVT share, scan shift,
   channels and pipe port buffers pass. The four-state check passes on the
-  RTL and synthesized netlists of every level and on the routed netlists of
-  L7 and E7; it was not run on T8's routed netlist.
+  RTL and synthesized netlists of every level, on the routed netlists of
+  L7 and E7, and on T8's routed netlist with L7's and the engine's (14
+  control outputs known after reset, 59 s); `make check-xstate` now runs
+  the last too.
 
 Open (listed in `signoff/pending`):
 - Top hold: -23.3 ps at the fast corner on 52 endpoints, the route and
