@@ -101,8 +101,10 @@ Idle slots and the scan
 
 A cycle in which L2 holds no lookup is an idle slot, and the SRAMs are free
 in the next cycle. Idle slots go to fill writes, except while a scan runs,
-when contested slots alternate between the scan and fill writes, starting
-with the scan. The scan reads a set in one slot and clears the ways inside
+when contested slots alternate between the scan and fill writes. The turn is
+kept across scans, so a scan's first contested slot goes to the scan if a
+fill write has had a slot since the previous scan's last access, and to the
+fill write otherwise. The scan reads a set in one slot and clears the ways inside
 the prefix in a later slot, and fill writes to that set wait in between, so
 the read and the write-back are atomic against fills. A set with nothing to
 clear takes no write-back. Lookups never wait for either.
@@ -242,8 +244,8 @@ Idle slots
 
 Lookups never wait. An idle slot goes first to the scan and to fill writes,
 shared as in the frozen lane: fill writes take every slot outside a scan,
-and during a scan contested slots alternate between them, starting with the
-scan. The pending clear takes a slot only when the scan requests none and
+and during a scan contested slots alternate between them (see Idle slots and
+the scan). The pending clear takes a slot only when the scan requests none and
 the fill queue is either empty or held by the scan between a read and its
 write-back.
 
