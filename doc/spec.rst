@@ -997,31 +997,34 @@ fixed from here on.
    8,482.1 um2), the core 76.032 x 105.840 um, and the utilization 53.6%.
    The 77.760 um width would give 54.03%, just over the target.
 
-   Top: the engine and a pin channel of 5.184 um (12 sites) on its west side
-   give a core 172.800 um wide. The lane row is 2 x 78.192 + 10.8 =
+   Top: the engine and a pin channel of 8.208 um (19 sites) on its west side
+   give a core 175.824 um wide. The lane row is 2 x 78.192 + 10.8 =
    167.184 um, centred in that width. The top's cells need 4,244 um2 at 50%
    of the area that the partitions' 1.08 um keep-outs leave. The pin
-   channel gives (5.184 - 1.08) x 97.2 = 399 um2, and each strip loses two
-   keep-outs, so the strips take 3,845 / 172.8 + 4 x 1.08 = 26.6 um, rounded
-   to 25.92 um, one of 12.96 um between the engine and each lane row
-   (51.4%). The core is then 2 x 108.0 + 97.2 + 25.92 = 339.12 um high,
-   and with the 2.16 um margin the die is 177.120 x 343.440 um
-   (60,830 um2, within 62,674.9 um2), 1.94:1.
+   channel gives (8.208 - 1.08) x 97.2 = 693 um2, and each strip loses two
+   keep-outs, so the strips take 3,551 / 175.824 + 4 x 1.08 = 24.5 um,
+   rounded up to 25.92 um, one of 12.96 um between the engine and each lane
+   row (47.3%). The core is then 2 x 108.0 + 97.2 + 25.92 = 339.12 um high,
+   and with the 2.16 um margin the die is 180.144 x 343.440 um
+   (61,869 um2, within 62,674.9 um2), 1.91:1.
 
-A first trial counted the keep-outs as region (strips of 10.8 um, 1.91:1),
-which left the placer 67.6% of the free area, and global placement diverged
-(GPL-0305). A 81.216 x 103.680 um lane gives the same width and a die about
-9 um lower, 1.89:1, and top logic in the lane-row channels would lower the
-ratio further. The strips are sized by the top's cells at 50% and are not padded.
-Whether the pin channel carries the engine's 189 signal pins is judged at
-the top's global route (runs/outline_revision.rst).
+The first trials (runs/outline_revision.rst) set the width and the strips
+differently. Strips that counted the keep-outs as region (10.8 um each,
+1.91:1) left the placer 67.6% of the free area, and global placement
+diverged (GPL-0305). A pin channel of 5.184 um (12 sites) gave 1.94:1 with
+12.96 um strips, but its global route had not converged after three rounds
+of 50 congestion iterations, and with 17.28 um strips it still kept 139 of
+overflow after 40 iterations, all at the engine's pins in the channel. A 81.216 x 103.680 um lane gives
+the same width and a die about 9 um lower, under 1.9:1, and top logic in the
+lane-row channels would lower the ratio further. The strips are sized by
+the top's cells and are not padded.
 
 ==========  ===================  =====================  ===============
 level       die (um)             core (um)              utilization
 ==========  ===================  =====================  ===============
 lpm_lane    78.192 x 108.000     76.032 x 105.840       53.6%
 lpm_engine  167.616 x 97.200     165.456 x 95.040       27.7%
-lpm_top     177.120 x 343.440    172.800 x 339.120      51.4% of region
+lpm_top     180.144 x 343.440    175.824 x 339.120      47.3% of region
 ==========  ===================  =====================  ===============
 
 Layers and power

@@ -19,8 +19,9 @@ export CORE_MARGIN = 2.16
 export MACRO_HALO = 1.08
 export CHANNEL_WIDTH = 10.8
 export MAX_CHANNEL_WIDTH = 12
-# The engine's 189 west pins reach the strips through this channel (12 sites).
-export ENGINE_PIN_CHANNEL = 5.184
+# The engine's 189 west pins reach the strips through this channel (19 sites). At 12 sites (5.184 um) the global
+# route kept 139 of overflow at the engine's pins after 40 congestion iterations.
+export ENGINE_PIN_CHANNEL = 8.208
 export LOGIC_MIN_HEIGHT = 2.16
 export MAX_ROUTING_LAYER = M7
 

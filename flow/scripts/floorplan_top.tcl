@@ -36,7 +36,7 @@ set pin_channel [expr {$core_width - $engine_width}]
 # The partitions' keep-outs take one halo from the pin channel and two from each strip.
 set halo $::env(MACRO_HALO)
 set strips [expr {($region_area - ($pin_channel - $halo) * $engine_height) / $core_width + 4 * $halo}]
-set strips [expr {max(round($strips / 2.16) * 2.16, 2 * $::env(LOGIC_MIN_HEIGHT))}]
+set strips [expr {max(ceil($strips / 2.16) * 2.16, 2 * $::env(LOGIC_MIN_HEIGHT))}]
 set south_strip [snap_down [expr {$strips / 2}] 2.16]
 set band_height [expr {$engine_height + $strips}]
 set core_height [expr {2 * $lane_height + $band_height}]
