@@ -7,6 +7,7 @@ PYTHON ?= python3
 include flow/flow.mk
 include checks/checks.mk
 include eco/eco.mk
+include eco/bench.mk
 
 # FUNCTION
 # The lock, the testbenches, their mutants and, from RTL freeze, coverage. Each level writes its own folder
