@@ -27,6 +27,9 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.58
+# The stock 10% overflow left 150 to 240 cells over the engine, pulled between the two strips, and detailed
+# placement moved them up to 50 um or failed (DPL-0036).
+export PLACE_OVERFLOW = 0.02
 export READ_STAGE_SLACK = 0
 
 # CLOCK TREE

@@ -15,7 +15,9 @@ check_macros
 buffer_ports
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# A level may set a lower overflow at which placement stops, where the stock figure leaves cells over a partition.
+set overflow [expr {[info exists ::env(PLACE_OVERFLOW)] ? [list -overflow $::env(PLACE_OVERFLOW)] : {}}]
+global_placement -timing_driven -density $::env(PLACE_DENSITY) {*}$overflow
 
 # WRITE
 write_db global_place.odb
