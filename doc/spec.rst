@@ -720,9 +720,14 @@ mode        clock     period                                      setup     hold
 - In ``shift``, ``scan_en`` is 1 and ``rst_n`` and ``ring_rst_n`` are held
   inactive by case analysis. Each partition has its own chains, one clock
   per chain, with the ICG test enable tied to ``scan_en``.
-- The top builds one tree for each of its clock nets, including one behind
-  each clock gate, and does not balance the gated branches against the free
-  ones. Each partition's ``clk`` pin is driven from the clock port by a chain
+- The top's registers are split by place into five regions (the two strips,
+  the engine's pin channel and the channel between the lanes of each row).
+  Each region has one root for its free registers and one for its clock
+  gates, each gate is placed at the middle of its registers and copied once
+  for every further region that it serves, and every root and gate branch is
+  then delayed with whole buffers to the latest branch at the slow corner.
+  The spread of the top's register arrivals must stay within 60 ps, and
+  every port register within the port skew limit. Each partition's ``clk`` pin is driven from the clock port by a chain
   of its own, so that the pin switches at the top's mean register arrival
   less the partition's insertion delay below. Where the engine's pin can't
   switch that early, the top's tree is delayed at its root instead.

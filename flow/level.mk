@@ -97,7 +97,7 @@ $(STAMPS)/route: $(STAMPS)/global_route FORCE
 	$(call stamp,$(SCRIPTS)/route.tcl,ROUTE_END_ITERATION,$<)
 
 $(STAMPS)/eco: $(STAMPS)/route FORCE
-	$(call stamp,$(SCRIPTS)/eco.tcl $(SCRIPTS)/corners.tcl $(FUNC_SDC),ECO_SETUP_MARGIN ECO_HOLD_MARGIN,$<)
+	$(call stamp,$(SCRIPTS)/eco.tcl $(SCRIPTS)/corners.tcl $(FUNC_SDC),ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_READ_SLACK ECO_WRITE_SLACK,$<)
 
 $(STAMPS)/finish: $(STAMPS)/eco FORCE
 	$(call stamp,$(SCRIPTS)/finish.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/reports.tcl $(FUNC_SDC),$(FINISH_VARS),$<)

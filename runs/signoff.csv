@@ -14,18 +14,18 @@ lpm_engine,synth_cells,7864
 lpm_engine,timed_endpoints,8795
 lpm_engine,wire_length_um,191153
 lpm_lane,bench_cycles,9919
-lpm_lane,cell_area_um2,3039.04
-lpm_lane,core_area_um2,8088.28
-lpm_lane,die_area_um2,8482.06
+lpm_lane,cell_area_um2,3062.27
+lpm_lane,core_area_um2,8047.23
+lpm_lane,die_area_um2,8444.74
 lpm_lane,excepted_endpoints,0
 lpm_lane,exceptions,3
-lpm_lane,hold_slack_ns,0.006493
+lpm_lane,hold_slack_ns,0.003121
 lpm_lane,period_ns,0.889
-lpm_lane,power_mw,34.1448
-lpm_lane,setup_slack_ns,0.018553
+lpm_lane,power_mw,34.2346
+lpm_lane,setup_slack_ns,0.005876
 lpm_lane,synth_cells,19168
 lpm_lane,timed_endpoints,13647
-lpm_lane,wire_length_um,178779
+lpm_lane,wire_length_um,191362
 lpm_top,bench_cycles,33862
 lpm_top,bench_hit_lookups_per_cycle,3.5
 lpm_top,bench_top_misses_per_cycle,1

@@ -40,3 +40,9 @@ export SLEW_MARGIN = 20
 # With 25% held back on every layer, the first detailed-route pass left 13,057 markers, most of them on M2 and
 # M3, which carried 52% and 61% of their tracks while M6 carried 7.5%. More of M2 and M3 is held back here.
 export ROUTE_LAYER_ADJUSTMENT = M2 0.55 M3 0.45 M4 0.2 M5 0.2 M6 0.15
+
+# ROUTED ECO
+# The routed lane keeps the parity change's margins at the slow corner (ps): the read stage for the check beside
+# the key compare, and the SRAM write side for one XOR level. L8 read 146.5 and 15.1 ps before this stage.
+export ECO_READ_SLACK = 150
+export ECO_WRITE_SLACK = 30

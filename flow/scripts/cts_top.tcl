@@ -27,20 +27,347 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CLOCK TREE
-# Every clock net is listed, so each gated net gets its own tree and the gated branches are not balanced
-# against the free ones. Balanced, the register tree was delayed to about 690 ps at the slow corner.
-set clock_nets [list clk ring_clk]
-foreach inst [$block getInsts] {
-  set gated [$inst findITerm GCLK]
-  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
-    lappend clock_nets [[$gated getNet] getName]
+# REGIONS
+# The top's cells lie in the strips north and south of the engine, in the pin channel west of it and in the
+# channels between the lanes of each row. Built as one tree, the tree's branch points fell on the engine and
+# were legalized up to 48 um away, so the south strip hung on 110 to 150 um of unbuffered wire and was clocked
+# about 80 ps after the north strip. Each region therefore gets trees of its own, fed by a trunk from the port.
+set engine_box ""
+foreach inst $partitions {
+  if {[[$inst getMaster] getName] eq "lpm_engine"} {
+    set engine_box [$inst getBBox]
   }
+}
+set north_row 1e12
+set south_row -1e12
+foreach inst $partitions {
+  set box [$inst getBBox]
+  if {[$box yMin] >= [$engine_box yMax]} {
+    set north_row [expr {min($north_row, [$box yMin])}]
+  } elseif {[$box yMax] <= [$engine_box yMin]} {
+    set south_row [expr {max($south_row, [$box yMax])}]
+  }
+}
+
+proc region_of {iterm} {
+  global engine_box north_row south_row
+  lassign [$iterm getAvgXY] found x y
+  if {$y >= $north_row} {
+    return north_lanes
+  } elseif {$y >= [$engine_box yMax]} {
+    return north
+  } elseif {$y <= $south_row} {
+    return south_lanes
+  } elseif {$y <= [$engine_box yMin]} {
+    return south
+  }
+  return channel
+}
+
+proc middle {iterms} {
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+}
+
+set clock_master [$db findMaster $::env(CLOCK_BUFFER)]
+set clock_index 0
+
+# A clock buffer at a location, driving a new net
+proc clock_buffer {prefix input_net location} {
+  global block clock_master clock_index
+  set inst [odb::dbInst_create $block $clock_master ${prefix}_$clock_index]
+  set net [odb::dbNet_create $block ${prefix}_net_$clock_index]
+  incr clock_index
+  $net setSigType CLOCK
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# CLOCK GATES
+# Each gate is moved to the middle of its registers. A gate whose registers lie in more than one region keeps
+# the largest group and is copied, with the same enables, for each of the others, so that no gated tree
+# crosses the engine. Built across it, one gated tree left a leaf buffer 130 um from its registers (149 ps of slew).
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set gates {}
+set gate_regions {north {} south {} channel {} north_lanes {} south_lanes {}}
+set gated_nets {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm GCLK]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    lappend gates $inst
+  }
+}
+foreach inst $gates {
+  set gated [[$inst findITerm GCLK] getNet]
+  set groups {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend groups [region_of $iterm] $iterm
+    }
+  }
+  set largest ""
+  dict for {region sinks} $groups {
+    if {$largest eq "" || [llength $sinks] > [llength [dict get $groups $largest]]} {
+      set largest $region
+    }
+  }
+  $inst setLocation {*}[middle [dict get $groups $largest]]
+  dict lappend gate_regions $largest $inst
+  lappend gated_nets $gated
+  dict for {region sinks} $groups {
+    if {$region eq $largest} {
+      continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$region]
+    set copy_net [odb::dbNet_create $block [$gated getName]_$region]
+    $copy_net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$copy findITerm $pin] connect $net
+      }
+    }
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[middle $sinks]
+    $copy setPlacementStatus PLACED
+    lappend gates $copy
+    dict lappend gate_regions $region $copy
+    lappend gated_nets $copy_net
+    puts "Clock gate [$inst getName]: [llength $sinks] registers in the $region region on a copy"
+  }
+}
+
+# TRUNK
+# Each region is fed by a trunk buffer, at the west end of a strip, beside the port for the pin channel, and at
+# the mouth of the channel between two lanes, fed from its strip's trunk. The free registers and the gates of a
+# region hang on separate roots below that.
+set region_sinks {north {} south {} channel {} north_lanes {} south_lanes {}}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+    dict lappend region_sinks [region_of $iterm] $iterm
+  }
+}
+set port_box [$clock_port getBBox]
+set port_x [expr {[$port_box xMax] + [ord::microns_to_dbu 3.0]}]
+set port_y [$port_box yMin]
+set roots {}
+set root_nets {}
+set trunks {}
+set branch_regions {}
+set trunk_nets {}
+foreach region {north south channel north_lanes south_lanes} {
+  set registers [dict get $region_sinks $region]
+  set clocks [lmap gate [dict get $gate_regions $region] {$gate findITerm CLK}]
+  if {[llength $registers] + [llength $clocks] == 0} {
+    continue
+  }
+  lassign [middle [concat $registers $clocks]] sinks_x sinks_y
+  switch $region {
+    channel {
+      set feed_net [clock_buffer clock_trunk $port_net [list $port_x $port_y]]
+    }
+    north_lanes - south_lanes {
+      set strip [lindex [split $region _] 0]
+      set strip_y [lindex [[[[dict get $trunk_nets $strip] getFirstOutput] getInst] getLocation] 1]
+      set feed_net [clock_buffer clock_trunk [dict get $trunk_nets $strip] [list $sinks_x $strip_y]]
+    }
+    default {
+      set feed_net [clock_buffer clock_trunk $port_net [list $port_x $sinks_y]]
+    }
+  }
+  dict set trunk_nets $region $feed_net
+  dict set trunks $region [[$feed_net getFirstOutput] getInst]
+  foreach gate [dict get $gate_regions $region] {
+    dict set branch_regions [$gate getName] $region
+  }
+  foreach {kind sinks} [list registers $registers gates $clocks] {
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set root_net [clock_buffer clock_root $feed_net [middle $sinks]]
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+    lappend root_nets $root_net
+    if {$kind eq "registers"} {
+      lappend roots [[$root_net getFirstOutput] getInst]
+      dict set branch_regions [[[$root_net getFirstOutput] getInst] getName] $region
+    }
+  }
+}
+detailed_placement
+
+# CLOCK TREE
+# Every root and gated net is listed, so the builder makes one tree for each and balances none against
+# another. The balance below does that.
+set clock_nets [list ring_clk]
+foreach net [concat $root_nets $gated_nets] {
+  lappend clock_nets [$net getName]
 }
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -repair_clock_nets \
   -clk_nets [join $clock_nets " "]
+
+# BALANCE
+# Each branch, a gate or a root of free registers, is named by the clock cell at its input. The lead that all
+# branches of a region share is taken up by delay buffers ahead of its trunk buffer. Then an early branch gets
+# delay buffers beside its own cell, as many in each pass as its lead measures in buffers, until it is within
+# half a buffer of the latest branch, and the last buffer is sized. Nothing is ever taken out, so the passes
+# converge. All is measured at the slow corner.
+set_propagated_clock [all_clocks]
+set delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set delay_step 23.0
+set delays {}
+
+proc clock_input {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+
+proc branch_of {iterm members} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[dict exists $members [$inst getName]]} {
+      return [$inst getName]
+    }
+    set net [[clock_input $inst] getNet]
+  }
+  return ""
+}
+
+# Mean slow arrival (ps) of the clk registers behind each branch
+proc branch_means {branches} {
+  estimate_parasitics -placement
+  set members [dict create {*}[concat {*}[lmap inst $branches {list [$inst getName] 1}]]]
+  set times {}
+  foreach {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set name [branch_of [sta::sta_to_db_pin $pin] $members]
+    if {$name ne ""} {
+      dict lappend times $name [expr {1e12 * [dict get $corners slow]}]
+    }
+  }
+  return [dict map {name values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+proc delay_input {inst} {
+  global delays
+  set input [clock_input $inst]
+  set feed [$input getNet]
+  $input disconnect
+  set net [clock_buffer clock_delay $feed [$inst getLocation]]
+  $input connect $net
+  dict lappend delays [$inst getName] [[$net getFirstOutput] getInst]
+}
+
+proc balance {branches targets} {
+  global delay_step
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    set means [branch_means $branches]
+    set added 0
+    foreach inst $branches {
+      set early [expr {[dict get $targets [$inst getName]] - [dict get $means [$inst getName]]}]
+      for {set count 0} {$count < round($early / $delay_step)} {incr count} {
+        delay_input $inst
+        incr added
+      }
+    }
+    puts "Clock balance pass $pass: $added delay buffers"
+    if {$added == 0} {
+      break
+    }
+    detailed_placement
+  }
+}
+
+# The last delay buffer of each branch takes the size that brings the branch nearest its target.
+proc size_delays {branches targets} {
+  global db delays delay_sizes
+  set tuned {}
+  foreach inst $branches {
+    if {[dict exists $delays [$inst getName]]} {
+      lappend tuned $inst
+    }
+  }
+  set best {}
+  foreach size $delay_sizes {
+    foreach inst $tuned {
+      [lindex [dict get $delays [$inst getName]] end] swapMaster [$db findMaster $size]
+    }
+    set means [branch_means $tuned]
+    foreach inst $tuned {
+      set name [$inst getName]
+      set error [expr {abs([dict get $means $name] - [dict get $targets $name])}]
+      if {![dict exists $best $name] || $error < [lindex [dict get $best $name] 1]} {
+        dict set best $name [list $size $error]
+      }
+    }
+  }
+  foreach inst $tuned {
+    [lindex [dict get $delays [$inst getName]] end] swapMaster [$db findMaster [lindex [dict get $best [$inst getName]] 0]]
+  }
+}
+
+# Free registers' roots and gates to the latest of them
+set branches [concat $roots $gates]
+set means [branch_means $branches]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set targets [dict map {name mean} $means {set latest}]
+# A strip's trunk also feeds the channel between its lanes, whose trunk then takes what remains of its own lead.
+set taken {}
+dict for {region trunk} $trunks {
+  set lead 1e9
+  dict for {name mean} $means {
+    if {[string match $region* [dict get $branch_regions $name]]} {
+      set lead [expr {min($lead, $latest - $mean)}]
+    }
+  }
+  set strip [lindex [split $region _] 0]
+  if {$strip ne $region && [dict exists $taken $strip]} {
+    set lead [expr {$lead - [dict get $taken $strip] * $delay_step}]
+  }
+  for {set count 0} {$count < int($lead / $delay_step)} {incr count} {
+    delay_input $trunk
+  }
+  dict set taken $region $count
+  puts [format "Clock balance: %d delay buffers ahead of the %s trunk" $count $region]
+}
+detailed_placement
+balance $branches $targets
+size_delays $branches $targets
+
+set means [branch_means $branches]
+set report [open reports/cts_balance.txt w]
+puts $report [format "branch target %.1f ps at the slow corner, %d delay buffers" $latest [llength [concat {*}[dict values $delays]]]]
+dict for {region trunk} $trunks {
+  set count [expr {[dict exists $delays [$trunk getName]] ? [llength [dict get $delays [$trunk getName]]] : 0}]
+  puts $report [format "%s trunk: %d delay buffers" $region $count]
+}
+puts $report "branch                                                         mean (ps)  delay buffers"
+foreach inst $branches {
+  set name [$inst getName]
+  puts $report [format "%-60s %6.1f %3d" $name [dict get $means $name] \
+    [expr {[dict exists $delays $name] ? [llength [dict get $delays $name]] : 0}]]
+}
+close $report
 detailed_placement
 
 # PORT BUDGETS

@@ -78,13 +78,13 @@ proc path_cells {path_end} {
 # Each endpoint below its margin takes swaps along its worst path, one cell at a time, each kept only if the
 # endpoint gains and the opposite check through that cell stays above its margin (or no worse than before).
 # Setup swaps go to a faster flavour, hold swaps to a slower one.
-proc mend {side corner step margin other_property other_margin} {
+proc mend {side corner step margin other_property other_margin {selection {}}} {
   global block swaps
   set path_delay [expr {$side eq "max" ? "max" : "min"}]
   set kept 0
   for {set round 1} {$round <= 3} {incr round} {
     set ends {}
-    foreach path_end [find_timing_paths -path_delay $path_delay -slack_max [expr {$margin * 1e-12}] \
+    foreach path_end [find_timing_paths -path_delay $path_delay -slack_max [expr {$margin * 1e-12}] {*}$selection \
                         -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
       lappend ends [list [get_full_name [$path_end pin]] [path_cells $path_end]]
     }
@@ -197,6 +197,31 @@ if {[info exists ::env(CLOCK_INSERTION)]} {
 
 set before [format "setup %.1f ps slow, hold %.1f ps fast, %d slew misses" [worst_slack slow max] [worst_slack fast min] [slew_misses]]
 set setup_swaps [mend max slow 1 $setup_margin slack_min $hold_margin]
+
+# SRAM MARGINS
+# A level may keep setup slack on its SRAM read and write paths for a later change, so those paths take setup
+# swaps until they reach their own margins.
+set read_clocks {}
+set write_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in {lpm_lane lpm_engine}} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    if {[string match */clk [get_full_name $pin]]} {
+      lappend read_clocks $pin
+    } else {
+      lappend write_pins $pin
+    }
+  }
+}
+if {[info exists ::env(ECO_READ_SLACK)]} {
+  incr setup_swaps [mend max slow 1 $::env(ECO_READ_SLACK) slack_min $hold_margin [list -from $read_clocks]]
+}
+if {[info exists ::env(ECO_WRITE_SLACK)]} {
+  incr setup_swaps [mend max slow 1 $::env(ECO_WRITE_SLACK) slack_min $hold_margin [list -to $write_pins]]
+}
 set hold_swaps [mend min fast -1 $hold_margin slack_max $setup_margin]
 
 # Slew misses take a faster flavour at the net's driver, which drives harder, while its hold stays above margin.
@@ -239,6 +264,12 @@ puts $summary "after    $after"
 puts $summary "swaps    $setup_swaps for setup, $hold_swaps for hold, $slew_swaps for slew"
 foreach line $taps {
   puts $summary $line
+}
+if {[llength $read_clocks] > 0} {
+  foreach {label selection} [list "read stage" [list -from $read_clocks] "SRAM inputs" [list -to $write_pins]] {
+    set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 {*}$selection] 0]
+    puts $summary [format "%-12s setup %.1f ps slow" $label [expr {1e12 * [$path_end slack]}]]
+  }
 }
 close $summary
 puts [exec cat reports/eco.txt]

@@ -1,0 +1,114 @@
+Outline revision (L8, T9 trials)
+================================
+
+The top came out 1.74:1 at RTL freeze against the required 2:1
+(``top_aspect_ratio`` in ``signoff/pending``). With square lanes the north row
+alone is at least 186.5 um wide, wider than the engine, so no top of about the
+frozen area reaches 2:1. The outline freeze was reopened once for this, and
+the RTL stayed frozen. The arithmetic is in the specification, section
+Outline revision. This record covers the lane rebuilt in its new outline (L8)
+and the top's floorplan trials on an early view of it (T9).
+
+Lane L8
+-------
+
+The lane is now 78.192 x 108.000 um (core 76.032 x 105.840 um, 53.6%), with
+the SRAM columns on the west and east edges facing the logic, the pipe pins on
+the north edge and the top-facing pins on the south edge. The 77.760 um width
+of the first estimate would have given 54.03%, so the next step on the
+0.432 um grid was taken (``DIE_OUTLINE`` in the lane's settings).
+
+Placement now also holds the SRAM write side to 100 ps (``WRITE_STAGE_SLACK``),
+besides the read stage's 150 ps, since the parity change adds logic on both.
+
+::
+
+   die                      78.192 x 108.000 um
+   cells                    18728 (SLVT 7.7%)
+   utilization              53.2% of the core less the macros and channels
+   worst setup slack        100.5 ps
+   Worst path from an SRAM output ... 231.9   slack (MET)
+
+The tree, global route (0 overflow, M3 at 73.3%) and detailed route
+(10,838 markers after the first pass, 0 after the seventh, 2 h 20 min on
+eight threads) followed without change. The routed lane reads an insertion
+of 253.8 ps and a spread of 40.0 ps at the slow corner (target 240 +/- 25 ps
+and 60 ps), and its first ``signoff run`` failed only on the record, whose
+figures were still L7's. Every timing, layout, electrical and function check
+passed.
+
+On that run's extracted layout ``check-lane-margins`` read the read stage at
+146.5 ps against 150 ps and the SRAM write data at 15.1 ps (the reset sweep's
+counter into ``wd_in``) against 30 ps; the write control kept 70.4 ps. The
+routed ECO stage now also takes setup swaps on these paths until they reach
+``ECO_READ_SLACK`` and ``ECO_WRITE_SLACK`` (150 and 30 ps), and the lane was
+finished again from its routed database.
+
+Top floorplan trials (T9)
+-------------------------
+
+The top's trials ran from its synthesized netlist of T8 against an early lane
+view: the abstract of L8's floorplan with every layer below M7 blocked, as in
+a routed abstract, and L7's timing views. They were judged at placement and
+at global route.
+
+==========  ================================  ===============  ======================================
+trial       floorplan                         ratio            result
+==========  ================================  ===============  ======================================
+T9a         strips 2 x 10.80 um, channel      1.91:1           global placement diverged (GPL-0305),
+            5.184 um, keep-outs counted as                     67.6% of the free area
+            region
+T9b         strips 2 x 12.96 um, channel      1.94:1           placement -63.3 ps; tree spread 199.8
+            5.184 um                                           ps, clock pin slew 149 ps; global route
+                                                               not converged after three rounds of 50
+                                                               iterations (stopped after 50 min)
+G1          strips 2 x 17.28 um, channel      1.99:1           overflow 17,397 before iterations, 139
+            5.184 um                                           after 40, all at the engine's pins
+G2          strips 10.80 + 12.96 um, channel  1.89:1           overflow 15,366 before iterations
+            8.208 um
+G3          as G1, lane pins spread over the  1.99:1           overflow 15,808 before iterations, the
+            whole lane width                                   lane rows' share unchanged
+W2          strips 2 x 12.96 um, channel      1.91:1           detailed placement failed on 2 cells
+            8.208 um                                           left over the engine (DPL-0036)
+==========  ================================  ===============  ======================================
+
+G1 to G3 were routed on the placed database, without the tree. The overflow
+before iterations, in units of 10 x 10 um (T9b):
+
+::
+
+   y\x    0   10   20   30   40   50   60   70   80   90  100  110  120  130  140
+    240   0    0    0    0    6   92  183  198   44  121  187  198  198  168   74   north lanes' pin row
+    230   0    0    0    0    6  351  634  684  152  418  646  684  684  636  304
+    200 1083  495   75   28   91  347  140   45    0    0   15    0    0   28    0   engine, pin channel at x < 10
+    190 3243  500   92   31   87  332  130   42    0    0   13    0    0   28    0
+    180 2874  492   79   27   91  333  132   50    0    0   14    0    0   30    0
+    100   0    0    0    0    0  148  469  522  116  308  476  504  504  452  102   south lanes' pin row
+
+Two causes were read from the maps and the congestion report:
+
+- The engine's 189 west pins and the traffic between the two strips share
+  the pin channel. At 5.184 um the channel and the engine's west 80 um of M7
+  overflowed (vertical), and with taller strips the route still kept 139 of
+  overflow there after 40 iterations (G1). At 8.208 um the channel itself
+  no longer overflowed (G2).
+- At the lanes' top-facing pin rows the route starts with about 700 of
+  horizontal overflow per 10 um, inside the lanes' blocked area. It moved
+  with the pins when they were spread over the whole lane width (G3), and
+  40 congestion iterations cleared it (G1), so it is left to the iterations.
+
+The pin channel is therefore 8.208 um (19 sites), and the strips are rounded
+up rather than to the nearest 2.16 um, so the region stays under 50%: the
+die is 180.144 x 343.440 um, 1.91:1, and the region 47.3%. Moving the
+engine's top-facing pins to its south edge would give about 2.0:1 without a
+channel but re-sign the engine, so it was not taken while the 8.208 um
+channel was enough for the global route.
+
+In every trial, global placement left 150 to 240 of the top's cells over the
+engine, pulled between the two strips, and detailed placement moved them up
+to 50 um (W2 failed on two). Stopping global placement at 2% overflow instead
+of 10% diverged (GPL-0305 at about 5%). This is open for the top's rebuild.
+
+Not run here: the top's tree, detailed route and sign-off on the revised
+floorplan, which wait for the final views of L8. The tree stage itself was
+reworked on T9b's placed database (``top_tree.rst``).

@@ -1,0 +1,171 @@
+Top register clock tree (T9)
+============================
+
+The top's own logic lies in five regions around the partitions: the strips
+between the engine and each lane row (172.8 x 12.96 um), the pin channel west
+of the engine (5.2 um wide) and, with a few dozen registers, the channels
+between the two lanes of each row. The clock port is on the west edge. The
+tree stage builds the register tree and then taps each partition's clock pin
+against the registers' mean arrival. These runs were made outside the flow,
+each on a copy of T9's placed and stitched database with the partition views
+that T9 was placed against, on two threads, and are read with placement
+parasitics.
+
+Cause
+-----
+
+T9 with the stage as it was gives a spread of 200 ps at the slow corner:
+
+::
+
+   clock     corner  insertion  spread  (ps)
+   clk       slow        444.0   199.7
+   clk       fast        288.0   158.0
+   clock pin slew           149.1 ps at most, slow corner
+
+Three faults add up.
+
+- The builder takes the free registers of both strips and the pin channel as
+  one sink region. Its branch points fall on the engine and are legalized up
+  to 47.5 um away, so the south strip hangs on nets of 110 to 150 um
+  without a buffer (leaf buffer inputs at 131 to 135 ps of slew). The free
+  registers of the north strip arrive at 373 to 425 ps and those of the
+  south strip at 451 to 504 ps, with about the same depth (12 or 13 cells).
+- The 86 gates form a macro tree of their own (CTS-0011, clusters of four
+  within 335 um), and each gated net its own tree. Most gated branches are
+  tight (a few ps) but follow their strip, from 47 ps before the free registers'
+  mean in the north to 100 ps after it in the south. The latest are gates
+  whose registers lie in two or three regions: the event counters of lanes
+  2 and 3 (kind 2) have halves in both strips, and the update port's
+  capture gate has 6, 20 and 46 registers in the north strip, the pin
+  channel and the south strip.
+- The 149 ps slew is one such gated tree. Its branch points fell on the
+  engine, and one leaf buffer was legalized into the pin channel, 130 um
+  from its seven registers in the south strip.
+
+The port registers on ``clk`` (the capture registers of ``upd_*`` and the
+update port's outputs, 82 in all) lie from 34 ps before to 81 ps after the
+mean (``u_update.id[1]``), because the capture gate is the second latest
+branch.
+
+Fix
+---
+
+The tree is now built by region and balanced at the inputs of its branches
+(``cts_top.tcl``):
+
+- A register belongs to the north or south strip, the pin channel, or the
+  channel between the lanes of a row, by its position against the engine and
+  the lane rows.
+- Each gate is placed at the middle of its registers. A gate whose registers
+  lie in more than one region keeps the largest group and is copied, with the
+  same clock and enables, for each other region (27 copies of 26 gates on
+  T9), so that no gated tree crosses the engine.
+- Each region has a trunk buffer (at the west end of a strip, beside the
+  port for the pin channel, at the mouth of a lane channel from its strip's
+  trunk), and below it one root for its free registers and one for its
+  gates. The builder makes one tree for every root and gated net.
+- The branches (each root of free registers and each gate) are balanced to
+  the latest of them. The lead that a region's branches share goes ahead of
+  its trunk buffer, then each early branch gets delay buffers beside its own
+  input, as many in each pass as its lead measures in BUFx12 delays (23 ps),
+  and the last buffer is sized from BUFx2 to BUFx12. Buffers are only
+  added, and each pass is measured again after legalization, so the passes
+  end (two or three on T9). ``reports/cts_balance.txt`` lists every branch.
+- The partition taps and the root delay follow as before, from the new mean.
+
+Trials
+------
+
+- T9d fed a gate with registers in several regions through a feed buffer in
+  each, so that the gate (an ICGx1) drove the wires across the engine. Those
+  branches came out 150 to 180 ps late, every other branch was delayed to
+  meet them, and 8 passes of one buffer each did not reach them (688 delay
+  buffers). It was stopped.
+- T9e copied such gates instead. The branches came within 371 to 388 ps
+  with 304 delay buffers, 129 of them in the pin channel, whose region is
+  clocked early because it is near the port. The process then ended without
+  a message in the tap step, and no figures were written.
+- T9f added the regions' shared delay at the trunks (129 delay buffers). Its
+  spread of 56 ps came from the north strip alone, whose tree reached the
+  registers between the north lanes and placed a branch there (at
+  y = 279 um), which clocked the strip's west end 55 ps after its middle.
+- T9g gives the lane channels regions of their own.
+
+Results
+-------
+
+All figures come from the stage's own reports (``cts_summary.txt``,
+``cts_partitions.txt``, ``cts_balance.txt``) and, for the branch and port
+figures, from a scratch script on the written ``cts.odb`` with the same
+constraints and placement parasitics.
+
+The stage's own lines for T9g:
+
+::
+
+   branch target 355.7 ps at the slow corner, 96 delay buffers
+   clock     corner  insertion  spread  (ps)
+   clk       slow        449.1    35.7
+   clk       fast        273.5    25.3
+   clock pin slew           57.2 ps at most, slow corner
+   top register mean arrival 449.6 ps at the slow corner, 5 root delay buffers
+
+=====================================  ===============  ===============  ===============
+figure (placement parasitics)          T9 (before)      T9f              T9g
+=====================================  ===============  ===============  ===============
+insertion, slow / fast (ps)            444.0 / 288.0    450.4 / 274.7    449.1 / 273.5
+arrivals, slow (ps)                    373.2 to 572.8   423.1 to 479.4   434.2 to 469.8
+spread, slow / fast (ps)               199.7 / 158.0    56.3 / 53.5      35.7 / 25.3
+free registers' spread, slow / fast    130.6 / 105.9    56.3 / 53.5      35.6 / 24.8
+gated branches from the free mean,     -47.1 to +99.5   -13.7 to +15.6   -13.0 to +11.5
+slow (ps)
+same, fast (ps)                        -43.3 to +78.8   -11.4 to +2.1    -9.1 to +4.5
+widest gated branch, slow (ps)         37.4             10.3             5.7
+port registers from the mean, slow     -33.5 to +81.2   -6.0 to +28.9    -5.6 to +11.5
+same, fast (ps)                        -28.4 to +62.1   -4.8 to +38.1    -2.6 to +6.1
+clock pin slew, worst (ps)             149.1            43.2             57.2 (a)
+engine pin, arrival / target (ps)      101.3 / 110.7    118.2 / 116.0    118.2 / 114.6
+lane pins, arrival (target) (ps)       245.0 to 250.8   250.9 to 252.1   250.1 to 252.1
+                                       (245.7)          (251.0)          (249.6)
+root delay buffers                     5                4                5
+delay buffers in the tree              none             129              96
+setup WNS after repair, slow (ps)      -2.4             +5.8             +5.2
+hold WNS after repair, fast (ps)       +3.9             0.0              +2.4
+run time (s)                           1,800            2,184            1,995
+=====================================  ===============  ===============  ===============
+
+(a) At lane 1's clock pin, driven by its tap chain, whose last buffers are
+sized for arrival. The worst register clock pin of T9g is 31.9 ps.
+
+The port registers are the 82 registers on ``clk`` at the ends of paths from
+the ``upd_*`` ports. The slack figures come from a separate session on each
+``cts.odb``, because the stage's summary shows only misses. There, T9's
+setup at the slow corner misses by 2.4 ps, and the stage's own report reads
+-4.5 ps from ``upd_valid`` into ``upd_ready``. Hold repair ends with every
+endpoint met in all three runs but short of the 10 ps margin (RSZ-0064):
+
+::
+
+   [INFO RSZ-0046] Found 568 endpoints with hold violations.
+       0 | ... | -130.877 | -23494.443 | u_ring.u_reset_sync.stage1$_DFF_P_/SI
+   final | ... |    2.132 |      0.000 | u_lane1/lk_req_tag[5]
+
+The counters into ``u_regs.read_data``, which missed hold by 23 ps at
+sign-off on T8, keep about 26 ps at the fast corner in T9g. The free
+registers of the south strip arrive 12 ps after those of the north strip
+(means of 454.1 and 441.2 ps), which is most of what is left of the spread.
+The engine pin is 3.6 ps late, because the root delay comes in whole
+buffers.
+
+What was not checked
+--------------------
+
+- Only placement parasitics were read. The tree was neither routed nor
+  extracted, and ``signoff`` was not run, so the clocks group, the port
+  skew at the typical corner and the hold at the routed fast corner are
+  open until the next full top run.
+- The copied gates change the netlist (27 ICG cells, and each enable net
+  gains a load). Equivalence and the scan shift simulation were not run on it.
+- The specification still says that the top does not balance its gated
+  branches against the free ones, and needs the new wording.
