@@ -75,7 +75,7 @@ proc path_cells {path_end} {
   return $cells
 }
 
-# Each endpoint below its margin takes swaps along its worst path, one cell at a time, each kept only if the
+# Each endpoint below its margin (ps, the timer's unit, as -slack_max reads it) takes swaps along its worst path, one cell at a time, each kept only if the
 # endpoint gains and the opposite check through that cell stays above its margin (or no worse than before).
 # Setup swaps go to a faster flavour, hold swaps to a slower one.
 proc mend {side corner step margin other_property other_margin {selection {}}} {
@@ -84,7 +84,7 @@ proc mend {side corner step margin other_property other_margin {selection {}}} {
   set kept 0
   for {set round 1} {$round <= 3} {incr round} {
     set ends {}
-    foreach path_end [find_timing_paths -path_delay $path_delay -slack_max [expr {$margin * 1e-12}] {*}$selection \
+    foreach path_end [find_timing_paths -path_delay $path_delay -slack_max $margin {*}$selection \
                         -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
       lappend ends [list [get_full_name [$path_end pin]] [path_cells $path_end]]
     }
