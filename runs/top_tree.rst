@@ -1,5 +1,5 @@
-Top register clock tree (T9)
-============================
+Top register clock tree (T9b)
+=============================
 
 The top's own logic lies in five regions around the partitions: the strips
 between the engine and each lane row (172.8 x 12.96 um), the pin channel west
@@ -7,14 +7,14 @@ of the engine (5.2 um wide) and, with a few dozen registers, the channels
 between the two lanes of each row. The clock port is on the west edge. The
 tree stage builds the register tree and then taps each partition's clock pin
 against the registers' mean arrival. These runs were made outside the flow,
-each on a copy of T9's placed and stitched database with the partition views
-that T9 was placed against, on two threads, and are read with placement
+each on a copy of T9b's placed and stitched database with the partition views
+that T9b was placed against, on two threads, and are read with placement
 parasitics.
 
 Cause
 -----
 
-T9 with the stage as it was gives a spread of 200 ps at the slow corner:
+T9b with the stage as it was gives a spread of 200 ps at the slow corner:
 
 ::
 
@@ -60,7 +60,7 @@ The tree is now built by region and balanced at the inputs of its branches
 - Each gate is placed at the middle of its registers. A gate whose registers
   lie in more than one region keeps the largest group and is copied, with the
   same clock and enables, for each other region (27 copies of 26 gates on
-  T9), so that no gated tree crosses the engine.
+  T9b), so that no gated tree crosses the engine.
 - Each region has a trunk buffer (at the west end of a strip, beside the
   port for the pin channel, at the mouth of a lane channel from its strip's
   trunk), and below it one root for its free registers and one for its
@@ -71,7 +71,7 @@ The tree is now built by region and balanced at the inputs of its branches
   input, as many in each pass as its lead measures in BUFx12 delays (23 ps),
   and the last buffer is sized from BUFx2 to BUFx12. Buffers are only
   added, and each pass is measured again after legalization, so the passes
-  end (two or three on T9). ``reports/cts_balance.txt`` lists every branch.
+  end (two or three on T9b). ``reports/cts_balance.txt`` lists every branch.
 - The partition taps and the root delay follow as before, from the new mean.
 
 Trials
@@ -112,7 +112,7 @@ The stage's own lines for T9g:
    top register mean arrival 449.6 ps at the slow corner, 5 root delay buffers
 
 =====================================  ===============  ===============  ===============
-figure (placement parasitics)          T9 (before)      T9f              T9g
+figure (placement parasitics)          T9b (before)      T9f              T9g
 =====================================  ===============  ===============  ===============
 insertion, slow / fast (ps)            444.0 / 288.0    450.4 / 274.7    449.1 / 273.5
 arrivals, slow (ps)                    373.2 to 572.8   423.1 to 479.4   434.2 to 469.8
@@ -140,7 +140,7 @@ sized for arrival. The worst register clock pin of T9g is 31.9 ps.
 
 The port registers are the 82 registers on ``clk`` at the ends of paths from
 the ``upd_*`` ports. The slack figures come from a separate session on each
-``cts.odb``, because the stage's summary shows only misses. There, T9's
+``cts.odb``, because the stage's summary shows only misses. There, T9b's
 setup at the slow corner misses by 2.4 ps, and the stage's own report reads
 -4.5 ps from ``upd_valid`` into ``upd_ready``. Hold repair ends with every
 endpoint met in all three runs but short of the 10 ps margin (RSZ-0064):

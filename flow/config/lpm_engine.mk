@@ -21,6 +21,8 @@ export MACRO_HALO = 1.08
 export PAIR_GAP = 4.32
 export LOGIC_MIN_WIDTH = 10.8
 export LOGIC_MIN_HEIGHT = 8.64
+# The top-facing pins take this much of the south edge from its west end (um), about 0.46 um a pin.
+export PIN_SPAN = 86.4
 export MAX_ROUTING_LAYER = M6
 
 # POWER GRID

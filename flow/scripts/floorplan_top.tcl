@@ -35,7 +35,7 @@ if {$row_width > $core_width} {
 set pin_channel [expr {$core_width - $engine_width}]
 # The partitions' keep-outs take one halo from the pin channel and two from each strip.
 set halo $::env(MACRO_HALO)
-set strips [expr {($region_area - ($pin_channel - $halo) * $engine_height) / $core_width + 4 * $halo}]
+set strips [expr {($region_area - max(0.0, $pin_channel - $halo) * $engine_height) / $core_width + 4 * $halo}]
 set strips [expr {max(ceil($strips / 2.16) * 2.16, 2 * $::env(LOGIC_MIN_HEIGHT))}]
 set south_strip [snap_down [expr {$strips / 2}] 2.16]
 set band_height [expr {$engine_height + $strips}]
@@ -66,7 +66,7 @@ place_macro -macro_name u_lane1 -location "$east_x $north_y" -orientation R0 -ex
 place_macro -macro_name u_lane2 -location "$west_x $core_y0" -orientation MX -exact
 place_macro -macro_name u_lane3 -location "$east_x $core_y0" -orientation MX -exact
 
-# The engine closes the band's east end, so its west pins face the pin channel.
+# The engine closes the band's east end, and its pins on the south edge face the south strip.
 set band_y0 [expr {$core_y0 + $lane_height}]
 set band_y1 $north_y
 set engine_x [snap_down [expr {$core_x1 - $engine_width}] 0.432]
@@ -82,7 +82,7 @@ set lane_gap [expr {$east_x - $west_x - $lane_width}]
 if {$lane_gap > $::env(MAX_CHANNEL_WIDTH)} {
   error [format "channel of %.2f um between lanes exceeds %.2f um" $lane_gap $::env(MAX_CHANNEL_WIDTH)]
 }
-set region [expr {($engine_x - $core_x0 - $halo) * $engine_height + ($core_x1 - $core_x0) * ($band_y1 - $band_y0 - $engine_height - 4 * $halo)}]
+set region [expr {max(0.0, $engine_x - $core_x0 - $halo) * $engine_height + ($core_x1 - $core_x0) * ($band_y1 - $band_y0 - $engine_height - 4 * $halo)}]
 puts [format "Outline: die %.3f x %.3f um (%.2f:1), core %.3f x %.3f um" $die_width $die_height \
   [expr {$die_height / $die_width}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
 puts [format "Band %.2f um high, engine pin channel %.2f um, strips %.2f um south and %.2f um north, channel %.2f um between lanes" \
@@ -94,9 +94,11 @@ puts [format "Top cell area %.1f um2 with scan flops, region less keep-outs %.1f
 # Soft blockages keep logic out of the channels and still let repair place its buffers there.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 foreach {y0 y1} [list $north_y $core_y1 $core_y0 $band_y0] {
-  create_blockage -region "$core_x0 $y0 $west_x $y1" -soft
-  create_blockage -region "[expr {$west_x + $lane_width}] $y0 $east_x $y1" -soft
-  create_blockage -region "[expr {$east_x + $lane_width}] $y0 $core_x1 $y1" -soft
+  foreach {x0 x1} [list $core_x0 $west_x [expr {$west_x + $lane_width}] $east_x [expr {$east_x + $lane_width}] $core_x1] {
+    if {$x1 > $x0} {
+      create_blockage -region "$x0 $y0 $x1 $y1" -soft
+    }
+  }
 }
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x $halo -halo_width_y $halo
@@ -120,11 +122,11 @@ foreach index {0 1 2 3} {
 }
 
 # EDGE PINS
-# Update port, clocks, resets, scan and the ring's input on the west edge of the band, the ring's output on the
-# east edge beside the north strip
+# Update port, clocks, resets, scan and the ring's input on the west edge beside the south strip, which the engine's
+# pins face, and the ring's output on the east edge beside the north strip
 set west [concat [port_order {^upd_}] [port_order {^(clk|rst_n|ring_clk|ring_rst_n)$}] \
   [port_order {^ring_in_}] [port_order {^scan_}]]
-spread_pins [lreverse $west] left $band_y0 $band_y1
+spread_pins [lreverse $west] left $band_y0 $engine_y
 spread_pins [lreverse [port_order {^ring_out_}]] right [expr {$engine_y + $engine_height}] $band_y1
 
 check_pins
