@@ -19,17 +19,18 @@ export CORE_MARGIN = 2.16
 export MACRO_HALO = 1.08
 export CHANNEL_WIDTH = 10.8
 export MAX_CHANNEL_WIDTH = 12
-# The engine's 189 west pins reach the strips through this channel (19 sites). At 12 sites (5.184 um) the global
-# route kept 139 of overflow at the engine's pins after 40 congestion iterations.
-export ENGINE_PIN_CHANNEL = 8.208
+# The engine's pins face the south strip, so the band needs no pin channel beside the engine. With its pins on
+# the west edge, channels of 5.184 and 8.208 um kept 139 and 507 of overflow at those pins after 40 and 50
+# congestion iterations.
+export ENGINE_PIN_CHANNEL = 0
 export LOGIC_MIN_HEIGHT = 2.16
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.58
 # The stock 10% overflow left 150 to 240 cells over the engine, pulled between the two strips, and detailed
-# placement moved them up to 50 um or failed (DPL-0036).
-export PLACE_OVERFLOW = 0.02
+# placement moved them up to 50 um or failed (DPL-0036). At 2% global placement diverged (GPL-0305).
+export PLACE_OVERFLOW = 0.05
 export READ_STAGE_SLACK = 0
 
 # CLOCK TREE
