@@ -217,11 +217,13 @@ ratio and for the margins that the parity change needs on the routed lane.
        A 81.216 x 103.680 um lane gives about 1.89:1 with 26 um of strips,
        and top logic in the lane-row channels lowers the ratio further.
      - medium
-     - Portrait lane of 78.192 x 108.000 um at 53.6%, engine pin channel of
-       5.184 um, two full-width strips sized at 51% of the area that the
-       keep-outs leave. The top is 177.120 x 343.440 um, 1.94:1.
-     - Top floorplan trial T9a (outline, region utilization, global route
-       overflow and congestion at the engine's pin channel).
+     - Portrait lane of 78.192 x 108.000 um at 53.6%, the engine's
+       top-facing pins on its south edge (a west pin channel overflowed at
+       global route), and two full-width strips at 48.8% of the area that
+       the keep-outs leave. The top is 171.936 x 347.760 um, 2.02:1.
+     - Top floorplan trials T9a to W3 (outline, region utilization, global
+       route overflow and congestion at the engine's pins), and the lane's
+       L8 sign-off.
    * - O2
      - The 150 ps of read-stage slack for the parity check was shown only at
        placement, with ideal clocks, while the lane lost about 50 ps from
