@@ -10,21 +10,20 @@ ASAP7 at 1.125 GHz (889 ps).
 
 ![Top level after routing](runs/images/lpm_top.routed.png)
 
-**Status: not signed off.** RTL is frozen. The lane (run L7) and the engine
-(run E7) give SIGNOFF PASS in both modes at every corner, on the scripts at
-commit `38cd891`, with the routed ECO stage that swaps threshold voltages on
-the extracted layout. The top (run T8, commit `3373134`) is built against
-their views. Its full sign-off run ended SIGNOFF FAIL on stale pending rows
-and recorded figures, which were then brought up to date, and a run of the
-changed groups confirms that every miss is listed. Setup, routing, DRC and
-LVS pass. Hold misses by 23.3 ps at the fast corner, five pins are over the
-slew limit, ten port registers are outside the clock skew limit and one
-clock pin is over the clock slew limit. Static IR drop reads 4.06% at the
-engine's centre line against 2%, which is listed as a fault of the command.
-Flat timing across the levels (F4) misses setup by 92.6 ps on the
-invalidation broadcast. `make signoff` has run end to end on a warm build
-folder (see below). Figures are from the sign-off runs named in the table,
-and the runs are listed in [runs/README.rst](runs/README.rst).
+**Status: not signed off.** RTL is frozen. The outline freeze was reopened
+once to bring the top towards 2:1 (the specification's Outline revision):
+the lanes are now portrait (78.192 x 108.000 um) and the engine's top-facing
+pins move to its south edge. The lane was rebuilt in its new outline (run
+L8, commit `c18bcb6`) and gives SIGNOFF PASS in both modes at every corner.
+The engine's last sign-off is E7 (commit `38cd891`, SIGNOFF PASS); it is
+being rebuilt for its new pin side (E8), which had not finished when this
+was written. The top was last built and signed off as T8 (commit `3373134`,
+the old 1.74:1 outline, against L7 and E7), and its misses below are T8's.
+On the revised floorplan the top has been judged at placement, tree and
+global route on early views only (T9 trials), not built. The parity ECO is
+specified, reviewed and tested on RTL; its layout stage has not run on L8.
+The picture is the top T8 in the old outline. Figures are from the runs
+named in the table, listed in [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
@@ -33,110 +32,94 @@ and the runs are listed in [runs/README.rst](runs/README.rst).
 | hit lookups per cycle, four lanes at 7 in 8 | at least 3.5 | 3.5 | top bench, workload, RTL |
 | engine misses per cycle, one-pass misses, one source | at least 1.0 | 1.0 | engine bench, saturation, RTL |
 | single-pass misses per cycle at the top | 1.0 | 1.0 | top bench, misses, RTL |
-| hit latency | 6 cycles | 6 cycles | top and lane benches |
-| RTL lines / branches covered | at least 90% / 90% | lane 99.5% / 99.3%, engine 100% / 100%, top 99.4% / 99.0% | sign-off coverage |
-| mutants caught, all / control | 85% / 70% | lane 30 of 30 / 20 of 20, engine 30 of 30 / 19 of 20, top 26 of 30 / 19 of 20 | sign-off mutants |
-| lane cells (estimate 20,000) | 40,000 | 19,168 synthesized, 19,940 routed | S1, L7 |
+| hit latency | 6 cycles | 6 cycles, also with the parity ECO | top, lane and lane ECO benches |
+| RTL lines / branches covered | at least 90% / 90% | lane 99.5% / 99.3%, engine 100% / 100%, top 99.4% / 99.0%, lane ECO 99.55% / 99.35% | sign-off coverage |
+| mutants caught, all / control | 85% / 70% | lane 30 of 30 / 20 of 20, engine 30 of 30 / 19 of 20, top 28 of 30 / 19 of 20, lane ECO 30 of 30 / 20 of 20 | sign-off mutants |
+| lane cells (estimate 20,000) | 40,000 | 19,168 synthesized, 20,121 routed | S1, L8 |
 | engine cells (estimate 21,000) | 42,000 | 7,737 synthesized, 9,890 routed | S1, E7 |
 | top's own cells (estimate 12,000) | 24,000 | 12,578 synthesized, 15,270 routed | S1, T8 |
-| lane setup / hold, func, slow to fast | 0 ps | +18.6 ps (slow) / +6.5 ps (fast) | L7 sign-off |
+| lane setup / hold, func, slow to fast | 0 ps | +5.9 ps (slow) / +3.1 ps (fast) | L8 sign-off |
 | engine setup / hold, func, slow to fast | 0 ps | +6.5 ps (slow) / +4.6 ps (fast) | E7 sign-off |
 | top setup / hold, func, slow to fast | 0 ps | +1.7 ps (slow) / -23.3 ps (fast) (open) | T8 sign-off |
-| flat setup / hold, func | 0 ps | -92.6 ps (slow) / -23.3 ps (fast) (open) | F4 (T8 with L7, E7) |
+| flat setup / hold, func and shift | 0 ps | -92.6 ps (func, slow) / -23.3 ps (fast, both modes), no endpoint unconstrained (open) | F5 (T8 with L7, E7) |
+| lane read stage / SRAM write side, routed, slow | at least 150 ps / 30 ps | 220.6 ps / 60.1 ps (write control 70.4 ps) | `check-lane-margins`, L8 |
+| lane port skew, clock pin slew | 44.45 ps, 60 ps | 19.8 ps, 30.5 ps | L8 sign-off |
 | top global-route overflow, router markers | 0 | 0, 0 | T8 |
 | top port register skew | 44.45 ps | 72 ps at `upd_ready`, 10 of 84 over (open) | T8 sign-off |
-| top clock insertion / spread, slow | none stated / 60 ps | 441.4 ps / 134.9 ps (open), clock pin slew 79.4 ps at typical against 60 ps (open) | T8 flow, sign-off |
-| static IR drop at the top | 2% | VDD 4.06%, VSS 3.97% at the engine's centre line (open, `tool:`); top cells at most 1.30% / 1.15% | T8 sign-off |
-| shift mode setup, slow | 0 ps | lane +4.74 ns, engine +4.66 ns | L7, E7 sign-off |
-| router violations, DRC, LVS | none | 0, pass, pass at every level | L7, E7, T8 sign-off |
-| slew at the slow corner | 320 ps | lane 287.2 ps, engine 311.5 ps, top 463.0 ps on 5 pins (open) | L7, E7, T8 sign-off |
-| static IR drop in a partition | 1% | lane 0.30%, engine 0.57% | L7, E7 sign-off |
-| static IR drop, partition plus top | 3% | VDD 4.64%, VSS 4.51% (open) | `check-levels`, T8 with L7, E7 |
-| partition clock insertion, slow | 240 / 340 ps +/- 25 ps | lane 240.0 ps, engine 334.9 ps | L6, E6 flow (unchanged in L7, E7) |
-| register arrival spread in a partition | 60 ps | lane 56.6 ps, engine 86.7 ps (open) | L6, E6 flow (unchanged in L7, E7) |
-| lane L3 slack at placement | at least 150 ps | +256.8 ps | L2 |
-| lane utilization | 54% | 53.1% at the floorplan | L4 |
+| top register spread, slow | 60 ps | 134.9 ps (open); 35.7 ps with the new tree stage on the revised floorplan, placement parasitics only | T8 sign-off; T9g trial |
+| static IR drop at the top | 2% | command: VDD 4.06%, VSS 3.97% at the engine's centre line (open, `tool:`); own `check-ir-grid`: 0.85% / 0.73% | T8 |
+| static IR drop, partition plus top | 3% | `check-levels` with the command's figure 4.64% / 4.51% (open); `check-ir-grid` at most 1.42% / 1.27% | T8 with L7, E7 |
+| static IR drop in a partition | 1% | lane 0.28%, engine 0.57% | L8, E7 sign-off |
+| shift mode setup, slow | 0 ps | lane +4.76 ns, engine +4.66 ns | L8, E7 sign-off |
+| router violations, DRC, LVS | none | 0, pass, pass at every level | L8, E7, T8 sign-off |
+| slew at the slow corner | 320 ps | lane 299.0 ps, engine 311.5 ps, top 463.0 ps on 5 pins (open) | L8, E7, T8 sign-off |
+| partition clock insertion, slow | 240 / 340 ps +/- 25 ps | lane 253.8 ps, engine 334.9 ps | L8 flow, E6 flow |
+| register arrival spread in a partition | 60 ps | lane 40.0 ps, engine 86.7 ps (open) | L8 flow, E6 flow |
+| lane utilization | 54% | 53.6% at the floorplan | L8 |
 | engine utilization | 52% | 27.7% (open) | E3 |
-| top region utilization, channels | about 50%, at most 12 um | 51.2% at placement, 10.8 um | T8 |
-| top outline | about 2:1 | 189.6 x 330.5 um, 1.74:1 (open) | T2 |
+| top region utilization, channels | about 50%, at most 12 um | 48.8% of the revised region, 10.8 um (floorplan); 51.2% at placement in T8 | T9 trial W3, T8 |
+| top outline | about 2:1 | revised 171.936 x 347.760 um, 2.02:1 (not built); T8 189.6 x 330.5 um, 1.74:1 (open) | W3, T2 |
 | SLVT share | at most 35% | lane 7.8%, engine 26.4%, top 20.0%, all 11.3% | `check-slvt`, L7, E7, T8 |
+| parity errors detected (odd count in one group) | every one | 71 of 71; even counts in one group pass, as specified (4 of 4) | lane ECO bench, RTL |
 
 The SRAM delays come from a typical-only view, derated 10%, so every slack
 that crosses an SRAM is an estimate, and so are power and IR drop, which
-count the SRAMs at the stated 4 and 7 mW.
+count the SRAMs at the stated 4 and 7 mW. The IR figures have two sources:
+the sign-off command's reading, which puts each partition's whole power on
+its straps at the partition's vertical centre line and stands in
+`signoff/pending` as a fault of the command, and the project's
+`check-ir-grid`, which runs OpenROAD's grid analysis on the same grid and
+bumps with each partition's power spread over its straps.
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface, integration notes and design review table
-  (`doc/`), with the review's cases R1 to R6 and S1 to S5.
+  (`doc/`), with the review's cases R1 to R6 and S1 to S5, the outline
+  revision's O1 and O2, and the parity change's L1, L2 and P1 to P7.
 - Two Murphi models of the update, fill and invalidation ordering (`make
   model`). Both pass, and each variant with one ordering measure removed gives
   its counterexample.
-- RTL of all three levels at full size, frozen, with the outlines fixed in the
-  specification (lane 87.264 x 97.200 um, engine 167.616 x 97.200 um, top
-  189.648 x 330.480 um). Self-checking testbenches at every level; lock,
-  design, bench, mutants and coverage run in CI for every level. Eleven of
-  the fifteen surviving mutants are now killed by new bench runs, and the
-  other four are argued equivalent (runs/mutant_survivors.rst).
-- Lane (L7) and engine (E7): SIGNOFF PASS in both modes at every corner. The
-  four-state and scan shift checks pass on their routed netlists
-  (runs/routed_eco.rst).
-- Top (T8): detailed route without a marker in 1 h 30 min on eight threads;
-  in its sign-off run setup, routing, DRC (sampled windows), LVS (traced
-  metal), crossings and power pass. The routed ECO stage brought the four
-  lane pins from 8 to 37 ps early to within 6 ps of their targets and
-  setup from -50.3 to +1.7 ps (runs/top_taps.rst).
-- `make signoff` ran end to end at commit `3373134` on a build folder whose
-  lane and engine stages were already up to date, so it rebuilt the top from
-  its floorplan, ran the three sign-off runs and the own checks. Its first
-  pass ran the top's sign-off beside the partitions', which read no
-  partition reports; the target now runs the top's after them, and the
-  top's run was repeated that way. A run from a clean checkout, which
-  rebuilds the lane and engine too (about seven hours), has not been made.
-- Own checks on T8 with L7 and E7: four-state reset, SLVT share, scan shift,
-  channels and pipe port buffers pass. The four-state check passes on the
-  RTL and synthesized netlists of every level, on the routed netlists of
-  L7 and E7, and on T8's routed netlist with L7's and the engine's (14
-  control outputs known after reset, 59 s); `make check-xstate` now runs
-  the last too.
+- RTL of all three levels at full size, frozen. Self-checking testbenches at
+  every level; lock, design, bench, mutants and coverage run in CI for every
+  level. Eleven of the fifteen surviving mutants are killed by directed
+  bench runs, and the other four are argued equivalent
+  (runs/mutant_survivors.rst).
+- Lane L8 in the revised outline: SIGNOFF PASS in both modes at every corner.
+  Its read stage and SRAM write side keep 220.6 and 60.1 ps on the routed,
+  extracted layout for the parity change (runs/outline_revision.rst).
+- Engine E7: SIGNOFF PASS in both modes at every corner (old pin side).
+- Parity ECO, frozen design untouched: rules and cases in the specification,
+  reviewed with seven findings fixed or recorded; RTL patch `eco/lpm_lane.patch`
+  and testbench patches applied by `make eco` to copies under `build/eco`;
+  lane ECO bench (runs parity_cases and parity_stuck) passes with mutants
+  30 of 30 and 20 of 20, and the top's bench passes on the patched lane.
+- Own checks: four-state reset (RTL, synthesized and routed netlists, the
+  top's routed T8 with L7 and the engine), SLVT share, scan shift, channels,
+  pipe port buffers, the IR stand-in and the lane margins; each is seen to
+  fail on a bad input (`make checks-bad`).
+- `make signoff` ran end to end at commit `3373134` on a warm build folder.
 
 Open (listed in `signoff/pending`):
-- Top hold: -23.3 ps at the fast corner on 52 endpoints, the route and
-  event counters into the ring's read register. The counters behind clock
-  gates are clocked 115 ps before that register at the fast corner, and
-  neither the tree stage's hold repair (RSZ-0064) nor the global route's
-  delay-cell patch mended them all.
-- Top clocks: ten port registers (worst `upd_ready`, +72 ps) are outside the
-  44.45 ps port skew limit, and one clock pin reads 79.4 ps at the typical
-  corner against 60 ps. The top's register tree spreads 135 ps; the leaf
-  balancing used in the engine diverged on it (runs/top_taps.rst).
-- Top slew: five pins over the limit (worst 463.0 ps), each the single load
-  of an OA211x2 that is already SLVT.
-- Static IR at the top: 4.06% on VDD and 3.97% on VSS at the engine against
-  the top's 2%, and 4.64% / 4.51% with the engine's own drop against 3%.
-  The command puts each partition's whole power on the nodes of its M6
-  straps along the partition's centre line, while the top's own cells drop
-  at most 1.30% and 1.15%. Listed as a fault of the command (`tool:`); no
-  own check stands in.
-- The port buffer item of the top's electrical check is listed as a fault
-  of the command (`tool:`): the 316 pipe ports join lane pins directly, as
-  planned, and the check reads the lane's abstract pin as logic. The
-  project's `check-port-buffers` stands in and passes.
-- Flat timing (`check-flat-timing`, F4): func setup -92.6 ps at the slow
-  corner from `u_update.lane_inv_prefix[16]` into lane 1. The invalidation
-  broadcast reaches the lane pins with 783 ps of slew, which the top's own
-  timing does not flag because the lane's timing view gives those pins no
-  slew limit, so the top's repair never buffered the net. Hold -23.3 ps at
-  the fast corner, shift hold -18.9 ps, and 14,061 endpoints unconstrained
-  in shift mode.
-- Engine register spread 86.7 ps against 60 ps (`check-levels`), engine
-  utilization 27.7% against 52% (the SRAM row sets the outline), and the
-  top's 1.74:1 outline against about 2:1 (design review F2).
-- Two top mutants (26 and 28) survive, weaknesses of the top bench.
+- The top has not been rebuilt on the revised floorplan, so every top row in
+  `signoff/pending` is T8's: hold -23.3 ps at the fast corner (gated counters
+  into the ring's read register), ten port registers outside the skew limit,
+  one clock pin at 79.4 ps, five slew pins. The tree stage is rebuilt by
+  region with gated branches balanced (runs/top_tree.rst), which on the
+  trial gives a 35.7 ps spread and port registers within 12 ps of the mean;
+  a routed ECO round that inserts delay cells and buffers is in trial.
+- Flat timing (F5): func setup -92.6 ps into lane 1 on the invalidation
+  broadcast, which now meets a 320 ps slew limit at every partition input in
+  the top's constraints and views, so the top's rebuild buffers it.
+- Top IR as read by the command (`tool:`), with the stand-in passing.
+- The engine E8 rebuild for its south pins is in progress, and its register
+  spread (86.7 ps against 60 ps in E7) was not worked on. Engine
+  utilization 27.7% against 52%, set by the SRAM row.
+- The parity ECO's layout stage on the routed lane, its sign-off
+  configurations' [frozen] tables and layout checks, the top's re-sign with
+  the ECO lane, the release run and `make signoff` from a clean checkout.
 - The outlines are stated in the specification but have not joined the
   locked limits files, which the project does not change.
-- The parity ECO on the lane has not started.
 
 ## Using it
 
@@ -152,8 +135,9 @@ also needs rumur.
 | `make route-lpm_lane` | the level to GDS (`build/NAME/final.gds`) with its run record |
 | `make handoff` | hand-off views of every level in `build/handoff/NAME`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC by mode and pin order |
 | `make signoff` | rebuilds every level to GDS and hand-off, runs `signoff run` on each and the project's own checks (hours, outside CI) |
-| `make checks` | the project's own checks on the final layouts: four-state reset, SLVT share, flat timing, scan shift, channels, IR and clock trees across levels, pipe port buffers |
+| `make checks` | the project's own checks on the final layouts: four-state reset, SLVT share, flat timing, scan shift, channels, IR and clock trees across levels, pipe port buffers, the top's IR stand-in, the lane's read and write margins |
 | `make model` | the protocol models (outside CI) |
+| `make eco` | the parity ECO's RTL and testbench copies in `build/eco`, from the patches in `eco/` |
 
 `build/` is the build folder. Every result is rebuilt from the committed
 files.
