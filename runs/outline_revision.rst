@@ -70,6 +70,11 @@ G3          as G1, lane pins spread over the  1.99:1           overflow 15,808 b
             whole lane width                                   lane rows' share unchanged
 W2          strips 2 x 12.96 um, channel      1.91:1           detailed placement failed on 2 cells
             8.208 um                                           left over the engine (DPL-0036)
+W2c         as W2, global placement to 5%     1.91:1           placement +18.2 ps; overflow 507 after
+            overflow                                           50 iterations, at the engine's pins
+W3          no channel, the engine's pins on  2.02:1           placement +23.5 ps; overflow 0 after
+            its south edge (west 86.4 um),                     11 iterations
+            strips 2 x 15.12 um
 ==========  ================================  ===============  ======================================
 
 G1 to G3 were routed on the placed database, without the tree. The overflow
@@ -97,18 +102,35 @@ Two causes were read from the maps and the congestion report:
   with the pins when they were spread over the whole lane width (G3), and
   40 congestion iterations cleared it (G1), so it is left to the iterations.
 
-The pin channel is therefore 8.208 um (19 sites), and the strips are rounded
-up rather than to the nearest 2.16 um, so the region stays under 50%: the
-die is 180.144 x 343.440 um, 1.91:1, and the region 47.3%. Moving the
-engine's top-facing pins to its south edge would give about 2.0:1 without a
-channel but re-sign the engine, so it was not taken while the 8.208 um
-channel was enough for the global route.
+A wider channel of 8.208 um (W2c) cleared the channel itself, but the route
+still kept 507 of overflow at the engine's west pins after 50 iterations,
+where their nets fan out into the strips' west ends. The engine's top-facing
+pins therefore move to its south edge, facing the south strip, as the design
+review allowed at the cost of re-signing the engine. Without a channel the
+engine sets the core width, the strips are rounded up rather than to the
+nearest 2.16 um, so the region stays under 50%, and the die is
+171.936 x 347.760 um, 2.02:1, at 48.8% of the region. W3's global route
+ended without overflow after 11 iterations:
 
-In every trial, global placement left 150 to 240 of the top's cells over the
+::
+
+   M6              197042         26264           13.33%             0 /  0 /  0
+   M7              508614         62371           12.26%             0 /  0 /  0
+   Total          1937290        305208           15.75%             0 /  0 /  0
+
+The engine's first rebuild with its pins on the west 86.4 um of its south
+edge (E8) stopped in its tree stage, where detailed placement after hold
+repair failed on 13 cells crowded under the SRAM row (DPL-0036), so the pins
+now take the whole south edge.
+
+In every trial, global placement left 90 to 240 of the top's cells over the
 engine, pulled between the two strips, and detailed placement moved them up
-to 50 um (W2 failed on two). Stopping global placement at 2% overflow instead
-of 10% diverged (GPL-0305 at about 5%). This is open for the top's rebuild.
+to 50 um (W2 failed on two). Global placement now stops at 5% overflow
+instead of 10% (W2c, W3); at 2% it diverged (GPL-0305).
 
 Not run here: the top's tree, detailed route and sign-off on the revised
 floorplan, which wait for the final views of L8. The tree stage itself was
 reworked on T9b's placed database (``top_tree.rst``).
+
+The placed picture of W3 is ``images/lpm_top.W3.placed.png``, and the
+lane's routed picture ``images/lpm_lane.routed.png``.
