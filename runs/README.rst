@@ -41,6 +41,13 @@ T8c    195f6e4     lpm_top     glob. rt.  -42.5     -774    -66.3   0         n/
 T8     3373134     lpm_top     sign-off   +1.7      0       -23.3   0         0      2,536        top_taps
 F4     3373134     flat        sign-off   -92.6     -123    -23.3   n/a       n/a    n/a          top_taps
 F5     (c)         flat        sign-off   -92.6     -123    -23.3   n/a       n/a    n/a          flat_modes
+L8a    4ecf1d8     lpm_lane    sign-off   +5.9      0       +3.1    0         0      3,062        outline_revision
+L8     c18bcb6     lpm_lane    sign-off   +5.9      0       +3.1    0         0      3,062        outline_revision
+T9b    (d)         lpm_top     glob. rt.  0 (-63.3) n/a     n/a     (e)       n/a    2,536        outline_revision
+T9g    (d)         lpm_top     clock tr.  0 (+5.2)  0       0 (+2.4) n/a      n/a    n/a          top_tree
+G1     (d)         lpm_top     glob. rt.  n/a       n/a     n/a     139       n/a    2,140        outline_revision
+W2c    (d)         lpm_top     glob. rt.  0 (+18.2) n/a     n/a     507       n/a    n/a          outline_revision
+W3     (d)         lpm_top     glob. rt.  0 (+23.5) n/a     n/a     0         n/a    n/a          outline_revision
 =====  ==========  ==========  =========  ========  ======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -48,6 +55,16 @@ at 16, and is kept because it decided the parameter and the L3 margin.
 
 (b) ran on the working tree after commit ``5429d58`` with a hold margin of
 30 ps at the tree stage, which was not committed.
+
+(d) ran on copies of the top's stages between commits ``4ecf1d8`` and
+``149be4a``, from T8's synthesized netlist against early views of L8 and of
+the engine with its new pins (abstracts of their floorplans with every layer
+below M7 blocked, and L7's and E7's timing views), so that the floorplan was
+judged before those partitions were routed. T9b's and W2c's to W3's WNS are
+at placement; G1 to W3 were routed without a clock tree.
+
+(e) not converged after three rounds of 50 congestion iterations; the run
+was stopped.
 
 (c) ran on the working tree after commit ``49ddeb8``, with the constraints
 and check of ``flat_modes.rst``.
@@ -89,6 +106,12 @@ as T7b, and T8 is the top built against them to sign-off, read by its
 the same check on the same databases in both modes at both corners, with
 the top's shift constraints corrected; its WNS and TNS are those of the
 functional mode at the slow corner and its hold the worst of both modes.
+L8a is the lane rebuilt in its portrait outline, read by its first
+``signoff run``, which failed only on the record, and L8 the same routed
+database after the routed ECO stage kept its SRAM read and write margins
+(four swaps), read by its ``signoff run`` (SIGNOFF PASS). T9b to W3 are the
+top's floorplan trials of the outline revision, and T9g the reworked tree
+stage on T9b's placement, read with placement parasitics.
 
 RTL is frozen from commit ``a5e3f9d`` (see ``rtl_freeze.rst``).
 
