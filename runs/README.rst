@@ -7,48 +7,48 @@ clocks and placement parasitics, so hold, overflow and DRC are not measured
 yet. Area is standard-cell area. The SRAM delays come from a typical-only view
 derated by 10%, so every slack is an estimate until sign-off timing.
 
-=====  ==========  ==========  =========  ========  ======  ======  ========  =====  ===========  ===================
-run    commit      level       stage      WNS (ps)  TNS     hold    overflow  DRC    area (um2)   record
-=====  ==========  ==========  =========  ========  ======  ======  ========  =====  ===========  ===================
-S1     2c66d41     all         synthesis  n/a       n/a     n/a     n/a       n/a    see record   first_synthesis
-L1     (a)         lpm_lane    placement  0 (+114)  0       n/a     n/a       n/a    2,334        lane_placement
-L2     37d8946     lpm_lane    placement  0 (+72)   0       n/a     n/a       n/a    2,785        lane_placement
-E1     37d8946     lpm_engine  placement  0 (+113)  0       n/a     n/a       n/a    1,292        engine_placement
-T1     (a)         lpm_top     placement  0 (+67)   0       n/a     n/a       n/a    2,161        top_placement
-T2     37d8946     lpm_top     placement  0 (+30)   0       n/a     n/a       n/a    2,135        top_placement
-L3     83065bc     lpm_lane    glob. rt.  0 (+18)   0       +3      0         n/a    3,033        partition_route
-E2     83065bc     lpm_engine  glob. rt.  0         0       -15     0         n/a    1,483        partition_route
-L4     11a4028     lpm_lane    sign-off   -34.1     -593    +5.5    0         0      3,035        partition_signoff
-E3     11a4028     lpm_engine  sign-off   +0.2      0       -4.9    0         0      1,483        partition_signoff
-T3     a5e3f9d     lpm_top     clock tr.  -164.3    -17,568 0       n/a       n/a    2,691        top_clock_tree
-T4     9ce79a4     lpm_top     glob. rt.  -909.2    -66,158 -189    23,681    n/a    2,691        top_clock_tree
-T5     9ce79a4     lpm_top     route      -943.3    -52,826 -155    (23,681)  8,527  2,691        top_clock_tree
-F1     33c7e0d     flat        sign-off   -1,202.8  -74,409 -158.6  n/a       n/a    n/a          top_clock_tree
-T6a    1ae70ca     lpm_top     clock tr.  -16.3     -33     -3.7    n/a       n/a    2,513        top_rework
-T6b    1ae70ca     lpm_top     glob. rt.  -890.3    -54,164 -89.5   0         n/a    2,500        top_rework
-T6     1ae70ca     lpm_top     route      -959.2    -63,021 -128.9  0         0      2,500        top_rework
-F2     cfe324c     flat        sign-off   -959.2    -64,320 -135.2  n/a       n/a    n/a          top_rework
-T7a    2e8cbf8     lpm_top     clock tr.  -2.4      -2      0       n/a       n/a    2,490        top_layers
-T7b    2e8cbf8     lpm_top     glob. rt.  -30.8     -216    -9.3    0         n/a    2,490        top_layers
-T7     2e8cbf8     lpm_top     sign-off   -18.5     -176    -29.1   0         0      2,490        top_layers
-F3     2e8cbf8     flat        sign-off   -51.3     -1,717  -35.1   n/a       n/a    n/a          top_layers
-L6     2e8cbf8     lpm_lane    sign-off   +18.6     0       +6.5    0         0      3,039        partition_head
-E6     9c51151     lpm_engine  sign-off   -0.2      -0.2    +1.1    0         0      1,511        partition_head
-L7     38cd891     lpm_lane    sign-off   +18.6     0       +6.5    0         0      3,039        routed_eco
-E7     38cd891     lpm_engine  sign-off   +6.5      0       +4.6    0         0      1,511        routed_eco
-T8a    (b)         lpm_top     glob. rt.  -58.3     -1,658  -79.9   0         n/a    2,863        top_taps
-T8c    195f6e4     lpm_top     glob. rt.  -42.5     -774    -66.3   0         n/a    2,546        top_taps
-T8     3373134     lpm_top     sign-off   +1.7      0       -23.3   0         0      2,536        top_taps
-F4     3373134     flat        sign-off   -92.6     -123    -23.3   n/a       n/a    n/a          top_taps
-F5     (c)         flat        sign-off   -92.6     -123    -23.3   n/a       n/a    n/a          flat_modes
-L8a    4ecf1d8     lpm_lane    sign-off   +5.9      0       +3.1    0         0      3,062        outline_revision
-L8     c18bcb6     lpm_lane    sign-off   +5.9      0       +3.1    0         0      3,062        outline_revision
-T9b    (d)         lpm_top     glob. rt.  0 (-63.3) n/a     n/a     (e)       n/a    2,536        outline_revision
-T9g    (d)         lpm_top     clock tr.  0 (+5.2)  0       0 (+2.4) n/a      n/a    n/a          top_tree
-G1     (d)         lpm_top     glob. rt.  n/a       n/a     n/a     139       n/a    2,140        outline_revision
-W2c    (d)         lpm_top     glob. rt.  0 (+18.2) n/a     n/a     507       n/a    n/a          outline_revision
-W3     (d)         lpm_top     glob. rt.  0 (+23.5) n/a     n/a     0         n/a    n/a          outline_revision
-=====  ==========  ==========  =========  ========  ======  ======  ========  =====  ===========  ===================
+=====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
+run    commit      level       stage      WNS (ps)  TNS      hold    overflow  DRC    area (um2)   record
+=====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
+S1     2c66d41     all         synthesis  n/a       n/a      n/a     n/a       n/a    see record   first_synthesis
+L1     (a)         lpm_lane    placement  0 (+114)  0        n/a     n/a       n/a    2,334        lane_placement
+L2     37d8946     lpm_lane    placement  0 (+72)   0        n/a     n/a       n/a    2,785        lane_placement
+E1     37d8946     lpm_engine  placement  0 (+113)  0        n/a     n/a       n/a    1,292        engine_placement
+T1     (a)         lpm_top     placement  0 (+67)   0        n/a     n/a       n/a    2,161        top_placement
+T2     37d8946     lpm_top     placement  0 (+30)   0        n/a     n/a       n/a    2,135        top_placement
+L3     83065bc     lpm_lane    glob. rt.  0 (+18)   0        +3      0         n/a    3,033        partition_route
+E2     83065bc     lpm_engine  glob. rt.  0         0        -15     0         n/a    1,483        partition_route
+L4     11a4028     lpm_lane    sign-off   -34.1     -593     +5.5    0         0      3,035        partition_signoff
+E3     11a4028     lpm_engine  sign-off   +0.2      0        -4.9    0         0      1,483        partition_signoff
+T3     a5e3f9d     lpm_top     clock tr.  -164.3    -17,568  0       n/a       n/a    2,691        top_clock_tree
+T4     9ce79a4     lpm_top     glob. rt.  -909.2    -66,158  -189    23,681    n/a    2,691        top_clock_tree
+T5     9ce79a4     lpm_top     route      -943.3    -52,826  -155    (23,681)  8,527  2,691        top_clock_tree
+F1     33c7e0d     flat        sign-off   -1,202.8  -74,409  -158.6  n/a       n/a    n/a          top_clock_tree
+T6a    1ae70ca     lpm_top     clock tr.  -16.3     -33      -3.7    n/a       n/a    2,513        top_rework
+T6b    1ae70ca     lpm_top     glob. rt.  -890.3    -54,164  -89.5   0         n/a    2,500        top_rework
+T6     1ae70ca     lpm_top     route      -959.2    -63,021  -128.9  0         0      2,500        top_rework
+F2     cfe324c     flat        sign-off   -959.2    -64,320  -135.2  n/a       n/a    n/a          top_rework
+T7a    2e8cbf8     lpm_top     clock tr.  -2.4      -2       0       n/a       n/a    2,490        top_layers
+T7b    2e8cbf8     lpm_top     glob. rt.  -30.8     -216     -9.3    0         n/a    2,490        top_layers
+T7     2e8cbf8     lpm_top     sign-off   -18.5     -176     -29.1   0         0      2,490        top_layers
+F3     2e8cbf8     flat        sign-off   -51.3     -1,717   -35.1   n/a       n/a    n/a          top_layers
+L6     2e8cbf8     lpm_lane    sign-off   +18.6     0        +6.5    0         0      3,039        partition_head
+E6     9c51151     lpm_engine  sign-off   -0.2      -0.2     +1.1    0         0      1,511        partition_head
+L7     38cd891     lpm_lane    sign-off   +18.6     0        +6.5    0         0      3,039        routed_eco
+E7     38cd891     lpm_engine  sign-off   +6.5      0        +4.6    0         0      1,511        routed_eco
+T8a    (b)         lpm_top     glob. rt.  -58.3     -1,658   -79.9   0         n/a    2,863        top_taps
+T8c    195f6e4     lpm_top     glob. rt.  -42.5     -774     -66.3   0         n/a    2,546        top_taps
+T8     3373134     lpm_top     sign-off   +1.7      0        -23.3   0         0      2,536        top_taps
+F4     3373134     flat        sign-off   -92.6     -123     -23.3   n/a       n/a    n/a          top_taps
+F5     (c)         flat        sign-off   -92.6     -123     -23.3   n/a       n/a    n/a          flat_modes
+L8a    4ecf1d8     lpm_lane    sign-off   +5.9      0        +3.1    0         0      3,062        outline_revision
+L8     c18bcb6     lpm_lane    sign-off   +5.9      0        +3.1    0         0      3,062        outline_revision
+T9b    (d)         lpm_top     glob. rt.  -63.3     n/a      n/a     (e)       n/a    2,536        outline_revision
+T9g    (d)         lpm_top     clock tr.  0 (+5.2)  0        +2.4    n/a       n/a    n/a          top_tree
+G1     (d)         lpm_top     glob. rt.  n/a       n/a      n/a     139       n/a    2,140        outline_revision
+W2c    (d)         lpm_top     glob. rt.  +18.2     n/a      n/a     507       n/a    n/a          outline_revision
+W3     (d)         lpm_top     glob. rt.  +23.5     n/a      n/a     0         n/a    n/a          outline_revision
+=====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
 at 16, and is kept because it decided the parameter and the L3 margin.
