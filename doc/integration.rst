@@ -173,12 +173,15 @@ Hand-off views
 --------------
 
 Every view is made by ``make handoff`` from the signed-off databases, into
-``build/handoff/NAME``, and none is committed. The current databases are
-lane L7 and engine E7 (commit ``38cd891``) and top T8 (commit ``3373134``).
-The flat timing on them was F4 at T8's commit, and F5 is the same check with
-the shift constraints corrected, which the hand-off now takes. The lane and
-the top are being rebuilt, and their views will be made again from the new
-runs.
+``build/handoff/NAME``, and none is committed. The lane's signed-off
+database is L8 (commit ``c18bcb6``), in the revised portrait outline. The
+engine's is E7 (commit ``38cd891``), with its pins on the west edge; the
+engine is being rebuilt with its top-facing pins on its south edge, and its
+views will be made again from that run. The top was last built as T8
+(commit ``3373134``) against L7 and E7 in the old outline, and F4 and F5
+are the flat timing on T8. The top is to be rebuilt on the revised
+floorplan against L8 and the rebuilt engine, so no current top view
+matches the partitions' current views.
 
 For ``lpm_lane`` and ``lpm_engine``:
 
