@@ -48,6 +48,7 @@ T9g    (d)         lpm_top     clock tr.  0 (+5.2)  0        +2.4    n/a       n
 G1     (d)         lpm_top     glob. rt.  n/a       n/a      n/a     139       n/a    2,140        outline_revision
 W2c    (d)         lpm_top     glob. rt.  +18.2     n/a      n/a     507       n/a    n/a          outline_revision
 W3     (d)         lpm_top     glob. rt.  +23.5     n/a      n/a     0         n/a    n/a          outline_revision
+W4     (d)         lpm_top     glob. rt.  +9.9      n/a      n/a     0         n/a    n/a          outline_revision
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``

@@ -75,6 +75,8 @@ W2c         as W2, global placement to 5%     1.91:1           placement +18.2 p
 W3          no channel, the engine's pins on  2.02:1           placement +23.5 ps; overflow 0 after
             its south edge (west 86.4 um),                     11 iterations
             strips 2 x 15.12 um
+W4          as W3, the engine's pins over     2.02:1           placement +9.9 ps; overflow 0 after
+            its whole south edge                               11 iterations
 ==========  ================================  ===============  ======================================
 
 G1 to G3 were routed on the placed database, without the tree. The overflow
@@ -121,7 +123,8 @@ ended without overflow after 11 iterations:
 The engine's first rebuild with its pins on the west 86.4 um of its south
 edge (E8) stopped in its tree stage, where detailed placement after hold
 repair failed on 13 cells crowded under the SRAM row (DPL-0036), so the pins
-now take the whole south edge.
+now take the whole south edge, which W4 routed globally without overflow
+after 11 iterations as well.
 
 In every trial, global placement left 90 to 240 of the top's cells over the
 engine, pulled between the two strips, and detailed placement moved them up
