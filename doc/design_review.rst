@@ -217,10 +217,12 @@ ratio and for the margins that the parity change needs on the routed lane.
        A 81.216 x 103.680 um lane gives about 1.89:1 with 26 um of strips,
        and top logic in the lane-row channels lowers the ratio further.
      - medium
-     - Portrait lane of 78.192 x 108.000 um at 53.6%, the engine's
-       top-facing pins on its south edge (a west pin channel overflowed at
-       global route), and two full-width strips at 48.8% of the area that
-       the keep-outs leave. The top is 171.936 x 347.760 um, 2.02:1.
+     - Portrait lane of 78.192 x 108.000 um at 53.6%, an engine pin channel
+       of 8.208 um, and two full-width strips at 47.3% of the area that the
+       keep-outs leave: 180.144 x 343.440 um, 1.91:1. Its global route still
+       overflows at the engine's west pins; with the engine's pins on its
+       south edge the top routes clean at 2.02:1, but the engine does not
+       yet close with them. Open.
      - Top floorplan trials T9a to W3 (outline, region utilization, global
        route overflow and congestion at the engine's pins), and the lane's
        L8 sign-off.

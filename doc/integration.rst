@@ -175,12 +175,11 @@ Hand-off views
 Every view is made by ``make handoff`` from the signed-off databases, into
 ``build/handoff/NAME``, and none is committed. The lane's signed-off
 database is L8 (commit ``c18bcb6``), in the revised portrait outline. The
-engine's is E7 (commit ``38cd891``), with its pins on the west edge; the
-engine is being rebuilt with its top-facing pins on its south edge, and its
-views will be made again from that run. The top was last built as T8
+engine's is E7 (commit ``38cd891``), with its pins on the west edge. The top
+was last built as T8
 (commit ``3373134``) against L7 and E7 in the old outline, and F4 and F5
 are the flat timing on T8. The top is to be rebuilt on the revised
-floorplan against L8 and the rebuilt engine, so no current top view
+floorplan against L8 and E7, so no current top view
 matches the partitions' current views.
 
 For ``lpm_lane`` and ``lpm_engine``:

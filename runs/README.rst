@@ -49,6 +49,8 @@ G1     (d)         lpm_top     glob. rt.  n/a       n/a      n/a     139       n
 W2c    (d)         lpm_top     glob. rt.  +18.2     n/a      n/a     507       n/a    n/a          outline_revision
 W3     (d)         lpm_top     glob. rt.  +23.5     n/a      n/a     0         n/a    n/a          outline_revision
 W4     (d)         lpm_top     glob. rt.  +9.9      n/a      n/a     0         n/a    n/a          outline_revision
+E8a    (f)         lpm_engine  clock tr.  n/a       n/a      n/a     n/a       n/a    n/a          outline_revision
+E8b    (f)         lpm_engine  glob. rt.  0         0        -6.0    (e)       n/a    n/a          outline_revision
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -64,8 +66,13 @@ below M7 blocked, and L7's and E7's timing views), so that the floorplan was
 judged before those partitions were routed. T9b's and W2c's to W3's WNS are
 at placement; G1 to W3 were routed without a clock tree.
 
-(e) not converged after three rounds of 50 congestion iterations; the run
-was stopped.
+(e) not converged after two or three rounds of 50 congestion iterations;
+the run was stopped.
+
+(f) ran at commits ``149be4a`` (E8a) and ``1c2afef`` (E8b) with the engine's
+pins on its south edge, which were taken out again; E8a stopped in its tree
+stage on detailed placement (DPL-0036), and E8b's hold is that of its tree
+stage.
 
 (c) ran on the working tree after commit ``49ddeb8``, with the constraints
 and check of ``flat_modes.rst``.

@@ -106,13 +106,13 @@ Two causes were read from the maps and the congestion report:
 
 A wider channel of 8.208 um (W2c) cleared the channel itself, but the route
 still kept 507 of overflow at the engine's west pins after 50 iterations,
-where their nets fan out into the strips' west ends. The engine's top-facing
-pins therefore move to its south edge, facing the south strip, as the design
-review allowed at the cost of re-signing the engine. Without a channel the
-engine sets the core width, the strips are rounded up rather than to the
-nearest 2.16 um, so the region stays under 50%, and the die is
-171.936 x 347.760 um, 2.02:1, at 48.8% of the region. W3's global route
-ended without overflow after 11 iterations:
+where their nets fan out into the strips' west ends. With the engine's
+top-facing pins on its south edge, facing the south strip, as the design
+review allowed at the cost of re-signing the engine, the top needs no
+channel. The engine then sets the core width, the strips are rounded up
+rather than to the nearest 2.16 um, so the region stays under 50%, and the
+die is 171.936 x 347.760 um, 2.02:1, at 48.8% of the region. W3's global
+route ended without overflow after 11 iterations:
 
 ::
 
@@ -120,11 +120,21 @@ ended without overflow after 11 iterations:
    M7              508614         62371           12.26%             0 /  0 /  0
    Total          1937290        305208           15.75%             0 /  0 /  0
 
-The engine's first rebuild with its pins on the west 86.4 um of its south
-edge (E8) stopped in its tree stage, where detailed placement after hold
-repair failed on 13 cells crowded under the SRAM row (DPL-0036), so the pins
-now take the whole south edge, which W4 routed globally without overflow
-after 11 iterations as well.
+The engine did not close with those pins. Its rebuild with them on the west
+86.4 um of its south edge (E8a) stopped in its tree stage, where detailed
+placement after hold repair failed on 13 cells crowded under the SRAM row
+(DPL-0036). With them over the whole south edge (E8b; the top's W4 routed
+that globally without overflow after 11 iterations as well) the tree stage
+passed (setup met, hold -6.0 ps at the fast corner, insertion 342.6 ps,
+spread 63.7 ps), but the engine's own global route had not converged after
+100 congestion iterations and was stopped: the interface nets then run
+along the thin logic strip under the SRAM row, which also carries the
+banks' compares. The engine therefore keeps its west pins (E7), and the
+committed top floorplan is the 8.208 um channel of W2c, 180.144 x 343.440 um
+and 1.91:1, whose global route still overflows. Either the engine's
+floorplan is reworked to carry south pins (a taller logic strip under the
+row, or pins grouped where its interface logic lies) and the engine re-signed,
+or the top's pin corner is given more room; this is open.
 
 In every trial, global placement left 90 to 240 of the top's cells over the
 engine, pulled between the two strips, and detailed placement moved them up

@@ -136,7 +136,7 @@ def expected_side(level, name):
     if level == "lpm_lane":
         return "top" if name.startswith("lk_") else "bottom"
     if level == "lpm_engine":
-        return "bottom"
+        return "left"
     match = re.match(r"^lk([0-3])_", name)
     if match:
         return "top" if int(match.group(1)) < 2 else "bottom"

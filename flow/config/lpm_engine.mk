@@ -21,9 +21,6 @@ export MACRO_HALO = 1.08
 export PAIR_GAP = 4.32
 export LOGIC_MIN_WIDTH = 10.8
 export LOGIC_MIN_HEIGHT = 8.64
-# The top-facing pins take the whole south edge from its west end (um), about 0.88 um a pin. Over the west 86.4 um
-# the interface logic crowded the strip under the SRAM row, and detailed placement after the tree failed on 13 cells.
-export PIN_SPAN = 165.456
 export MAX_ROUTING_LAYER = M6
 
 # POWER GRID

@@ -19,10 +19,10 @@ export CORE_MARGIN = 2.16
 export MACRO_HALO = 1.08
 export CHANNEL_WIDTH = 10.8
 export MAX_CHANNEL_WIDTH = 12
-# The engine's pins face the south strip, so the band needs no pin channel beside the engine. With its pins on
-# the west edge, channels of 5.184 and 8.208 um kept 139 and 507 of overflow at those pins after 40 and 50
-# congestion iterations.
-export ENGINE_PIN_CHANNEL = 0
+# The engine's 189 west pins reach the strips through this channel (19 sites). At 12 sites (5.184 um) the global
+# route kept 139 of overflow at the engine's pins after 40 congestion iterations, and at 19 sites still 507
+# after 50, so this channel is not yet enough (runs/outline_revision.rst).
+export ENGINE_PIN_CHANNEL = 8.208
 export LOGIC_MIN_HEIGHT = 2.16
 export MAX_ROUTING_LAYER = M7
 

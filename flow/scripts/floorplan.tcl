@@ -144,10 +144,9 @@ if {$design eq "lpm_lane"} {
   set south [concat [port_order {^(rst_n|miss_|fill_)}] [port_order {^clk$}] [port_order {^(inv_|evt_|scan_)}]]
   spread_pins $south bottom $logic_x0 $logic_x1
 } else {
-  # Miss, fill and update ports on the south edge under the west end, where the miss, fill and update logic lies.
-  # They face the top's south strip, since a pin channel on the west edge overflowed at the top's global route.
-  set south [concat [port_order {^(miss_|fill_)}] [port_order {^(rst_n|clk)$}] [port_order {^(upd_|bitmap|scan_)}]]
-  spread_pins $south bottom $core_x0 [expr {$core_x0 + $::env(PIN_SPAN)}]
+  # Miss, fill and update ports at the west end, next to the top's logic
+  set west [concat [port_order {^(miss_|fill_)}] [port_order {^(rst_n|clk)$}] [port_order {^(upd_|bitmap|scan_)}]]
+  spread_pins [lreverse $west] left $core_y0 $core_y1
 }
 
 check_pins

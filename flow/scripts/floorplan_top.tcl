@@ -66,7 +66,7 @@ place_macro -macro_name u_lane1 -location "$east_x $north_y" -orientation R0 -ex
 place_macro -macro_name u_lane2 -location "$west_x $core_y0" -orientation MX -exact
 place_macro -macro_name u_lane3 -location "$east_x $core_y0" -orientation MX -exact
 
-# The engine closes the band's east end, and its pins on the south edge face the south strip.
+# The engine closes the band's east end, so its west pins face the pin channel.
 set band_y0 [expr {$core_y0 + $lane_height}]
 set band_y1 $north_y
 set engine_x [snap_down [expr {$core_x1 - $engine_width}] 0.432]
@@ -122,11 +122,11 @@ foreach index {0 1 2 3} {
 }
 
 # EDGE PINS
-# Update port, clocks, resets, scan and the ring's input on the west edge beside the south strip, which the engine's
-# pins face, and the ring's output on the east edge beside the north strip
+# Update port, clocks, resets, scan and the ring's input on the west edge of the band, the ring's output on the
+# east edge beside the north strip
 set west [concat [port_order {^upd_}] [port_order {^(clk|rst_n|ring_clk|ring_rst_n)$}] \
   [port_order {^ring_in_}] [port_order {^scan_}]]
-spread_pins [lreverse $west] left $band_y0 $engine_y
+spread_pins [lreverse $west] left $band_y0 $band_y1
 spread_pins [lreverse [port_order {^ring_out_}]] right [expr {$engine_y + $engine_height}] $band_y1
 
 check_pins

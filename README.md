@@ -12,18 +12,19 @@ ASAP7 at 1.125 GHz (889 ps).
 
 **Status: not signed off.** RTL is frozen. The outline freeze was reopened
 once to bring the top towards 2:1 (the specification's Outline revision):
-the lanes are now portrait (78.192 x 108.000 um) and the engine's top-facing
-pins move to its south edge. The lane was rebuilt in its new outline (run
-L8, commit `c18bcb6`) and gives SIGNOFF PASS in both modes at every corner.
-The engine's last sign-off is E7 (commit `38cd891`, SIGNOFF PASS); it is
-being rebuilt for its new pin side (E8), which had not finished when this
-was written. The top was last built and signed off as T8 (commit `3373134`,
-the old 1.74:1 outline, against L7 and E7), and its misses below are T8's.
-On the revised floorplan the top has been judged at placement, tree and
-global route on early views only (T9 trials), not built. The parity ECO is
-specified, reviewed and tested on RTL; its layout stage has not run on L8.
-The picture is the top T8 in the old outline. Figures are from the runs
-named in the table, listed in [runs/README.rst](runs/README.rst).
+the lanes are now portrait (78.192 x 108.000 um). The lane was rebuilt in
+its new outline (run L8, commit `c18bcb6`) and gives SIGNOFF PASS in both
+modes at every corner. The engine is unchanged since E7 (commit `38cd891`,
+SIGNOFF PASS). The top was last built and signed off as T8 (commit
+`3373134`, the old 1.74:1 outline, against L7 and E7), and its misses below
+are T8's. The revised top floorplan (180.144 x 343.440 um, 1.91:1) has been
+judged at placement, tree and global route on early views only (T9 trials),
+and its global route still overflows at the engine's west pins; with the
+engine's pins on its south edge the top routes clean at 2.02:1, but the
+engine did not yet close with those pins. The parity ECO is specified,
+reviewed and tested on RTL; its layout stage has not run on L8. The picture
+is the top T8 in the old outline. Figures are from the runs named in the
+table, listed in [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
@@ -57,8 +58,8 @@ named in the table, listed in [runs/README.rst](runs/README.rst).
 | register arrival spread in a partition | 60 ps | lane 40.0 ps, engine 86.7 ps (open) | L8 flow, E6 flow |
 | lane utilization | 54% | 53.6% at the floorplan | L8 |
 | engine utilization | 52% | 27.7% (open) | E3 |
-| top region utilization, channels | about 50%, at most 12 um | 48.8% of the revised region, 10.8 um (floorplan); 51.2% at placement in T8 | T9 trial W3, T8 |
-| top outline | about 2:1 | revised 171.936 x 347.760 um, 2.02:1 (not built); T8 189.6 x 330.5 um, 1.74:1 (open) | W3, T2 |
+| top region utilization, channels | about 50%, at most 12 um | 47.3% of the revised region, 10.8 um (floorplan); 51.2% at placement in T8 | trial W2c, T8 |
+| top outline | about 2:1 | revised 180.144 x 343.440 um, 1.91:1, global route overflow 507 (open, not built); 2.02:1 with the engine's pins on its south edge (W3, W4), which the engine does not yet close with; T8 189.6 x 330.5 um, 1.74:1 | W2c, W3, T2 |
 | SLVT share | at most 35% | lane 7.8%, engine 26.4%, top 20.0%, all 11.3% | `check-slvt`, L7, E7, T8 |
 | parity errors detected (odd count in one group) | every one | 71 of 71; even counts in one group pass, as specified (4 of 4) | lane ECO bench, RTL |
 
@@ -88,7 +89,7 @@ Closed:
 - Lane L8 in the revised outline: SIGNOFF PASS in both modes at every corner.
   Its read stage and SRAM write side keep 220.6 and 60.1 ps on the routed,
   extracted layout for the parity change (runs/outline_revision.rst).
-- Engine E7: SIGNOFF PASS in both modes at every corner (old pin side).
+- Engine E7: SIGNOFF PASS in both modes at every corner.
 - Parity ECO, frozen design untouched: rules and cases in the specification,
   reviewed with seven findings fixed or recorded; RTL patch `eco/lpm_lane.patch`
   and testbench patches applied by `make eco` to copies under `build/eco`;
@@ -112,9 +113,13 @@ Open (listed in `signoff/pending`):
   broadcast, which now meets a 320 ps slew limit at every partition input in
   the top's constraints and views, so the top's rebuild buffers it.
 - Top IR as read by the command (`tool:`), with the stand-in passing.
-- The engine E8 rebuild for its south pins is in progress, and its register
-  spread (86.7 ps against 60 ps in E7) was not worked on. Engine
-  utilization 27.7% against 52%, set by the SRAM row.
+- The revised top floorplan's global route at the engine's west pins (507
+  of overflow with an 8.208 um channel). Moving the engine's pins to its
+  south edge clears the top, but the engine's own tree stage (pins at the
+  west end) and global route (pins over the whole edge) did not close
+  with them (E8a, E8b); the engine keeps its west pins for now.
+- Engine register spread 86.7 ps against 60 ps (E7), not worked on, and
+  engine utilization 27.7% against 52%, set by the SRAM row.
 - The parity ECO's layout stage on the routed lane, its sign-off
   configurations' [frozen] tables and layout checks, the top's re-sign with
   the ECO lane, the release run and `make signoff` from a clean checkout.
