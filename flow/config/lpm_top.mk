@@ -19,9 +19,10 @@ export CORE_MARGIN = 2.16
 export MACRO_HALO = 1.08
 export CHANNEL_WIDTH = 10.8
 export MAX_CHANNEL_WIDTH = 12
-# The engine's 189 west pins reach the strips through this channel (19 sites). At 12 sites (5.184 um) the global
-# route kept 139 of overflow at the engine's pins after 40 congestion iterations, and at 19 sites still 507
-# after 50, so this channel is not yet enough (runs/outline_revision.rst).
+# The engine's 189 west pins reach the strips through this channel (19 sites), which holds no logic. With the
+# update port, clocks and ring beside the engine as well, the global route kept 507 of overflow at the engine's
+# pins after 50 congestion iterations; with those pins beside the strips, 23 after 60, and 42 with a 10.8 um
+# channel (runs/outline_revision.rst).
 export ENGINE_PIN_CHANNEL = 8.208
 export LOGIC_MIN_HEIGHT = 2.16
 export MAX_ROUTING_LAYER = M7
@@ -35,9 +36,10 @@ export READ_STAGE_SLACK = 0
 
 # CLOCK TREE
 # The top's leaves drive at most eight registers, the Liberty fanout limit. Each partition's clock pin is tapped at
-# the top's mean arrival less the partition's insertion delay, in ps.
+# the top's mean arrival less the partition's insertion delay at the slow corner as measured on its routed layout
+# (L8 253.8 ps, E7 334.9 ps), in ps.
 export CLOCK_CLUSTER_SIZE = 8
-export CLOCK_INSERTION = lpm_lane 240 lpm_engine 335
+export CLOCK_INSERTION = lpm_lane 254 lpm_engine 335
 # The lanes are clocked 40 ps late on purpose. Balanced, the pipe inputs missed setup by up to 38 ps at the slow
 # corner, which is the 5% derate on the top's 440 ps tree and the lane's pin, while the pipe outputs kept 175 ps
 # and the pipe inputs' hold at the fast corner 28 ps or more.
@@ -53,6 +55,8 @@ export ROUTE_ADJUSTMENT = 0.10
 # The global router leaves its top layer unused over the partitions, so M8, which carries power only, is listed
 # to it with no capacity.
 export ROUTE_SPARE_LAYER = M8
+# The last overflow at the engine's pin edge clears slowly, so the top takes more congestion iterations.
+export ROUTE_ITERATIONS = 100
 # The global route must end without overflow. Its repair pass is left out, since on this design it had not
 # finished a first pass after 25 minutes, and the tree stage's repair stands.
 export ROUTE_SKIP_REPAIR = 1

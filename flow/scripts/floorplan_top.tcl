@@ -22,8 +22,8 @@ set engine_height [microns [$engine getHeight]]
 # OUTLINE
 # Partitions are placed on a 0.432 um by 2.16 um grid, which keeps their pins on the top's tracks.
 # The engine and the pin channel on its west side set the width, and the lane rows must fit within it.
-# The top's logic takes the pin channel and two full-width strips, one between the engine and each lane row,
-# sized for the region's utilization.
+# The top's logic takes two full-width strips, one between the engine and each lane row, sized for the region's
+# utilization. The pin channel carries the engine's nets to the strips and holds no logic.
 set channel $::env(CHANNEL_WIDTH)
 set margin $::env(CORE_MARGIN)
 set pin_channel $::env(ENGINE_PIN_CHANNEL)
@@ -32,10 +32,9 @@ set row_width [expr {2 * $lane_width + $channel}]
 if {$row_width > $core_width} {
   error [format "lane row of %.3f um is wider than the band's %.3f um" $row_width $core_width]
 }
-set pin_channel [expr {$core_width - $engine_width}]
-# The partitions' keep-outs take one halo from the pin channel and two from each strip.
+# The partitions' keep-outs take two halos from each strip.
 set halo $::env(MACRO_HALO)
-set strips [expr {($region_area - max(0.0, $pin_channel - $halo) * $engine_height) / $core_width + 4 * $halo}]
+set strips [expr {$region_area / $core_width + 4 * $halo}]
 set strips [expr {max(ceil($strips / 2.16) * 2.16, 2 * $::env(LOGIC_MIN_HEIGHT))}]
 set south_strip [snap_down [expr {$strips / 2}] 2.16]
 set band_height [expr {$engine_height + $strips}]
@@ -82,7 +81,7 @@ set lane_gap [expr {$east_x - $west_x - $lane_width}]
 if {$lane_gap > $::env(MAX_CHANNEL_WIDTH)} {
   error [format "channel of %.2f um between lanes exceeds %.2f um" $lane_gap $::env(MAX_CHANNEL_WIDTH)]
 }
-set region [expr {max(0.0, $engine_x - $core_x0 - $halo) * $engine_height + ($core_x1 - $core_x0) * ($band_y1 - $band_y0 - $engine_height - 4 * $halo)}]
+set region [expr {($core_x1 - $core_x0) * ($band_y1 - $band_y0 - $engine_height - 4 * $halo)}]
 puts [format "Outline: die %.3f x %.3f um (%.2f:1), core %.3f x %.3f um" $die_width $die_height \
   [expr {$die_height / $die_width}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
 puts [format "Band %.2f um high, engine pin channel %.2f um, strips %.2f um south and %.2f um north, channel %.2f um between lanes" \
@@ -93,6 +92,9 @@ puts [format "Top cell area %.1f um2 with scan flops, region less keep-outs %.1f
 # KEEP-OUTS, CHANNELS AND TAPS
 # Soft blockages keep logic out of the channels and still let repair place its buffers there.
 cut_rows -halo_width_x $halo -halo_width_y $halo
+if {$engine_x > $core_x0} {
+  create_blockage -region "$core_x0 $engine_y $engine_x [expr {$engine_y + $engine_height}]" -soft
+}
 foreach {y0 y1} [list $north_y $core_y1 $core_y0 $band_y0] {
   foreach {x0 x1} [list $core_x0 $west_x [expr {$west_x + $lane_width}] $east_x [expr {$east_x + $lane_width}] $core_x1] {
     if {$x1 > $x0} {
@@ -122,11 +124,12 @@ foreach index {0 1 2 3} {
 }
 
 # EDGE PINS
-# Update port, clocks, resets, scan and the ring's input on the west edge of the band, the ring's output on the
-# east edge beside the north strip
-set west [concat [port_order {^upd_}] [port_order {^(clk|rst_n|ring_clk|ring_rst_n)$}] \
-  [port_order {^ring_in_}] [port_order {^scan_}]]
-spread_pins [lreverse $west] left $band_y0 $band_y1
+# West pins stand beside the strips only, since the pin channel beside the engine is full with the engine's nets.
+# The update port faces the south strip, and clocks, resets, scan and the ring's input the north strip, whose east
+# end takes the ring's output.
+spread_pins [lreverse [port_order {^upd_}]] left $band_y0 $engine_y
+set west [concat [port_order {^(clk|rst_n|ring_clk|ring_rst_n)$}] [port_order {^ring_in_}] [port_order {^scan_}]]
+spread_pins [lreverse $west] left [expr {$engine_y + $engine_height}] $band_y1
 spread_pins [lreverse [port_order {^ring_out_}]] right [expr {$engine_y + $engine_height}] $band_y1
 
 check_pins

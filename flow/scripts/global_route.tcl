@@ -39,7 +39,8 @@ if {[info exists ::env(ROUTE_SPARE_LAYER)]} {
 # that it goes on to detailed routing with the overflow reported.
 pin_access
 set congestion [expr {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] ? "-allow_congestion" : ""}]
-global_route -congestion_iterations 50 -congestion_report_file reports/congestion.rpt -verbose {*}$congestion
+set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 50}]
+global_route -congestion_iterations $iterations -congestion_report_file reports/congestion.rpt -verbose {*}$congestion
 estimate_parasitics -global_routing
 
 # REPAIR
