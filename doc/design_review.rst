@@ -218,14 +218,12 @@ ratio and for the margins that the parity change needs on the routed lane.
        and top logic in the lane-row channels lowers the ratio further.
      - medium
      - Portrait lane of 78.192 x 108.000 um at 53.6%, an engine pin channel
-       of 8.208 um, and two full-width strips at 47.3% of the area that the
-       keep-outs leave: 180.144 x 343.440 um, 1.91:1. Its global route still
-       overflows at the engine's west pins; with the engine's pins on its
-       south edge the top routes clean at 2.02:1, but the engine does not
-       yet close with them. Open.
-     - Top floorplan trials T9a to W3 (outline, region utilization, global
-       route overflow and congestion at the engine's pins), and the lane's
-       L8 sign-off.
+       of 8.208 um that holds no logic, the west edge pins beside the
+       strips only, and two full-width strips at 46.6% of the area that the
+       keep-outs leave: 180.144 x 347.760 um, 1.93:1.
+     - Top floorplan trials T9a to W6 (outline, region utilization, global
+       route overflow and congestion at the engine's pins), the top's run
+       T9, and the lane's L8 sign-off.
    * - O2
      - The 150 ps of read-stage slack for the parity check was shown only at
        placement, with ideal clocks, while the lane lost about 50 ps from

@@ -720,8 +720,9 @@ mode        clock     period                                      setup     hold
 - In ``shift``, ``scan_en`` is 1 and ``rst_n`` and ``ring_rst_n`` are held
   inactive by case analysis. Each partition has its own chains, one clock
   per chain, with the ICG test enable tied to ``scan_en``.
-- The top's registers are split by place into five regions (the two strips,
-  the engine's pin channel and the channel between the lanes of each row).
+- The top's registers are split by place into regions (the two strips, the
+  channel between the lanes of each row, and the engine's pin channel, which
+  holds only repair buffers).
   Each region has one root for its free registers and one for its clock
   gates, each gate is placed at the middle of its registers and copied once
   for every further region that it serves, and every root and gate branch is
@@ -878,14 +879,15 @@ columns stack well in height.
 region                    placement
 ========================  =====================================================
 north row                 ``u_lane0`` west, ``u_lane1`` east, pipe pins north
-center band               top logic in the engine's west pin channel and in
-                          a full-width strip on each side of the engine,
-                          then ``u_engine`` at the east end (see Outline
-                          revision)
+center band               top logic in a full-width strip on each side of
+                          the engine, the engine's pin channel on the west
+                          side, then ``u_engine`` at the east end (see
+                          Outline revision)
 south row                 ``u_lane2`` west, ``u_lane3`` east, both MX, pipe
                           pins south
 channels                  at most 12 um between partitions
-west edge                 update port, ring input
+west edge                 update port beside the south strip, clocks,
+                          resets, scan and ring input beside the north strip
 east edge                 ring output, beside the north strip
 ========================  =====================================================
 
@@ -1004,33 +1006,35 @@ fixed from here on.
 
    Top: the engine and a pin channel of 8.208 um (19 sites) on its west side
    give a core 175.824 um wide. The lane row is 2 x 78.192 + 10.8 =
-   167.184 um, centred in that width. The top's cells need 4,244 um2 at 50%
-   of the area that the partitions' 1.08 um keep-outs leave. The pin
-   channel gives (8.208 - 1.08) x 97.2 = 693 um2, and each strip loses two
-   keep-outs, so the strips take 3,551 / 175.824 + 4 x 1.08 = 24.5 um,
-   rounded up to 25.92 um, one of 12.96 um between the engine and each lane
-   row (47.3%). The core is then 2 x 108.0 + 97.2 + 25.92 = 339.12 um high,
-   and with the 2.16 um margin the die is 180.144 x 343.440 um
-   (61,869 um2, within 62,674.9 um2), 1.91:1.
+   167.184 um, centred in that width. The pin channel carries the engine's
+   189 nets and holds no logic. The top's cells need 4,244 um2 at 50% of the
+   area that the partitions' 1.08 um keep-outs leave, and each strip loses
+   two keep-outs, so the strips take 4,244 / 175.824 + 4 x 1.08 = 28.5 um,
+   rounded up to 30.24 um, one of 15.12 um between the engine and each lane
+   row (46.6%). The core is then 2 x 108.0 + 97.2 + 30.24 = 343.44 um high,
+   and with the 2.16 um margin the die is 180.144 x 347.760 um (62,646.9
+   um2, within 62,674.9 um2), 1.93:1.
 
-This outline is not yet closed at global route. The trials
-(runs/outline_revision.rst) show where its limits are:
+The update port faces the south strip and the clocks, resets, scan ports
+and ring input face the north strip, both on the west edge. None of them
+stands beside the engine, because the pin channel is full with the engine's
+nets. The trials (runs/outline_revision.rst) showed where the limits are:
 
 - Strips that counted the keep-outs as region (10.8 um each) left the placer
   67.6% of the free area, and global placement diverged (GPL-0305).
-- With a channel of 5.184 um the global route had not converged after three
-  rounds of 50 congestion iterations, and with taller strips it still kept
-  139 of overflow after 40, all at the engine's west pins. At 8.208 um it
-  keeps 507 there after 50 iterations.
-- With the engine's top-facing pins on its south edge instead, facing the
-  south strip, the top needs no channel: 171.936 x 347.760 um, 2.02:1, and
-  its global route ends without overflow after 11 iterations. The engine
-  itself did not close with those pins yet. Over the west 86.4 um of its
-  south edge, detailed placement after its tree failed on 13 crowded cells,
-  and over the whole edge its own global route had not converged after 100
-  iterations, because the interface nets then run along the thin logic strip
-  under the SRAM row. The engine keeps its west pins until its floorplan
-  carries the south pins.
+- With the west edge pins spread over the whole band, beside the engine too,
+  and top logic in the pin channel, a 5.184 um channel had not converged
+  after three rounds of 50 congestion iterations, and an 8.208 um channel
+  kept 507 of overflow at the engine's pins after 50. With the pins beside
+  the strips and the channel free of logic, 8.208 um kept 23 after 60
+  iterations, and 10.8 um kept 42.
+- With the engine's top-facing pins on its south edge instead, the top needs
+  no channel (2.02:1, no overflow after 11 iterations), but the engine did
+  not close with those pins. Over the west 86.4 um of its south edge,
+  detailed placement after its tree failed on 13 crowded cells, and over the
+  whole edge its own global route had not converged after 100 iterations,
+  because the interface nets then run along the thin logic strip under the
+  SRAM row. The engine keeps its west pins.
 - A 81.216 x 103.680 um lane would give a die about 9 um lower, and top logic
   in the lane-row channels would lower the ratio further. The strips are
   sized by the top's cells and are not padded.
@@ -1040,7 +1044,7 @@ level       die (um)             core (um)              utilization
 ==========  ===================  =====================  ===============
 lpm_lane    78.192 x 108.000     76.032 x 105.840       53.6%
 lpm_engine  167.616 x 97.200     165.456 x 95.040       27.7%
-lpm_top     180.144 x 343.440    175.824 x 339.120      47.3% of region
+lpm_top     180.144 x 347.760    175.824 x 343.440      46.6% of region
 ==========  ===================  =====================  ===============
 
 Layers and power

@@ -51,6 +51,8 @@ W3     (d)         lpm_top     glob. rt.  +23.5     n/a      n/a     0         n
 W4     (d)         lpm_top     glob. rt.  +9.9      n/a      n/a     0         n/a    n/a          outline_revision
 E8a    (f)         lpm_engine  clock tr.  n/a       n/a      n/a     n/a       n/a    n/a          outline_revision
 E8b    (f)         lpm_engine  glob. rt.  0         0        -6.0    (e)       n/a    n/a          outline_revision
+W5     (g)         lpm_top     glob. rt.  +5.6      n/a      n/a     23        n/a    2,162        outline_revision
+W6     (g)         lpm_top     glob. rt.  -31.2     n/a      n/a     42        n/a    2,158        outline_revision
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -73,6 +75,12 @@ the run was stopped.
 pins on its south edge, which were taken out again; E8a stopped in its tree
 stage on detailed placement (DPL-0036), and E8b's hold is that of its tree
 stage.
+
+(g) ran on copies of the top's stages before commit ``1294ad4``, from T8's
+synthesized netlist against the final views of L8 and E7, with the west
+edge pins beside the strips and no logic in the engine's pin channel; W6
+with a 10.8 um channel. WNS is at placement, and the global route ran 60
+congestion iterations without a clock tree.
 
 (c) ran on the working tree after commit ``49ddeb8``, with the constraints
 and check of ``flat_modes.rst``.

@@ -129,21 +129,44 @@ passed (setup met, hold -6.0 ps at the fast corner, insertion 342.6 ps,
 spread 63.7 ps), but the engine's own global route had not converged after
 100 congestion iterations and was stopped: the interface nets then run
 along the thin logic strip under the SRAM row, which also carries the
-banks' compares. The engine therefore keeps its west pins (E7), and the
-committed top floorplan is the 8.208 um channel of W2c, 180.144 x 343.440 um
-and 1.91:1, whose global route still overflows. Either the engine's
-floorplan is reworked to carry south pins (a taller logic strip under the
-row, or pins grouped where its interface logic lies) and the engine re-signed,
-or the top's pin corner is given more room; this is open.
+banks' compares. The engine therefore keeps its west pins (E7).
+
+Back at W2c's congestion report, its 507 overflows lay in the pin channel
+and in the engine's first 10 um (x = 0 to 20 um), at y = 160 to 220 um,
+mostly horizontal on M6 with a capacity of 0 where a net had to turn. The
+channel carried more than the engine's 189 nets. The update port, clocks,
+resets, scan and ring input, about 100 more pins, were spread over the west
+edge of the whole band, so most of them entered beside the engine and had to
+cross the channel and climb it to a strip, and the placer had put top logic
+into the channel as well. W5 keeps the 8.208 um channel and keeps logic out
+of it with a soft blockage, so the strips grow to 2 x 15.12 um at 46.6% of
+the region. It places the update port beside the south strip, and the
+clocks, resets, scan ports and ring input beside the north strip. W6 is the
+same with a 10.8 um channel.
+
+::
+
+   W5   die 180.144 x 347.760 um (1.93:1), after 60 iterations
+   M3              485786        100120           20.61%             0 /  1 /  1
+   M6              261673         34705           13.26%             1 /  0 / 22
+   Total          2416487        379201           15.69%             1 /  1 / 23
+
+   W6   die 182.736 x 347.760 um (1.90:1), after 60 iterations
+   Total          2552982        411533           16.12%             3 /  1 / 42
+
+W5's last 23 overflows sit on the engine's west edge (x = 10.3 to 13.7 um,
+y = 130 to 160 um), where the gcells that hold the engine's pins lie mostly
+inside its blocked area, and one sits at the channel's south mouth. The
+wider channel of W6 did not help, so the 8.208 um channel stays, and the
+top's global route gets 100 congestion iterations (commit ``1294ad4``).
 
 In every trial, global placement left 90 to 240 of the top's cells over the
 engine, pulled between the two strips, and detailed placement moved them up
 to 50 um (W2 failed on two). Global placement now stops at 5% overflow
 instead of 10% (W2c, W3); at 2% it diverged (GPL-0305).
 
-Not run here: the top's tree, detailed route and sign-off on the revised
-floorplan, which wait for the final views of L8. The tree stage itself was
-reworked on T9b's placed database (``top_tree.rst``).
+The top's tree, detailed route and sign-off on this floorplan are run T9
+(``top_tree.rst``).
 
 The placed picture of W3 is ``images/lpm_top.W3.placed.png``, and the
 lane's routed picture ``images/lpm_lane.routed.png``.
