@@ -219,8 +219,8 @@ ratio and for the margins that the parity change needs on the routed lane.
      - medium
      - Portrait lane of 78.192 x 108.000 um at 53.6%, an engine pin channel
        of 8.208 um that holds no logic, the west edge pins beside the
-       strips only, and two full-width strips at 46.6% of the area that the
-       keep-outs leave: 180.144 x 347.760 um, 1.93:1.
+       strips only, and two full-width strips at 50.8% of the area that the
+       keep-outs leave: 180.144 x 345.600 um, 1.92:1.
      - Top floorplan trials T9a to W6 (outline, region utilization, global
        route overflow and congestion at the engine's pins), the top's run
        T9, and the lane's L8 sign-off.

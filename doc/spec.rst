@@ -1010,10 +1010,12 @@ fixed from here on.
    189 nets and holds no logic. The top's cells need 4,244 um2 at 50% of the
    area that the partitions' 1.08 um keep-outs leave, and each strip loses
    two keep-outs, so the strips take 4,244 / 175.824 + 4 x 1.08 = 28.5 um,
-   rounded up to 30.24 um, one of 15.12 um between the engine and each lane
-   row (46.6%). The core is then 2 x 108.0 + 97.2 + 30.24 = 343.44 um high,
-   and with the 2.16 um margin the die is 180.144 x 347.760 um (62,646.9
-   um2, within 62,674.9 um2), 1.93:1.
+   rounded to 28.08 um on the 2.16 um grid of the partitions, 12.96 um
+   between the engine and the south row and 15.12 um between the engine and
+   the north row (50.8%). The core is then 2 x 108.0 + 97.2 + 28.08 =
+   341.28 um high, and with the 2.16 um margin the die is 180.144 x 345.600
+   um (62,257.8 um2, within 62,674.9 um2), 1.92:1. Rounded up to 30.24 um,
+   the strips left the region at 46.9% after placement.
 
 The update port faces the south strip and the clocks, resets, scan ports
 and ring input face the north strip, both on the west edge. None of them
@@ -1044,7 +1046,7 @@ level       die (um)             core (um)              utilization
 ==========  ===================  =====================  ===============
 lpm_lane    78.192 x 108.000     76.032 x 105.840       53.6%
 lpm_engine  167.616 x 97.200     165.456 x 95.040       27.7%
-lpm_top     180.144 x 347.760    175.824 x 343.440      46.6% of region
+lpm_top     180.144 x 345.600    175.824 x 341.280      50.8% of region
 ==========  ===================  =====================  ===============
 
 Layers and power

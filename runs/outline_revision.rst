@@ -160,6 +160,12 @@ inside its blocked area, and one sits at the channel's south mouth. The
 wider channel of W6 did not help, so the 8.208 um channel stays, and the
 top's global route gets 100 congestion iterations (commit ``1294ad4``).
 
+The first placement of that floorplan left the region at 46.9% by the
+floorplan check, which counts the rows that the keep-outs leave, against
+50% with 3 points below allowed. The strips are therefore rounded to the
+nearest 2.16 um rather than up: 12.96 um south and 15.12 um north, 28.08 um
+in all, 180.144 x 345.600 um and 1.92:1 (run T9).
+
 In every trial, global placement left 90 to 240 of the top's cells over the
 engine, pulled between the two strips, and detailed placement moved them up
 to 50 um (W2 failed on two). Global placement now stops at 5% overflow

@@ -107,11 +107,17 @@ def check_utilization(check, level, config):
             cell_area += area
     free = core_area - macro_area
     if level == "lpm_top":
-        # The top's region is what the partitions and the plain channels leave.
-        for blockage in block.getBlockages():
-            if blockage.isSoft():
-                box = blockage.getBBox()
-                free -= check.um(box.xMax() - box.xMin()) * check.um(box.yMax() - box.yMin())
+        # The top's region is the rows that the partitions' keep-outs leave, less the plain channels.
+        blockages = [b.getBBox() for b in block.getBlockages() if b.isSoft()]
+        free = 0.0
+        for row in block.getRows():
+            box = row.getBBox()
+            free += check.um(box.dx()) * check.um(box.dy())
+            for blocked in blockages:
+                width = min(box.xMax(), blocked.xMax()) - max(box.xMin(), blocked.xMin())
+                height = min(box.yMax(), blocked.yMax()) - max(box.yMin(), blocked.yMin())
+                if width > 0 and height > 0:
+                    free -= check.um(width) * check.um(height)
     target = float(config["CORE_UTILIZATION"])
     utilization = 100.0 * cell_area / free
     check.expect(target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE,

@@ -35,7 +35,8 @@ if {$row_width > $core_width} {
 # The partitions' keep-outs take two halos from each strip.
 set halo $::env(MACRO_HALO)
 set strips [expr {$region_area / $core_width + 4 * $halo}]
-set strips [expr {max(ceil($strips / 2.16) * 2.16, 2 * $::env(LOGIC_MIN_HEIGHT))}]
+# Rounded to the nearest 2.16 um. Rounded up, the strips took 30.24 um and left the region at 46.9% after placement.
+set strips [expr {max(round($strips / 2.16) * 2.16, 2 * $::env(LOGIC_MIN_HEIGHT))}]
 set south_strip [snap_down [expr {$strips / 2}] 2.16]
 set band_height [expr {$engine_height + $strips}]
 set core_height [expr {2 * $lane_height + $band_height}]
