@@ -28,7 +28,8 @@ export LOGIC_MIN_HEIGHT = 2.16
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-export PLACE_DENSITY = 0.58
+# With the strips at 50.8% of the region, global placement at a density of 0.58 diverged (GPL-0305).
+export PLACE_DENSITY = 0.65
 # The stock 10% overflow left 150 to 240 cells over the engine, pulled between the two strips, and detailed
 # placement moved them up to 50 um or failed (DPL-0036). At 2% global placement diverged (GPL-0305).
 export PLACE_OVERFLOW = 0.05
