@@ -53,6 +53,7 @@ E8a    (f)         lpm_engine  clock tr.  n/a       n/a      n/a     n/a       n
 E8b    (f)         lpm_engine  glob. rt.  0         0        -6.0    (e)       n/a    n/a          outline_revision
 W5     (g)         lpm_top     glob. rt.  +5.6      n/a      n/a     23        n/a    2,162        outline_revision
 W6     (g)         lpm_top     glob. rt.  -31.2     n/a      n/a     42        n/a    2,158        outline_revision
+W7     (g)         lpm_top     placement  +21.2     n/a      n/a     n/a       n/a    2,136        outline_revision
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -79,8 +80,9 @@ stage.
 (g) ran on copies of the top's stages before commit ``1294ad4``, from T8's
 synthesized netlist against the final views of L8 and E7, with the west
 edge pins beside the strips and no logic in the engine's pin channel; W6
-with a 10.8 um channel. WNS is at placement, and the global route ran 60
-congestion iterations without a clock tree.
+with a 10.8 um channel, and W7 with the strips rounded to the nearest
+2.16 um and a placement density of 0.65. WNS is at placement, and the
+global route ran 60 congestion iterations without a clock tree.
 
 (c) ran on the working tree after commit ``49ddeb8``, with the constraints
 and check of ``flat_modes.rst``.

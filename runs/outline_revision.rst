@@ -164,7 +164,10 @@ The first placement of that floorplan left the region at 46.9% by the
 floorplan check, which counts the rows that the keep-outs leave, against
 50% with 3 points below allowed. The strips are therefore rounded to the
 nearest 2.16 um rather than up: 12.96 um south and 15.12 um north, 28.08 um
-in all, 180.144 x 345.600 um and 1.92:1 (run T9).
+in all, 180.144 x 345.600 um and 1.92:1. Global placement at the density of
+0.58 then diverged (GPL-0305, overflow stuck at 0.92); at 0.65 (W7) it
+converged, and placement ended at +21.2 ps with the region at 50.5% and
+every floorplan check met. The top's run T9 starts from there.
 
 In every trial, global placement left 90 to 240 of the top's cells over the
 engine, pulled between the two strips, and detailed placement moved them up
