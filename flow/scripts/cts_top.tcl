@@ -449,11 +449,27 @@ $root_driver setPlacementStatus PLACED
 [$root_driver findITerm Y] connect $tree_net
 
 # Taps at their least delay
+# The trunk to a pin is repeated along the pin channel and then along the strip, because an unrepeated wire of
+# 250 um to a south lane kept its delay at the fast corner while the top's tree sped up, and the lane's pipe
+# inputs missed hold there by up to 95 ps.
+set repeater_step [ord::microns_to_dbu 50.0]
 set taps {}
 foreach inst $partitions {
   set iterm [$inst findITerm clk]
   set trunk [add_buffer $port_net [list $port_x $port_y]]
-  set last [add_buffer $trunk [beside_pin $inst $iterm]]
+  lassign [beside_pin $inst $iterm] pin_x pin_y
+  set corner_distance [expr {abs($pin_y - $port_y)}]
+  set length [expr {$corner_distance + abs($pin_x - $port_x)}]
+  for {set along $repeater_step} {$along < $length - $repeater_step / 2} {incr along $repeater_step} {
+    if {$along <= $corner_distance} {
+      set location [list $port_x [expr {$port_y + ($pin_y > $port_y ? $along : -$along)}]]
+    } else {
+      set across [expr {$along - $corner_distance}]
+      set location [list [expr {$port_x + ($pin_x > $port_x ? $across : -$across)}] $pin_y]
+    }
+    set trunk [add_buffer $trunk $location]
+  }
+  set last [add_buffer $trunk [list $pin_x $pin_y]]
   $iterm connect $last
   dict set taps [$inst getName] $last
 }

@@ -30,6 +30,11 @@ for {set round 1} {$round <= 5} {incr round} {
       if {$pin eq "" || [get_property $pin direction] ne "input"} {
         continue
       }
+      # Nets marked to keep buffers off, such as the pipe nets, are left as they are.
+      set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+      if {$net ne "NULL" && [$net isDoNotTouch]} {
+        continue
+      }
       set setup [get_property $pin slack_max]
       if {$setup > $best_slack} {
         set best $pin
