@@ -54,6 +54,7 @@ E8b    (f)         lpm_engine  glob. rt.  0         0        -6.0    (e)       n
 W5     (g)         lpm_top     glob. rt.  +5.6      n/a      n/a     23        n/a    2,162        outline_revision
 W6     (g)         lpm_top     glob. rt.  -31.2     n/a      n/a     42        n/a    2,158        outline_revision
 W7     (g)         lpm_top     placement  +21.2     n/a      n/a     n/a       n/a    2,136        outline_revision
+LE1    (h)         lpm_lane    sign-off   +3.2      0        +3.5    0         1,519  3,179        parity_eco
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -83,6 +84,10 @@ edge pins beside the strips and no logic in the engine's pin channel; W6
 with a 10.8 um channel, and W7 with the strips rounded to the nearest
 2.16 um and a placement density of 0.65. WNS is at placement, and the
 global route ran 60 congestion iterations without a clock tree.
+
+(h) ran on the working tree after commit ``c13ee95``: the parity ECO on
+L8's routed database, read by ``signoff run``. Its DRC count is the sign-off
+routing checker's, where the router's own report had 770 markers.
 
 (c) ran on the working tree after commit ``49ddeb8``, with the constraints
 and check of ``flat_modes.rst``.

@@ -169,3 +169,51 @@ What was not checked
   gains a load). Equivalence and the scan shift simulation were not run on it.
 - The specification still says that the top does not balance its gated
   branches against the free ones, and needs the new wording.
+
+Run T9
+------
+
+The first build of the revised floorplan (clock port at the north strip's
+west end) met its tree stage at the slow corner, but its global route then
+showed the pipe inputs of lane 3 missing hold at the fast corner by up to
+95 ps, lane 2 by 32 ps and lane 1 by 10 ps. The tap chain of lane 3 was one
+BUFx12 beside the port driving about 250 um of wire to the buffers beside
+the lane's pin. That wire's delay hardly changes between corners, while the
+top's tree, made of cells, is about 40% faster at the fast corner, so the
+lane was clocked about 120 ps late against the top's registers there:
+
+::
+
+   0.66   17.51  213.70  250.44 ^ clock_tap_26/Y (BUFx2_ASAP7_75t_L)
+   ...
+                  99.42  386.23   library hold time
+                         -95.14   slack (VIOLATED)
+
+The trunk to each partition pin is now repeated every 50 um along the pin
+channel and then along the strip, so every tap chain is made of cells, as
+the tree is. The route's hold patch also stopped on the first of those
+paths (RSZ-3017), since it tried to put a delay cell on a pipe net, which is
+marked to keep buffers off. It now leaves such nets alone.
+
+=====================================  ===============  ===============
+tree stage, placement parasitics       first build      T9
+=====================================  ===============  ===============
+register insertion, slow / fast (ps)   466.5 / 286.8    489.5 / 300.9
+register spread, slow / fast (ps)      41.6 / 29.3      41.6 / 29.3
+clock pin slew, slow (ps)              49.6             50.1
+lane pins, slow: arrival / target      255.2 / 254.7    277.6 / 277.7
+worst pipe input hold, fast (ps)       -95.1 (lane 3)   -5.4 (lane 3)
+=====================================  ===============  ===============
+
+The repeaters cost about 23 ps of root delay, since the partitions' pins must
+now be reached through more cells before the top's registers. The lanes'
+pipe inputs keep 30.2, 14.9, 5.8 and -5.4 ps of hold at the fast corner
+(lanes 0 to 3, placement parasitics), so the chains, balanced at the slow
+corner, still differ by about 35 ps at the fast one, and lane 3, with the
+longest chain, is clocked latest there.
+
+At T9's global route (no overflow after its congestion iterations), setup
+read -17.1 ps at the slow corner on the reset of the route counters' clock
+gates (``u_reset.lane_rst_n[0]`` to ``u_update.gen_count[24]``'s gate
+enable, five placement buffers deep), and hold -3.1 ps at the fast corner;
+the hold patch then added three delay cells.

@@ -1,0 +1,132 @@
+LEVEL := lpm_lane
+include $(dir $(lastword $(MAKEFILE_LIST)))../flow/level.mk
+
+ECO_BUILD := $(PROJECT_ROOT)/build/$(LEVEL)_eco
+ECO_SCRIPTS := $(PROJECT_ROOT)/eco
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_VERILOG_FILES := $(patsubst $(PROJECT_ROOT)/rtl/%,$(PROJECT_ROOT)/build/eco/rtl/%,$(VERILOG_FILES))
+ECO_ORFS_RESULTS := $(ECO_BUILD)/orfs/results/asap7/$(LEVEL)/base
+export ECO_START := $(BUILD_DIR)/final.odb
+export ECO_FROZEN_SYNTH := $(BUILD_DIR)/synth.v
+export ECO_SYNTH := $(ECO_BUILD)/synth.v
+
+# Registers whose inputs the timing report lists before and after: the L3 way compare and parity check
+ECO_REPORT_REGISTERS := p3_match_q p3_error_q
+
+.PHONY: eco-lane eco-lane-synth eco-lane-route eco-lane-equiv eco-lane-timing
+
+eco-lane: $(ECO_BUILD)/final.gds $(ECO_BUILD)/abstract/$(LEVEL).lef $(ECO_BUILD)/reports/equiv.txt \
+          $(ECO_BUILD)/reports/timing_fast.txt
+
+eco_run = mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports && cd $(ECO_BUILD) && \
+          $(OPENROAD) $(2) > logs/$(1).log 2>&1 || { tail -20 logs/$(1).log; exit 1; }
+
+# SYNTHESIS
+# The patched sources go through the frozen lane's synthesis settings.
+eco-lane-synth: $(ECO_BUILD)/synth.v
+
+$(ECO_STAMPS)/synth: FORCE
+	$(call stamp,$(ECO_VERILOG_FILES),$(SYNTH_VARS))
+
+$(ECO_BUILD)/synth.v: $(ECO_STAMPS)/synth
+	rm -rf $(ECO_BUILD)/orfs
+	env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	  DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(ECO_BUILD)/orfs NUM_CORES=$(THREADS) \
+	  VERILOG_FILES='$(strip $(ECO_VERILOG_FILES))' DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(ECO_ORFS_RESULTS)/1_2_yosys.v
+	cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $@
+
+# ECO ON THE ROUTED LANE
+# The frozen lane's database is read and never rebuilt here, since level.mk's own rules would remake it: make
+# route-lpm_lane builds it first. Its content is hashed into the stamp.
+eco-lane-route: $(ECO_BUILD)/routed.odb
+
+$(ECO_STAMPS)/eco_lane: $(ECO_STAMPS)/synth FORCE
+	@for file in $(ECO_START) $(ECO_FROZEN_SYNTH); do \
+	  test -f $$file || { echo "$$file is missing: make route-lpm_lane builds the frozen lane"; exit 1; }; \
+	done
+	$(call stamp,$(ECO_START) $(ECO_FROZEN_SYNTH) $(ECO_SCRIPTS)/eco_lane.tcl $(ECO_SCRIPTS)/cones.py \
+	  $(ECO_SCRIPTS)/netlist.py $(SCRIPTS)/corners.tcl $(SCRIPTS)/reports.tcl $(FUNC_SDC),STAGE_DONT_USE SLOW_LIBS \
+	  FAST_LIBS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN ROUTE_LAYER_ADJUSTMENT,$<)
+
+$(ECO_STAMPS)/eco_route: $(ECO_STAMPS)/eco_lane FORCE
+	$(call stamp,$(ECO_SCRIPTS)/held_wires.py $(ECO_SCRIPTS)/eco_route.tcl $(ECO_SCRIPTS)/eco_join.tcl,ECO_ROUTE_ROUNDS ECO_ROUTE_PASSES,$<)
+
+$(ECO_BUILD)/eco/unrouted.def: $(ECO_STAMPS)/eco_lane | $(ECO_BUILD)/synth.v
+	$(call eco_run,eco_lane,$(ECO_SCRIPTS)/eco_lane.tcl)
+
+# The wires that stay are made special in a copy of the lane, the router routes the rest there, and its nets are
+# spliced back into the edited lane. A further round routes the nets named in the last round's markers again,
+# every other wire held. On LE1 a second round did worse than the first ended, so one round is the default.
+ECO_ROUTE_ROUNDS ?= 1
+export ECO_ROUTE_PASSES ?= 4
+HELD_WIRES := python3 $(ECO_SCRIPTS)/held_wires.py
+
+$(ECO_BUILD)/routed.odb: $(ECO_STAMPS)/eco_route | $(ECO_BUILD)/eco/unrouted.def
+	cd $(ECO_BUILD) && cp eco/unrouted.def eco/start.def && cp eco/reroute.txt eco/route_nets.txt && \
+	for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
+	  $(HELD_WIRES) hold --input eco/start.def --nets eco/route_nets.txt --lef $(TECH_LEF) --output eco/held.def && \
+	  HELD_DEF=eco/held.def GUIDES=eco/unrouted.guides ROUTED_DEF=eco/rerouted.def $(OPENROAD) $(ECO_SCRIPTS)/eco_route.tcl \
+	    > logs/eco_route_$$round.log 2>&1 || { tail -20 logs/eco_route_$$round.log; exit 1; }; \
+	  grep -E "Number of violations|Detailed route" logs/eco_route_$$round.log; \
+	  $(HELD_WIRES) splice --input eco/start.def --nets eco/route_nets.txt --routed eco/rerouted.def \
+	    --output eco/routed.def && cp eco/routed.def eco/start.def || exit 1; \
+	  grep -q "^violation type:" reports/eco_route_drc.rpt || break; \
+	  $(HELD_WIRES) markers --report reports/eco_route_drc.rpt --nets eco/route_nets.txt || exit 1; \
+	done
+	$(call eco_run,eco_join,$(ECO_SCRIPTS)/eco_join.tcl)
+
+# FINISHING
+# The flow's own routed ECO, finishing, stream and abstract steps, run in the ECO's folder.
+$(ECO_STAMPS)/eco: $(ECO_STAMPS)/eco_route FORCE
+	$(call stamp,$(SCRIPTS)/eco.tcl $(SCRIPTS)/corners.tcl $(FUNC_SDC),ECO_SETUP_MARGIN ECO_HOLD_MARGIN,$<)
+
+$(ECO_STAMPS)/finish: $(ECO_STAMPS)/eco FORCE
+	$(call stamp,$(SCRIPTS)/finish.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/reports.tcl $(FUNC_SDC),$(FINISH_VARS),$<)
+
+$(ECO_STAMPS)/stream: $(ECO_STAMPS)/finish FORCE
+	$(call stamp,$(SCRIPTS)/stream.py,$(STREAM_VARS),$<)
+
+$(ECO_STAMPS)/abstract: $(ECO_STAMPS)/finish FORCE
+	$(call stamp,$(SCRIPTS)/abstract.tcl $(SCRIPTS)/timing_model.tcl,,$<)
+
+$(ECO_BUILD)/eco_swaps.txt: $(ECO_STAMPS)/eco | $(ECO_BUILD)/routed.odb
+	$(call eco_run,eco,$(SCRIPTS)/eco.tcl)
+
+$(ECO_BUILD)/final.odb: $(ECO_STAMPS)/finish | $(ECO_BUILD)/eco_swaps.txt
+	$(call eco_run,finish,$(SCRIPTS)/finish.tcl)
+
+$(ECO_BUILD)/final.gds: $(ECO_STAMPS)/stream | $(ECO_BUILD)/final.odb
+	cd $(ECO_BUILD) && klayout -zz -rd design=$(DESIGN_NAME) -rd tech=$(KLAYOUT_TECH_FILE) \
+	  -rd lefs='$(STAGE_LEFS)' -rd cells='$(GDS_FILES)' -rd in_def=final.def -rd out=final.gds \
+	  -r $(SCRIPTS)/stream.py > logs/stream.log 2>&1 || { tail -20 logs/stream.log; exit 1; }
+
+$(ECO_BUILD)/abstract/$(LEVEL).lef: $(ECO_STAMPS)/abstract | $(ECO_BUILD)/final.odb
+	$(call eco_run,abstract,$(SCRIPTS)/abstract.tcl)
+	cd $(ECO_BUILD) && for corner in slow typical fast; do \
+	  CORNER_NAME=$$corner $(OPENROAD) $(SCRIPTS)/timing_model.tcl > logs/timing_model_$$corner.log 2>&1 \
+	    || { tail -20 logs/timing_model_$$corner.log; exit 1; }; \
+	done
+
+# EQUIVALENCE
+# The final netlist against the patched synthesis, register by register, with scan_en held at 0.
+eco-lane-equiv: $(ECO_BUILD)/reports/equiv.txt
+
+$(ECO_BUILD)/reports/equiv.txt: $(ECO_BUILD)/final.odb $(ECO_BUILD)/synth.v
+	python3 $(ECO_SCRIPTS)/cones.py --patched $(ECO_BUILD)/synth.v --check $(ECO_BUILD)/final.v \
+	  --libs $(SLOW_LIBS) --work $(ECO_BUILD)/equiv > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	cp $(ECO_BUILD)/equiv/equiv.txt $@
+
+# TIMING BEFORE AND AFTER
+# One corner a session, on the frozen and the ECO layouts with their own extracted parasitics.
+eco-lane-timing: $(ECO_BUILD)/reports/timing_fast.txt
+
+$(ECO_BUILD)/reports/timing_fast.txt: $(ECO_BUILD)/final.odb $(ECO_SCRIPTS)/eco_timing.tcl
+	cd $(ECO_BUILD) && for corner in slow fast; do \
+	  for layout in frozen eco; do \
+	    folder=$$(test $$layout = eco && echo $(ECO_BUILD) || echo $(BUILD_DIR)); \
+	    CORNER_NAME=$$corner LAYOUT=$$layout NETLIST=$$folder/final.v SPEF=$$folder/final.spef \
+	    REPORT_REGISTERS='$(ECO_REPORT_REGISTERS)' sta -no_init -no_splash -exit $(ECO_SCRIPTS)/eco_timing.tcl \
+	      > logs/timing_$${layout}_$$corner.log 2>&1 || { tail -20 logs/timing_$${layout}_$$corner.log; exit 1; }; \
+	  done; \
+	  cat reports/timing_frozen_$$corner.txt reports/timing_eco_$$corner.txt > reports/timing_$$corner.txt; \
+	done

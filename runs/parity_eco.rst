@@ -1,0 +1,175 @@
+Parity ECO on the routed lane (LE1)
+===================================
+
+The parity change is made on L8's signed-off database, never by a new
+placement. ``make eco-lane`` applies the lane patch to a copy of ``rtl/``,
+synthesizes it with the frozen lane's settings and runs the stage below into
+``build/lpm_lane_eco``. The frozen lane's RTL, tests and scripts are
+unchanged, so ``make`` still rebuilds L8.
+
+The stage
+---------
+
+- ``eco/eco_lane.tcl`` reads L8's ``final.odb`` and hands its connectivity
+  to ``eco/cones.py``, which compares the frozen and patched netlists by
+  register name and writes the edits. The changed cones are copied in, cells
+  that only the replaced cones read are removed, and the new cells are placed
+  at the mean place of the cells that they connect to and legalized with
+  every frozen cell locked.
+- A new flop takes the nearest leaf of its clock and joins the nearest scan
+  chain, with an inverter where a chain gains an odd number of flops.
+- Repair may buffer only the nets that the change touched. Repair legalizes
+  around its own buffers and moved three frozen cells, which go back to their
+  places. A frozen cell that repair made wider keeps its size only where it
+  overlaps no other frozen cell (6 of 8 did).
+- Every net whose pins changed loses its wire (1,954 nets). The lane is
+  written as a DEF, and ``eco/held_wires.py`` turns every other wire into a
+  special wire of its net. ``eco/eco_route.tcl`` routes the remaining nets on
+  that copy along the edited lane's own global-route guides, and the routed
+  nets are spliced back into the edited lane (``eco/eco_join.tcl``).
+- The flow's own ``eco.tcl`` (threshold-voltage swaps on the extracted
+  layout) and ``finish.tcl`` follow, then the GDS, the abstract, one Liberty
+  view per corner, the equivalence of ``final.v`` with the patched synthesis
+  and the timing report of both layouts (``eco/eco_timing.tcl``).
+
+::
+
+   registers and macros: 3275 frozen, 3366 patched, 91 added, 0 removed
+   endpoints: 2384 equal in structure, 1004 restructured and proved equal, 346 changed (random simulation),
+              3 restructured and not proved, 91 new, 0 dropped
+   database: 358 cells removed, 952 combinational cells and 91 flops added, 670 database nets read by new cells,
+             151 buffers kept in front of 349 changed endpoints, 255 pins reconnected
+   [INFO RSZ-0038] Inserted 34 buffers in 13 nets.
+   [INFO RSZ-0032] Inserted 6 hold buffers.
+   Cells: 1084 added, 358 removed, 8 resized, 0 moved
+   held wires: 19116 nets made special, 1954 left to route (1954 listed)
+   Detailed route: 33.2 minutes
+   before   setup -155.2 ps slow, hold 4.7 ps fast, 11 slew misses
+   after    setup 3.2 ps slow, hold 4.7 ps fast, 0 slew misses
+   swaps    184 for setup, 0 for hold, 1 for slew
+   endpoints: 10468 compared with scan_en held at 0, 10468 proved equal, 0 not proved, 3278 scan inputs and outputs left out
+   equivalence PASS
+
+The three endpoints that Yosys did not prove equal (``u_scan.set[6]``,
+``set[7]`` and ``state_q[1]``) are treated as changed and take the patched
+cone, and the final netlist is then proved equal at every endpoint.
+
+Why the trial routed the whole lane
+-----------------------------------
+
+The trial on L7 took 3 h 20 min in detailed route and left 8,966 markers
+after its first pass. The router's first pass works every tile of the lane
+and rips up and routes again every net in it, whatever was edited. We
+destroyed the wires of 20 two-pin nets on L8's ``final.odb`` and timed the
+first pass (4 threads unless noted):
+
+==================================================  ===============================  =================
+setup                                               first pass                       markers
+==================================================  ===============================  =================
+``detailed_route`` (3 threads)                      10% in 1 min 45 s, 3.5 GB        (stopped)
+``drt::step_dr`` with ripup mode 3                  10% in 1 min 30 s                (stopped)
+as above, guides removed from the other nets        10% in 1 min 15 s                201 at 30%
+other nets as special wires (held)                  whole route 4.2 min              60, 1, 0
+==================================================  ===============================  =================
+
+The held copy routes only the nets that are left, so the stage uses it. A
+second fault then showed. The global router counts no special wire (0.00%
+resource reduction on M2 to M6), so on the held copy it saw an empty lane
+and the first pass left 11,065 markers. The stage therefore reads the guides
+that the edited lane's incremental global route made with every frozen wire
+in place, and the first pass then left 6,050.
+
+Routing result
+--------------
+
+The 1,954 nets routed in 33.2 minutes on 4 threads (4.8 minutes of pin
+access), with 6,050, 2,143, 1,934, 1,084 and 770 markers after the five
+passes. The 770 left are 286 shorts, 283 end-of-line keep-outs, 114 metal
+spacings and smaller groups, 362 of them on M2 and 252 on M3. Held wires
+cannot move, and the router's own clean-up of a dense tile relies on moving
+its neighbours.
+
+A second round that routed the 415 nets named in the markers again from
+scratch, with all other wires held, left 4,235 markers after its first pass
+and was stopped, so the stage runs one round (``ECO_ROUTE_ROUNDS``). A
+clean-up on the joined lane with every net free to move, limited to the
+marker tiles, has not been tried.
+
+Before and after
+----------------
+
+Slack in ps from ``eco/eco_timing.tcl`` on each layout's own extracted
+parasitics, functional mode. The ECO figures are read on a layout that still
+has 770 router markers, so they are not final.
+
+=============================  ============  ============
+figure                         L8            LE1
+=============================  ============  ============
+setup, slow / fast             5.9 / 155.3   3.2 / 153.7
+hold, slow / fast              2.7 / 3.2     6.0 / 3.7
+SRAM write data, setup slow    60.1          30.9
+SRAM write enable, setup slow  229.8         195.3
+SRAM address, setup slow       70.4          31.1
+read stage, setup slow         220.6         155.2
+cells                          20,121        20,847
+cell area (um2)                3,062.3       3,179.1
+utilization                    58.5%         60.7%
+router markers                 0             770
+=============================  ============  ============
+
+The write data and read stage end at 30.9 and 155.2 ps because the routed
+ECO swaps take those paths to the lane's own margins (30 and 150 ps). The
+parity check (``p3_error_q``) reads 155.2 ps at the slow corner.
+``checks/lane_margins.py`` on each layout's netlist and flow SPEF reads the
+same margins:
+
+::
+
+   L8   ok    read_stage: worst setup slack 220.6 ps (at least 150.0), g_way[3].u_ram.u_ram/rd_out[56] to p3_clear_q[3]$_SDFF_PN0_/D
+   L8   ok    write_data: worst setup slack 60.1 ps (at least 30.0), sweep_count_q[8]$_SDFF_PN0_/QN to g_way[2].u_ram.u_ram/wd_in[1]
+   L8   ok    write_control: worst setup slack 70.4 ps (at least 30.0), u_pending.head_q[0]$_SDFFE_PN0P_/QN to g_way[3].u_ram.u_ram/addr_in[3]
+   LE1  ok    read_stage: worst setup slack 155.2 ps (at least 150.0), g_way[0].u_ram.u_ram/rd_out[48] to p3_error_q[0]$_SDFF_PN0_/D
+   LE1  ok    write_data: worst setup slack 30.9 ps (at least 30.0), u_pending.head_q[0]$_SDFFE_PN0P_/QN to g_way[2].u_ram.u_ram/wd_in[1]
+   LE1  ok    write_control: worst setup slack 31.1 ps (at least 30.0), u_pending.head_q[0]$_SDFFE_PN0P_/QN to g_way[3].u_ram.u_ram/addr_in[2]
+
+Sign-off
+--------
+
+``signoff run signoff/lpm_lane_eco.toml`` failed on the route and on what
+follows from it. Timing, equivalence, the frozen table, the bench, gate
+simulation, coverage, mutants, power and drop all passed.
+
+::
+
+   PASS  slack        36 of 36 items passed, 131 s
+   PASS  frozen       7 of 7 items passed, 192 s
+           note: placement: frozen.except allows 358 changes
+           note: clock_tree: frozen.except allows 91 changes
+   PASS  equiv        6 of 6 items passed, 235 s
+   FAIL  lvs          6 of 7 items passed, 284 s
+           fail shorts: 130 shorts: VDD to VSS to _00514_ to _00651_, ...
+   FAIL  routing      4 of 35 items passed, 539 s
+   FAIL  drc          3 of 13 items passed, 839 s
+   ERROR record       0 of 1 items passed, 0 s
+   figures: ... cell_area_um2=3179.1 power_mw=34.471 setup_slack_ns=0.003208 hold_slack_ns=0.003513 ...
+   SIGNOFF FAIL lpm_lane_eco (not signed off): 26 passed; failed: routing, drc, lvs, record;
+                not applicable: antenna, rebuilt, levels, faults
+
+The sign-off checker counts 1,519 routing markers where the router's report
+had 770, and its frozen figures are 1,084 cells added, 358 removed, 145
+resized (swaps included), 0 moved and 2,306 nets rerouted. The drop is
+0.28%. The misses stand in ``signoff/pending``. The record has no row for
+the ECO lane, and none is written from a failing run.
+
+Not run or not finished
+-----------------------
+
+- The route is not clean, so the routing, DRC and LVS checks fail on LE1,
+  and the top's ECO has not been built on it.
+- The first database of the stage had no supply connection on any cell,
+  because a DEF carries no global connection rules. ``eco_join.tcl`` now
+  ties them, and the figures above are from the corrected run.
+- The bench prints no figure for detected errors or for the hit latency, so
+  those targets are not goals of the configuration. The hit latency of 6 is
+  checked by the bench on every hit.
+- ``make signoff`` does not yet build or judge the ECO.
