@@ -12,19 +12,20 @@ ASAP7 at 1.125 GHz (889 ps).
 
 **Status: not signed off.** RTL is frozen. The outline freeze was reopened
 once to bring the top towards 2:1 (the specification's Outline revision):
-the lanes are now portrait (78.192 x 108.000 um). The lane was rebuilt in
-its new outline (run L8, commit `c18bcb6`) and gives SIGNOFF PASS in both
+the lanes are portrait (78.192 x 108.000 um), and the top's floorplan is
+180.144 x 345.600 um, 1.92:1, with the engine's pin channel kept free of
+logic and the west edge pins beside the strips. The lane was rebuilt in its
+new outline (run L8, commit `c18bcb6`) and gives SIGNOFF PASS in both
 modes at every corner. The engine is unchanged since E7 (commit `38cd891`,
-SIGNOFF PASS). The top was last built and signed off as T8 (commit
-`3373134`, the old 1.74:1 outline, against L7 and E7), and its misses below
-are T8's. The revised top floorplan (180.144 x 343.440 um, 1.91:1) has been
-judged at placement, tree and global route on early views only (T9 trials),
-and its global route still overflows at the engine's west pins; with the
-engine's pins on its south edge the top routes clean at 2.02:1, but the
-engine did not yet close with those pins. The parity ECO is specified,
-reviewed and tested on RTL; its layout stage has not run on L8. The picture
-is the top T8 in the old outline. Figures are from the runs named in the
-table, listed in [runs/README.rst](runs/README.rst).
+SIGNOFF PASS). The top's run T9 on the revised floorplan (commit `84dab93`)
+placed at +21.2 ps, built its tree with a 41.6 ps spread and routed globally
+without overflow; its detailed route, sign-off and flat timing had not
+finished when this was written, so the top's last signed-off figures are
+still T8's (commit `3373134`, the old 1.74:1 outline, against L7 and E7).
+The parity ECO is specified, reviewed and tested on RTL, and its layout
+stage on L8 (run LE1) meets timing and equivalence but leaves router
+markers. The picture is the top T8 in the old outline. Figures are from the
+runs named in the table, listed in [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
@@ -45,9 +46,9 @@ table, listed in [runs/README.rst](runs/README.rst).
 | flat setup / hold, func and shift | 0 ps | -92.6 ps (func, slow) / -23.3 ps (fast, both modes), no endpoint unconstrained (open) | F5 (T8 with L7, E7) |
 | lane read stage / SRAM write side, routed, slow | at least 150 ps / 30 ps | 220.6 ps / 60.1 ps (write control 70.4 ps) | `check-lane-margins`, L8 |
 | lane port skew, clock pin slew | 44.45 ps, 60 ps | 19.8 ps, 30.5 ps | L8 sign-off |
-| top global-route overflow, router markers | 0 | 0, 0 | T8 |
+| top global-route overflow, router markers | 0 | 0, 0 (T8); 0 overflow on the revised floorplan, router markers not yet known | T8, T9 |
 | top port register skew | 44.45 ps | 72 ps at `upd_ready`, 10 of 84 over (open) | T8 sign-off |
-| top register spread, slow | 60 ps | 134.9 ps (open); 35.7 ps with the new tree stage on the revised floorplan, placement parasitics only | T8 sign-off; T9g trial |
+| top register spread, slow | 60 ps | 134.9 ps (open); 41.6 ps on the revised floorplan, placement parasitics (tree stage) | T8 sign-off; T9 |
 | static IR drop at the top | 2% | command: VDD 4.06%, VSS 3.97% at the engine's centre line (open, `tool:`); own `check-ir-grid`: 0.85% / 0.73% | T8 |
 | static IR drop, partition plus top | 3% | `check-levels` with the command's figure 4.64% / 4.51% (open); `check-ir-grid` at most 1.42% / 1.27% | T8 with L7, E7 |
 | static IR drop in a partition | 1% | lane 0.28%, engine 0.57% | L8, E7 sign-off |
@@ -58,10 +59,11 @@ table, listed in [runs/README.rst](runs/README.rst).
 | register arrival spread in a partition | 60 ps | lane 40.0 ps, engine 86.7 ps (open) | L8 flow, E6 flow |
 | lane utilization | 54% | 53.6% at the floorplan | L8 |
 | engine utilization | 52% | 27.7% (open) | E3 |
-| top region utilization, channels | about 50%, at most 12 um | 47.3% of the revised region, 10.8 um (floorplan); 51.2% at placement in T8 | trial W2c, T8 |
-| top outline | about 2:1 | revised 180.144 x 343.440 um, 1.91:1, global route overflow 507 (open, not built); 2.02:1 with the engine's pins on its south edge (W3, W4), which the engine does not yet close with; T8 189.6 x 330.5 um, 1.74:1 | W2c, W3, T2 |
+| top region utilization, channels | about 50%, at most 12 um | 50.8% of the revised region at the floorplan, 50.5% of its rows at placement, 10.8 um | T9, W7 |
+| top outline | about 2:1 | revised 180.144 x 345.600 um, 1.92:1, global route without overflow (not yet signed off); T8 189.6 x 330.5 um, 1.74:1 | T9, T2 |
 | SLVT share | at most 35% | lane 7.8%, engine 26.4%, top 20.0%, all 11.3% | `check-slvt`, L7, E7, T8 |
 | parity errors detected (odd count in one group) | every one | 71 of 71; even counts in one group pass, as specified (4 of 4) | lane ECO bench, RTL |
+| lane after the parity ECO: setup / hold, write data, read stage | 0 ps / 0 ps, 30 ps, 150 ps | +3.2 / +3.5 ps, 30.9 ps, 155.2 ps; router markers 770 (sign-off checker 1,519), DRC and LVS fail (open) | LE1 sign-off |
 
 The SRAM delays come from a typical-only view, derated 10%, so every slack
 that crosses an SRAM is an estimate, and so are power and IR drop, which
@@ -102,27 +104,27 @@ Closed:
 - `make signoff` ran end to end at commit `3373134` on a warm build folder.
 
 Open (listed in `signoff/pending`):
-- The top has not been rebuilt on the revised floorplan, so every top row in
-  `signoff/pending` is T8's: hold -23.3 ps at the fast corner (gated counters
-  into the ring's read register), ten port registers outside the skew limit,
-  one clock pin at 79.4 ps, five slew pins. The tree stage is rebuilt by
-  region with gated branches balanced (runs/top_tree.rst), which on the
-  trial gives a 35.7 ps spread and port registers within 12 ps of the mean;
-  a routed ECO round that inserts delay cells and buffers is in trial.
-- Flat timing (F5): func setup -92.6 ps into lane 1 on the invalidation
-  broadcast, which now meets a 320 ps slew limit at every partition input in
-  the top's constraints and views, so the top's rebuild buffers it.
-- Top IR as read by the command (`tool:`), with the stand-in passing.
-- The revised top floorplan's global route at the engine's west pins (507
-  of overflow with an 8.208 um channel). Moving the engine's pins to its
-  south edge clears the top, but the engine's own tree stage (pins at the
-  west end) and global route (pins over the whole edge) did not close
-  with them (E8a, E8b); the engine keeps its west pins for now.
-- Engine register spread 86.7 ps against 60 ps (E7), not worked on, and
-  engine utilization 27.7% against 52%, set by the SRAM row.
-- The parity ECO's layout stage on the routed lane, its sign-off
-  configurations' [frozen] tables and layout checks, the top's re-sign with
-  the ECO lane, the release run and `make signoff` from a clean checkout.
+- The top on the revised floorplan (T9): its detailed route, sign-off and
+  flat timing had not finished at this commit, so every top row in
+  `signoff/pending` is still T8's: hold -23.3 ps at the fast corner, ten
+  port registers outside the skew limit, one clock pin at 79.4 ps, slew
+  pins. At T9's tree stage the register spread is 41.6 ps and the pipe
+  inputs' hold at the fast corner reads -5.4 ps at lane 3 (placement
+  parasitics, runs/top_tree.rst). A routed ECO round that inserts delay
+  cells and buffers was tried on a copy of T8 and is not in the flow.
+- Flat timing (F5, on T8): func setup -92.6 ps into lane 1 on the
+  invalidation broadcast, which now meets a 320 ps slew limit at every
+  partition input in the top's constraints and views.
+- Top IR as read by the command (`tool:`, tried again with version 1.6d on
+  T8: unchanged), with the stand-in passing.
+- Engine register spread 86.7 ps against 60 ps (E7), not rebuilt because
+  its sign-off stands, and engine utilization 27.7% against 52%, set by the
+  SRAM row.
+- Parity ECO layout (LE1): 770 router markers left by the incremental
+  route between held wires, so routing, DRC and LVS fail; everything else
+  in its sign-off passes (runs/parity_eco.rst). The top's re-sign with the
+  ECO lane, `make signoff` with the ECO, the release run and `make signoff`
+  from a clean checkout have not run.
 - The outlines are stated in the specification but have not joined the
   locked limits files, which the project does not change.
 
@@ -143,6 +145,7 @@ also needs rumur.
 | `make checks` | the project's own checks on the final layouts: four-state reset, SLVT share, flat timing, scan shift, channels, IR and clock trees across levels, pipe port buffers, the top's IR stand-in, the lane's read and write margins |
 | `make model` | the protocol models (outside CI) |
 | `make eco` | the parity ECO's RTL and testbench copies in `build/eco`, from the patches in `eco/` |
+| `make eco-lane` | the parity ECO on the routed lane, into `build/lpm_lane_eco`, judged by `signoff/lpm_lane_eco.toml` |
 
 `build/` is the build folder. Every result is rebuilt from the committed
 files.
