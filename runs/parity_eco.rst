@@ -91,9 +91,69 @@ its neighbours.
 
 A second round that routed the 415 nets named in the markers again from
 scratch, with all other wires held, left 4,235 markers after its first pass
-and was stopped, so the stage runs one round (``ECO_ROUTE_ROUNDS``). A
-clean-up on the joined lane with every net free to move, limited to the
-marker tiles, has not been tried.
+and was stopped, so the stage runs one round (``ECO_ROUTE_ROUNDS``).
+
+Clean-up with every wire free
+-----------------------------
+
+We then tried to clear the markers on the joined lane (LE1's
+``routed.odb``), where every wire is regular and can be moved. The guides
+of ``eco/unrouted.guides`` were read into every net, the router was started
+with ``detailed_route -single_step_dr`` and its passes were run one at a
+time with ``drt::step_dr`` (tile size 7, 6 threads). Start-up takes 3.4 to
+3.9 minutes for pin access and a track assignment of every net.
+
+- A pass in the router's marker mode (ripup mode 0) did nothing. The router
+  holds no markers until one of its own passes has checked the lane, so it
+  found no tile to work.
+- A pass in incremental mode (ripup mode 3) found 2,233 markers, where the
+  sign-off checker counts 1,519 on LE1. We take this to mean that it kept
+  the wires, since every first pass that started from the track assignment
+  left 6,000 markers or more. No database was written, so this was not
+  checked net by net.
+- Each further pass in marker mode works the tiles that hold a marker.
+
+::
+
+   [INFO DRT-0184] Done with 122851 vertical wires in 3 frboxes and 93767 horizontal wires in 4 frboxes.
+       Completing 100% with 2233 violations.
+
+=====================================  ==========  ========
+pass                                   minutes     markers
+=====================================  ==========  ========
+start-up                               3.4
+incremental, offset 0                  19.7        2,233
+marker mode, offset -2                 25.7        1,094
+marker mode, offset -5                 12.4        565
+marker mode, offset -1                 10.8        416
+marker mode, offset -3                 7.2         225
+marker mode, offset -4                 5.9         161
+=====================================  ==========  ========
+
+The markers fall by a quarter to a half a pass, and a pass takes less time
+as they fall. Even so, the held route (33 minutes on 4 threads) and this
+clean-up (85 minutes) together had taken almost 2 h when 161 markers were
+left, against 2 h 20 min for a full reroute on 8 threads. The run was then
+stopped before its last two steps, so its database was never written and no
+sign-off count exists for it. The clean-up has not become the stage's
+behaviour, and LE1 keeps its 770 router markers.
+
+The other approach, a held route of every net near a marker, has not been
+run. Counted on ``eco/routed.def``, the nets with a wire within a given
+distance of one of the 770 router markers are:
+
+==============  ======
+distance (um)   nets
+==============  ======
+0.3             2,351
+0.6             3,342
+1.0             4,475
+2.0             6,621
+==============  ======
+
+A second round at 0.3 um would route 2,351 nets, a little more than the
+first round's 1,954 (33 minutes), with its guides taken from
+``eco/unrouted.guides`` as before.
 
 Before and after
 ----------------
@@ -165,7 +225,9 @@ Not run or not finished
 -----------------------
 
 - The route is not clean, so the routing, DRC and LVS checks fail on LE1,
-  and the top's ECO has not been built on it.
+  and the top's ECO has not been built on it. No clean-up above reached
+  zero markers, so sign-off was not run again and its figures are those of
+  LE1.
 - The first database of the stage had no supply connection on any cell,
   because a DEF carries no global connection rules. ``eco_join.tcl`` now
   ties them, and the figures above are from the corrected run.
