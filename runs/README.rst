@@ -54,6 +54,7 @@ E8b    (f)         lpm_engine  glob. rt.  0         0        -6.0    (e)       n
 W5     (g)         lpm_top     glob. rt.  +5.6      n/a      n/a     23        n/a    2,162        outline_revision
 W6     (g)         lpm_top     glob. rt.  -31.2     n/a      n/a     42        n/a    2,158        outline_revision
 W7     (g)         lpm_top     placement  +21.2     n/a      n/a     n/a       n/a    2,136        outline_revision
+T9     84dab93     lpm_top     glob. rt.  -17.1     -23      -3.1    0         (i)    2,557        top_tree
 LE1    (h)         lpm_lane    sign-off   +3.2      0        +3.5    0         1,519  3,179        parity_eco
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
 
@@ -88,6 +89,10 @@ global route ran 60 congestion iterations without a clock tree.
 (h) ran on the working tree after commit ``c13ee95``: the parity ECO on
 L8's routed database, read by ``signoff run``. Its DRC count is the sign-off
 routing checker's, where the router's own report had 770 markers.
+
+(i) T9's detailed route had 18,581, 6,374, 5,138, 1,771 and 1,165 markers
+after its first five passes (T8: 10,456, 2,389, 1,916, 129, 0) and had
+not ended when this table was written.
 
 (c) ran on the working tree after commit ``49ddeb8``, with the constraints
 and check of ``flat_modes.rst``.
