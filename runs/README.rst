@@ -90,8 +90,8 @@ global route ran 60 congestion iterations without a clock tree.
 L8's routed database, read by ``signoff run``. Its DRC count is the sign-off
 routing checker's, where the router's own report had 770 markers.
 
-(i) T9's detailed route had 18,581, 6,374, 5,138, 1,771 and 1,165 markers
-after its first five passes (T8: 10,456, 2,389, 1,916, 129, 0) and had
+(i) T9's detailed route had 18,581, 6,374, 5,138, 1,771, 1,165, 909 and
+676 markers after its first seven passes (T8: 10,456, 2,389, 1,916, 129, 0) and had
 not ended when this table was written.
 
 (c) ran on the working tree after commit ``49ddeb8``, with the constraints

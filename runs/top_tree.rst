@@ -219,7 +219,7 @@ enable, five placement buffers deep), and hold -3.1 ps at the fast corner;
 the hold patch then added three delay cells.
 
 T9's detailed route converges more slowly than T8's: 18,581 markers after
-the first pass, then 6,374, 5,138, 1,771 and 1,165 (T8: 10,456, 2,389,
-1,916, 129 and 0), on seven threads. It had not ended when this record was
+the first pass, then 6,374, 5,138, 1,771, 1,165, 909 and 676 (T8: 10,456,
+2,389, 1,916, 129 and 0), on seven threads, about 20 minutes a pass. It had not ended when this record was
 written, so T9 has no routed timing, sign-off or flat timing yet, and where
 the remaining markers lie was not read.
