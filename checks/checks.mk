@@ -9,7 +9,7 @@ XSTATE_ROUTED ?= final.v
 .PHONY: checks check-xstate check-slvt check-flat-timing check-scan check-channels check-levels checks-bad \
         check-xstate-bad check-slvt-bad check-flat-timing-bad check-flat-timing-shift-bad check-scan-bad check-cell-models-bad \
         check-channels-bad check-levels-bad check-port-buffers check-port-buffers-bad check-ir-grid check-ir-grid-bad \
-        check-lane-margins check-lane-margins-bad
+        check-lane-margins check-lane-margins-bad check-flat-timing-eco
 
 checks: check-xstate check-slvt check-flat-timing check-scan check-channels check-levels check-port-buffers \
         check-ir-grid check-lane-margins
@@ -54,11 +54,22 @@ check-flat-timing:
 # The results that the hand-off takes, made again when a view or a constraint changes. A run that timed the design
 # is kept with its misses (status 1), and one that could not time it stops here.
 FLAT_RESULTS := $(CHECKS_BUILD)/flat-timing-final/summary.txt
-FLAT_VIEWS := $(wildcard build/signoff/*/layout/final.v build/signoff/*/parasitics/SS.spef build/signoff/*/parasitics/FF.spef \
-                         build/lpm_lane/final.v build/lpm_engine/final.v build/lpm_top/final.v)
+flat_views = $(wildcard $(foreach folder,$(1),build/signoff/$(folder)/layout/final.v build/signoff/$(folder)/parasitics/SS.spef \
+                                              build/signoff/$(folder)/parasitics/FF.spef build/$(folder)/final.v))
+FLAT_INPUTS := flow/sdc/lpm_top.func.sdc flow/sdc/lpm_top.shift.sdc checks/flat_timing.py checks/flat_timing/flat_timing.tcl
 
-$(FLAT_RESULTS): $(FLAT_VIEWS) flow/sdc/lpm_top.func.sdc flow/sdc/lpm_top.shift.sdc checks/flat_timing.py checks/flat_timing/flat_timing.tcl
+$(FLAT_RESULTS): $(call flat_views,lpm_lane lpm_engine lpm_top) $(FLAT_INPUTS)
 	python3 checks/flat_timing.py --stage final --name flat-timing-final; test $$? -le 1
+
+# After the parity ECO, with the ECO lane and top in place of the frozen ones. Their parasitics come from their own
+# sign-off runs, so this runs after them.
+FLAT_ECO_RESULTS := $(CHECKS_BUILD)/flat-timing-eco/summary.txt
+
+check-flat-timing-eco:
+	python3 checks/flat_timing.py --eco --name flat-timing-eco
+
+$(FLAT_ECO_RESULTS): $(call flat_views,lpm_lane_eco lpm_engine lpm_top_eco) $(FLAT_INPUTS)
+	python3 checks/flat_timing.py --eco --name flat-timing-eco; test $$? -le 1
 
 # The top's functional constraints with the clk period cut to 444.5 ps, which no input budget of 578 ps can meet.
 check-flat-timing-bad:

@@ -16,6 +16,9 @@ ITEMS = ("parasitics", "constrained", "setup", "hold")
 TIME_LIMIT = 3600
 # The sign-off run names its parasitics by corner
 SIGNOFF_CORNERS = {"slow": "SS", "fast": "FF"}
+# Build and sign-off folders of each level, before and after the parity ECO
+FROZEN = {level: level for level in LEVELS}
+AFTER_ECO = {"lpm_lane": "lpm_lane_eco", "lpm_engine": "lpm_engine", "lpm_top": "lpm_top_eco"}
 
 
 def flow_libs(variable):
@@ -48,19 +51,20 @@ def export_placed(work, libs):
     return errors, netlists, spefs
 
 
-def final_views():
+def final_views(folders):
     errors = []
     netlists = {}
     spefs = {}
     for level in LEVELS:
-        candidates = [ROOT / "build" / "signoff" / level / "layout" / "final.v", ROOT / "build" / level / "final.v"]
+        folder = folders[level]
+        candidates = [ROOT / "build" / "signoff" / folder / "layout" / "final.v", ROOT / "build" / folder / "final.v"]
         found = [c for c in candidates if c.is_file()]
         if found:
             netlists[level] = found[0]
         else:
             errors.append(f"no final netlist of {level} ({', '.join(map(str, candidates))})")
         for corner in ("slow", "fast"):
-            spef = ROOT / "build" / "signoff" / level / "parasitics" / f"{SIGNOFF_CORNERS[corner]}.spef"
+            spef = ROOT / "build" / "signoff" / folder / "parasitics" / f"{SIGNOFF_CORNERS[corner]}.spef"
             if spef.is_file():
                 spefs[(level, corner)] = spef
             else:
@@ -96,8 +100,12 @@ def main():
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
                         help="constraints of a mode (default: the top's func and shift SDCs)")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--eco", action="store_true",
+                        help="the lane and the top after the parity ECO, with the engine as it is")
     parser.add_argument("--name", default="flat-timing")
     args = parser.parse_args()
+    if args.eco and args.stage != "final":
+        parser.error("--eco times the finished layouts only (--stage final)")
 
     modes = dict(item.split("=", 1) for item in args.sdc) or {
         mode: ROOT / "flow" / "sdc" / f"lpm_top.{mode}.sdc" for mode in ("func", "shift")}
@@ -128,7 +136,7 @@ def main():
     if args.stage == "placed":
         errors, netlists, spefs = export_placed(work, libs["slow"])
     else:
-        errors, netlists, spefs = final_views()
+        errors, netlists, spefs = final_views(AFTER_ECO if args.eco else FROZEN)
     for mode, sdc in modes.items():
         if not Path(sdc).is_file():
             errors.append(f"no constraints for {mode} ({sdc})")

@@ -51,7 +51,9 @@
       "+test=merge",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=ring"
+      "+test=ring",
+      "+test=marked_fill",
+      "+test=queued_write"
     ]
   },
   "spec": "doc/spec.rst",

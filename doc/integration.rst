@@ -249,9 +249,45 @@ The SDCs read the sign-off command's clock arrival helper
 arrival of the layout that is read. The budget tables give the same budgets
 as plain figures for a tool without it.
 
-The views after the parity change will be made the same way from the ECO's
-databases into ``build/handoff/eco/NAME`` (``HANDOFF_ROOT``), beside those
-of the frozen design. They have not been made yet.
+Views after the parity ECO
+--------------------------
+
+The parity change is made on the routed layouts, and neither the lane nor
+the top is placed or routed again. The engine is unchanged, and its frozen
+views serve both designs.
+
+- ``make eco-lane`` writes the ECO lane into ``build/lpm_lane_eco``, with
+  the frozen lane's outline, pins and pin order.
+- ``make eco-top`` starts from the frozen top's finished database and
+  writes the ECO top into ``build/lpm_top_eco``. It first compares the ECO
+  lane's abstract with the frozen lane's, and with the lane master inside
+  the top's database, in outline, pins, layers and obstructions, and stops
+  on any difference. It then times the top with the ECO lane's Liberty
+  views, makes the flow's threshold-voltage swaps, finishes the layout and
+  streams it with the ECO lane's GDS under the four lane instances.
+- ``make handoff``, which ``make signoff`` runs last, copies the views
+  into ``build/handoff/eco/NAME``, beside those of the frozen design.
+
+==============  ====================================================
+level           views in ``build/handoff/eco``
+==============  ====================================================
+``lpm_lane``    abstract, Liberty at three corners, netlist, SPEF,
+                SDCs, pin order, port budgets and GDS, as for the
+                frozen lane
+``lpm_top``     GDS, netlist, SPEF, SDCs, pin order, and the flat
+                timing results in ``flat_timing``
+==============  ====================================================
+
+The flat results come from ``check-flat-timing-eco``, which reads the
+netlists and sign-off parasitics of ``lpm_lane_eco``, ``lpm_engine`` and
+``lpm_top_eco`` and times both modes at the slow and fast corners.
+
+The top's database keeps the lane master that it was built with, since the
+stage stops unless the ECO lane's abstract equals that master. The abstract
+of LE1 differs from L8's only in the order in which the supply pins are
+written, so the chip needs no new lane abstract for its floorplan. None of these views has been
+made yet, because the top on the current lane outline (T9) has not finished
+routing.
 
 Estimates
 ---------
@@ -289,3 +325,6 @@ Not checked
   those.
 - No check compares a partition's timing view with the partition's own
   netlist timing at the top's loads.
+- ``make eco-top`` has run end to end only on a copy of T8 with L7's views
+  in place of the ECO lane's, which shows that its steps run but gives no
+  figure for the ECO.

@@ -22,3 +22,23 @@ eco-rtl:
 
 eco-lane: eco-rtl
 	$(MAKE) --no-print-directory -f eco/lane.mk THREADS=$(FLOW_THREADS) eco-lane
+
+# TOP ECO
+# The frozen top's finished database, timed, swapped, finished and streamed with the ECO lane's views, into
+# build/lpm_top_eco. The frozen top is built first by route-lpm_top.
+.PHONY: eco-top handoff-eco check-lane-abstract-bad
+
+eco-top: eco-lane
+	$(MAKE) --no-print-directory -f eco/top.mk THREADS=$(FLOW_THREADS) eco-top
+
+# The ECO lane's and the ECO top's views, made as the frozen ones are, into build/handoff/eco.
+handoff-eco: eco-top
+	$(MAKE) --no-print-directory -f eco/lane.mk THREADS=$(FLOW_THREADS) eco-lane-handoff
+	$(MAKE) --no-print-directory -f eco/top.mk THREADS=$(FLOW_THREADS) eco-top-handoff
+
+# A lane abstract with one pin moved by a track must stop the top's ECO.
+check-lane-abstract-bad:
+	$(call expect_miss,python3 eco/abstract_compare.py --frozen tests/cases/eco/lane_abstract.lef \
+	  --eco tests/cases/eco/lane_abstract_moved_pin.lef,lane-abstract-bad,^MISS  abstract/pins: .* 1 with another direction)
+
+checks-bad: check-lane-abstract-bad

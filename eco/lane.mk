@@ -9,11 +9,12 @@ ECO_ORFS_RESULTS := $(ECO_BUILD)/orfs/results/asap7/$(LEVEL)/base
 export ECO_START := $(BUILD_DIR)/final.odb
 export ECO_FROZEN_SYNTH := $(BUILD_DIR)/synth.v
 export ECO_SYNTH := $(ECO_BUILD)/synth.v
+HANDOFF := $(PROJECT_ROOT)/build/handoff/eco/$(LEVEL)
 
 # Registers whose inputs the timing report lists before and after: the L3 way compare and parity check
 ECO_REPORT_REGISTERS := p3_match_q p3_error_q
 
-.PHONY: eco-lane eco-lane-synth eco-lane-route eco-lane-equiv eco-lane-timing
+.PHONY: eco-lane eco-lane-synth eco-lane-route eco-lane-equiv eco-lane-timing eco-lane-handoff
 
 eco-lane: $(ECO_BUILD)/final.gds $(ECO_BUILD)/abstract/$(LEVEL).lef $(ECO_BUILD)/reports/equiv.txt \
           $(ECO_BUILD)/reports/timing_fast.txt
@@ -130,3 +131,7 @@ $(ECO_BUILD)/reports/timing_fast.txt: $(ECO_BUILD)/final.odb $(ECO_SCRIPTS)/eco_
 	  done; \
 	  cat reports/timing_frozen_$$corner.txt reports/timing_eco_$$corner.txt > reports/timing_$$corner.txt; \
 	done
+
+# HAND-OFF
+eco-lane-handoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/abstract/$(LEVEL).lef
+	$(call handoff_views,$(ECO_BUILD))

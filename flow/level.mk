@@ -185,23 +185,28 @@ $(BUILD_DIR)/abstract/$(LEVEL).lef: $(STAMPS)/abstract | $(BUILD_DIR)/final.odb
 
 # HAND-OFF VIEWS
 # Layout, netlist, parasitics, constraints by mode and pin order, and for a partition its abstract, one timing view
-# a corner and its port budgets. The views of the ECO are to go to their own folder (build/handoff/eco), given as
-# HANDOFF_ROOT, so that those of the frozen design stay beside them.
+# a corner and its port budgets. The ECO's makefiles call the same recipe on their own build folder, with the views
+# going to build/handoff/eco, so that those of the frozen design stay beside them.
 HANDOFF_ROOT ?= $(PROJECT_ROOT)/build/handoff
 HANDOFF := $(HANDOFF_ROOT)/$(LEVEL)
 PARTITION := $(if $(filter lpm_top,$(LEVEL)),,yes)
-handoff: $(BUILD_DIR)/final.gds $(if $(PARTITION),$(BUILD_DIR)/abstract/$(LEVEL).lef)
+
+define handoff_views
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(BUILD_DIR)/final.gds $(HANDOFF)/$(LEVEL).gds
-	cp $(BUILD_DIR)/final.v $(HANDOFF)/$(LEVEL).v
-	cp $(BUILD_DIR)/final.spef $(HANDOFF)/$(LEVEL).spef
+	cp $(1)/final.gds $(HANDOFF)/$(LEVEL).gds
+	cp $(1)/final.v $(HANDOFF)/$(LEVEL).v
+	cp $(1)/final.spef $(HANDOFF)/$(LEVEL).spef
 	cp $(PROJECT_ROOT)/flow/sdc/$(LEVEL).func.sdc $(PROJECT_ROOT)/flow/sdc/$(LEVEL).shift.sdc $(HANDOFF)/
-	$(if $(PARTITION),cp $(BUILD_DIR)/abstract/$(LEVEL).lef $(BUILD_DIR)/abstract/$(LEVEL)_*.lib $(HANDOFF)/)
-	cd $(BUILD_DIR) && PIN_ORDER_FILE=$(HANDOFF)/$(LEVEL).pins.txt $(OPENROAD) $(SCRIPTS)/pin_order.tcl > logs/pin_order.log 2>&1 \
+	$(if $(PARTITION),cp $(1)/abstract/$(LEVEL).lef $(1)/abstract/$(LEVEL)_*.lib $(HANDOFF)/)
+	cd $(1) && PIN_ORDER_FILE=$(HANDOFF)/$(LEVEL).pins.txt $(OPENROAD) $(SCRIPTS)/pin_order.tcl > logs/pin_order.log 2>&1 \
 	  || { tail -20 logs/pin_order.log; exit 1; }
-	$(if $(PARTITION),cd $(BUILD_DIR) && BUDGET_FILE=$(HANDOFF)/$(LEVEL).budgets.txt \
+	$(if $(PARTITION),cd $(1) && BUDGET_FILE=$(HANDOFF)/$(LEVEL).budgets.txt \
 	  BUDGET_SDCS='func $(PROJECT_ROOT)/flow/sdc/$(LEVEL).func.sdc shift $(PROJECT_ROOT)/flow/sdc/$(LEVEL).shift.sdc' \
 	  $(OPENROAD) $(SCRIPTS)/port_budgets.tcl > logs/port_budgets.log 2>&1 || { tail -20 logs/port_budgets.log; exit 1; })
+endef
+
+handoff: $(BUILD_DIR)/final.gds $(if $(PARTITION),$(BUILD_DIR)/abstract/$(LEVEL).lef)
+	$(call handoff_views,$(BUILD_DIR))
 
 # RUN RECORD
 record: $(BUILD_DIR)/placed.odb

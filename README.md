@@ -140,12 +140,14 @@ also needs rumur.
 | `make ci` | the test command: model tests, lane flow through global placement, floorplan checks, early sign-off of every level, then lock, testbenches, mutants and coverage of every level under `signoff` |
 | `make place-lpm_lane` | synthesis to placement of one level (`lpm_lane`, `lpm_engine`, `lpm_top`) |
 | `make route-lpm_lane` | the level to GDS (`build/NAME/final.gds`) with its run record |
-| `make handoff` | hand-off views of every level in `build/handoff/NAME`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC by mode and pin order |
+| `make handoff` | hand-off views of every level in `build/handoff/NAME`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC by mode and pin order, and those after the parity ECO in `build/handoff/eco/NAME` |
 | `make signoff` | rebuilds every level to GDS and hand-off, runs `signoff run` on each and the project's own checks (hours, outside CI) |
 | `make checks` | the project's own checks on the final layouts: four-state reset, SLVT share, flat timing, scan shift, channels, IR and clock trees across levels, pipe port buffers, the top's IR stand-in, the lane's read and write margins |
 | `make model` | the protocol models (outside CI) |
 | `make eco` | the parity ECO's RTL and testbench copies in `build/eco`, from the patches in `eco/` |
 | `make eco-lane` | the parity ECO on the routed lane, into `build/lpm_lane_eco`, judged by `signoff/lpm_lane_eco.toml` |
+| `make eco-top` | the parity ECO on the finished top with the ECO lane's views and GDS, into `build/lpm_top_eco`, judged by `signoff/lpm_top_eco.toml` |
+| `make release` | `signoff run --release` on every configuration, the ECO's included, after `make signoff` |
 
 `build/` is the build folder. Every result is rebuilt from the committed
 files.
