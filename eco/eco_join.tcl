@@ -21,13 +21,10 @@ foreach net [[ord::get_db_block] getNets] {
     lappend open [$net getName]
   }
 }
-puts "Router markers: $markers, nets without a wire: [llength $open]"
+puts "Router markers between held wires: $markers, nets without a wire: [llength $open]"
 if {[llength $open] > 0} {
   error "nets without a wire: [lrange $open 0 9]"
 }
 
-# The finishing stage counts the markers in the route stage's report.
-file copy -force reports/eco_route_drc.rpt reports/route_drc.rpt
-
 # WRITE
-write_db routed.odb
+write_db eco/joined.odb

@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/scripts/common.tcl
+source $::env(PROJECT_ROOT)/eco/guides.tcl
 
 # READ
 # The edited lane with every wire that stays made special, so that the router takes it as fixed and routes only
@@ -13,31 +14,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # The edited lane's own global route guides the nets left to route. A global route of this copy would count no
 # special wire, so it would see an empty lane and send nets through full tiles (11,065 markers after the first
 # pass on the first trial).
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set file [open $::env(GUIDES)]
-set guided [dict create]
-while {[gets $file line] >= 0} {
-  lassign $line name layer via_layer x1 y1 x2 y2
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  set via_layer [expr {$via_layer eq "-" ? "NULL" : [$tech findLayer $via_layer]}]
-  odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
-  dict set guided $name 1
-}
-close $file
-set unguided {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $guided [$net getName]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unguided [$net getName]
-  }
-}
-if {[llength $unguided] > 0} {
-  error "[llength $unguided] nets to route have no guide: [lrange $unguided 0 9]"
-}
-puts "Guides read for [dict size $guided] nets"
+read_guides $::env(GUIDES)
 
 # DETAILED ROUTE
 set passes [list -droute_end_iter $::env(ECO_ROUTE_PASSES)]

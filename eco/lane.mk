@@ -50,7 +50,11 @@ $(ECO_STAMPS)/eco_lane: $(ECO_STAMPS)/synth FORCE
 	  FAST_LIBS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN ROUTE_LAYER_ADJUSTMENT,$<)
 
 $(ECO_STAMPS)/eco_route: $(ECO_STAMPS)/eco_lane FORCE
-	$(call stamp,$(ECO_SCRIPTS)/held_wires.py $(ECO_SCRIPTS)/eco_route.tcl $(ECO_SCRIPTS)/eco_join.tcl,ECO_ROUTE_ROUNDS ECO_ROUTE_PASSES,$<)
+	$(call stamp,$(ECO_SCRIPTS)/held_wires.py $(ECO_SCRIPTS)/guides.tcl $(ECO_SCRIPTS)/eco_route.tcl \
+	  $(ECO_SCRIPTS)/eco_join.tcl,ECO_ROUTE_ROUNDS ECO_ROUTE_PASSES,$<)
+
+$(ECO_STAMPS)/eco_cleanup: $(ECO_STAMPS)/eco_route FORCE
+	$(call stamp,$(ECO_SCRIPTS)/guides.tcl $(ECO_SCRIPTS)/eco_cleanup.tcl,ECO_CLEANUP_STEPS,$<)
 
 $(ECO_BUILD)/eco/unrouted.def: $(ECO_STAMPS)/eco_lane | $(ECO_BUILD)/synth.v
 	$(call eco_run,eco_lane,$(ECO_SCRIPTS)/eco_lane.tcl)
@@ -62,7 +66,7 @@ ECO_ROUTE_ROUNDS ?= 1
 export ECO_ROUTE_PASSES ?= 4
 HELD_WIRES := python3 $(ECO_SCRIPTS)/held_wires.py
 
-$(ECO_BUILD)/routed.odb: $(ECO_STAMPS)/eco_route | $(ECO_BUILD)/eco/unrouted.def
+$(ECO_BUILD)/eco/joined.odb: $(ECO_STAMPS)/eco_route | $(ECO_BUILD)/eco/unrouted.def
 	cd $(ECO_BUILD) && cp eco/unrouted.def eco/start.def && cp eco/reroute.txt eco/route_nets.txt && \
 	for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
 	  $(HELD_WIRES) hold --input eco/start.def --nets eco/route_nets.txt --lef $(TECH_LEF) --output eco/held.def && \
@@ -76,9 +80,44 @@ $(ECO_BUILD)/routed.odb: $(ECO_STAMPS)/eco_route | $(ECO_BUILD)/eco/unrouted.def
 	done
 	$(call eco_run,eco_join,$(ECO_SCRIPTS)/eco_join.tcl)
 
+# Held wires cannot move, so the held route ends with markers where a dense tile needed its neighbours moved.
+# The clean-up routes the joined lane with every wire regular, and only the tiles that hold a marker are worked.
+ECO_CLEANUP_STEPS ?= 12
+
+CLEANUP := $(ECO_SCRIPTS)/eco_cleanup.tcl
+
+$(ECO_BUILD)/eco/cleaned.odb: $(ECO_STAMPS)/eco_cleanup | $(ECO_BUILD)/eco/joined.odb
+	cd $(ECO_BUILD) && CLEANUP_INPUT=eco/joined.odb CLEANUP_OUTPUT=$@ CLEANUP_REPORT=reports/cleanup_drc.rpt \
+	  CLEANUP_STEPS=$(ECO_CLEANUP_STEPS) $(OPENROAD) $(CLEANUP) > logs/eco_cleanup.log 2>&1 \
+	  || { tail -20 logs/eco_cleanup.log; exit 1; }
+
+# The clean-up can stop on a few markers that its later steps no longer move (one M4 short of a signal against a
+# VSS via on LE2). Their signal nets lose their wires and are routed once more between held wires. A new router
+# session on the cleaned lane was tried instead and stopped on a pin without an access point (DRT-1231).
+$(ECO_STAMPS)/eco_mend: $(ECO_STAMPS)/eco_cleanup FORCE
+	$(call stamp,$(ECO_SCRIPTS)/eco_mend.tcl $(ECO_SCRIPTS)/held_wires.py $(ECO_SCRIPTS)/guides.tcl \
+	  $(ECO_SCRIPTS)/eco_route.tcl,ECO_ROUTE_PASSES,$<)
+
+$(ECO_BUILD)/routed.odb: $(ECO_STAMPS)/eco_mend | $(ECO_BUILD)/eco/cleaned.odb
+	cd $(ECO_BUILD) && if grep -q "^violation type:" reports/cleanup_drc.rpt; then \
+	  STEP=write $(OPENROAD) $(ECO_SCRIPTS)/eco_mend.tcl > logs/eco_mend_write.log 2>&1 \
+	    || { tail -20 logs/eco_mend_write.log; exit 1; }; \
+	  $(HELD_WIRES) markers --report reports/cleanup_drc.rpt --nets eco/mend_nets.txt && \
+	  $(HELD_WIRES) hold --input eco/cleaned.def --nets eco/mend_nets.txt --lef $(TECH_LEF) --output eco/mend_held.def && \
+	  HELD_DEF=eco/mend_held.def GUIDES=eco/unrouted.guides ROUTED_DEF=eco/mend_routed.def \
+	    $(OPENROAD) $(ECO_SCRIPTS)/eco_route.tcl > logs/eco_mend_route.log 2>&1 || { tail -20 logs/eco_mend_route.log; exit 1; }; \
+	  grep -E "Number of violations|Detailed route" logs/eco_mend_route.log; \
+	  $(HELD_WIRES) splice --input eco/cleaned.def --nets eco/mend_nets.txt --routed eco/mend_routed.def \
+	    --output eco/mended.def || exit 1; \
+	  STEP=read $(OPENROAD) $(ECO_SCRIPTS)/eco_mend.tcl > logs/eco_mend_read.log 2>&1 \
+	    || { tail -20 logs/eco_mend_read.log; exit 1; }; \
+	else \
+	  cp reports/cleanup_drc.rpt reports/route_drc.rpt && cp eco/cleaned.odb $@; \
+	fi
+
 # FINISHING
 # The flow's own routed ECO, finishing, stream and abstract steps, run in the ECO's folder.
-$(ECO_STAMPS)/eco: $(ECO_STAMPS)/eco_route FORCE
+$(ECO_STAMPS)/eco: $(ECO_STAMPS)/eco_mend FORCE
 	$(call stamp,$(SCRIPTS)/eco.tcl $(SCRIPTS)/corners.tcl $(FUNC_SDC),ECO_SETUP_MARGIN ECO_HOLD_MARGIN,$<)
 
 $(ECO_STAMPS)/finish: $(ECO_STAMPS)/eco FORCE
