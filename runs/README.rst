@@ -56,6 +56,8 @@ W6     (g)         lpm_top     glob. rt.  -31.2     n/a      n/a     42        n
 W7     (g)         lpm_top     placement  +21.2     n/a      n/a     n/a       n/a    2,136        outline_revision
 T9     84dab93     lpm_top     glob. rt.  -17.1     -23      -3.1    0         (i)    2,557        top_tree
 LE1    (h)         lpm_lane    sign-off   +3.2      0        +3.5    0         1,519  3,179        parity_eco
+T10    (j)         lpm_top     glob. rt.  -207.1    -5,025   -4.6    0         n/a    2,586        top_tree
+LE2    e12b426     lpm_lane    sign-off   +3.0      0        +4.5    0         2      3,179        parity_eco
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -90,9 +92,19 @@ global route ran 60 congestion iterations without a clock tree.
 L8's routed database, read by ``signoff run``. Its DRC count is the sign-off
 routing checker's, where the router's own report had 770 markers.
 
-(i) T9's detailed route had 18,581, 6,374, 5,138, 1,771, 1,165, 909 and
-676 markers after its first seven passes (T8: 10,456, 2,389, 1,916, 129, 0) and had
-not ended when this table was written.
+(i) T9's detailed route had 18,581, 6,374, 5,138, 1,771, 1,165, 909, 676
+and 570 markers after its first eight passes (T8: 10,456, 2,389, 1,916, 129,
+0), most of them in the north strip's west corner, and had not ended when
+this table was written.
+
+LE2 is the parity ECO stage with its clean-up and mend, read by ``signoff
+run``; its DRC count is the sign-off routing checker's (the router's report
+has none).
+
+(j) ran on the working tree after commit ``5414a48``: T9 with a partial
+blockage at 70% over the north strip's west end during global placement,
+stopped after its global route, which had no overflow. The partial blockage
+was not committed.
 
 (c) ran on the working tree after commit ``49ddeb8``, with the constraints
 and check of ``flat_modes.rst``.

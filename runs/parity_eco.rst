@@ -1,5 +1,5 @@
-Parity ECO on the routed lane (LE1)
-===================================
+Parity ECO on the routed lane (LE1, LE2)
+========================================
 
 The parity change is made on L8's signed-off database, never by a new
 placement. ``make eco-lane`` applies the lane patch to a copy of ``rtl/``,
@@ -155,33 +155,89 @@ A second round at 0.3 um would route 2,351 nets, a little more than the
 first round's 1,954 (33 minutes), with its guides taken from
 ``eco/unrouted.guides`` as before.
 
+Run LE2: clean-up and mend in the stage
+---------------------------------------
+
+A marker-free lane is worth more than the stage's time, so the clean-up
+became part of ``make eco-lane``, after the held route and its join:
+
+- ``eco/eco_cleanup.tcl`` starts the router on the joined lane with every
+  wire regular and the edited lane's guides, makes one pass in incremental
+  mode and then up to ``ECO_CLEANUP_STEPS`` (12) passes in marker mode at
+  changing offsets, and writes ``eco/cleaned.odb``.
+- Where its report still names markers, the mend routes their signal nets
+  once more between held wires, as the first round does, and the result is
+  ``routed.odb``.
+
+The clean-up repeated the trial step for step (on four threads) and went
+on from there:
+
+::
+
+   Markers on the joined lane: 2233
+   Clean-up step 5: 161 markers, 107.7 minutes
+   Clean-up step 6: 75 markers, 111.7 minutes
+   Clean-up step 7: 20 markers, 123.9 minutes
+   Clean-up step 8: 10 markers, 129.2 minutes
+   Clean-up step 11: 1 markers, 157.8 minutes
+   Clean-up step 12: 1 markers, 158.2 minutes
+
+The last marker is a short on M4 between ``net2031`` and a VSS via, which
+the last two passes did not move. The mend routed that net alone in 2.2
+minutes with no marker:
+
+::
+
+   markers: 1, naming 1 nets to route in the next round
+   held wires: 21069 nets made special, 1 left to route (1 listed)
+   [INFO DRT-0199]   Number of violations = 0.
+
+Two other ways of ending were tried and are not in the stage:
+
+- A new router session on the cleaned lane (the clean-up script again,
+  from ``eco/cleaned.odb``) counted 309 markers after its incremental pass,
+  where the first session had one, and then stopped on a pin that it found
+  no access point for:
+
+  ::
+
+     Markers at the start: 309
+     [ERROR DRT-1231] Pin clear_way_q\[1\]$_SDFFCE_PP0P_/SE does not have access point
+
+  The sign-off checker counts two markers on the same layout with the mend
+  (below), so most of those 309 are the new session's own view, but this
+  was not checked marker by marker.
+- More clean-up steps were not run, since steps 11 and 12 left the same
+  marker.
+
 Before and after
 ----------------
 
 Slack in ps from ``eco/eco_timing.tcl`` on each layout's own extracted
-parasitics, functional mode. The ECO figures are read on a layout that still
-has 770 router markers, so they are not final.
+parasitics, functional mode. LE1's figures were read on a layout with 770
+router markers. LE2's are read on its final layout.
 
-=============================  ============  ============
-figure                         L8            LE1
-=============================  ============  ============
-setup, slow / fast             5.9 / 155.3   3.2 / 153.7
-hold, slow / fast              2.7 / 3.2     6.0 / 3.7
-SRAM write data, setup slow    60.1          30.9
-SRAM write enable, setup slow  229.8         195.3
-SRAM address, setup slow       70.4          31.1
-read stage, setup slow         220.6         155.2
-cells                          20,121        20,847
-cell area (um2)                3,062.3       3,179.1
-utilization                    58.5%         60.7%
-router markers                 0             770
-=============================  ============  ============
+=============================  ============  ============  ============
+figure                         L8            LE1           LE2
+=============================  ============  ============  ============
+setup, slow / fast             5.9 / 155.3   3.2 / 153.7   3.0 / 153.9
+hold, slow / fast              2.7 / 3.2     6.0 / 3.7     4.4 / 4.0
+SRAM write data, setup slow    60.1          30.9          32.2
+SRAM write enable, setup slow  229.8         195.3         203.8
+SRAM address, setup slow       70.4          31.1          31.0
+read stage, setup slow         220.6         155.2         153.9
+cells                          20,121        20,847        20,847
+cell area (um2)                3,062.3       3,179.1       3,179.1
+utilization                    58.5%         60.7%         60.7%
+router markers                 0             770           0
+sign-off routing markers       0             1,519         2
+=============================  ============  ============  ============
 
-The write data and read stage end at 30.9 and 155.2 ps because the routed
+The write data and read stage end near 30 and 150 ps because the routed
 ECO swaps take those paths to the lane's own margins (30 and 150 ps). The
-parity check (``p3_error_q``) reads 155.2 ps at the slow corner.
-``checks/lane_margins.py`` on each layout's netlist and flow SPEF reads the
-same margins:
+parity check (``p3_error_q``) reads 153.9 ps at the slow corner on LE2.
+``checks/lane_margins.py`` on L8 and LE1, on each layout's netlist and flow
+SPEF, read the same margins:
 
 ::
 
@@ -195,43 +251,49 @@ same margins:
 Sign-off
 --------
 
-``signoff run signoff/lpm_lane_eco.toml`` failed on the route and on what
-follows from it. Timing, equivalence, the frozen table, the bench, gate
-simulation, coverage, mutants, power and drop all passed.
+On LE1 ``signoff run signoff/lpm_lane_eco.toml`` failed on routing (1,519
+markers), DRC and LVS (130 shorts, one of them VDD to VSS), and passed 26
+groups. On LE2 every group passes but two, which stay open under their
+pending rows:
 
 ::
 
-   PASS  slack        36 of 36 items passed, 131 s
-   PASS  frozen       7 of 7 items passed, 192 s
-           note: placement: frozen.except allows 358 changes
-           note: clock_tree: frozen.except allows 91 changes
-   PASS  equiv        6 of 6 items passed, 235 s
-   FAIL  lvs          6 of 7 items passed, 284 s
-           fail shorts: 130 shorts: VDD to VSS to _00514_ to _00651_, ...
-   FAIL  routing      4 of 35 items passed, 539 s
-   FAIL  drc          3 of 13 items passed, 839 s
-   ERROR record       0 of 1 items passed, 0 s
-   figures: ... cell_area_um2=3179.1 power_mw=34.471 setup_slack_ns=0.003208 hold_slack_ns=0.003513 ...
-   SIGNOFF FAIL lpm_lane_eco (not signed off): 26 passed; failed: routing, drc, lvs, record;
-                not applicable: antenna, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 173 s
+   PASS  equiv        6 of 6 items passed, 164 s
+   PASS  slack        36 of 36 items passed, 128 s
+   OPEN  routing      5 of 6 items passed, 443 s
+           fail rules/Corner_Spacing/M3: 2 in .../routing/violations.txt: eco_net_g_way_0__u_ram_wdata_38 and
+                net2031 at 32.607 35.179 um, net2031 and net2058 at 30.699 38.909 um
+   OPEN  drc          3 of 4 items passed, 612 s
+           fail rule/M3.S.6: 2 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (30.70, 38.91) in
+                lpm_lane, (32.61, 35.18) in lpm_lane; stock blocks have none
+   PASS  record       15 of 15 items passed, 0 s
+   figures: ... cell_area_um2=3179.1 power_mw=34.469 setup_slack_ns=0.003022 hold_slack_ns=0.004498 ...
 
-The sign-off checker counts 1,519 routing markers where the router's report
-had 770, and its frozen figures are 1,084 cells added, 358 removed, 145
-resized (swaps included), 0 moved and 2,306 nets rerouted. The drop is
-0.28%. The misses stand in ``signoff/pending``. The record has no row for
-the ECO lane, and none is written from a failing run.
+LVS passed on LE2, and its pending row, which the run asked to remove, is
+gone. The frozen figures are 1,084 cells added, 358 removed, 133 resized
+(swaps included), 0 moved and 4,445 nets rerouted, against 2,306 on LE1,
+since the clean-up moved frozen nets as well. The drop is 0.28%.
+
+Both markers lie on ``net2031``, the net that the mend rerouted between held
+wires: the router does not weigh corner spacing against a held wire. Giving
+that net twice the spacing on every layer (a non-default rule) made its
+route worse, 273 and then 462 markers after the first two passes, and was
+stopped. The stage keeps the plain mend.
 
 Not run or not finished
 -----------------------
 
-- The route is not clean, so the routing, DRC and LVS checks fail on LE1,
-  and the top's ECO has not been built on it. No clean-up above reached
-  zero markers, so sign-off was not run again and its figures are those of
-  LE1.
+- LE2 is not signed off: two corner spacings on M3 stay (above). A mend
+  that also reroutes the held nets beside the mended one was not tried.
+- The top's ECO (``make eco-top``, ``signoff/lpm_top_eco.toml``) and the
+  flat timing after the ECO have not run, because the top on the current
+  lane outline (T9) has not finished its detailed route.
 - The first database of the stage had no supply connection on any cell,
-  because a DEF carries no global connection rules. ``eco_join.tcl`` now
-  ties them, and the figures above are from the corrected run.
+  because a DEF carries no global connection rules. ``eco_join.tcl`` and
+  ``eco_mend.tcl`` tie them.
 - The bench prints no figure for detected errors or for the hit latency, so
   those targets are not goals of the configuration. The hit latency of 6 is
   checked by the bench on every hit.
-- ``make signoff`` does not yet build or judge the ECO.
+- The stage takes about 3 h 30 min on four threads, most of it in the
+  clean-up (158 minutes).

@@ -48,10 +48,10 @@ lpm_lane_eco,core_area_um2,8047.23
 lpm_lane_eco,die_area_um2,8444.74
 lpm_lane_eco,excepted_endpoints,0
 lpm_lane_eco,exceptions,3
-lpm_lane_eco,hold_slack_ns,0.003513
+lpm_lane_eco,hold_slack_ns,0.004498
 lpm_lane_eco,period_ns,0.889
-lpm_lane_eco,power_mw,34.4707
-lpm_lane_eco,setup_slack_ns,0.003208
+lpm_lane_eco,power_mw,34.4694
+lpm_lane_eco,setup_slack_ns,0.003022
 lpm_lane_eco,synth_cells,19817
 lpm_lane_eco,timed_endpoints,14035
-lpm_lane_eco,wire_length_um,202582
+lpm_lane_eco,wire_length_um,202658

@@ -221,5 +221,85 @@ the hold patch then added three delay cells.
 T9's detailed route converges more slowly than T8's: 18,581 markers after
 the first pass, then 6,374, 5,138, 1,771, 1,165, 909 and 676 (T8: 10,456,
 2,389, 1,916, 129 and 0), on seven threads, about 20 minutes a pass. It had not ended when this record was
-written, so T9 has no routed timing, sign-off or flat timing yet, and where
-the remaining markers lie was not read.
+written, so T9 has no routed timing, sign-off or flat timing yet.
+
+Where T9's markers lie
+----------------------
+
+The route was started again from T9's global route with a marker report after
+every pass (eight threads). It repeats the first run pass for pass and then
+goes on slowly: 18,581, 6,374, 5,138, 1,771, 1,165, 909, 676, 570, 508 and
+467 markers after ten passes, about 20 minutes a pass, with only one or two
+threads busy in the later passes. After the first pass, 5,113 of the 6,374 markers
+lie in the strip above the engine and 3,003 of them in one 20 x 20 um corner
+of it, x 10 to 30 um, y 220 to 240 um. They are end-of-line keep-outs (2,582),
+spacings and shorts on M2 to M4:
+
+::
+
+   markers 6374
+   regions [('north strip', 5113), ('south strip', 1039), ('pin channel', 217), ('engine', 4)]
+     x   10.0-  20.0  y  220.0- 230.0  1203
+     x   20.0-  30.0  y  220.0- 230.0  1117
+     x   10.0-  20.0  y  230.0- 240.0  463
+
+That corner holds the 33 route counters (``u_update.gen_count``), their read
+multiplexer into ``u_regs.read_data`` and the next-count nets that reach every
+counter (``_04942_``, 34 pins). Their cells fill 59% of the strip there at
+placement, against about 52% along the rest of it, and 75% after the tree
+stage, which adds the counters' gated trees (three BUFx16f each), 37 balance
+buffers and 23 slew buffers in the same corner. The global route's guides
+give the demand: about 9,900 um of guide per 100 um2 there, twice the strip's
+mean, 90% of it on the top's own nets, 8% on clock nets and 2% on partition
+and port nets. The engine's channel and lane 0's pins are not the cause.
+
+The strips themselves are out of balance. The floorplan splits their rows in
+half (12.96 um south, 15.12 um north), but the ring node, the route counters
+and their read multiplexer draw the larger part of the top's logic north:
+
+=============================  ==================  ==================
+T9, cells in each strip        placement           tree stage
+=============================  ==================  ==================
+north strip (2,658.5 um2)      1,356.9 um2, 51.0%  1,622.3 um2, 61.0%
+south strip (2,278.7 um2)      752.1 um2, 33.0%    882.6 um2, 38.7%
+=============================  ==================  ==================
+
+A picture of T9's placement density after its global route shows the same:
+
+.. image:: images/lpm_top.T9.density.png
+
+Trial T10: a sparse corner
+--------------------------
+
+T10 gave global placement a partial blockage over the strip's west end
+(x up to 40 um) at 70% density, removed before legalization. The corner fell
+to 37% at placement, but 99 of the 497 counter and ring register cells went
+to the south strip, and the read multiplexer then crossed the engine:
+
+::
+
+   NET net1365 driver place1365
+      _19789_     41.5   121.8
+      _19412_     60.6   224.9
+   slack -207.1 (u_regs.address[2] to u_regs.read_data[2], global route)
+
+=================================  ============  =============
+figure                             T9            T10
+=================================  ============  =============
+corner density, placement          55 / 59%      37 / 38%
+setup, global route, slow (ps)     -17.1         -207.1
+ring_clk clock pin slew (ps)       50.1          117.5
+guide demand in the corner (um)    9,911 / 9,869 8,972 / 10,042
+=================================  ============  =============
+
+The demand in the corner hardly changed, since the counters' nets still pass
+through it, and the ring's input registers at the west edge were left on a
+97 um leaf wire from a buffer at x = 100 um. At 85% the cluster stayed in the
+north strip, but global placement stopped at an overflow of 0.19 and
+legalization failed (DPL-0036). T10 was not routed further, and the partial
+blockage is not in the flow.
+
+A regional cut of the global router's M2 to M4 capacity in the corner (55%,
+45% and 30%) was also tried on T9's tree. The router had not removed its
+overflow after 60 congestion iterations when this was written, against 6 for
+T9, and holding back the same share of M2 to M4 everywhere had not after 96.

@@ -18,14 +18,17 @@ logic and the west edge pins beside the strips. The lane was rebuilt in its
 new outline (run L8, commit `c18bcb6`) and gives SIGNOFF PASS in both
 modes at every corner. The engine is unchanged since E7 (commit `38cd891`,
 SIGNOFF PASS). The top's run T9 on the revised floorplan (commit `84dab93`)
-placed at +21.2 ps, built its tree with a 41.6 ps spread and routed globally
-without overflow; its detailed route, sign-off and flat timing had not
-finished when this was written, so the top's last signed-off figures are
-still T8's (commit `3373134`, the old 1.74:1 outline, against L7 and E7).
-The parity ECO is specified, reviewed and tested on RTL, and its layout
-stage on L8 (run LE1) meets timing and equivalence but leaves router
-markers. The picture is the top T8 in the old outline. Figures are from the
-runs named in the table, listed in [runs/README.rst](runs/README.rst).
+routed globally without overflow, but its detailed route converges slowly:
+467 markers after ten passes, most of them in one corner of the strip
+above the engine, where the route counters and their read multiplexer sit
+(runs/top_tree.rst). It has no routed timing or sign-off yet, so the top's
+last signed-off figures are still T8's (commit `3373134`, the old 1.74:1
+outline, against L7 and E7). The parity ECO is specified, reviewed and
+tested on RTL, and its layout stage on L8 (run LE2, commit `e12b426`) now
+cleans its own route: every sign-off group passes but routing and DRC, which
+find two corner spacings on M3. The picture is the top T8 in the old
+outline. Figures are from the runs named in the table, listed in
+[runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
@@ -46,7 +49,7 @@ runs named in the table, listed in [runs/README.rst](runs/README.rst).
 | flat setup / hold, func and shift | 0 ps | -92.6 ps (func, slow) / -23.3 ps (fast, both modes), no endpoint unconstrained (open) | F5 (T8 with L7, E7) |
 | lane read stage / SRAM write side, routed, slow | at least 150 ps / 30 ps | 220.6 ps / 60.1 ps (write control 70.4 ps) | `check-lane-margins`, L8 |
 | lane port skew, clock pin slew | 44.45 ps, 60 ps | 19.8 ps, 30.5 ps | L8 sign-off |
-| top global-route overflow, router markers | 0 | 0, 0 (T8); 0 overflow on the revised floorplan, router markers not yet known | T8, T9 |
+| top global-route overflow, router markers | 0 | 0, 0 (T8); 0 overflow on the revised floorplan, 467 router markers after ten passes, not converged (open) | T8, T9 |
 | top port register skew | 44.45 ps | 72 ps at `upd_ready`, 10 of 84 over (open) | T8 sign-off |
 | top register spread, slow | 60 ps | 134.9 ps (open); 41.6 ps on the revised floorplan, placement parasitics (tree stage) | T8 sign-off; T9 |
 | static IR drop at the top | 2% | command: VDD 4.06%, VSS 3.97% at the engine's centre line (open, `tool:`); own `check-ir-grid`: 0.85% / 0.73% | T8 |
@@ -63,7 +66,7 @@ runs named in the table, listed in [runs/README.rst](runs/README.rst).
 | top outline | about 2:1 | revised 180.144 x 345.600 um, 1.92:1, global route without overflow (not yet signed off); T8 189.6 x 330.5 um, 1.74:1 | T9, T2 |
 | SLVT share | at most 35% | lane 7.8%, engine 26.4%, top 20.0%, all 11.3% | `check-slvt`, L7, E7, T8 |
 | parity errors detected (odd count in one group) | every one | 71 of 71; even counts in one group pass, as specified (4 of 4) | lane ECO bench, RTL |
-| lane after the parity ECO: setup / hold, write data, read stage | 0 ps / 0 ps, 30 ps, 150 ps | +3.2 / +3.5 ps, 30.9 ps, 155.2 ps; router markers 770 (sign-off checker 1,519), DRC and LVS fail (open) | LE1 sign-off |
+| lane after the parity ECO: setup / hold, write data, read stage | 0 ps / 0 ps, 30 ps, 150 ps | +3.0 / +4.5 ps, 32.2 ps, 153.9 ps; LVS passes; router markers 0, sign-off checker and DRC 2 corner spacings on M3 (open) | LE2 sign-off |
 
 The SRAM delays come from a typical-only view, derated 10%, so every slack
 that crosses an SRAM is an estimate, and so are power and IR drop, which
@@ -104,14 +107,17 @@ Closed:
 - `make signoff` ran end to end at commit `3373134` on a warm build folder.
 
 Open (listed in `signoff/pending`):
-- The top on the revised floorplan (T9): its detailed route, sign-off and
-  flat timing had not finished at this commit, so every top row in
-  `signoff/pending` is still T8's: hold -23.3 ps at the fast corner, ten
+- The top on the revised floorplan (T9): its detailed route had 467
+  markers after ten passes (T8 reached none after five), so every top row
+  in `signoff/pending` is still T8's: hold -23.3 ps at the fast corner, ten
   port registers outside the skew limit, one clock pin at 79.4 ps, slew
-  pins. At T9's tree stage the register spread is 41.6 ps and the pipe
-  inputs' hold at the fast corner reads -5.4 ps at lane 3 (placement
-  parasitics, runs/top_tree.rst). A routed ECO round that inserts delay
-  cells and buffers was tried on a copy of T8 and is not in the flow.
+  pins. The markers gather where the route counters, their read multiplexer
+  and their gated trees fill 75% of the north strip's west end. Thinning
+  that corner for global placement (T10) split the counters across the
+  engine and cost 207 ps of setup, and holding back the global router's
+  lower layers there did not converge (runs/top_tree.rst). A routed ECO
+  round that inserts delay cells and buffers was tried on a copy of T8 and
+  is not in the flow.
 - Flat timing (F5, on T8): func setup -92.6 ps into lane 1 on the
   invalidation broadcast, which now meets a 320 ps slew limit at every
   partition input in the top's constraints and views.
@@ -120,11 +126,12 @@ Open (listed in `signoff/pending`):
 - Engine register spread 86.7 ps against 60 ps (E7), not rebuilt because
   its sign-off stands, and engine utilization 27.7% against 52%, set by the
   SRAM row.
-- Parity ECO layout (LE1): 770 router markers left by the incremental
-  route between held wires, so routing, DRC and LVS fail; everything else
-  in its sign-off passes (runs/parity_eco.rst). The top's re-sign with the
-  ECO lane, `make signoff` with the ECO, the release run and `make signoff`
-  from a clean checkout have not run.
+- Parity ECO layout (LE2): two corner spacings on M3, left on the one net
+  that the stage's mend rerouted between held wires, so routing and DRC
+  stay open; everything else in its sign-off passes (runs/parity_eco.rst).
+  The top's ECO (`make eco-top`, written and tried only on an older top),
+  flat timing after the ECO, the release run and `make signoff` from a
+  clean checkout have not run.
 - The outlines are stated in the specification but have not joined the
   locked limits files, which the project does not change.
 
