@@ -58,6 +58,7 @@ T9     84dab93     lpm_top     glob. rt.  -17.1     -23      -3.1    0         (
 LE1    (h)         lpm_lane    sign-off   +3.2      0        +3.5    0         1,519  3,179        parity_eco
 T10    (j)         lpm_top     glob. rt.  -207.1    -5,025   -4.6    0         n/a    2,586        top_tree
 LE2    e12b426     lpm_lane    sign-off   +3.0      0        +4.5    0         2      3,179        parity_eco
+T11    (k)         lpm_top     glob. rt.  -18.1     -61      -9.5    0         n/a    2,476        top_tree
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -92,10 +93,14 @@ global route ran 60 congestion iterations without a clock tree.
 L8's routed database, read by ``signoff run``. Its DRC count is the sign-off
 routing checker's, where the router's own report had 770 markers.
 
-(i) T9's detailed route had 18,581, 6,374, 5,138, 1,771, 1,165, 909, 676
-and 570 markers after its first eight passes (T8: 10,456, 2,389, 1,916, 129,
+(i) T9's detailed route had 18,581, 6,374, 5,138, 1,771, 1,165, 909, 676,
+570, 508, 467, 294 and 249 markers after its first twelve passes (T8: 10,456, 2,389, 1,916, 129,
 0), most of them in the north strip's west corner, and had not ended when
 this table was written.
+
+(k) ran on the working tree after commit ``8786f72``: T9 with the strips
+split 10.80 um south and 17.28 um north (a south share of 35%) instead of in
+half, to its global route. The split was not committed.
 
 LE2 is the parity ECO stage with its clean-up and mend, read by ``signoff
 run``; its DRC count is the sign-off routing checker's (the router's report

@@ -228,9 +228,10 @@ Where T9's markers lie
 
 The route was started again from T9's global route with a marker report after
 every pass (eight threads). It repeats the first run pass for pass and then
-goes on slowly: 18,581, 6,374, 5,138, 1,771, 1,165, 909, 676, 570, 508 and
-467 markers after ten passes, about 20 minutes a pass, with only one or two
-threads busy in the later passes. After the first pass, 5,113 of the 6,374 markers
+goes on slowly: 18,581, 6,374, 5,138, 1,771, 1,165, 909, 676, 570, 508, 467,
+294 and 249 markers after twelve passes, 20 to 30 minutes a pass, with only
+one or two threads busy in the later passes. After the eleventh pass 290 of
+the 294 markers lay in the north strip's west corner. After the first pass, 5,113 of the 6,374 markers
 lie in the strip above the engine and 3,003 of them in one 20 x 20 um corner
 of it, x 10 to 30 um, y 220 to 240 um. They are end-of-line keep-outs (2,582),
 spacings and shorts on M2 to M4:
@@ -267,6 +268,34 @@ south strip (2,278.7 um2)      752.1 um2, 33.0%    882.6 um2, 38.7%
 A picture of T9's placement density after its global route shows the same:
 
 .. image:: images/lpm_top.T9.density.png
+
+Trial T11: strips split by their logic
+--------------------------------------
+
+T11 gave the south strip 35% of the strips' rows (10.80 um) and the north
+strip the rest (17.28 um), the same die, and ran to its global route:
+
+=====================================  ===============  ===============
+figure                                 T9               T11
+=====================================  ===============  ===============
+setup at placement, slow (ps)          +21.2            -1.1
+register spread, tree stage, slow      41.6             25.9
+clock pin slew, tree stage (ps)        50.1             70.9
+setup / hold at global route (ps)      -17.1 / -3.1     -18.1 / -9.5
+overflow (extra iterations)            0 (6)            0 (3)
+north strip, global route              61.0%            55.7%
+south strip, global route              38.7%            39.1%
+corner density, x 10 to 30 um          66 / 75%         61 / 77%
+guide demand in the corner (um)        9,911 / 9,869    9,680 / 9,530
+=====================================  ===============  ===============
+
+The north strip as a whole eased, but the counters' corner did not: global
+placement packs that cluster to its target density whatever room the strip
+has, and the tree stage adds its gated trees there. The slowest clock pin
+of the tree stage (70.9 ps, the ring's reset synchronizer) came back to
+55.8 ps at the global route. The split alone is therefore not taken into
+the flow; the corner's own density is the lever (a lower placement density
+for the top, or padding on the counters' cells), and neither was run.
 
 Trial T10: a sparse corner
 --------------------------

@@ -19,7 +19,7 @@ new outline (run L8, commit `c18bcb6`) and gives SIGNOFF PASS in both
 modes at every corner. The engine is unchanged since E7 (commit `38cd891`,
 SIGNOFF PASS). The top's run T9 on the revised floorplan (commit `84dab93`)
 routed globally without overflow, but its detailed route converges slowly:
-467 markers after ten passes, most of them in one corner of the strip
+249 markers after twelve passes, most of them in one corner of the strip
 above the engine, where the route counters and their read multiplexer sit
 (runs/top_tree.rst). It has no routed timing or sign-off yet, so the top's
 last signed-off figures are still T8's (commit `3373134`, the old 1.74:1
@@ -49,7 +49,7 @@ outline. Figures are from the runs named in the table, listed in
 | flat setup / hold, func and shift | 0 ps | -92.6 ps (func, slow) / -23.3 ps (fast, both modes), no endpoint unconstrained (open) | F5 (T8 with L7, E7) |
 | lane read stage / SRAM write side, routed, slow | at least 150 ps / 30 ps | 220.6 ps / 60.1 ps (write control 70.4 ps) | `check-lane-margins`, L8 |
 | lane port skew, clock pin slew | 44.45 ps, 60 ps | 19.8 ps, 30.5 ps | L8 sign-off |
-| top global-route overflow, router markers | 0 | 0, 0 (T8); 0 overflow on the revised floorplan, 467 router markers after ten passes, not converged (open) | T8, T9 |
+| top global-route overflow, router markers | 0 | 0, 0 (T8); 0 overflow on the revised floorplan, 249 router markers after twelve passes, not converged (open) | T8, T9 |
 | top port register skew | 44.45 ps | 72 ps at `upd_ready`, 10 of 84 over (open) | T8 sign-off |
 | top register spread, slow | 60 ps | 134.9 ps (open); 41.6 ps on the revised floorplan, placement parasitics (tree stage) | T8 sign-off; T9 |
 | static IR drop at the top | 2% | command: VDD 4.06%, VSS 3.97% at the engine's centre line (open, `tool:`); own `check-ir-grid`: 0.85% / 0.73% | T8 |
@@ -107,15 +107,18 @@ Closed:
 - `make signoff` ran end to end at commit `3373134` on a warm build folder.
 
 Open (listed in `signoff/pending`):
-- The top on the revised floorplan (T9): its detailed route had 467
-  markers after ten passes (T8 reached none after five), so every top row
+- The top on the revised floorplan (T9): its detailed route had 249
+  markers after twelve passes (T8 reached none after five), so every top row
   in `signoff/pending` is still T8's: hold -23.3 ps at the fast corner, ten
   port registers outside the skew limit, one clock pin at 79.4 ps, slew
   pins. The markers gather where the route counters, their read multiplexer
   and their gated trees fill 75% of the north strip's west end. Thinning
   that corner for global placement (T10) split the counters across the
-  engine and cost 207 ps of setup, and holding back the global router's
-  lower layers there did not converge (runs/top_tree.rst). A routed ECO
+  engine and cost 207 ps of setup, holding back the global router's
+  lower layers there did not converge, and splitting the strips by their
+  logic (T11) eased the north strip but not the corner (runs/top_tree.rst).
+  A lower placement density for the top, or padding on the counters'
+  cells, has not been tried. A routed ECO
   round that inserts delay cells and buffers was tried on a copy of T8 and
   is not in the flow.
 - Flat timing (F5, on T8): func setup -92.6 ps into lane 1 on the
