@@ -94,9 +94,16 @@ $(ECO_BUILD)/eco/cleaned.odb: $(ECO_STAMPS)/eco_cleanup | $(ECO_BUILD)/eco/joine
 # The clean-up can stop on a few markers that its later steps no longer move (one M4 short of a signal against a
 # VSS via on LE2). Their signal nets lose their wires and are routed once more between held wires. A new router
 # session on the cleaned lane was tried instead and stopped on a pin without an access point (DRT-1231).
+# The held route's report missed two corner spacings on M3 that the mended net made against held neighbours on
+# LE2. Each round therefore ends with the router's check of the joined lane over the mended nets, and the next
+# round routes them again with a routing blockage over each spot found, grown by its layer's spacing. On LE3 the
+# second round left none.
+ECO_MEND_ROUNDS ?= 3
+MEND_WIRES := python3 $(ECO_SCRIPTS)/mend_wires.py
+
 $(ECO_STAMPS)/eco_mend: $(ECO_STAMPS)/eco_cleanup FORCE
-	$(call stamp,$(ECO_SCRIPTS)/eco_mend.tcl $(ECO_SCRIPTS)/held_wires.py $(ECO_SCRIPTS)/guides.tcl \
-	  $(ECO_SCRIPTS)/eco_route.tcl,ECO_ROUTE_PASSES,$<)
+	$(call stamp,$(ECO_SCRIPTS)/eco_mend.tcl $(ECO_SCRIPTS)/held_wires.py $(ECO_SCRIPTS)/mend_wires.py \
+	  $(ECO_SCRIPTS)/guides.tcl $(ECO_SCRIPTS)/eco_route.tcl,ECO_ROUTE_PASSES ECO_MEND_ROUNDS,$<)
 
 $(ECO_BUILD)/routed.odb: $(ECO_STAMPS)/eco_mend | $(ECO_BUILD)/eco/cleaned.odb
 	cd $(ECO_BUILD) && if grep -q "^violation type:" reports/cleanup_drc.rpt; then \
@@ -104,13 +111,23 @@ $(ECO_BUILD)/routed.odb: $(ECO_STAMPS)/eco_mend | $(ECO_BUILD)/eco/cleaned.odb
 	    || { tail -20 logs/eco_mend_write.log; exit 1; }; \
 	  $(HELD_WIRES) markers --report reports/cleanup_drc.rpt --nets eco/mend_nets.txt && \
 	  $(HELD_WIRES) hold --input eco/cleaned.def --nets eco/mend_nets.txt --lef $(TECH_LEF) --output eco/mend_held.def && \
-	  HELD_DEF=eco/mend_held.def GUIDES=eco/unrouted.guides ROUTED_DEF=eco/mend_routed.def \
-	    $(OPENROAD) $(ECO_SCRIPTS)/eco_route.tcl > logs/eco_mend_route.log 2>&1 || { tail -20 logs/eco_mend_route.log; exit 1; }; \
-	  grep -E "Number of violations|Detailed route" logs/eco_mend_route.log; \
-	  $(HELD_WIRES) splice --input eco/cleaned.def --nets eco/mend_nets.txt --routed eco/mend_routed.def \
-	    --output eco/mended.def || exit 1; \
-	  STEP=read $(OPENROAD) $(ECO_SCRIPTS)/eco_mend.tcl > logs/eco_mend_read.log 2>&1 \
-	    || { tail -20 logs/eco_mend_read.log; exit 1; }; \
+	  : > eco/mend_spots.txt || exit 1; \
+	  for round in $$(seq $(ECO_MEND_ROUNDS)); do \
+	    $(MEND_WIRES) block --input eco/mend_held.def --spots eco/mend_spots.txt --output eco/mend_blocked.def && \
+	    HELD_DEF=eco/mend_blocked.def GUIDES=eco/unrouted.guides ROUTED_DEF=eco/mend_routed.def \
+	      $(OPENROAD) $(ECO_SCRIPTS)/eco_route.tcl > logs/eco_mend_route_$$round.log 2>&1 \
+	      || { tail -20 logs/eco_mend_route_$$round.log; exit 1; }; \
+	    grep -E "Number of violations|Detailed route" logs/eco_mend_route_$$round.log; \
+	    $(HELD_WIRES) splice --input eco/cleaned.def --nets eco/mend_nets.txt --routed eco/mend_routed.def \
+	      --output eco/mended.def || exit 1; \
+	    STEP=read $(OPENROAD) $(ECO_SCRIPTS)/eco_mend.tcl > logs/eco_mend_read_$$round.log 2>&1 \
+	      || { tail -20 logs/eco_mend_read_$$round.log; exit 1; }; \
+	    $(MEND_WIRES) spots --report reports/mend_check.rpt --nets eco/mend_nets.txt --lef $(TECH_LEF) \
+	      --output eco/mend_found.txt || exit 1; \
+	    test -s eco/mend_found.txt || break; \
+	    cat eco/mend_found.txt >> eco/mend_spots.txt; \
+	  done; \
+	  test ! -s eco/mend_found.txt || { cat eco/mend_found.txt; echo "spots left after $(ECO_MEND_ROUNDS) rounds"; exit 1; }; \
 	else \
 	  cp reports/cleanup_drc.rpt reports/route_drc.rpt && cp eco/cleaned.odb $@; \
 	fi

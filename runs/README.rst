@@ -59,6 +59,7 @@ LE1    (h)         lpm_lane    sign-off   +3.2      0        +3.5    0         1
 T10    (j)         lpm_top     glob. rt.  -207.1    -5,025   -4.6    0         n/a    2,586        top_tree
 LE2    e12b426     lpm_lane    sign-off   +3.0      0        +4.5    0         2      3,179        parity_eco
 T11    (k)         lpm_top     glob. rt.  -18.1     -61      -9.5    0         n/a    2,476        top_tree
+LE3    (l)         lpm_lane    sign-off   +3.0      0        +4.5    0         0      3,179        parity_eco
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -105,6 +106,10 @@ half, to its global route. The split was not committed.
 LE2 is the parity ECO stage with its clean-up and mend, read by ``signoff
 run``; its DRC count is the sign-off routing checker's (the router's report
 has none).
+
+(l) is the commit that brings the mend's corner check, LE3: LE2 with the
+mend's second round routed around the two corner spacings that its check
+found, read by ``signoff run``.
 
 (j) ran on the working tree after commit ``5414a48``: T9 with a partial
 blockage at 70% over the north strip's west end during global placement,

@@ -281,11 +281,73 @@ that net twice the spacing on every layer (a non-default rule) made its
 route worse, 273 and then 462 markers after the first two passes, and was
 stopped. The stage keeps the plain mend.
 
+Run LE3: the mend checks its own corners
+----------------------------------------
+
+Freeing the held neighbours of the mended net does not help. With
+``net2031`` and the 185 nets near it routed as regular nets and everything
+else held, one incremental router pass flagged neither corner spacing, and
+it reported 418 markers between freed and held wires that are not there.
+The router's own check (``drt::check_drc``) on LE2's finished layout, with
+every wire regular, does find both. In each, ``net2031``'s M3 patch or via
+pad ends on the same y as the neighbour's via pad on the next track, 18 nm
+from it.
+
+The mend therefore checks what it routed. After each round
+``eco/eco_mend.tcl`` runs the router's check over the extent of the mended
+nets' wires, ``eco/mend_wires.py spots`` turns every marker that names a
+mended net and one other source into a keep-out box (the marker grown by
+its layer's corner or plain spacing), and the next round routes the mended
+nets from the cleaned lane again with those boxes as routing blockages, up
+to ``ECO_MEND_ROUNDS`` (3) rounds. The stage fails if any spot remains.
+Markers that name a single net are left out, since the check reports about
+70 of them on nets that the mend did not touch, where the sign-off command
+finds nothing.
+
+::
+
+   markers: 1, naming 1 nets to route in the next round
+   held wires: 21069 nets made special, 1 left to route (1 listed)
+   spots: 2 markers on the mended nets, of 76 in the check
+   blockages: 2
+   [INFO DRT-0199]   Number of violations = 0.
+   Detailed route: 2.4 minutes
+
+The second round left no spot. Only ``net2031``'s wiring differs from
+LE2's, every cell keeps its master, place and orientation, the swap stage
+made the same 167 swaps, and the timing is LE2's to the tenth of a ps.
+The clean-up was not run again, since its inputs did not change.
+
+``signoff run signoff/lpm_lane_eco.toml`` on LE3 (commit of this record)
+passes every group, and the two pending rows of LE2 are removed:
+
+::
+
+   PASS  frozen       7 of 7 items passed, 97 s
+   PASS  lvs          7 of 7 items passed, 136 s
+   PASS  equiv        6 of 6 items passed, 139 s
+   PASS  routing      6 of 6 items passed, 260 s
+   PASS  slack        36 of 36 items passed, 323 s
+   PASS  ir           2 of 2 items passed, 890 s
+   PASS  drc          3 of 3 items passed, 1153 s
+           note: the deck ran on 36 of the die's 88 windows; --seed draws others
+   figures: ... cell_area_um2=3179.1 power_mw=34.469 setup_slack_ns=0.003025 hold_slack_ns=0.004498 ...
+   SIGNOFF PASS lpm_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Not run or not finished
 -----------------------
 
-- LE2 is not signed off: two corner spacings on M3 stay (above). A mend
-  that also reroutes the held nets beside the mended one was not tried.
+- In the mended net's area the router's check also reports five corner
+  spacings and one end-of-line marker between nets that the mend did not
+  touch (for example ``clknet_leaf_13_clk_regs`` and ``eco_net_10451`` on
+  M2). They are in LE2 as well. The sign-off DRC samples 36 of the lane's
+  88 windows and did not report them. Whether they are real was not
+  checked by another seed.
+- Held wires lose their clock non-default rule in the held copy, so the
+  mended net is routed at plain spacing to clock trunks. The router's check
+  flags six such spots against ``clknet_0_clk_regs`` and a key clock net.
+  Sign-off holds those nets to the ordinary spacing and does not report
+  them.
 - The top's ECO (``make eco-top``, ``signoff/lpm_top_eco.toml``) and the
   flat timing after the ECO have not run, because the top on the current
   lane outline (T9) has not finished its detailed route.

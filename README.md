@@ -24,9 +24,8 @@ above the engine, where the route counters and their read multiplexer sit
 (runs/top_tree.rst). It has no routed timing or sign-off yet, so the top's
 last signed-off figures are still T8's (commit `3373134`, the old 1.74:1
 outline, against L7 and E7). The parity ECO is specified, reviewed and
-tested on RTL, and its layout stage on L8 (run LE2, commit `e12b426`) now
-cleans its own route: every sign-off group passes but routing and DRC, which
-find two corner spacings on M3. The picture is the top T8 in the old
+tested on RTL, and its layout stage on L8 (run LE3) gives SIGNOFF PASS for
+the lane after the ECO. The top's ECO waits for a routed top. The picture is the top T8 in the old
 outline. Figures are from the runs named in the table, listed in
 [runs/README.rst](runs/README.rst).
 
@@ -66,7 +65,7 @@ outline. Figures are from the runs named in the table, listed in
 | top outline | about 2:1 | revised 180.144 x 345.600 um, 1.92:1, global route without overflow (not yet signed off); T8 189.6 x 330.5 um, 1.74:1 | T9, T2 |
 | SLVT share | at most 35% | lane 7.8%, engine 26.4%, top 20.0%, all 11.3% | `check-slvt`, L7, E7, T8 |
 | parity errors detected (odd count in one group) | every one | 71 of 71; even counts in one group pass, as specified (4 of 4) | lane ECO bench, RTL |
-| lane after the parity ECO: setup / hold, write data, read stage | 0 ps / 0 ps, 30 ps, 150 ps | +3.0 / +4.5 ps, 32.2 ps, 153.9 ps; LVS passes; router markers 0, sign-off checker and DRC 2 corner spacings on M3 (open) | LE2 sign-off |
+| lane after the parity ECO: setup / hold, write data, read stage | 0 ps / 0 ps, 30 ps, 150 ps | +3.0 / +4.5 ps, 32.2 ps, 153.9 ps; routing, DRC and LVS pass | LE3 sign-off |
 
 The SRAM delays come from a typical-only view, derated 10%, so every slack
 that crosses an SRAM is an estimate, and so are power and IR drop, which
@@ -105,6 +104,9 @@ Closed:
   pipe port buffers, the IR stand-in and the lane margins; each is seen to
   fail on a bad input (`make checks-bad`).
 - `make signoff` ran end to end at commit `3373134` on a warm build folder.
+- Parity ECO on the lane (LE3): SIGNOFF PASS after the ECO stage's held
+  route, clean-up and a mend that checks its own corner spacings; 0 cells
+  moved (runs/parity_eco.rst).
 
 Open (listed in `signoff/pending`):
 - The top on the revised floorplan (T9): its detailed route had 249
@@ -129,10 +131,7 @@ Open (listed in `signoff/pending`):
 - Engine register spread 86.7 ps against 60 ps (E7), not rebuilt because
   its sign-off stands, and engine utilization 27.7% against 52%, set by the
   SRAM row.
-- Parity ECO layout (LE2): two corner spacings on M3, left on the one net
-  that the stage's mend rerouted between held wires, so routing and DRC
-  stay open; everything else in its sign-off passes (runs/parity_eco.rst).
-  The top's ECO (`make eco-top`, written and tried only on an older top),
+- The top's ECO (`make eco-top`, written and tried only on an older top),
   flat timing after the ECO, the release run and `make signoff` from a
   clean checkout have not run.
 - The outlines are stated in the specification but have not joined the
