@@ -26,6 +26,19 @@ lpm_lane,setup_slack_ns,0.005876
 lpm_lane,synth_cells,19168
 lpm_lane,timed_endpoints,13647
 lpm_lane,wire_length_um,191362
+lpm_lane_eco,bench_cycles,9919
+lpm_lane_eco,cell_area_um2,3179.14
+lpm_lane_eco,core_area_um2,8047.23
+lpm_lane_eco,die_area_um2,8444.74
+lpm_lane_eco,excepted_endpoints,0
+lpm_lane_eco,exceptions,3
+lpm_lane_eco,hold_slack_ns,0.004498
+lpm_lane_eco,period_ns,0.889
+lpm_lane_eco,power_mw,34.4694
+lpm_lane_eco,setup_slack_ns,0.003025
+lpm_lane_eco,synth_cells,19817
+lpm_lane_eco,timed_endpoints,14035
+lpm_lane_eco,wire_length_um,202658
 lpm_top,bench_cycles,33862
 lpm_top,bench_hit_lookups_per_cycle,3.5
 lpm_top,bench_top_misses_per_cycle,1
@@ -42,16 +55,3 @@ lpm_top,setup_slack_ns,0.001667
 lpm_top,synth_cells,12578
 lpm_top,timed_endpoints,15870
 lpm_top,wire_length_um,158384
-lpm_lane_eco,bench_cycles,9919
-lpm_lane_eco,cell_area_um2,3179.14
-lpm_lane_eco,core_area_um2,8047.23
-lpm_lane_eco,die_area_um2,8444.74
-lpm_lane_eco,excepted_endpoints,0
-lpm_lane_eco,exceptions,3
-lpm_lane_eco,hold_slack_ns,0.004498
-lpm_lane_eco,period_ns,0.889
-lpm_lane_eco,power_mw,34.4694
-lpm_lane_eco,setup_slack_ns,0.003022
-lpm_lane_eco,synth_cells,19817
-lpm_lane_eco,timed_endpoints,14035
-lpm_lane_eco,wire_length_um,202658

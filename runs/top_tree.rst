@@ -332,3 +332,124 @@ A regional cut of the global router's M2 to M4 capacity in the corner (55%,
 45% and 30%) was also tried on T9's tree. The router had not removed its
 overflow after 60 congestion iterations when this was written, against 6 for
 T9, and holding back the same share of M2 to M4 everywhere had not after 96.
+
+Run T13: a leaner gated tree and a spread corner
+------------------------------------------------
+
+T9's corner held 240 registers, 22 clock gates and, after the tree stage,
+69 BUFx16f: the tree builder roots every tree that it builds in the root
+buffer and gave the leaves the same size, so each counter's gate of twelve
+registers had three BUFx16f below it, and two balance buffers beside it.
+T13 starts from T9's placement and changes two things.
+
+- Tree stage. A gated tree of at most three leaves loses its root buffer and
+  is driven by its gate, and a leaf that drives registers only becomes a
+  BUFx4 (``CLOCK_LEAF_BUFFER``). On T13 this took out 59 roots and resized
+  118 leaves. The stage also takes a lead shared by all gates of a region
+  once, ahead of their root, but no region had one: some gate of each
+  region is already within a buffer of the latest branch, so the balance
+  still adds its delay buffers beside the gates (174 in all, against 158).
+- Global route stage. Every cell in a 20 x 15 um window above 68%
+  (``ROUTE_SPREAD_LIMIT``) gets a site of padding on each side and is
+  legalized again before the global route (6,113 cells in 93 bins of
+  5 x 5 um, moved 1.5 um on average and 12.0 um at most in a trial on the
+  same database).
+
+=========================================  ===============  ===============
+figure                                     T9               T13
+=========================================  ===============  ===============
+corner x 10 to 30 um, tree stage           70.0%            65.0%
+BUFx16f in that corner                     69               2
+densest 20 x 15 um window, tree stage      80.1%            75.2%
+densest window, global route               80.1%            72.8%
+setup at the tree stage, slow (ps)         0.0              -7.4
+register spread, tree stage, slow (ps)     41.6             41.6
+clock pin slew, tree stage (ps)            50.1             52.3
+setup / hold at global route (ps)          -17.1 / -3.1     -56.8 / 0.0
+overflow                                   0                0
+=========================================  ===============  ===============
+
+The detailed route of T13 (eight threads) went no better than T9's, and
+was stopped during its sixth pass:
+
+=====  ===========  ===========
+pass   T9 markers   T13 markers
+=====  ===========  ===========
+0      18,581       15,590
+1      6,374        6,087
+2      5,138        5,190
+3      1,771        1,843
+4      1,165        1,422
+5      909          1,251 at 90% of the pass
+=====  ===========  ===========
+
+Neither change is taken into the flow: the corner's density was not what
+held the router back (next section), and the spread cost 40 ps of setup
+at the global route.
+
+T13's one setup miss at the global route is the clock gate copy that the
+tree stage puts in the south strip for lane 0's fifth event counter
+(``u_icg_south``). Its enable comes from lane 0's reset register in the
+north strip and crosses the engine through two wire buffers, against the
+gate's 50.8 ps of setup. T9's miss was also at a gate's enable, that of
+route counter 24 (``u_update.gen_count[24].u_count_gate.u_icg``).
+
+Where the top's nets cross
+--------------------------
+
+The revised floorplan splits the top's logic into two strips, which only
+the engine's pin channel (8.208 um, M2 to M7) and M7 over the engine join.
+Global placement decides which logic goes to which strip. In T9, 335 nets
+have pins in both strips, against 18 in T8, whose west column held most of
+the top's logic in one piece. T9's global route runs 112 of them through the
+pin channel and 223 over the engine. Their drivers, traced back through
+repair buffers to the first named cell, are mostly unnamed logic (215), the
+lanes' event counters (59), the miss queues (30) and the fill return (16).
+
+At the north end of the channel, 138 nets turn out of it into the north
+strip, the engine's own nets to that strip and the crossing nets together,
+and 111 at its south end. The north end is where T9's markers lie (x 10 to
+30 um, y 220 to 230 um), beside the route counters. So the corner carries
+both the counters' dense local wiring and the turn of the channel's nets
+into the strip, which the global route, with no overflow there, does not
+weigh.
+
+Trial T15: the route counters in the south strip
+------------------------------------------------
+
+The counters are written from the update port, which faces the south strip,
+and read through the register read multiplexer. T15 tried to hold the
+counters' registers and ``u_regs`` (497 cells) at the south strip's west end
+during global placement, with an inclusive region and group of the
+database (55.08 x 10.80 um over the strip's rows). Global placement
+diverged both times it was run (GPL-0305): the group's own overflow stayed
+at 1.11 from its first iteration to its last, on a grid of 16 bins, so the
+placer never spread the group inside its box. T15 went no further, and the
+placement group is not in the flow.
+
+::
+
+   [INFO GPL-0015] Region area:                   594.864 um^2
+   [INFO GPL-0030] Number of bins:                     16
+         660 |   1.1113 |  2.755548e+06 |   -7.32% |  7.39e+00 |  (place_group)
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, ...
+
+Trial T16: the crossing nets held out of the channel
+----------------------------------------------------
+
+T16 took T9's tree and held back a share of M2 to M6 over the whole pin
+channel in the global route (``set_global_routing_region_adjustment``), so
+that the nets between the strips would go over the engine on M7 instead. At
+half, the route ended without overflow but moved only 8 of them, and the
+north mouth still took 134 nets (138 in T9). At 80% the router was still
+removing overflow after 31 extra iterations (T9 needed 6) and was stopped.
+The adjustment is not in the flow.
+
+=================================  ============  ============  ============
+figure                             T9            T16, 50%      T16, 80%
+=================================  ============  ============  ============
+crossing nets in the channel       112           104           n/a
+nets out of the north mouth        138           134           n/a
+setup / hold, global route (ps)    -17.1 / -3.1  -24.7 / -5.7  n/a
+overflow                           0 (6)         0             stopped
+=================================  ============  ============  ============
