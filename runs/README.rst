@@ -60,6 +60,9 @@ T10    (j)         lpm_top     glob. rt.  -207.1    -5,025   -4.6    0         n
 LE2    e12b426     lpm_lane    sign-off   +3.0      0        +4.5    0         2      3,179        parity_eco
 T11    (k)         lpm_top     glob. rt.  -18.1     -61      -9.5    0         n/a    2,476        top_tree
 LE3    (l)         lpm_lane    sign-off   +3.0      0        +4.5    0         0      3,179        parity_eco
+T13    (m)         lpm_top     glob. rt.  -56.8     -57      0       0         (n)    2,514        top_tree
+T15    (m)         lpm_top     glob. pl.  n/a       n/a      n/a     n/a       n/a    n/a          top_tree
+T16    (m)         lpm_top     glob. rt.  -24.7     -52      -5.7    0         n/a    2,557        top_tree
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -106,6 +109,14 @@ half, to its global route. The split was not committed.
 LE2 is the parity ECO stage with its clean-up and mend, read by ``signoff
 run``; its DRC count is the sign-off routing checker's (the router's report
 has none).
+
+(m) ran on the working tree after commit ``55184ff`` and was not committed:
+T13 is T9's placement with leaner gated trees and its densest windows
+spread before the global route, T15 a placement group that held the route
+counters at the south strip's west end (global placement diverged), and
+T16 T9's tree with half of M2 to M6 held back over the pin channel in the
+global route. (n): T13's detailed route was stopped in its sixth pass,
+with 1,422 markers after the fifth (T9: 1,165).
 
 (l) is the commit that brings the mend's corner check, LE3: LE2 with the
 mend's second round routed around the two corner spacings that its check

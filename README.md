@@ -21,13 +21,16 @@ SIGNOFF PASS). The top's run T9 on the revised floorplan (commit `84dab93`)
 routed globally without overflow, but its detailed route converges slowly:
 249 markers after twelve passes, most of them in one corner of the strip
 above the engine, where the route counters and their read multiplexer sit
-(runs/top_tree.rst). It has no routed timing or sign-off yet, so the top's
-last signed-off figures are still T8's (commit `3373134`, the old 1.74:1
-outline, against L7 and E7). The parity ECO is specified, reviewed and
-tested on RTL, and its layout stage on L8 (run LE3) gives SIGNOFF PASS for
-the lane after the ECO. The top's ECO waits for a routed top. The picture is the top T8 in the old
-outline. Figures are from the runs named in the table, listed in
-[runs/README.rst](runs/README.rst).
+and where 138 nets turn out of the engine's pin channel into the strip
+(runs/top_tree.rst). Thinner gated trees with a spread corner (T13), a
+placement group for the counters (T15) and a held-back channel (T16) did not
+help and are not in the flow. The top has no routed timing or sign-off yet,
+so its last signed-off figures are still T8's (commit `3373134`, the old
+1.74:1 outline, against L7 and E7). The parity ECO is specified, reviewed
+and tested on RTL, and its layout stage on L8 (run LE3, commit `55184ff`)
+gives SIGNOFF PASS for the lane after the ECO. The top's ECO waits for a
+routed top. The picture is the top T8 in the old outline. Figures are from
+the runs named in the table, listed in [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
@@ -119,8 +122,14 @@ Open (listed in `signoff/pending`):
   engine and cost 207 ps of setup, holding back the global router's
   lower layers there did not converge, and splitting the strips by their
   logic (T11) eased the north strip but not the corner (runs/top_tree.rst).
-  A lower placement density for the top, or padding on the counters'
-  cells, has not been tried. A routed ECO
+  Leaner gated trees with padding in the densest windows (T13) took the
+  corner from 70% to 65% and its densest window from 80% to 73%, but the
+  detailed route went no better than T9's, so density alone is not the
+  cause: the same corner is where the nets of the pin channel turn into the
+  strip, and 335 nets run between the two strips (18 in T8). A placement
+  group for the counters diverged (T15), and holding back half of the
+  channel in the global route moved only 8 of its 112 crossing nets (T16).
+  A routed ECO
   round that inserts delay cells and buffers was tried on a copy of T8 and
   is not in the flow.
 - Flat timing (F5, on T8): func setup -92.6 ps into lane 1 on the
