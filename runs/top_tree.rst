@@ -453,3 +453,33 @@ nets out of the north mouth        138           134           n/a
 setup / hold, global route (ps)    -17.1 / -3.1  -24.7 / -5.7  n/a
 overflow                           0 (6)         0             stopped
 =================================  ============  ============  ============
+
+Run T17: a keep-out at the channel's north mouth
+------------------------------------------------
+
+T17 keeps logic out of the north strip's lowest 5.4 um from the die's west
+edge to 10.8 um past the engine's west edge (``MOUTH_KEEPOUT``, a soft
+blockage of the floorplan, as over the channels), so that the nets turning
+out of the pin channel find that corner free. It was run from the floorplan
+on, with T9's scripts otherwise.
+
+=========================================  ===============  ===============
+figure                                     T9               T17
+=========================================  ===============  ===============
+setup at placement, slow (ps)              +21.2            +22.7
+strip x 2 to 25 um, placement              54.7%            36.2%
+strip x 2 to 25 um, tree stage             67.8%            44.0%
+densest 20 x 15 um window, tree stage      80.1% (x 15)     75.9% (x 25)
+register spread, tree stage, slow (ps)     41.6             29.9
+clock pin slew, tree stage / global route  50.1 / 60.1      81.3 / 56.4
+nets with pins in both strips              335              370
+nets out of the north mouth                138              132
+setup / hold at global route (ps)          -17.1 / -3.1     -69.1 / 0.0
+overflow (extra iterations)                0 (6)            0 (7)
+=========================================  ===============  ===============
+
+The counters' cluster moved east of the keep-out rather than thinning out.
+T17's setup miss at the global route is lane 1's miss queue, whose head
+register was placed in the south strip while its logic stayed in the north
+one: the last two gates drive 23 and 24 fF across the engine (193 and 273 ps
+of slew), and the global route stage repairs nothing on the top.
