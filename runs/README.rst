@@ -63,6 +63,7 @@ LE3    (l)         lpm_lane    sign-off   +3.0      0        +4.5    0         0
 T13    (m)         lpm_top     glob. rt.  -56.8     -57      0       0         (n)    2,514        top_tree
 T15    (m)         lpm_top     glob. pl.  n/a       n/a      n/a     n/a       n/a    n/a          top_tree
 T16    (m)         lpm_top     glob. rt.  -24.7     -52      -5.7    0         n/a    2,557        top_tree
+T17    (o)         lpm_top     glob. rt.  -69.1     -71      0       0         (o)    n/a          top_tree
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -117,6 +118,11 @@ counters at the south strip's west end (global placement diverged), and
 T16 T9's tree with half of M2 to M6 held back over the pin channel in the
 global route. (n): T13's detailed route was stopped in its sixth pass,
 with 1,422 markers after the fifth (T9: 1,165).
+
+(o) ran on the working tree after commit ``0400527`` and was not committed:
+the top from its floorplan with logic kept out of the pin channel's north
+mouth. Its detailed route had 4,041 markers after its third pass (T9:
+5,138) and was still running when this table was written.
 
 (l) is the commit that brings the mend's corner check, LE3: LE2 with the
 mend's second round routed around the two corner spacings that its check

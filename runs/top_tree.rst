@@ -483,3 +483,18 @@ T17's setup miss at the global route is lane 1's miss queue, whose head
 register was placed in the south strip while its logic stayed in the north
 one: the last two gates drive 23 and 24 fF across the engine (193 and 273 ps
 of slew), and the global route stage repairs nothing on the top.
+
+Its detailed route (eight threads, against T9's second route and T8)
+started better than T9's and was still running when this was written:
+
+=====  ===========  ===========  ===========
+pass   T8           T9           T17
+=====  ===========  ===========  ===========
+0      10,456       18,581       13,528
+1      2,389        6,374        4,757
+2      1,916        5,138        4,041
+=====  ===========  ===========  ===========
+
+The keep-out is a patch of the working tree after commit ``0400527``
+(``floorplan_top.tcl``, ``MOUTH_KEEPOUT`` in the top's settings and the
+floorplan stage's inputs), not yet in the flow.
