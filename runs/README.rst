@@ -64,6 +64,7 @@ T13    (m)         lpm_top     glob. rt.  -56.8     -57      0       0         (
 T15    (m)         lpm_top     glob. pl.  n/a       n/a      n/a     n/a       n/a    n/a          top_tree
 T16    (m)         lpm_top     glob. rt.  -24.7     -52      -5.7    0         n/a    2,557        top_tree
 T17    (o)         lpm_top     glob. rt.  -69.1     -71      0       0         (o)    n/a          top_tree
+L8r    e12b426     lpm_lane    route      0         0        0       0         0      3,062        clean_rebuild
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -123,6 +124,10 @@ with 1,422 markers after the fifth (T9: 1,165).
 the top from its floorplan with logic kept out of the pin channel's north
 mouth. Its detailed route had 4,041 markers after its third pass (T9:
 5,138) and was still running when this table was written.
+
+L8r is the lane built again from a fresh clone into an empty build folder,
+read by the flow's finishing report (no slack below 0 at either corner);
+its layout equals L8's byte for byte (``clean_rebuild.rst``).
 
 (l) is the commit that brings the mend's corner check, LE3: LE2 with the
 mend's second round routed around the two corner spacings that its check

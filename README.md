@@ -107,6 +107,9 @@ Closed:
   pipe port buffers, the IR stand-in and the lane margins; each is seen to
   fail on a bad input (`make checks-bad`).
 - `make signoff` ran end to end at commit `3373134` on a warm build folder.
+- The lane built from a fresh clone into an empty build folder (L8r, commit
+  `e12b426`, eight threads) gave L8's layout byte for byte
+  (runs/clean_rebuild.rst).
 - Parity ECO on the lane (LE3): SIGNOFF PASS after the ECO stage's held
   route, clean-up and a mend that checks its own corner spacings; 0 cells
   moved (runs/parity_eco.rst).
