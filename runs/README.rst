@@ -122,8 +122,8 @@ with 1,422 markers after the fifth (T9: 1,165).
 
 (o) ran on the working tree after commit ``0400527`` and was not committed:
 the top from its floorplan with logic kept out of the pin channel's north
-mouth. Its detailed route had 1,007 markers after its fourth pass (T9:
-1,771, T8: 129) and was still running when this table was written.
+mouth. Its detailed route had 757 markers after its fifth pass (T9: 1,165,
+T8: none) and was still running when this table was written.
 
 L8r is the lane built again from a fresh clone into an empty build folder,
 read by the flow's finishing report (no slack below 0 at either corner);

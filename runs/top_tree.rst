@@ -494,6 +494,7 @@ pass   T8           T9           T17
 1      2,389        6,374        4,757
 2      1,916        5,138        4,041
 3      129          1,771        1,007
+4      0            1,165        757
 =====  ===========  ===========  ===========
 
 The keep-out is a patch of the working tree after commit ``0400527``

@@ -133,8 +133,8 @@ Open (listed in `signoff/pending`):
   group for the counters diverged (T15), and holding back half of the
   channel in the global route moved only 8 of its 112 crossing nets (T16).
   Keeping logic out of the channel's north mouth (T17, not yet in the flow)
-  started the detailed route better (1,007 markers after four passes,
-  T9 1,771, T8 129), but its global route misses setup by 69.1 ps on a miss queue
+  started the detailed route better (757 markers after five passes,
+  T9 1,165, T8 none), but its global route misses setup by 69.1 ps on a miss queue
   placed across the engine, and its route had not finished at this commit.
   A routed ECO
   round that inserts delay cells and buffers was tried on a copy of T8 and
