@@ -65,6 +65,7 @@ T15    (m)         lpm_top     glob. pl.  n/a       n/a      n/a     n/a       n
 T16    (m)         lpm_top     glob. rt.  -24.7     -52      -5.7    0         n/a    2,557        top_tree
 T17    (o)         lpm_top     glob. rt.  -69.1     -71      0       0         (o)    n/a          top_tree
 L8r    e12b426     lpm_lane    route      0         0        0       0         0      3,062        clean_rebuild
+E7r    0c2d553     lpm_engine  sign-off   +6.5      0        +6.2    0         0      1,511        clean_rebuild
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``

@@ -27,6 +27,49 @@ The route record ``lpm_lane.route.txt`` is the one that this rebuild wrote.
 The committed one came from an earlier state of the finishing stage's
 report and listed no setup swaps, where the swap list has four.
 
-Not run: the engine and the top from a clean checkout, ``make signoff``
-as a whole, and a lane build with the Makefile's default of four threads,
-so whether the router's result depends on the thread count is not known.
+Engine rebuilt from a clean checkout (E7r)
+------------------------------------------
+
+The engine was built from a fresh clone of commit ``0c2d553`` into an empty
+build folder with ``make route-lpm_engine FLOW_THREADS=4``, in 2 h 14 min
+of wall time, and then judged with ``signoff run signoff/lpm_engine.toml
+-j 3``.
+
+The detailed route took E7's path pass for pass:
+
+::
+
+   E7    8541, 2601, 2021, 188, 38, 20, 12, 11, 11, 1, 1, 0 markers
+   E7r   8541, 2601, 2021, 188, 38, 20, 12, 11, 11, 1, 1, 0 markers
+
+The routed ECO stage did not. Its path selection was changed after E7 (commit
+``c18bcb6``, which reads the hold and setup margins in ps), and E7's
+database in the main build folder was kept, since its sign-off stood. From
+the committed scripts the stage now makes eight swaps where E7 had four:
+the same four (one for setup, two for hold, one for slew), and four of the
+engine's input port buffers (``input87``, ``input96``, ``input105``,
+``input107``) moved to BUFx2 of the regular threshold voltage for hold. ``final.def``, ``final.v`` and the SPEF
+therefore differ from E7's in those cells.
+
+=====================================  ===============  ===============
+figure                                 E7               E7r
+=====================================  ===============  ===============
+verdict                                SIGNOFF PASS     SIGNOFF PASS
+setup, slow (ps)                       +6.5             +6.5
+hold, fast (ps)                        +4.6             +6.2
+routed ECO swaps                       4                8
+power (mW)                             86.9             86.9
+=====================================  ===============  ===============
+
+E7r's abstract (``make abstract-lpm_engine``) has E7's LEF byte for byte.
+Its timing views differ in 16 values at each corner, the setup and hold
+constraints of those four input pins, by 2 to 3 ps (131.7 against 134.0 ps,
+for example). The top's runs T18 to T22 were built against E7's views. A top
+built from a clean checkout takes E7r's, so it does not repeat those runs
+exactly.
+
+Not run: the top and ``make signoff`` as a whole from a clean checkout, and
+a lane build with the Makefile's default of four threads, so whether the
+router's result depends on the thread count is not known for the lane. The
+engine's route repeated E7's at four threads; E7's own thread count was not
+recorded.
