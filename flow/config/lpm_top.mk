@@ -25,6 +25,12 @@ export MAX_CHANNEL_WIDTH = 12
 # channel (runs/outline_revision.rst).
 export ENGINE_PIN_CHANNEL = 8.208
 export LOGIC_MIN_HEIGHT = 2.16
+# T9's detailed route did not converge where 138 nets turn out of the channel into the north strip, beside the
+# route counters (runs/top_tree.rst), so both strips keep their rows next to the channel's ends free of logic.
+export MOUTH_KEEPOUT = 10.8 5.4
+# After T18's tree stage the north strip held the ring node, the register read multiplexer and most counters. With
+# them in the south strip, about 850 um2 of the 2,500 um2 move south.
+export SOUTH_STRIP_SHARE = 0.6
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
@@ -64,3 +70,9 @@ export ROUTE_SKIP_REPAIR = 1
 # Hold misses left by the tree stage's repair (RSZ-0064: route counters into the ring's read register, about
 # 180 ps apart in clock arrival) get delay cells here, on the path's input with the most setup slack.
 export ROUTE_HOLD_PATCH = 1
+# With the strips apart, a register that global placement puts across the engine from its logic drives a 100 um
+# wire, which the tree stage's placement-based repair does not see (T17: -69.1 ps on lane 1's miss queue). Setup
+# is therefore repaired here on global-route parasitics, path by path, for a bounded number of passes.
+export ROUTE_SETUP_REPAIR = 20
+# The top's detailed route writes its markers after every pass, so that a slow pass can be read while it runs.
+export ROUTE_REPORT_STEP = 1

@@ -37,7 +37,9 @@ set halo $::env(MACRO_HALO)
 set strips [expr {$region_area / $core_width + 4 * $halo}]
 # Rounded to the nearest 2.16 um. Rounded up, the strips took 30.24 um and left the region at 46.9% after placement.
 set strips [expr {max(round($strips / 2.16) * 2.16, 2 * $::env(LOGIC_MIN_HEIGHT))}]
-set south_strip [snap_down [expr {$strips / 2}] 2.16]
+# The south strip takes the update port, the ring node and the counters that both of them reach, so it gets the
+# larger share of the rows.
+set south_strip [expr {round($strips * $::env(SOUTH_STRIP_SHARE) / 2.16) * 2.16}]
 set band_height [expr {$engine_height + $strips}]
 set core_height [expr {2 * $lane_height + $band_height}]
 set die_width [expr {$core_width + 2 * $margin}]
@@ -103,6 +105,16 @@ foreach {y0 y1} [list $north_y $core_y1 $core_y0 $band_y0] {
     }
   }
 }
+# The ends of the pin channel are where the engine's nets and the nets between the strips turn into the strips.
+# A level that states MOUTH_KEEPOUT (width past the engine's west edge and height, in um) keeps logic out of
+# those corners of both strips as well.
+if {[info exists ::env(MOUTH_KEEPOUT)]} {
+  lassign $::env(MOUTH_KEEPOUT) past height
+  set mouth_x [expr {$engine_x + $past}]
+  set north_mouth [expr {$engine_y + $engine_height}]
+  create_blockage -region "$core_x0 $north_mouth $mouth_x [expr {$north_mouth + $height}]" -soft
+  create_blockage -region "$core_x0 [expr {$engine_y - $height}] $mouth_x $engine_y" -soft
+}
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x $halo -halo_width_y $halo
 
@@ -126,12 +138,14 @@ foreach index {0 1 2 3} {
 
 # EDGE PINS
 # West pins stand beside the strips only, since the pin channel beside the engine is full with the engine's nets.
-# The update port faces the south strip, and clocks, resets, scan and the ring's input the north strip, whose east
-# end takes the ring's output.
-spread_pins [lreverse [port_order {^upd_}]] left $band_y0 $engine_y
-set west [concat [port_order {^(clk|rst_n|ring_clk|ring_rst_n)$}] [port_order {^ring_in_}] [port_order {^scan_}]]
-spread_pins [lreverse $west] left [expr {$engine_y + $engine_height}] $band_y1
-spread_pins [lreverse [port_order {^ring_out_}]] right [expr {$engine_y + $engine_height}] $band_y1
+# The update port, clocks, resets and the ring's input face the south strip, whose east end takes the ring's
+# output, so the counters that the update sequencer writes and the ring node reads sit in one strip. With the ring
+# beside the north strip, the read path to the counters crossed between the strips 126 times through the pin
+# channel's north end (T18). Scan faces the north strip.
+set south_west [concat [port_order {^upd_}] [port_order {^(clk|rst_n|ring_clk|ring_rst_n)$}] [port_order {^ring_in_}]]
+spread_pins [lreverse $south_west] left $band_y0 $engine_y
+spread_pins [lreverse [port_order {^scan_}]] left [expr {$engine_y + $engine_height}] $band_y1
+spread_pins [lreverse [port_order {^ring_out_}]] right $band_y0 $engine_y
 
 check_pins
 

@@ -58,6 +58,16 @@ if {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] || [info exists ::env(ROUTE_SKIP_R
     global_route -end_incremental -congestion_report_file reports/congestion_hold_patch.rpt
     estimate_parasitics -global_routing
   }
+  # A level may also repair setup here, path by path, without the net-by-net slew pass that is too slow on the
+  # top. It comes last, because on T20 the estimate after the hold patch's incremental route read the miss
+  # arbiter's select across the engine 138 ps slower than the estimate before it, with the same wire length.
+  if {[info exists ::env(ROUTE_SETUP_REPAIR)]} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp -max_passes $::env(ROUTE_SETUP_REPAIR)
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file reports/congestion_setup_repair.rpt
+    estimate_parasitics -global_routing
+  }
   check_placement -verbose
   report_stage global_route
   write_db global_route.odb
