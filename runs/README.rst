@@ -66,6 +66,12 @@ T16    (m)         lpm_top     glob. rt.  -24.7     -52      -5.7    0         n
 T17    (o)         lpm_top     glob. rt.  -69.1     -71      0       0         (o)    n/a          top_tree
 L8r    e12b426     lpm_lane    route      0         0        0       0         0      3,062        clean_rebuild
 E7r    0c2d553     lpm_engine  sign-off   +6.5      0        +6.2    0         0      1,511        clean_rebuild
+T18    (p)         lpm_top     glob. rt.  0 (+3.1)  0        0       0         (p)    2,603        top_tree
+T19    (p)         lpm_top     glob. pl.  n/a       n/a      n/a     n/a       n/a    n/a          top_tree
+T20    (p)         lpm_top     glob. rt.  -126.9    -1,477   -5.9    0         (p)    2,519        top_tree
+T21    5e5a302     lpm_top     sign-off   +13.9     0        -2.8    0         0      2,519        top_tree
+T22    (p)         lpm_top     glob. rt.  0 (+10.4) 0        -3.1    0         (p)    2,507        top_tree
+F6     5e5a302     flat        sign-off   -101.8    -106     -22.7   n/a       n/a    n/a          top_tree
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -121,10 +127,25 @@ T16 T9's tree with half of M2 to M6 held back over the pin channel in the
 global route. (n): T13's detailed route was stopped in its sixth pass,
 with 1,422 markers after the fifth (T9: 1,165).
 
-(o) ran on the working tree after commit ``0400527`` and was not committed:
-the top from its floorplan with logic kept out of the pin channel's north
-mouth. Its detailed route had 757 markers after its fifth pass (T9: 1,165,
-T8: none) and was still running when this table was written.
+(o) ran on the working tree after commit ``0400527``: the top from its
+floorplan with logic kept out of the pin channel's north mouth. Its detailed
+route had 757 markers after its fifth pass (T9: 1,165, T8: none) and stopped
+in its sixth when the session ended. The keep-out went into the flow with T21.
+
+(p) ran on worktrees after commit ``754979d``. T18 is T17's tree with setup
+repaired at the global route; its detailed route was stopped after three
+passes (4,198 markers). T19 is global placement with one site of padding on
+every cell, which diverged. T20 is the floorplan of commit ``5e5a302`` with
+the setup repair ahead of the hold patch; its route was stopped in its first
+pass. T22 is T21 with each scan chain's ports beside its partition's strip;
+its detailed route had 20 markers after six passes and was still running at
+this commit.
+
+T21 is the top on the revised floorplan built against L8 and E7, read by
+its ``signoff run`` (SIGNOFF OPEN, see ``top_tree.rst``), and F6 is the
+flat timing check on T21 with L8 and E7 in both modes at both corners. E7r is the engine
+built again from a fresh clone into an empty build folder, read by its
+``signoff run`` (SIGNOFF PASS, ``clean_rebuild.rst``).
 
 L8r is the lane built again from a fresh clone into an empty build folder,
 read by the flow's finishing report (no slack below 0 at either corner);

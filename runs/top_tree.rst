@@ -500,3 +500,180 @@ pass   T8           T9           T17
 The keep-out is a patch of the working tree after commit ``0400527``
 (``floorplan_top.tcl``, ``MOUTH_KEEPOUT`` in the top's settings and the
 floorplan stage's inputs), not yet in the flow.
+
+Run T18: setup repaired at the global route
+-------------------------------------------
+
+T18 is T17 with one change at the global route: the top, which leaves out
+the stage's net-by-net slew repair, now repairs setup path by path there
+(``ROUTE_SETUP_REPAIR``, at most 20 passes), so that a register which
+global placement puts across the engine from its logic gets its wire
+buffered or its driver sized. On T17's tree this resized ten cells and left
++3.1 ps of setup at the slow corner, without overflow. Its detailed route
+(eight threads, with the markers written after every pass,
+``ROUTE_REPORT_STEP``) repeated T17's: 13,503, 4,674 and 4,198 markers
+after three passes, when it was stopped. After its second pass, 3,813 of
+the 5,035 markers lay in the north strip, 1,488 of them at x 20 to 40 um,
+y 220 to 230 um, where the route counters had gone once the keep-out held
+them back from the channel.
+
+Where the demand comes from
+---------------------------
+
+We summed the global route's guides over 10 x 5 um windows of M1 to M6 on
+T8, T9 and T18. The densest window of T8, whose route converged, held
+4,031 um of guide; T9's held 6,219 um and T18's 5,791 um, and both had a
+run of windows above 4,000 um along the whole north strip. In the 20 x
+15.12 um corner of T18 at x 20 to 40 um, nets shorter than 20 um gave about
+as much demand as in T8's densest 10 x 30 um (12,116 against 12,848 um),
+but nets longer than 60 um gave 6,781 um against 2,322 um. Of that, 3,894 um
+came from 126 nets with pins in both strips. Traced back to their drivers
+they are the register read path: route and event counters placed in the
+south strip and read by the ring node's read multiplexer in the north
+strip, with the multiplexer's own gates split between the two.
+
+The ring node sat in the north strip because its input and the clock and
+reset pins stood on the west edge beside that strip, while the update
+port, which writes the route counters, stood beside the south strip.
+
+Trial T19: padded cells
+-----------------------
+
+One site of padding on each side of every cell during global placement
+raised the utilization that the placer sees to 65.2% against its target of
+0.66, and global placement diverged (GPL-0305) at an overflow of 0.63.
+Padding is not in the flow.
+
+Runs T20 to T22: the ring node with the update port
+---------------------------------------------------
+
+T20 moved the ring input, the clocks and the resets to the west edge beside
+the south strip, next to the update port, and the ring output to the east
+end of the south strip. The south strip then holds the update sequencer,
+the counters, the read multiplexer and the ring node, so it took 60% of the
+strips' rows (17.28 um, the north strip 10.80 um, same die), and the
+keep-out at the channel's end was given to both strips. T21 is T20 with the
+setup repair moved to the end of the global route stage (below). T22 is T21
+with each scan chain's ports beside the strip next to its partition, since
+lane 3's chain output in T21 drove the far end of the west edge (scan_out[7]
+at -24.2 ps in the functional mode).
+
+==========================================  =============  =============  =============
+figure                                      T18            T21            T22
+==========================================  =============  =============  =============
+nets with pins in both strips, placement    350            205            200
+cells north / south strip, placement (um2)  1,292 / 808    610 / 1,491    603 / 1,503
+setup at placement, slow (ps)               +22.7          +5.9           +69.9
+register spread, tree stage, slow (ps)      29.9           49.6           39.2
+setup / hold, global route (ps)             +3.1 / 0       -24.2 / -5.9   0 / -3.1
+clock pin slew, global route (ps)           56.4           58.8           79.1
+overflow                                    0              0              0
+densest 10 x 5 um window (um of guide)      5,791          5,165          5,220
+==========================================  =============  =============  =============
+
+The setup repair first ran before the hold patch's incremental global
+route. On T20 it found no violation (+11.8 ps), but after the hold patch,
+which added no cell and moved none, the new parasitic estimate read the
+miss arbiter's select net from lane 2's queue to the engine's miss key
+register 138 ps slower with the same wire length, and the stage ended at
+-126.9 ps. The repair now runs last, on the estimate that the stage reports.
+On T21 it resized two cells and cloned one, which took that path from
+-126.9 ps above the scan output's -24.2 ps, and on T22 it ended at +10.4 ps
+as the repair reads it.
+
+The detailed routes (T21 on eight threads, T22 on seven, markers after
+every pass):
+
+=====  ===========  ===========  ===========  ===========
+pass   T8           T18          T21          T22
+=====  ===========  ===========  ===========  ===========
+0      10,456       13,503       10,678       10,818
+1      2,389        4,674        3,019        3,098
+2      1,916        4,198        2,624        2,736
+3      129          stopped      196          395
+4      0                         29           76
+5                                16           20
+6                                11           running
+7                                3
+8                                3
+9                                0
+=====  ===========  ===========  ===========  ===========
+
+After pass 1, 2,711 of T21's 3,268 markers lay in the south strip, most of
+them at x 30 to 40 um, the densest window of its global route. The last
+three, after pass 7, were a clock net of a route counter's gate on M7 and
+V6 beside a supply strap at (41.5, 120.0) um and a signal net against VSS
+on M3 at (39.2, 119.9) um. The router's tenth pass, which works on the
+tiles that keep their markers, cleared them. T21's route took 2 h 5 min.
+
+T21 at sign-off
+---------------
+
+T21 (commit below) is the first top on the revised floorplan with a routed
+layout. Its routed ECO stage made 2 swaps for setup and 20 for slew and
+tapped the lanes' clock pins again (lane 1 from 287.8 to 269.6 ps, target
+269.8 ps). The sign-off command then reads:
+
+::
+
+   SIGNOFF FAIL lpm_top (not signed off): 25 passed; failed: clocks, record; open: ir, slack, electrical
+   fail hold/func/FF: -0.002823 ns (at least 0), lk1_req_key[12] to u_lane1/lk_req_key[12]; 2 of 7804 endpoints miss
+   fail slew/func/SS: 27 pins over; worst u_miss_arbiter.gen_queue[2].u_queue.head[8]$_DFF_P_/D 0.4998 ns (at most 0.32)
+   fail slew/func/TT: 60.006 ps (at most 60), u_ring.in_data[0]$_DFF_P_/CLK; 1 of 3518 pins over
+   fail pending/port_skew/func/SS/clk: nothing fails under the pending row lpm_top:clocks:port_skew/func/SS/clk: remove the row
+   error drop/VDD: power.sources: ['M9', 181.56, 7.24] lies on no wire of VDD
+
+=========================================  ===================  ===================
+figure                                     T8                   T21
+=========================================  ===================  ===================
+outline (um)                               189.6 x 330.5        180.144 x 345.600
+aspect ratio                               1.74:1               1.92:1
+router markers, DRC, LVS                   0, pass, pass        0, pass, pass
+setup, slow (ps)                           +1.7                 +13.9
+hold, fast (ps), endpoints                 -23.3, 52            -2.8, 2
+port registers outside 44.45 ps            10 of 84             none
+slew pins over 320 ps, slow                5                    27
+clock pin slew, typical (ps)               79.4                 60.006
+register spread, slow (ps)                 134.9, sign-off      64.8, route stage
+=========================================  ===================  ===================
+
+The two hold endpoints are pipe inputs of lane 1, which pass from the die
+edge to the lane pin with no top cell, as planned, so no top repair can
+delay them. The slew pins are the nets that cross between the strips,
+mostly lane 2's miss queue into the arbiter beside the engine's miss pins,
+which the top's global route does not repair for slew. The port skew rows
+were removed, and the bump sites of the IR check were written again for
+this die (``make bump-sources``), since the committed ones were T8's. Run
+again with ``--record``, the command gives:
+
+::
+
+   SIGNOFF OPEN lpm_top (not signed off): 25 passed; open: ir, slack, clocks, electrical
+   fail drop/VDD: 3.8834 % (at most 2), 27.2 mV at u_engine (94.176, 174.777)
+   fail drop/VSS: 3.5823 % (at most 2), 25.1 mV at u_engine (94.176, 174.393)
+
+The IR reading is again the command's, with the engine's power at its
+centre line (``tool:``); ``check-ir-grid`` reads 1.09% (VDD) and 1.29%
+(VSS) at the top and at most 1.83% with a partition's own drop. The other
+own checks on T21 pass: four-state reset on the routed netlists, scan
+shift through every chain, SLVT share (21.1% of the top), channels and
+pipe port buffers. ``check-levels`` fails on the command's IR figure and on
+the engine's spread, as before.
+
+Flat timing on T21 with L8 and E7 (F6, extracted parasitics of every copy,
+5% OCV, both modes at both corners; no endpoint unconstrained):
+
+::
+
+   MISS  setup/func/slow: worst slack -101.8 ps, total negative -105.8 ps
+   MISS  hold/func/slow: worst slack -22.7 ps, total negative -184.3 ps
+   MISS  hold/func/fast: worst slack -20.0 ps, total negative -1309.6 ps
+   ok    setup/shift/slow: worst slack 345.0 ps, total negative 0.0 ps
+
+The setup miss runs from ``scan_in[4]``, whose port T21 puts beside the
+north strip, into lane 2's chain in the south row. T22 moves the south
+partitions' scan ports beside the south strip. The hold misses are the
+lanes' pipe inputs (``lk1_req_key[12]`` into ``u_lane1/p1_key_q[12]``), where
+the lanes' clock pins are tapped 40 ps late for the pipe inputs' setup and
+the flat run sees the lanes' own trees, which the top's run does not. F5's
+-92.6 ps on the invalidation broadcast is gone.

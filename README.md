@@ -12,25 +12,27 @@ ASAP7 at 1.125 GHz (889 ps).
 
 **Status: not signed off.** RTL is frozen. The outline freeze was reopened
 once to bring the top towards 2:1 (the specification's Outline revision):
-the lanes are portrait (78.192 x 108.000 um), and the top's floorplan is
-180.144 x 345.600 um, 1.92:1, with the engine's pin channel kept free of
-logic and the west edge pins beside the strips. The lane was rebuilt in its
-new outline (run L8, commit `c18bcb6`) and gives SIGNOFF PASS in both
-modes at every corner. The engine is unchanged since E7 (commit `38cd891`,
-SIGNOFF PASS). The top's run T9 on the revised floorplan (commit `84dab93`)
-routed globally without overflow, but its detailed route converges slowly:
-249 markers after twelve passes, most of them in one corner of the strip
-above the engine, where the route counters and their read multiplexer sit
-and where 138 nets turn out of the engine's pin channel into the strip
-(runs/top_tree.rst). Thinner gated trees with a spread corner (T13), a
-placement group for the counters (T15) and a held-back channel (T16) did not
-help and are not in the flow. The top has no routed timing or sign-off yet,
-so its last signed-off figures are still T8's (commit `3373134`, the old
-1.74:1 outline, against L7 and E7). The parity ECO is specified, reviewed
-and tested on RTL, and its layout stage on L8 (run LE3, commit `55184ff`)
-gives SIGNOFF PASS for the lane after the ECO. The top's ECO waits for a
-routed top. The picture is the top T8 in the old outline. Figures are from
-the runs named in the table, listed in [runs/README.rst](runs/README.rst).
+the lanes are portrait (78.192 x 108.000 um), and the top is 180.144 x
+345.600 um, 1.92:1. The lane was rebuilt in its new outline (run L8, commit
+`c18bcb6`) and gives SIGNOFF PASS in both modes at every corner. The engine
+is E7 (commit `38cd891`, SIGNOFF PASS); built again from a clean checkout
+(E7r, commit `0c2d553`) it routes the same way and passes too. The top on
+the revised floorplan (run T21, commit `5e5a302`) is routed: no router
+markers, DRC and LVS pass, setup +13.9 ps at the slow corner and the port
+registers within the skew limit, but the sign-off command gives SIGNOFF
+OPEN, not signed off, with these items in `signoff/pending`: hold -2.8 ps on two pipe inputs of lane 1 at the fast
+corner, 27 pins over the slew limit on the nets that cross the engine, one
+clock pin at 60.006 ps against 60 ps, the command's IR reading (`tool:`) and
+its port buffer reading (`tool:`). Flat timing across the levels (F6) misses
+setup by 101.8 ps on a scan input in the functional mode and hold by up to
+22.7 ps on the pipe inputs. T21 got there by putting the update port, the
+clocks and the ring node beside the south strip, so that the register read
+path no longer crosses the engine, and by keeping logic out of both ends of
+the engine's pin channel (runs/top_tree.rst). The parity ECO is specified,
+reviewed and tested on RTL, and its layout stage on L8 (run LE3, commit
+`55184ff`) gives SIGNOFF PASS for the lane after the ECO; the top's ECO has
+not yet run on T21. The picture is T21. Figures are from the runs named in
+the table, listed in [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
@@ -44,29 +46,30 @@ the runs named in the table, listed in [runs/README.rst](runs/README.rst).
 | mutants caught, all / control | 85% / 70% | lane 30 of 30 / 20 of 20, engine 30 of 30 / 19 of 20, top 28 of 30 / 19 of 20, lane ECO 30 of 30 / 20 of 20 | sign-off mutants |
 | lane cells (estimate 20,000) | 40,000 | 19,168 synthesized, 20,121 routed | S1, L8 |
 | engine cells (estimate 21,000) | 42,000 | 7,737 synthesized, 9,890 routed | S1, E7 |
-| top's own cells (estimate 12,000) | 24,000 | 12,578 synthesized, 15,270 routed | S1, T8 |
+| top's own cells (estimate 12,000) | 24,000 | 12,578 synthesized, 14,818 routed | S1, T21 |
 | lane setup / hold, func, slow to fast | 0 ps | +5.9 ps (slow) / +3.1 ps (fast) | L8 sign-off |
 | engine setup / hold, func, slow to fast | 0 ps | +6.5 ps (slow) / +4.6 ps (fast) | E7 sign-off |
-| top setup / hold, func, slow to fast | 0 ps | +1.7 ps (slow) / -23.3 ps (fast) (open) | T8 sign-off |
-| flat setup / hold, func and shift | 0 ps | -92.6 ps (func, slow) / -23.3 ps (fast, both modes), no endpoint unconstrained (open) | F5 (T8 with L7, E7) |
+| top setup / hold, func, slow to fast | 0 ps | +13.9 ps (slow) / -2.8 ps (fast) on 2 pipe inputs of lane 1 (open) | T21 sign-off |
+| flat setup / hold, func and shift | 0 ps | -101.8 ps (func, slow, `scan_in[4]` into lane 2) / -22.7 ps (pipe inputs, both modes), no endpoint unconstrained (open) | F6 (T21 with L8, E7) |
 | lane read stage / SRAM write side, routed, slow | at least 150 ps / 30 ps | 220.6 ps / 60.1 ps (write control 70.4 ps) | `check-lane-margins`, L8 |
 | lane port skew, clock pin slew | 44.45 ps, 60 ps | 19.8 ps, 30.5 ps | L8 sign-off |
-| top global-route overflow, router markers | 0 | 0, 0 (T8); 0 overflow on the revised floorplan, 249 router markers after twelve passes, not converged (open) | T8, T9 |
-| top port register skew | 44.45 ps | 72 ps at `upd_ready`, 10 of 84 over (open) | T8 sign-off |
-| top register spread, slow | 60 ps | 134.9 ps (open); 41.6 ps on the revised floorplan, placement parasitics (tree stage) | T8 sign-off; T9 |
-| static IR drop at the top | 2% | command: VDD 4.06%, VSS 3.97% at the engine's centre line (open, `tool:`); own `check-ir-grid`: 0.85% / 0.73% | T8 |
-| static IR drop, partition plus top | 3% | `check-levels` with the command's figure 4.64% / 4.51% (open); `check-ir-grid` at most 1.42% / 1.27% | T8 with L7, E7 |
+| top global-route overflow, router markers | 0 | 0, 0 | T21 |
+| top port register skew | 44.45 ps | none over | T21 sign-off |
+| top clock pin slew | 60 ps | 60.006 ps at one pin at typical (open) | T21 sign-off |
+| top register spread, slow | 60 ps | 64.8 ps on the routed layout (route stage report, open) | T21 flow |
+| static IR drop at the top | 2% | command: VDD 3.88%, VSS 3.58% at the engine's centre line (open, `tool:`); own `check-ir-grid`: 1.09% / 1.29% | T21 |
+| static IR drop, partition plus top | 3% | `check-levels` with the command's figure 4.45% / 4.12% (open); `check-ir-grid` at most 1.66% / 1.83% | T21 with L8, E7 |
 | static IR drop in a partition | 1% | lane 0.28%, engine 0.57% | L8, E7 sign-off |
 | shift mode setup, slow | 0 ps | lane +4.76 ns, engine +4.66 ns | L8, E7 sign-off |
-| router violations, DRC, LVS | none | 0, pass, pass at every level | L8, E7, T8 sign-off |
-| slew at the slow corner | 320 ps | lane 299.0 ps, engine 311.5 ps, top 463.0 ps on 5 pins (open) | L8, E7, T8 sign-off |
+| router violations, DRC, LVS | none | 0, pass, pass at every level | L8, E7, T21 sign-off |
+| slew at the slow corner | 320 ps | lane 299.0 ps, engine 311.5 ps, top 499.8 ps on 27 pins (open) | L8, E7, T21 sign-off |
 | partition clock insertion, slow | 240 / 340 ps +/- 25 ps | lane 253.8 ps, engine 334.9 ps | L8 flow, E6 flow |
 | register arrival spread in a partition | 60 ps | lane 40.0 ps, engine 86.7 ps (open) | L8 flow, E6 flow |
 | lane utilization | 54% | 53.6% at the floorplan | L8 |
 | engine utilization | 52% | 27.7% (open) | E3 |
-| top region utilization, channels | about 50%, at most 12 um | 50.8% of the revised region at the floorplan, 50.5% of its rows at placement, 10.8 um | T9, W7 |
-| top outline | about 2:1 | revised 180.144 x 345.600 um, 1.92:1, global route without overflow (not yet signed off); T8 189.6 x 330.5 um, 1.74:1 | T9, T2 |
-| SLVT share | at most 35% | lane 7.8%, engine 26.4%, top 20.0%, all 11.3% | `check-slvt`, L7, E7, T8 |
+| top region utilization, channels | about 50%, at most 12 um | 50.8% of the revised region at the floorplan, 53.2% of the core less partitions and channels after routing, 10.8 um | T21, `check-channels` |
+| top outline | about 2:1 | 180.144 x 345.600 um, 1.92:1, routed (not signed off) | T21 |
+| SLVT share | at most 35% | lane 8.1%, engine 26.4%, top 21.1%, all 11.6% | `check-slvt`, L8, E7, T21 |
 | parity errors detected (odd count in one group) | every one | 71 of 71; even counts in one group pass, as specified (4 of 4) | lane ECO bench, RTL |
 | lane after the parity ECO: setup / hold, write data, read stage | 0 ps / 0 ps, 30 ps, 150 ps | +3.0 / +4.5 ps, 32.2 ps, 153.9 ps; routing, DRC and LVS pass | LE3 sign-off |
 
@@ -96,14 +99,21 @@ Closed:
 - Lane L8 in the revised outline: SIGNOFF PASS in both modes at every corner.
   Its read stage and SRAM write side keep 220.6 and 60.1 ps on the routed,
   extracted layout for the parity change (runs/outline_revision.rst).
-- Engine E7: SIGNOFF PASS in both modes at every corner.
+- Engine E7: SIGNOFF PASS in both modes at every corner. Built again from a
+  fresh clone into an empty build folder (E7r, four threads), its detailed
+  route repeats E7's pass for pass and it passes too, with four more hold
+  swaps from the routed ECO stage, which changed after E7
+  (runs/clean_rebuild.rst).
+- The top on the revised floorplan (T21): routed with no router markers,
+  DRC and LVS pass, setup +13.9 ps, every port register within the skew
+  limit (runs/top_tree.rst).
 - Parity ECO, frozen design untouched: rules and cases in the specification,
   reviewed with seven findings fixed or recorded; RTL patch `eco/lpm_lane.patch`
   and testbench patches applied by `make eco` to copies under `build/eco`;
   lane ECO bench (runs parity_cases and parity_stuck) passes with mutants
   30 of 30 and 20 of 20, and the top's bench passes on the patched lane.
 - Own checks: four-state reset (RTL, synthesized and routed netlists, the
-  top's routed T8 with L7 and the engine), SLVT share, scan shift, channels,
+  top's routed T21 with L8 and E7), SLVT share, scan shift, channels,
   pipe port buffers, the IR stand-in and the lane margins; each is seen to
   fail on a bad input (`make checks-bad`).
 - `make signoff` ran end to end at commit `3373134` on a warm build folder.
@@ -115,35 +125,32 @@ Closed:
   moved (runs/parity_eco.rst).
 
 Open (listed in `signoff/pending`):
-- The top on the revised floorplan (T9): its detailed route had 249
-  markers after twelve passes (T8 reached none after five), so every top row
-  in `signoff/pending` is still T8's: hold -23.3 ps at the fast corner, ten
-  port registers outside the skew limit, one clock pin at 79.4 ps, slew
-  pins. The markers gather where the route counters, their read multiplexer
-  and their gated trees fill 75% of the north strip's west end. Thinning
-  that corner for global placement (T10) split the counters across the
-  engine and cost 207 ps of setup, holding back the global router's
-  lower layers there did not converge, and splitting the strips by their
-  logic (T11) eased the north strip but not the corner (runs/top_tree.rst).
-  Leaner gated trees with padding in the densest windows (T13) took the
-  corner from 70% to 65% and its densest window from 80% to 73%, but the
-  detailed route went no better than T9's, so density alone is not the
-  cause: the same corner is where the nets of the pin channel turn into the
-  strip, and 335 nets run between the two strips (18 in T8). A placement
-  group for the counters diverged (T15), and holding back half of the
-  channel in the global route moved only 8 of its 112 crossing nets (T16).
-  Keeping logic out of the channel's north mouth (T17, not yet in the flow)
-  started the detailed route better (757 markers after five passes,
-  T9 1,165, T8 none), but its global route misses setup by 69.1 ps on a miss queue
-  placed across the engine, and its route had not finished at this commit.
-  A routed ECO
-  round that inserts delay cells and buffers was tried on a copy of T8 and
-  is not in the flow.
-- Flat timing (F5, on T8): func setup -92.6 ps into lane 1 on the
-  invalidation broadcast, which now meets a 320 ps slew limit at every
-  partition input in the top's constraints and views.
+- The top T21 at sign-off: hold -2.8 ps at the fast corner on two pipe
+  inputs of lane 1, which pass from the die edge to the lane with no top
+  cell; 27 pins over the 320 ps slew limit at the slow corner (worst
+  499.8 ps on lane 2's miss queue into the arbiter), on the nets that cross
+  the engine, which the top's global route does not repair for slew; one
+  clock pin at 60.006 ps at typical. The command's verdict is SIGNOFF
+  OPEN: every miss stands in `signoff/pending`, and `runs/signoff.csv`
+  holds T21's figures (`signoff run --record`). Its register arrivals
+  spread 64.8 ps at the slow corner against 60 ps. Earlier trials on the revised
+  floorplan (T9 to T18) did not converge in the detailed route, because the
+  register read path ran between the two strips through the pin channel's
+  north end (runs/top_tree.rst).
+- T22, T21 with each scan chain's ports beside its partition's strip, was
+  still in its detailed route at this commit (5 markers after seven passes)
+  and is not in the flow. It moves the port of the flat setup miss below
+  next to lane 2; its effect is not measured.
+- Flat timing (F6, T21 with L8 and E7): func setup -101.8 ps at the slow
+  corner from `scan_in[4]`, whose port stands beside the north strip, into
+  lane 2's chain; hold down to -22.7 ps on the pipe inputs of the lanes in
+  both modes, where the lanes are clocked 40 ps late for the pipe inputs'
+  setup. No endpoint is unconstrained.
+- A routed ECO round that inserts delay cells and buffers was tried on a
+  copy of T8 and is not in the flow.
 - Top IR as read by the command (`tool:`, tried again with version 1.6d on
-  T8: unchanged), with the stand-in passing.
+  T21: 3.88% / 3.58%, still at the engine's centre line), with the stand-in
+  passing at 1.09% / 1.29%.
 - Engine register spread 86.7 ps against 60 ps (E7), not rebuilt because
   its sign-off stands, and engine utilization 27.7% against 52%, set by the
   SRAM row.
