@@ -20,19 +20,20 @@ is E7 (commit `38cd891`, SIGNOFF PASS); built again from a clean checkout
 the revised floorplan (run T21, commit `5e5a302`) is routed: no router
 markers, DRC and LVS pass, setup +13.9 ps at the slow corner and the port
 registers within the skew limit, but the sign-off command gives SIGNOFF
-OPEN, not signed off, with these items in `signoff/pending`: hold -2.8 ps on two pipe inputs of lane 1 at the fast
-corner, 27 pins over the slew limit on the nets that cross the engine, one
-clock pin at 60.006 ps against 60 ps, the command's IR reading (`tool:`) and
-its port buffer reading (`tool:`). Flat timing across the levels (F6) misses
-setup by 101.8 ps on a scan input in the functional mode and hold by up to
-22.7 ps on the pipe inputs. T21 got there by putting the update port, the
-clocks and the ring node beside the south strip, so that the register read
-path no longer crosses the engine, and by keeping logic out of both ends of
-the engine's pin channel (runs/top_tree.rst). The parity ECO is specified,
-reviewed and tested on RTL, and its layout stage on L8 (run LE3, commit
-`55184ff`) gives SIGNOFF PASS for the lane after the ECO; the top's ECO has
-not yet run on T21. The picture is T21. Figures are from the runs named in
-the table, listed in [runs/README.rst](runs/README.rst).
+OPEN, not signed off, with these items in `signoff/pending`: hold -2.8 ps on
+two pipe inputs of lane 1 at the fast corner, 27 pins over the slew limit on
+the nets that cross the engine, one clock pin at 60.006 ps against 60 ps,
+the command's IR reading (`tool:`) and its port buffer reading (`tool:`).
+Flat timing across the levels (F6) misses setup by 101.8 ps on a scan input
+in the functional mode and hold by up to 22.7 ps on the pipe inputs. T21 got
+there by putting the update port, the clocks and the ring node beside the
+south strip, so that the register read path no longer crosses the engine,
+and by keeping logic out of both ends of the engine's pin channel
+(runs/top_tree.rst). The parity ECO is specified, reviewed and tested on
+RTL, and its layout stage on L8 (run LE3, commit `55184ff`) gives SIGNOFF
+PASS for the lane after the ECO; the top's ECO has not yet run on T21. The
+picture is T21. Figures are from the runs named in the table, listed in
+[runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
