@@ -886,8 +886,9 @@ center band               top logic in a full-width strip on each side of
 south row                 ``u_lane2`` west, ``u_lane3`` east, both MX, pipe
                           pins south
 channels                  at most 12 um between partitions
-west edge                 update port, clocks, resets and ring input
-                          beside the south strip, scan beside the north strip
+west edge                 update port, clocks, resets, ring input and the
+                          south partitions' scan beside the south strip, the
+                          north lanes' scan beside the north strip
 east edge                 ring output, beside the south strip
 ========================  =====================================================
 
@@ -1014,20 +1015,21 @@ fixed from here on.
    between the engine and the south row and 10.80 um between the engine and
    the north row (50.8%). The south strip holds the update sequencer, the
    route and event counters, the register read multiplexer and the ring
-   node, and so gets 60% of the rows. The core is then 2 x 108.0 + 97.2 +
-   28.08 = 341.28 um high, and with the 2.16 um margin the die is 180.144 x 345.600
+   node, and so gets 60% of the rows. The core is then 2 x 108.0 + 97.2 + 28.08 =
+   341.28 um high, and with the 2.16 um margin the die is 180.144 x 345.600
    um (62,257.8 um2, within 62,674.9 um2), 1.92:1. Rounded up to 30.24 um,
    the strips left the region at 46.9% after placement.
 
 The update port, the clocks, the resets and the ring input face the south
 strip on the west edge, and the ring output the south strip on the east
 edge, so that the counters which the update sequencer writes and the ring
-node reads lie in one strip. The scan ports face the north strip. None of
-these pins stands beside the engine, because the pin channel is full with
-the engine's nets. Both strips keep their corner at each end of the pin
-channel free of logic (10.8 um past the engine's west edge, 5.4 um high),
-where the channel's nets turn into the strip. The trials
-(runs/outline_revision.rst, runs/top_tree.rst) showed where the limits are:
+node reads lie in one strip. Each scan chain's ports face the strip next to
+its partition. None of these pins stands beside the engine, because the pin
+channel is full with the engine's nets. Both strips keep their corner at
+each end of the pin channel free of logic (10.8 um past the engine's west
+edge, 5.4 um high), where the channel's nets turn into the strip. The
+trials (runs/outline_revision.rst, runs/top_tree.rst) showed where the
+limits are:
 
 - Strips that counted the keep-outs as region (10.8 um each) left the placer
   67.6% of the free area, and global placement diverged (GPL-0305).
@@ -1046,11 +1048,11 @@ where the channel's nets turn into the strip. The trials
   SRAM row. The engine keeps its west pins.
 - With the ring node and the clock and reset pins beside the north strip,
   the register read path ran between the strips: 350 nets had pins in both
-  strips at placement, and 126 of them ran through the north strip's west
-  end beside the route counters, where the detailed route stalled.
-  With those pins in the south (T20, T21), 205 nets cross, mostly the miss
-  queues of the south lanes, the fill return and the invalidation
-  broadcast, which the engine's pin order and the lanes' places require.
+  strips at placement, and 126 of them passed through the north end of the
+  channel beside the route counters, where the detailed route stalled.
+  With those pins in the south, 205 nets cross, mostly the miss queues of
+  the south lanes, the fill return and the invalidation broadcast, which
+  the engine's pin order and the lanes' places require.
 - A 81.216 x 103.680 um lane would give a die about 9 um lower, and top logic
   in the lane-row channels would lower the ratio further. The strips are
   sized by the top's cells and are not padded.

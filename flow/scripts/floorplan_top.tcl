@@ -141,10 +141,14 @@ foreach index {0 1 2 3} {
 # The update port, clocks, resets and the ring's input face the south strip, whose east end takes the ring's
 # output, so the counters that the update sequencer writes and the ring node reads sit in one strip. With the ring
 # beside the north strip, the read path to the counters crossed between the strips 126 times through the pin
-# channel's north end (T18). Scan faces the north strip.
-set south_west [concat [port_order {^upd_}] [port_order {^(clk|rst_n|ring_clk|ring_rst_n)$}] [port_order {^ring_in_}]]
+# channel's north end (T18). Each scan chain's ports face the strip next to its partition, since a lane's chain
+# output drove the die's far end unbuffered (T21: -24.2 ps from lane 3 to scan_out[7]). The north lanes' chains are
+# bits 3 to 0, and the top's own chains go with the south strip.
+set north_scan [port_order {^scan_(in|out)\[[0-3]\]$}]
+set south_west [concat [port_order {^upd_}] [port_order {^(clk|rst_n|ring_clk|ring_rst_n)$}] [port_order {^ring_in_}] \
+  [port_order {^scan_en$}] [port_order {^scan_(in|out)\[([4-9]|1[01])\]$}]]
 spread_pins [lreverse $south_west] left $band_y0 $engine_y
-spread_pins [lreverse [port_order {^scan_}]] left [expr {$engine_y + $engine_height}] $band_y1
+spread_pins [lreverse $north_scan] left [expr {$engine_y + $engine_height}] $band_y1
 spread_pins [lreverse [port_order {^ring_out_}]] right $band_y0 $engine_y
 
 check_pins
