@@ -70,8 +70,12 @@ T18    (p)         lpm_top     glob. rt.  0 (+3.1)  0        0       0         (
 T19    (p)         lpm_top     glob. pl.  n/a       n/a      n/a     n/a       n/a    n/a          top_tree
 T20    (p)         lpm_top     glob. rt.  -126.9    -1,477   -5.9    0         (p)    2,519        top_tree
 T21    5e5a302     lpm_top     sign-off   +13.9     0        -2.8    0         0      2,519        top_tree
-T22    (p)         lpm_top     glob. rt.  0 (+10.4) 0        -3.1    0         (p)    2,507        top_tree
+T22    80f17ab     lpm_top     sign-off   +15.9     0        -5.3    0         0      2,507        top_tree
 F6     5e5a302     flat        sign-off   -101.8    -106     -22.7   n/a       n/a    n/a          top_tree
+F7     80f17ab     flat        sign-off   +11.9     0        -27.4   n/a       n/a    n/a          top_tree
+T23    (r)         lpm_top     eco route  +15.9     0        -10.9   n/a       (r)    n/a          eco_round
+TE1    80f17ab     top ECO     sign-off   +15.9     0        -5.3    0         0      2,507        parity_eco
+F8     80f17ab     flat ECO    sign-off   +9.0      0        -28.7   n/a       n/a    n/a          parity_eco
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -137,9 +141,20 @@ repaired at the global route; its detailed route was stopped after three
 passes (4,198 markers). T19 is global placement with one site of padding on
 every cell, which diverged. T20 is the floorplan of commit ``5e5a302`` with
 the setup repair ahead of the hold patch; its route was stopped in its first
-pass. T22 is T21 with each scan chain's ports beside its partition's strip;
-its detailed route had 20 markers after six passes and was still running at
-this commit.
+pass.
+
+T22 is T21 with each scan chain's ports beside its partition's strip,
+routed to no markers after twelve passes and read by its ``signoff run``
+(``top_tree.rst``), and F7 is the flat timing check on T22 with L8 and E7.
+TE1 is T22 with LE3's views and layout under the lane instances (``make
+eco-top``), read by ``signoff run signoff/lpm_top_eco.toml``, and F8 the
+flat timing check on LE3 with TE1 and E7 (``parity_eco.rst``).
+
+(r) ran on a worktree after commit ``8e9ef40``: T22 with a round of
+buffers, resized drivers and delay cells on the routed layout and a route
+of their nets alone. Its slack is the round's own estimate before routing.
+No attempt of its route ended without markers and a clean check, so it has
+no sign-off figures (``eco_round.rst``).
 
 T21 is the top on the revised floorplan built against L8 and E7, read by
 its ``signoff run`` (SIGNOFF OPEN, see ``top_tree.rst``), and F6 is the

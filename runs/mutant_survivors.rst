@@ -80,6 +80,7 @@ top      28: ``marked_all[7]`` stuck at 0 in ``queue_live_q``      killed, marke
 top      14: bank 1's ``hash_b[3]`` inverted                       equivalent (2)
 top      19: bit 3 of the reset timer's increment inverted         equivalent (3)
 top      91: the allocation case in a pending entry's ``stale_d``  equivalent (4)
+top ECO  101: ``scan_grant & scan_write_request`` stuck at 0       not examined (7)
 =======  ========================================================  ==========================
 
 1. The sweep writes three more cycles, to words 0 to 2, which it has
@@ -125,3 +126,9 @@ the present latencies of the miss, fill and broadcast paths. If those move,
 ``queued_write`` keeps a window of about 20 cycles, but ``marked_fill``
 would pass without putting a fill in the marking cycle, since nothing at
 the ports shows that it did.
+
+7. The top's mutant run on the patched RTL (TE1) lists this survivor in the
+   lane's clear grant (``wr_clear_q`` of lane 2). The lane ECO's bench kills
+   all its mutants, but this one was drawn only in the top's run, and no
+   bench case or argument for it has been written yet.
+

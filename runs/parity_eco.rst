@@ -334,6 +334,46 @@ passes every group, and the two pending rows of LE2 are removed:
    figures: ... cell_area_um2=3179.1 power_mw=34.469 setup_slack_ns=0.003025 hold_slack_ns=0.004498 ...
    SIGNOFF PASS lpm_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Run TE1: the top with the ECO lane
+----------------------------------
+
+``make eco-top`` took T22's finished database with LE3's abstract, timing
+views and layout under the four lane instances. The abstract check found
+the ECO lane's outline, 219 pins, layers and obstructions equal to the
+frozen lane's, with the pins listed in another order. The swap stage then
+made 11 slew swaps and left the taps within 2 ps of their targets:
+
+::
+
+   before   setup 15.9 ps slow, hold -12.0 ps fast, 16 slew misses
+   after    setup 15.9 ps slow, hold -12.0 ps fast, 11 slew misses
+   swaps    0 for setup, 0 for hold, 11 for slew
+
+``signoff run signoff/lpm_top_eco.toml --record`` gives:
+
+::
+
+   PASS  frozen       23 of 23 items passed, 177 s
+   fail slew/func/SS: 11 pins over; worst _20631_/A 0.408 ns (at most 0.32), place1315/A 0.4077 ns (at most 0.32)
+   fail hold/func/FF: -0.005314 ns (at least 0), u_engine/fill_next_hop[3] to u_fill.fill_next_hop[3]$_DFF_P_/D; 6 of 7800 endpoints miss
+   fail drop/VDD: 3.8831 % (at most 2), 27.2 mV at u_engine (94.176, 174.777)
+   SIGNOFF OPEN lpm_top_eco (not signed off): 27 passed; open: ir, slack, electrical
+
+Its misses are the frozen top's (T22): the same hold paths, five fewer
+slew pins after the swaps, the IR reading and the port buffer reading that
+stand as ``tool:`` rows. Setup is +15.9 ps, as in T22. The engine is
+unchanged and its frozen sign-off (E7) stands. The mutant run on the
+patched RTL lists one survivor that the frozen top's run does not have,
+mutant 101, ``scan_grant & scan_write_request`` stuck at 0 in the lane's
+clear grant. The lane ECO's own bench kills all 30 of its mutants, and this
+one has not yet been examined.
+
+Flat timing after the ECO (F8: LE3 under the four lane instances of TE1,
+with E7) meets setup in both modes (func +9.0 ps at the slow corner, lane
+3's fill index register into the top) and misses hold on the pipe inputs,
+-28.7 ps at the slow corner and -20.3 ps at the fast corner, as F7 does
+before the ECO. No endpoint is unconstrained in either mode.
+
 Not run or not finished
 -----------------------
 
@@ -348,9 +388,8 @@ Not run or not finished
   flags six such spots against ``clknet_0_clk_regs`` and a key clock net.
   Sign-off holds those nets to the ordinary spacing and does not report
   them.
-- The top's ECO (``make eco-top``, ``signoff/lpm_top_eco.toml``) and the
-  flat timing after the ECO have not run, because the top on the current
-  lane outline (T9) has not finished its detailed route.
+- The top's ECO ran on T22 (TE1, above), not on a signed-off top, since
+  no top on the revised floorplan is signed off.
 - The first database of the stage had no supply connection on any cell,
   because a DEF carries no global connection rules. ``eco_join.tcl`` and
   ``eco_mend.tcl`` tie them.

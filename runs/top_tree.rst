@@ -593,10 +593,12 @@ pass   T8           T18          T21          T22
 3      129          stopped      196          395
 4      0                         29           76
 5                                16           20
-6                                11           running
-7                                3
-8                                3
-9                                0
+6                                11           6
+7                                3            5
+8                                3            5
+9                                0            1
+10                                            1
+11                                            0
 =====  ===========  ===========  ===========  ===========
 
 After pass 1, 2,711 of T21's 3,268 markers lay in the south strip, most of
@@ -604,7 +606,8 @@ them at x 30 to 40 um, the densest window of its global route. The last
 three, after pass 7, were a clock net of a route counter's gate on M7 and
 V6 beside a supply strap at (41.5, 120.0) um and a signal net against VSS
 on M3 at (39.2, 119.9) um. The router's tenth pass, which works on the
-tiles that keep their markers, cleared them. T21's route took 2 h 5 min.
+tiles that keep their markers, cleared them. T21's route took 2 h 5 min,
+and T22's 2 h 54 min.
 
 T21 at sign-off
 ---------------
@@ -677,3 +680,85 @@ lanes' pipe inputs (``lk1_req_key[12]`` into ``u_lane1/p1_key_q[12]``), where
 the lanes' clock pins are tapped 40 ps late for the pipe inputs' setup and
 the flat run sees the lanes' own trees, which the top's run does not. F5's
 -92.6 ps on the invalidation broadcast is gone.
+
+T22 at sign-off
+---------------
+
+T22 is T21 with each scan chain's ports beside the strip next to its
+partition (the north lanes' chains, bits 3 to 0, beside the north strip,
+the rest beside the south strip). Its routed ECO stage made 28 swaps for
+slew and tapped the lanes at 278.8 ps, since the top's tree came out later
+than T21's. ``signoff run`` first ran in the trial's working tree, whose
+pending list and run table were still those of commit ``0c2d553``, so it
+failed on five pending rows with nothing left under them (port skew at
+three corners and the clock pin slew at typical in both modes) and on the
+comparison with T8's recorded figures. Run again with ``--record`` after
+commit ``80f17ab``, with those rows removed, it reads the same figures:
+
+::
+
+   fail hold/func/FF: -0.005314 ns (at least 0), u_engine/fill_next_hop[3] to u_fill.fill_next_hop[3]$_DFF_P_/D; 7 of 7800 endpoints miss
+   fail slew/func/SS: 16 pins over; worst place1315/A 0.428 ns (at most 0.32), _20631_/A 0.408 ns (at most 0.32)
+   fail slew/func/TT: 5 pins over
+   fail slew/func/FF: 4 pins over
+   SIGNOFF OPEN lpm_top (not signed off): 26 passed; open: ir, slack, electrical
+
+=========================================  ===================  ===================
+figure                                     T21                  T22
+=========================================  ===================  ===================
+setup, slow (ps)                           +13.9                +15.9
+hold, fast (ps), endpoints                 -2.8, 2              -5.3, 7
+slew pins over 320 ps, slow / typ. / fast  27 / 18 / 15         16 / 5 / 4
+clock pin slew, typical                    60.006 ps, one pin   met
+port registers outside 44.45 ps            none                 none
+register spread, slow, route stage (ps)    64.8                 33.4
+router markers, DRC, LVS                   0, pass, pass        0, pass, pass
+flat setup, func, slow (ps)                -101.8 (F6)          +11.9 (F7)
+flat hold, slow / fast (ps)                -22.7 / -20.0 (F6)   -27.4 / -21.8 (F7)
+=========================================  ===================  ===================
+
+Flat timing on T22 with L8 and E7 (F7) meets setup in both modes. The
+worst func setup path is now lane 3's fill index register into the top
+(+11.9 ps), and the hold misses are the pipe inputs again
+(``lk3_req_key[12]`` into ``u_lane3/p1_key_q[12]``, -27.4 ps at the slow
+corner).
+
+Why the flat run reads the pipe inputs worse
+--------------------------------------------
+
+The top's own run and the flat run disagree by about 40 ps on the hold of
+a pipe input at the slow corner. We measured the same endpoint in both on
+T21 and in the lane alone (ad hoc OpenSTA sessions on the sign-off
+netlists and parasitics, not part of the flow):
+
+=====================================================  ==========  ==========
+figure (slow corner, ps)                               top run     flat run
+=====================================================  ==========  ==========
+launch reference, early (register nearest the mean)    451.8       431.6
+lane 3 clock pin, late                                 271.2       271.2
+hold requirement from the lane pin (view's arc)        155.1       177.0
+hold, ``lk3_req_key[12]``                              +19.7       -22.7
+=====================================================  ==========  ==========
+
+- The budgets are measured from the mean arrival at the registers. In the
+  top's run the partitions are timing views, so the mean is that of the
+  top's own registers. In the flat run it takes in every register, and the
+  engine's registers (mean 419.9 ps, midway between early and late) and
+  the lanes' (463.9 to 466.2 ps) arrive before the top's own (484.5 ps),
+  so the flat reference lies 20 ps earlier.
+- The lane's view carries no derate inside the lane. Its hold arc for
+  ``lk_req_key[12]`` is 155.1 ps, which is the lane's clock path and pin
+  path at their nominal delays (219.8 + 3.2 - 67.9 ps). With the 5% derate
+  they read 230.8 + 3.2 - 64.5 = 169.5 ps in the lane alone, and the flat
+  run adds the tap's 33 ps slew at the lane's clock pin.
+- The lanes' and the engine's insertion delays in the top's settings
+  (254 and 335 ps, ``CLOCK_INSERTION``) were read in the partitions' own
+  runs, where the clock port has the SDC's BUFx2 driving cell. Without it,
+  as the top's tap drives the pin, the lane's clock path to
+  ``p1_key_q[12]`` reads 230.8 ps (late) instead of 282.0 ps. The taps
+  therefore put the lanes' registers 20 ps before the top's, not 40 ps
+  after, and the engine's 65 ps before.
+
+The first two together are the 42 ps. At the fast corner the same endpoint
+reads -2.8 ps in the top's run and -20.0 ps in the flat run (17 ps).
+

@@ -17,23 +17,23 @@ the lanes are portrait (78.192 x 108.000 um), and the top is 180.144 x
 `c18bcb6`) and gives SIGNOFF PASS in both modes at every corner. The engine
 is E7 (commit `38cd891`, SIGNOFF PASS); built again from a clean checkout
 (E7r, commit `0c2d553`) it routes the same way and passes too. The top on
-the revised floorplan (run T21, commit `5e5a302`) is routed: no router
-markers, DRC and LVS pass, setup +13.9 ps at the slow corner and the port
-registers within the skew limit, but the sign-off command gives SIGNOFF
-OPEN, not signed off, with these items in `signoff/pending`: hold -2.8 ps on
-two pipe inputs of lane 1 at the fast corner, 27 pins over the slew limit on
-the nets that cross the engine, one clock pin at 60.006 ps against 60 ps,
-the command's IR reading (`tool:`) and its port buffer reading (`tool:`).
-Flat timing across the levels (F6) misses setup by 101.8 ps on a scan input
-in the functional mode and hold by up to 22.7 ps on the pipe inputs. T21 got
-there by putting the update port, the clocks and the ring node beside the
-south strip, so that the register read path no longer crosses the engine,
-and by keeping logic out of both ends of the engine's pin channel
-(runs/top_tree.rst). The parity ECO is specified, reviewed and tested on
+the revised floorplan (run T22, commit `80f17ab`) is routed: no router
+markers, DRC and LVS pass, setup +15.9 ps at the slow corner, the port
+registers within the skew limit and every clock pin within 60 ps, but the
+sign-off command gives SIGNOFF OPEN, not signed off, with these items in
+`signoff/pending`: hold -5.3 ps at the fast corner on 7 endpoints (the
+engine's fill outputs into the fill return and lane 1's miss output), 16
+pins over the slew limit on the nets that cross between the strips, the
+command's IR reading (`tool:`) and its port buffer reading (`tool:`). Flat
+timing across the levels (F7) meets setup in both modes and misses hold
+by up to 27.4 ps on the pipe inputs, which the top's own run reads about
+40 ps better (runs/top_tree.rst). A round of buffers and delay cells on
+the routed top (T23) did not converge in its route and is not in the flow
+(runs/eco_round.rst). The parity ECO is specified, reviewed and tested on
 RTL, and its layout stage on L8 (run LE3, commit `55184ff`) gives SIGNOFF
-PASS for the lane after the ECO; the top's ECO has not yet run on T21. The
-picture is T21. Figures are from the runs named in the table, listed in
-[runs/README.rst](runs/README.rst).
+PASS for the lane after the ECO. The top with the ECO lane (TE1, on T22)
+gives SIGNOFF OPEN with the frozen top's misses. The picture is T22. Figures are from the runs named in the table,
+listed in [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
@@ -47,30 +47,30 @@ picture is T21. Figures are from the runs named in the table, listed in
 | mutants caught, all / control | 85% / 70% | lane 30 of 30 / 20 of 20, engine 30 of 30 / 19 of 20, top 28 of 30 / 19 of 20, lane ECO 30 of 30 / 20 of 20 | sign-off mutants |
 | lane cells (estimate 20,000) | 40,000 | 19,168 synthesized, 20,121 routed | S1, L8 |
 | engine cells (estimate 21,000) | 42,000 | 7,737 synthesized, 9,890 routed | S1, E7 |
-| top's own cells (estimate 12,000) | 24,000 | 12,578 synthesized, 14,818 routed | S1, T21 |
+| top's own cells (estimate 12,000) | 24,000 | 12,578 synthesized, 14,772 routed | S1, T22 |
 | lane setup / hold, func, slow to fast | 0 ps | +5.9 ps (slow) / +3.1 ps (fast) | L8 sign-off |
 | engine setup / hold, func, slow to fast | 0 ps | +6.5 ps (slow) / +4.6 ps (fast) | E7 sign-off |
-| top setup / hold, func, slow to fast | 0 ps | +13.9 ps (slow) / -2.8 ps (fast) on 2 pipe inputs of lane 1 (open) | T21 sign-off |
-| flat setup / hold, func and shift | 0 ps | -101.8 ps (func, slow, `scan_in[4]` into lane 2) / -22.7 ps (pipe inputs, both modes), no endpoint unconstrained (open) | F6 (T21 with L8, E7) |
+| top setup / hold, func, slow to fast | 0 ps | +15.9 ps (slow) / -5.3 ps (fast) on 7 partition outputs into the top (open) | T22 sign-off |
+| flat setup / hold, func and shift | 0 ps | +11.9 ps (func, slow) / -27.4 ps (slow) and -21.8 ps (fast) on the pipe inputs, both modes, no endpoint unconstrained (hold open) | F7 (T22 with L8, E7) |
 | lane read stage / SRAM write side, routed, slow | at least 150 ps / 30 ps | 220.6 ps / 60.1 ps (write control 70.4 ps) | `check-lane-margins`, L8 |
 | lane port skew, clock pin slew | 44.45 ps, 60 ps | 19.8 ps, 30.5 ps | L8 sign-off |
-| top global-route overflow, router markers | 0 | 0, 0 | T21 |
-| top port register skew | 44.45 ps | none over | T21 sign-off |
-| top clock pin slew | 60 ps | 60.006 ps at one pin at typical (open) | T21 sign-off |
-| top register spread, slow | 60 ps | 64.8 ps on the routed layout (route stage report, open) | T21 flow |
-| static IR drop at the top | 2% | command: VDD 3.88%, VSS 3.58% at the engine's centre line (open, `tool:`); own `check-ir-grid`: 1.09% / 1.29% | T21 |
-| static IR drop, partition plus top | 3% | `check-levels` with the command's figure 4.45% / 4.12% (open); `check-ir-grid` at most 1.66% / 1.83% | T21 with L8, E7 |
+| top global-route overflow, router markers | 0 | 0, 0 | T22 |
+| top port register skew | 44.45 ps | none over | T22 sign-off |
+| top clock pin slew | 60 ps | none over | T22 sign-off |
+| top register spread, slow | 60 ps | 33.4 ps on the routed layout (route stage report) | T22 flow |
+| static IR drop at the top | 2% | command: VDD 3.88%, VSS 3.58% at the engine's centre line (open, `tool:`); own `check-ir-grid`: 1.09% / 1.29% | T22 |
+| static IR drop, partition plus top | 3% | `check-levels` with the command's figure 4.45% / 4.12% (open); `check-ir-grid` at most 1.66% / 1.83% | T22 with L8, E7 |
 | static IR drop in a partition | 1% | lane 0.28%, engine 0.57% | L8, E7 sign-off |
 | shift mode setup, slow | 0 ps | lane +4.76 ns, engine +4.66 ns | L8, E7 sign-off |
-| router violations, DRC, LVS | none | 0, pass, pass at every level | L8, E7, T21 sign-off |
-| slew at the slow corner | 320 ps | lane 299.0 ps, engine 311.5 ps, top 499.8 ps on 27 pins (open) | L8, E7, T21 sign-off |
+| router violations, DRC, LVS | none | 0, pass, pass at every level | L8, E7, T22 sign-off |
+| slew at the slow corner | 320 ps | lane 299.0 ps, engine 311.5 ps, top 428.1 ps on 16 pins (open) | L8, E7, T22 sign-off |
 | partition clock insertion, slow | 240 / 340 ps +/- 25 ps | lane 253.8 ps, engine 334.9 ps | L8 flow, E6 flow |
 | register arrival spread in a partition | 60 ps | lane 40.0 ps, engine 86.7 ps (open) | L8 flow, E6 flow |
 | lane utilization | 54% | 53.6% at the floorplan | L8 |
 | engine utilization | 52% | 27.7% (open) | E3 |
-| top region utilization, channels | about 50%, at most 12 um | 50.8% of the revised region at the floorplan, 53.2% of the core less partitions and channels after routing, 10.8 um | T21, `check-channels` |
-| top outline | about 2:1 | 180.144 x 345.600 um, 1.92:1, routed (not signed off) | T21 |
-| SLVT share | at most 35% | lane 8.1%, engine 26.4%, top 21.1%, all 11.6% | `check-slvt`, L8, E7, T21 |
+| top region utilization, channels | about 50%, at most 12 um | 50.8% of the revised region at the floorplan, 53.0% of the core less partitions and channels after routing, 10.8 um | T22, `check-channels` |
+| top outline | about 2:1 | 180.144 x 345.600 um, 1.92:1, routed (not signed off) | T22 |
+| SLVT share | at most 35% | lane 8.1%, engine 26.4%, top 21.2%, all 11.6% | `check-slvt`, L8, E7, T22 |
 | parity errors detected (odd count in one group) | every one | 71 of 71; even counts in one group pass, as specified (4 of 4) | lane ECO bench, RTL |
 | lane after the parity ECO: setup / hold, write data, read stage | 0 ps / 0 ps, 30 ps, 150 ps | +3.0 / +4.5 ps, 32.2 ps, 153.9 ps; routing, DRC and LVS pass | LE3 sign-off |
 
@@ -105,16 +105,17 @@ Closed:
   route repeats E7's pass for pass and it passes too, with four more hold
   swaps from the routed ECO stage, which changed after E7
   (runs/clean_rebuild.rst).
-- The top on the revised floorplan (T21): routed with no router markers,
-  DRC and LVS pass, setup +13.9 ps, every port register within the skew
-  limit (runs/top_tree.rst).
+- The top on the revised floorplan (T22): routed with no router markers,
+  DRC and LVS pass, setup +15.9 ps, every port register within the skew
+  limit, every clock pin within 60 ps and the register arrivals within
+  33.4 ps (runs/top_tree.rst).
 - Parity ECO, frozen design untouched: rules and cases in the specification,
   reviewed with seven findings fixed or recorded; RTL patch `eco/lpm_lane.patch`
   and testbench patches applied by `make eco` to copies under `build/eco`;
   lane ECO bench (runs parity_cases and parity_stuck) passes with mutants
   30 of 30 and 20 of 20, and the top's bench passes on the patched lane.
 - Own checks: four-state reset (RTL, synthesized and routed netlists, the
-  top's routed T21 with L8 and E7), SLVT share, scan shift, channels,
+  top's routed T22 with L8 and E7), SLVT share, scan shift, channels,
   pipe port buffers, the IR stand-in and the lane margins; each is seen to
   fail on a bad input (`make checks-bad`).
 - `make signoff` ran end to end at commit `3373134` on a warm build folder.
@@ -126,38 +127,43 @@ Closed:
   moved (runs/parity_eco.rst).
 
 Open (listed in `signoff/pending`):
-- The top T21 at sign-off: hold -2.8 ps at the fast corner on two pipe
-  inputs of lane 1, which pass from the die edge to the lane with no top
-  cell; 27 pins over the 320 ps slew limit at the slow corner (worst
-  499.8 ps on lane 2's miss queue into the arbiter), on the nets that cross
-  the engine, which the top's global route does not repair for slew; one
-  clock pin at 60.006 ps at typical. The command's verdict is SIGNOFF
-  OPEN: every miss stands in `signoff/pending`, and `runs/signoff.csv`
-  holds T21's figures (`signoff run --record`). Its register arrivals
-  spread 64.8 ps at the slow corner against 60 ps. Earlier trials on the revised
-  floorplan (T9 to T18) did not converge in the detailed route, because the
-  register read path ran between the two strips through the pin channel's
-  north end (runs/top_tree.rst).
-- T22, T21 with each scan chain's ports beside its partition's strip, was
-  still in its detailed route at this commit (5 markers after seven passes)
-  and is not in the flow. It moves the port of the flat setup miss below
-  next to lane 2; its effect is not measured.
-- Flat timing (F6, T21 with L8 and E7): func setup -101.8 ps at the slow
-  corner from `scan_in[4]`, whose port stands beside the north strip, into
-  lane 2's chain; hold down to -22.7 ps on the pipe inputs of the lanes in
-  both modes, where the lanes are clocked 40 ps late for the pipe inputs'
-  setup. No endpoint is unconstrained.
-- A routed ECO round that inserts delay cells and buffers was tried on a
-  copy of T8 and is not in the flow.
+- The top T22 at sign-off: hold -5.3 ps at the fast corner on 7
+  endpoints, the engine's fill outputs into the fill return and lane 1's
+  miss output into its queue; 16 pins over the 320 ps slew limit at the
+  slow corner (worst 428.1 ps), on repair buffers and gates of the nets
+  that cross between the strips, which the top's global route does not
+  repair for slew. The routed ECO stage only swaps threshold voltages and
+  did not mend them. The command's verdict is SIGNOFF OPEN: every miss
+  stands in `signoff/pending`, and `runs/signoff.csv` holds T22's figures
+  (`signoff run --record`).
+- A round of cell edits on the routed top with a route of the edited nets
+  alone (T23: 5 resized drivers, 11 buffers, 35 delay cells) did not
+  converge in its route in three attempts, so it is not in the flow and
+  has no sign-off figures (runs/eco_round.rst).
+- Flat timing (F7, T22 with L8 and E7): setup met in both modes (func
+  +11.9 ps at the slow corner), hold down to -27.4 ps (slow) and -21.8 ps
+  (fast) on the lanes' pipe inputs in both modes. The top's own run reads
+  those inputs 42 ps better at the slow corner and 17 ps at the fast corner,
+  because the lane's timing view carries no derate inside the lane and the
+  flat mean arrival includes the partitions' registers. The partitions'
+  insertion delays in the top's settings were read with the SDC's driving
+  cell and are about 50 ps high. Delay cells or buffers in front of the lane
+  pins cost more setup than the pins have, since the nearest rows are up to
+  39 um away (runs/eco_round.rst). No endpoint is unconstrained.
 - Top IR as read by the command (`tool:`, tried again with version 1.6d on
-  T21: 3.88% / 3.58%, still at the engine's centre line), with the stand-in
+  T22: 3.88% / 3.58%, still at the engine's centre line), with the stand-in
   passing at 1.09% / 1.29%.
 - Engine register spread 86.7 ps against 60 ps (E7), not rebuilt because
   its sign-off stands, and engine utilization 27.7% against 52%, set by the
   SRAM row.
-- The top's ECO (`make eco-top`, written and tried only on an older top),
-  flat timing after the ECO, the release run and `make signoff` from a
-  clean checkout have not run.
+- The top with the ECO lane (TE1, `make eco-top` on T22): SIGNOFF OPEN
+  with the frozen top's hold and IR items and 11 slew pins. Its mutant
+  run has one survivor in the lane's clear grant (mutant 101) that has not
+  been examined. Flat timing after the ECO (F8, LE3 with TE1 and E7): setup
+  met in both modes (func +9.0 ps at the slow corner), hold down to
+  -28.7 ps (slow) and -20.3 ps (fast) on the pipe inputs, as before the ECO.
+- The hand-off views were not built again for T22, and the release run and
+  `make signoff` from a clean checkout have not run.
 - The outlines are stated in the specification but have not joined the
   locked limits files, which the project does not change.
 
