@@ -2,7 +2,7 @@
 # The frozen tb/ stays as it was signed off. The ECO's testbench is a copy of it beside the RTL copy, with the
 # patches below applied, and as for the RTL a hunk that applies only with an offset or fuzz fails the rule.
 ECO_DIR ?= build/eco
-ECO_BENCH_PATCHES := eco/lpm_lane_tb.patch eco/lpm_ref_pkg.patch eco/fakeram_256x64.patch
+ECO_BENCH_PATCHES := eco/lpm_lane_tb.patch eco/lpm_top_tb.patch eco/lpm_ref_pkg.patch eco/fakeram_256x64.patch
 
 .PHONY: eco eco-bench
 

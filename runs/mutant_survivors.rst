@@ -80,7 +80,7 @@ top      28: ``marked_all[7]`` stuck at 0 in ``queue_live_q``      killed, marke
 top      14: bank 1's ``hash_b[3]`` inverted                       equivalent (2)
 top      19: bit 3 of the reset timer's increment inverted         equivalent (3)
 top      91: the allocation case in a pending entry's ``stale_d``  equivalent (4)
-top ECO  101: ``scan_grant & scan_write_request`` stuck at 0       not examined (7)
+top ECO  101: ``scan_grant & scan_write_request`` stuck at 0       killed, queued_write (7)
 =======  ========================================================  ==========================
 
 1. The sweep writes three more cycles, to words 0 to 2, which it has
@@ -127,8 +127,52 @@ the present latencies of the miss, fill and broadcast paths. If those move,
 would pass without putting a fill in the marking cycle, since nothing at
 the ports shows that it did.
 
-7. The top's mutant run on the patched RTL (TE1) lists this survivor in the
-   lane's clear grant (``wr_clear_q`` of lane 2). The lane ECO's bench kills
-   all its mutants, but this one was drawn only in the top's run, and no
-   bench case or argument for it has been written yet.
+7. The top's mutant run on the patched RTL (TE1) drew this term in lane 2's
+   write record (``wr_clear_q``). It is the scan's write-back grant, not the
+   parity clear's, so with it stuck the record holds parity clears alone. A
+   scan write-back made after a lookup's read then no longer cancels a
+   pending clear of the same set and way, and is not forwarded at L4 and L5.
+   The lost cancel only lets the clear write the zero word again to a way
+   that the scan has just cleared, since a fill to that way still cancels
+   it. A failing way that the scan has cleared can also record a needless
+   clear, which at most delays the clear of another failing way, and that
+   way fails on every read until then. Neither shows at the ports. The
+   victim choice does. A new key whose L4 cycle holds the write-back that
+   clears a way of its set must take that way, but the mutated lane sees
+   the set as full and takes the round-robin pointer's way, so a valid key
+   is evicted and misses later.
 
+   The lane ECO's run did not draw this mutant. We built the lane ECO bench
+   on a copy of the patched RTL with the term stuck at 0, and all twelve of
+   its runs passed, so the lane bench would not catch it either.
+
+   ``queued_write`` in the ECO's copy of the top bench now ends with five
+   rounds, each after a core reset. A, B, C and D fill ways 0 to 3 of set 0
+   in every lane, and B's /32 is deleted while the pipe runs at 7 lookups
+   in 8 on hits in other sets. Every idle slot is then one scan access, and
+   the second is the write-back that clears way 1. A new key N of set 0 is
+   presented just ahead of the idle slot 2 to 6 slots after the update's
+   transfer, one slot later in each round, with B looked up just ahead of N
+   and just after that slot. B hits before and misses after only when that
+   slot held the write-back, which is slot 4 on every lane at present. A, C,
+   D and N must then hit after the acknowledge, as they must whenever the
+   second B misses, and the run fails if a lane has no round that finds the
+   write-back in N's L4 cycle. The frozen bench was left as signed off,
+   although the frozen lane has the same term.
+
+   The run passes on the patched RTL in 29,628 cycles (14,838 before). With
+   the term stuck at 0 in a copy of the patched RTL, in lane 2 alone and in
+   every lane, it fails on A in each mutated lane::
+
+      lane 2 key d0d3e01003f: expected a cache hit, got hit 1 after 24 cycles
+
+   ``signoff run signoff/lpm_top_eco.toml --only lock,design,bench,mutants
+   -j 3`` then caught it, and the other 49 mutants kept their verdicts
+   (14, 19 and 91 survive as before):
+
+   ==========  ============  ============
+   top ECO     all           control
+   ==========  ============  ============
+   TE1         28 of 30      18 of 20
+   this run    28 of 30      19 of 20
+   ==========  ============  ============

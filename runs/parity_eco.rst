@@ -365,8 +365,9 @@ stand as ``tool:`` rows. Setup is +15.9 ps, as in T22. The engine is
 unchanged and its frozen sign-off (E7) stands. The mutant run on the
 patched RTL lists one survivor that the frozen top's run does not have,
 mutant 101, ``scan_grant & scan_write_request`` stuck at 0 in the lane's
-clear grant. The lane ECO's own bench kills all 30 of its mutants, and this
-one has not yet been examined.
+write record. The lane ECO's own bench kills all 30 of its mutants. This
+one was traced later, and a phase of ``queued_write`` in the ECO's copy of
+the top bench now kills it (Surviving mutants, note 7).
 
 Flat timing after the ECO (F8: LE3 under the four lane instances of TE1,
 with E7) meets setup in both modes (func +9.0 ps at the slow corner, lane
