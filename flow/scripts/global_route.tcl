@@ -14,6 +14,7 @@ set_dont_use $::env(STAGE_DONT_USE)
 unset_case_analysis [get_ports scan_en]
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 
 # GLOBAL ROUTE
 # A level whose route overflows with the common 25% of each layer held back states its own share.
@@ -33,6 +34,38 @@ if {[info exists ::env(ROUTE_LAYER_ADJUSTMENT)]} {
 if {[info exists ::env(ROUTE_SPARE_LAYER)]} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ROUTE_SPARE_LAYER) -clock M4-$::env(ROUTE_SPARE_LAYER)
   set_global_routing_layer_adjustment $::env(ROUTE_SPARE_LAYER) 1.0
+}
+
+# A partition's abstract leaves its core margin open below M7. On T22 the global router ran nets between the two
+# strips down the engine's east edge on M2 and M3, up to 8 kOhm of wire, where M7 over the engine was free. A level
+# may close a partition's side for the layers below its top layer, from 2.16 um inside the partition to the die's
+# edge, for each master and side (north, south, east or west) that ROUTE_CLOSED_SIDES names.
+if {[info exists ::env(ROUTE_CLOSED_SIDES)]} {
+  set die [$block getDieArea]
+  set inside 2.16
+  foreach {master side} $::env(ROUTE_CLOSED_SIDES) {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master} {
+        continue
+      }
+      set box [$inst getBBox]
+      lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
+        {ord::dbu_to_microns $value}] x0 y0 x1 y1 die_x0 die_y0 die_x1 die_y1
+      switch $side {
+        north {set band [list $x0 [expr {$y1 - $inside}] $x1 $die_y1]}
+        south {set band [list $x0 $die_y0 $x1 [expr {$y0 + $inside}]]}
+        east {set band [list [expr {$x1 - $inside}] $y0 $die_x1 $y1]}
+        west {set band [list $die_x0 $y0 [expr {$x0 + $inside}] $y1]}
+      }
+      puts "Closed below $::env(MAX_ROUTING_LAYER): [$inst getName] $side, $band"
+      foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel] \
+              && [$layer getRoutingLevel] < [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {
+          set_global_routing_region_adjustment $band -layer [$layer getName] -adjustment 1.0
+        }
+      }
+    }
+  }
 }
 
 # The route stops on any overflow that remains after its congestion iterations, unless the level states
@@ -67,6 +100,19 @@ if {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] || [info exists ::env(ROUTE_SKIP_R
     detailed_placement
     global_route -end_incremental -congestion_report_file reports/congestion_setup_repair.rpt
     estimate_parasitics -global_routing
+  }
+  # The slew patch comes after timing repair, which can leave weak drivers on the nets that it buffered. It runs
+  # once, because a second pass in the same session stopped on EST-0104 (inconsistent parasitics state).
+  if {[info exists ::env(SLEW_PATCH_MARGIN)]} {
+    global_route -start_incremental
+    detailed_placement
+    source $::env(PROJECT_ROOT)/flow/scripts/slew_patch.tcl
+    detailed_placement
+    global_route -end_incremental -congestion_report_file reports/congestion_slew_patch.rpt
+    estimate_parasitics -global_routing
+    set_max_transition $slew_threshold [current_design]
+    puts "Slew patch: [llength [slew_misses]] pins over the threshold after the incremental route"
+    set_max_transition $slew_limit [current_design]
   }
   check_placement -verbose
   report_stage global_route

@@ -4,10 +4,17 @@
 # at, from the endpoint back to the launching register's clock pin. Paths are read out first, because a timing
 # query frees them.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# A level may patch up to a margin above zero, in ps.
+set hold_patch_margin [expr {[info exists ::env(HOLD_PATCH_MARGIN)] ? $::env(HOLD_PATCH_MARGIN) : 0}]
 set patched 0
 for {set round 1} {$round <= 5} {incr round} {
   set leftovers {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_patch_margin -group_path_count 400 -endpoint_path_count 1] {
+    # Scan inputs with some slack are left alone, because the margin is meant for the functional paths that the
+    # extraction reads worse than the global route.
+    if {[$path_end slack] >= 0 && [string match */SI [get_full_name [$path_end pin]]]} {
+      continue
+    }
     set names {}
     foreach pin [[$path_end path] pins] {
       set name [get_full_name $pin]
