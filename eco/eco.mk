@@ -21,7 +21,7 @@ eco-rtl:
 .PHONY: eco-lane
 
 eco-lane: eco-rtl
-	$(MAKE) --no-print-directory -f eco/lane.mk THREADS=$(FLOW_THREADS) eco-lane
+	$(MAKE) --no-print-directory -f eco/lane.mk THREADS=$(or $(FLOW_THREADS),4) eco-lane
 
 # TOP ECO
 # The frozen top's finished database, timed, swapped, finished and streamed with the ECO lane's views, into
@@ -29,12 +29,12 @@ eco-lane: eco-rtl
 .PHONY: eco-top handoff-eco check-lane-abstract-bad
 
 eco-top: eco-lane
-	$(MAKE) --no-print-directory -f eco/top.mk THREADS=$(FLOW_THREADS) eco-top
+	$(MAKE) --no-print-directory -f eco/top.mk THREADS=$(or $(FLOW_THREADS),4) eco-top
 
 # The ECO lane's and the ECO top's views, made as the frozen ones are, into build/handoff/eco.
 handoff-eco: eco-top
-	$(MAKE) --no-print-directory -f eco/lane.mk THREADS=$(FLOW_THREADS) eco-lane-handoff
-	$(MAKE) --no-print-directory -f eco/top.mk THREADS=$(FLOW_THREADS) eco-top-handoff
+	$(MAKE) --no-print-directory -f eco/lane.mk THREADS=$(or $(FLOW_THREADS),4) eco-lane-handoff
+	$(MAKE) --no-print-directory -f eco/top.mk THREADS=$(or $(FLOW_THREADS),4) eco-top-handoff
 
 # A lane abstract with one pin moved by a track must stop the top's ECO.
 check-lane-abstract-bad:

@@ -1,5 +1,9 @@
-FLOW_THREADS ?= 4
-FLOW_MAKE = $(MAKE) --no-print-directory -f flow/level.mk THREADS=$(FLOW_THREADS)
+# Thread counts of the signed-off layouts (L8, E7, T22), because the detailed router's result can depend on them.
+# FLOW_THREADS, where given, overrides them for every level.
+LEVEL_THREADS_lpm_lane := 8
+LEVEL_THREADS_lpm_engine := 4
+LEVEL_THREADS_lpm_top := 7
+FLOW_MAKE = $(MAKE) --no-print-directory -f flow/level.mk THREADS=$(or $(FLOW_THREADS),$(LEVEL_THREADS_$*),4)
 
 .PHONY: flow-ci check-floorplan-bad bump-sources
 
