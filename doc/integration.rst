@@ -34,36 +34,64 @@ Clock insertion
 ---------------
 
 The port budgets below are measured from the mean clock arrival at the
-block's registers, so the chip's tree must take each clock pin's insertion
-delay into account when it balances the block against its neighbours. T8's
-flow measured these on its routed layout, from the clock port to the mean
-arrival at the top's own registers:
+top's own registers. T22 (commit ``80f17ab``) gives these figures in its
+route stage report, on the routed layout with propagated clocks, from the
+clock port to that mean arrival. The spread is the latest register arrival
+less the earliest.
 
 ============  ======  =========  ========
 clock         corner  insertion  spread
 ============  ======  =========  ========
-``clk``       slow    441.4 ps   134.9 ps
-``clk``       fast    281.5 ps   126.1 ps
-``ring_clk``  slow    83.3 ps    2.4 ps
-``ring_clk``  fast    49.0 ps    2.5 ps
+``clk``       slow    492.8 ps   33.4 ps
+``clk``       fast    303.2 ps   36.0 ps
+``ring_clk``  slow    163.6 ps   19.1 ps
+``ring_clk``  fast    96.2 ps    15.8 ps
 ============  ======  =========  ========
 
-Each partition carries its own tree, and its timing view gives the insertion
-delay at its ``clk`` pin. A level that places a partition must switch the
-partition's ``clk`` pin at its own mean register arrival less the
-partition's insertion, and a lane's pin 40 ps later than that. In T8 the
-targets at the slow corner are 241.8 ps after the clock port for the lanes
-and 106.8 ps for the engine.
+T22's sign-off run reads the same mean arrivals, and 371.1 ps for ``clk``
+at the typical corner. These are T22's figures and will move with any new
+build of the top.
 
-==============  =================  ===============  =================
-partition       insertion (slow)   measured (slow)  register spread
-==============  =================  ===============  =================
-``lpm_lane``    240 +/- 25 ps      240.0 ps         56.6 ps
-``lpm_engine``  340 +/- 25 ps      334.9 ps         86.7 ps
-==============  =================  ===============  =================
+The chip's tree must drive each clock pin of the block ahead of the
+neighbouring pipe, update and ring logic by the insertion above, because
+every budget counts from the mean arrival at the top's registers and not
+from the pin. The partitions' clock pins lie inside the block and are
+driven by the top's own tap chains. Each partition's timing view carries
+its own insertion in its arcs, so a chip-level run that reads the top's
+netlist with those views must propagate the clock through the top's tree
+and must not set a latency on a partition's pin.
 
-The spread limit is 60 ps at every level. The engine's 86.7 ps and the
-top's 134.9 ps are over it, and both are open items of sign-off.
+Each partition carries its own tree. The top taps a partition's ``clk``
+pin at its own mean register arrival less the partition's insertion
+(``CLOCK_INSERTION``, 254 ps for ``lpm_lane`` and 335 ps for
+``lpm_engine``), and a lane's pin 40 ps later still (``CLOCK_TAP_LATE``),
+because the pipe inputs pass from the die pin to the lane pin with no top
+cell and need the setup. In T22 the targets at the slow corner are
+278.8 ps after the clock port for the lanes and 157.8 ps for the engine.
+After the routed ECO stage the lanes' pins switch at 277.7 to 280.2 ps and
+the engine's at 161.0 ps.
+
+==============  ==================  ======================  ===============  =====
+partition       insertion (slow)    measured, slow / fast   register spread  run
+==============  ==================  ======================  ===============  =====
+``lpm_lane``    240 +/- 25 ps       253.8 / 151.7 ps        40.0 ps          L8
+``lpm_engine``  340 +/- 25 ps       334.9 / 202.1 ps        86.7 ps          E7
+==============  ==================  ======================  ===============  =====
+
+The measured figures come from each partition's route stage report, and
+the spreads are at the slow corner. The spread limit is 60 ps at every level. The
+lane (L8) and the top (T22) meet it, and the engine's 86.7 ps is an open
+item of sign-off.
+
+The insertion delays in the top's settings are about 50 ps high. They were
+read in the partitions' own runs, where the SDC puts a BUFx2 driving cell
+on the clock port, while the top's tap drives the pin with no such cell.
+Without it the lane's late clock path to ``p1_key_q[12]`` is 230.8 ps at
+the slow corner, against 282.0 ps with it. The taps therefore put the
+lanes' registers about 20 ps before the top's instead of 40 ps after, and
+the engine's about 65 ps before. This was measured on T21 in separate
+OpenSTA sessions, outside the flow, and the settings were not changed for
+T22.
 
 Port budgets
 ------------
@@ -71,23 +99,27 @@ Port budgets
 Budgets are the delay outside the block, measured from the mean clock
 arrival at the block's registers, at the slow corner.
 
-===============================  =========  ==========  =====================
+===============================  =========  ==========  ==========================
 ports                            clock      outside     edge
-===============================  =========  ==========  =====================
+===============================  =========  ==========  ==========================
 ``lk0_*``, ``lk1_*``             clk        578 ps      north
 ``lk2_*``, ``lk3_*``             clk        578 ps      south
-``upd_*``                        clk        400 ps      west
-``ring_in_*``                    ring_clk   2.0 ns      west
-``ring_out_*``                   ring_clk   2.0 ns      east
-``scan_in``, ``scan_out``,       both       5.0 ns at
+``upd_*``                        clk        400 ps      west, beside south strip
+``ring_in_*``                    ring_clk   2.0 ns      west, beside south strip
+``ring_out_*``                   ring_clk   2.0 ns      east, beside south strip
+``scan_in``, ``scan_out``,       both       5.0 ns at   west
 ``scan_en``                                 10 ns
-===============================  =========  ==========  =====================
+===============================  =========  ==========  ==========================
 
 The pipe ports go straight from the die edge to the lane's port registers,
 with a short wire only, so the pipe's parser and next-hop stage may end with
 logic at the port as long as they meet 578 ps. Inputs are timed with a
-``BUFx2_ASAP7_75t_L`` driver and outputs with a 5 fF load. The pin order of
-each edge is part of the hand-off.
+``BUFx2_ASAP7_75t_L`` driver and outputs with a 5 fF load. In functional
+mode the scan ports are idle and are held to the update port's 400 ps (the
+``clk`` chains) and to the ring's 2.0 ns (the ``ring_clk`` chain). The scan
+ports of lanes 0 and 1 (bits 3 to 0) stand beside the north strip and the
+rest beside the south strip. The pin order of each edge is part of the
+hand-off.
 
 Inside the block every signal between partitions leaves a register at the
 source pin and lands in a register at the destination pin. The partitions'
@@ -105,9 +137,12 @@ events, bitmap, update, status, ``rst_n``
 
 Every input pin of a partition must see at most 320 ps of slew, the
 specification's limit for every cell input. The top's SDCs set it on the
-whole design, and the partitions' Liberty views carry it on each input pin,
-so that repair at the top buffers every net into a partition. T8 was built
-without it, and its invalidation broadcast reaches lane 1 with 783 ps.
+whole design, which OpenSTA applies to the partitions' pins as well, and
+the partitions' Liberty views carry it on each input pin, so that repair at
+the top buffers every net into a partition. T22 was built with it. Its 16
+pins over the limit at the slow corner (worst 428.1 ps) are on the top's
+own repair buffers and gates, on nets that cross between the strips, which
+the top's global route does not repair for slew.
 
 Pipe
 ----
@@ -167,20 +202,38 @@ Power
   within a partition and 2% in the top grid.
 - The SRAMs draw 120 mW at full read rate (4 mW per 256x64 and 7 mW per
   256x128).
-- Signals route on M1 to M7. M8 and M9 over the block carry power only.
+- Signals route on M2 to M7. M8 and M9 over the block carry power only.
+
+On T22 with L8 and E7, ``check-ir-grid`` reads at most 1.66% (VDD) and
+1.83% (VSS) for a partition plus the top grid. The sign-off command's
+3.88% and 3.58% put each partition's whole power at its centre line, and
+stand as a fault of the command.
 
 Hand-off views
 --------------
 
-Every view is made by ``make handoff`` from the signed-off databases, into
-``build/handoff/NAME``, and none is committed. The lane's signed-off
-database is L8 (commit ``c18bcb6``), in the revised portrait outline. The
-engine's is E7 (commit ``38cd891``), with its pins on the west edge. The top
-was last built as T8
-(commit ``3373134``) against L7 and E7 in the old outline, and F4 and F5
-are the flat timing on T8. The top is to be rebuilt on the revised
-floorplan against L8 and E7, so no current top view
-matches the partitions' current views.
+Every view is made by ``make handoff`` from the databases in the build
+folder, into ``build/handoff/NAME``, and none is committed. These are the
+databases to hand off:
+
+==================  =====  ===========  ==================
+level               run    commit       sign-off verdict
+==================  =====  ===========  ==================
+``lpm_lane``        L8     ``c18bcb6``  SIGNOFF PASS
+``lpm_engine``      E7     ``38cd891``  SIGNOFF PASS
+``lpm_top``         T22    ``80f17ab``  SIGNOFF OPEN
+lane after ECO      LE3    ``55184ff``  SIGNOFF PASS
+top after ECO       TE1    ``80f17ab``  SIGNOFF OPEN
+==================  =====  ===========  ==================
+
+L8 is the lane in its portrait outline (78.192 x 108.000 um), and E7 the
+engine with its pins on the west edge. T22 is the top on the revised
+floorplan (180.144 x 345.600 um, 1.92:1), built against L8 and E7, with no
+router markers and setup +15.9 ps at the slow corner. It is open on hold
+at the fast corner (-5.3 ps on 7 endpoints, the engine's fill outputs into
+the fill return and lane 1's miss output), on 16 slew pins, and on the
+command's IR and port buffer readings, so the block is handed off not
+signed off.
 
 For ``lpm_lane`` and ``lpm_engine``:
 
@@ -207,31 +260,65 @@ with its layer and centre in um. The budget table gives each port's clock,
 outside budget (maximum and minimum) and inside budget in each mode, or the
 constant that the mode holds it at.
 
-For ``lpm_top``, the layout (``lpm_top.gds``, with the partitions' and the
-cells' layouts in it), the netlist, the parasitics, the SDC of each mode and
-the pin order, made in the same way, and the flat timing results in
-``flat_timing``. These are the summary of ``check-flat-timing`` (one line an
-item, for each mode at the slow and fast corners, and its verdict last) and
-the worst paths of each session. They are taken from the routed netlists of
-all three levels with each level's parasitics from its own sign-off run, so
-``make signoff`` hands them off after its checks, and results with misses
-are handed off as they stand. The top has no abstract or timing view.
+``make handoff`` builds these sets:
 
-F5 gives these figures (worst slack, and total negative slack where there is
-a miss):
+=================  ======================================  ========================================
+level              target                                  views
+=================  ======================================  ========================================
+``lpm_lane``,      ``handoff-lpm_lane``,                   every view of the table above
+``lpm_engine``     ``handoff-lpm_engine``
+``lpm_top``        ``handoff-lpm_top``,                    layout, netlist, parasitics, SDC of each
+                   ``handoff-flat-timing``                 mode, pin order, and ``flat_timing``
+ECO lane           ``handoff-eco``                         as ``lpm_lane``, in ``build/handoff/eco``
+ECO top            ``handoff-eco``,                        as ``lpm_top``, in ``build/handoff/eco``
+                   ``handoff-flat-timing-eco``
+=================  ======================================  ========================================
 
-======  ======  ===================  ===================  ====================
-mode    corner  setup                hold                 unconstrained
-======  ======  ===================  ===================  ====================
-func    slow    -92.6 ps (-123.4)    +16.0 ps             0 of 39,646
-func    fast    +137.3 ps            -23.3 ps (-722.6)    0 of 39,646
-shift   slow    +400.6 ps            +16.0 ps             0 of 40,511
-shift   fast    +659.0 ps            -23.3 ps (-722.6)    0 of 40,511
-======  ======  ===================  ===================  ====================
+The top's layout (``lpm_top.gds``) has the partitions' and the cells'
+layouts in it. The top has no abstract, timing view or budget table. Its
+flat timing results in ``flat_timing`` are the summary of
+``check-flat-timing`` (one line an item, for each mode at the slow and fast
+corners, and its verdict last) and the worst paths of each session. They
+are taken from the routed netlists of all three levels with each level's
+parasitics from its own sign-off run, so ``make signoff`` hands them off
+after its checks, and results with misses are handed off as they stand.
 
-The setup miss is the invalidation broadcast into lane 1, whose nets T8's
-repair did not buffer (see the partitions' input slew above). The hold
-misses are the top's own, into ``u_regs.read_data``.
+F7 is the flat timing of T22 with L8 and E7 (commit ``80f17ab``), and F8
+the same check after the parity ECO (LE3 under the lane instances of TE1,
+with E7). Worst slack, with total negative slack where there is a miss:
+
+======  ======  ==========  ===================  ==========  ===================
+mode    corner  F7 setup    F7 hold              F8 setup    F8 hold
+======  ======  ==========  ===================  ==========  ===================
+func    slow    +11.9 ps    -27.4 ps (-226.0)    +9.0 ps     -28.7 ps (-236.9)
+func    fast    +141.7 ps   -21.8 ps (-1,523.4)  +142.7 ps   -20.3 ps (-1,345.9)
+shift   slow    +375.8 ps   -27.4 ps (-226.0)    +375.8 ps   -28.7 ps (-236.9)
+shift   fast    +640.2 ps   -21.8 ps (-1,523.4)  +640.2 ps   -20.3 ps (-1,345.9)
+======  ======  ==========  ===================  ==========  ===================
+
+No endpoint is unconstrained. F7 times 39,625 endpoints in func and 40,489
+in shift, and F8 40,353 and 41,217.
+
+The worst setup path is lane 3's fill index register into the top. The
+hold misses are on the lanes' pipe inputs (worst ``lk3_req_key[12]`` into
+``u_lane3/p1_key_q[12]``), and shift shows the same paths because OpenSTA
+checks a scan flop's D pin with SE held at 1. The top's own run reads
+these inputs 42 ps better at the slow corner and 17 ps at the fast corner,
+for two reasons measured on T21:
+
+- The flat mean arrival takes in every register, and the engine's and the
+  lanes' registers arrive before the top's own, so the flat reference lies
+  about 20 ps earlier than the top's.
+- The lane's timing view carries no derate inside the lane. Its hold arc
+  for ``lk_req_key[12]`` is 155.1 ps, where the lane alone with the 5%
+  derate reads 169.5 ps, and the flat run adds the tap's slew at the lane's
+  clock pin.
+
+The same measurement found the insertion settings high (Clock insertion,
+above). A top cell in front of a lane pin cannot take up the difference,
+because the nearest rows are up to 39 um from the pin and the detour costs
+more setup than the pins have (trial T23, not in the flow). These misses
+stay listed.
 
 Each timing view is written in a session with one corner loaded, because
 with several corners loaded the fast view takes the slow clock-to-output. It
@@ -240,9 +327,10 @@ leaves out the clock port's driving cell, because ``write_timing_model``
 would add its delay to every arc. We read ``timing_model.tcl`` and the two
 partitions' SDCs, and both hold. ``write_timing_model`` writes no slew
 limit, so the same script then adds ``max_transition : 320`` to every signal
-input pin of the view. The views of L7 and E7 were written before that step
-and have no limit. Written again by the script from copies of their
-databases, they differ from them only by the limit.
+input pin of the view. L8's views were written with that step. E7's were
+first written before it, and the records do not say whether the copies
+that T22 read carry the limit. The top's SDC limit reaches those pins in
+either case.
 
 The SDCs read the sign-off command's clock arrival helper
 (``/opt/signoff/sdc.tcl``), which puts each budget at the mean register
@@ -265,29 +353,23 @@ views serve both designs.
   on any difference. It then times the top with the ECO lane's Liberty
   views, makes the flow's threshold-voltage swaps, finishes the layout and
   streams it with the ECO lane's GDS under the four lane instances.
-- ``make handoff``, which ``make signoff`` runs last, copies the views
-  into ``build/handoff/eco/NAME``, beside those of the frozen design.
-
-==============  ====================================================
-level           views in ``build/handoff/eco``
-==============  ====================================================
-``lpm_lane``    abstract, Liberty at three corners, netlist, SPEF,
-                SDCs, pin order, port budgets and GDS, as for the
-                frozen lane
-``lpm_top``     GDS, netlist, SPEF, SDCs, pin order, and the flat
-                timing results in ``flat_timing``
-==============  ====================================================
+- ``handoff-eco``, part of ``make handoff``, copies the views into
+  ``build/handoff/eco/NAME``, beside those of the frozen design. ``make
+  signoff`` reaches it last, through ``handoff-flat-timing-eco``.
 
 The flat results come from ``check-flat-timing-eco``, which reads the
 netlists and sign-off parasitics of ``lpm_lane_eco``, ``lpm_engine`` and
 ``lpm_top_eco`` and times both modes at the slow and fast corners.
 
-The top's database keeps the lane master that it was built with, since the
-stage stops unless the ECO lane's abstract equals that master. The abstract
-of LE1 differs from L8's only in the order in which the supply pins are
-written, so the chip needs no new lane abstract for its floorplan. None of these views has been
-made yet, because the top on the current lane outline (T9) has not finished
-routing.
+LE3 is the ECO on L8, and TE1 is ``make eco-top`` on T22 with LE3's views.
+TE1's comparison found LE3's outline, 219 pins, layers and obstructions
+equal to the frozen lane's, with the pins written in another order, so the
+chip needs no new lane abstract for its floorplan. Its swap stage made 11
+slew swaps and left the lanes' taps within 2 ps of their targets. Its
+sign-off run passes the frozen table and is open on the frozen top's items:
+hold -5.3 ps at the fast corner on 6 endpoints, 11 slew pins, and the IR
+and port buffer readings. Setup keeps +15.9 ps, as in T22. F8 (above)
+misses hold on the same pipe inputs as F7, for the same reasons.
 
 Estimates
 ---------
@@ -297,7 +379,8 @@ The SRAMs have a typical view only, which is used at every corner with a
 estimates:
 
 - every slack on a path from or to an SRAM, at each level and in the flat
-  results (the lane's L3 read and compare, the engine's bank reads),
+  results F7 and F8 (the lane's L3 read and compare, the engine's bank
+  reads),
 - the SRAM power of 4 mW per 256x64 and 7 mW per 256x128 at full read rate,
   and the IR drop figures that use it.
 
@@ -307,24 +390,32 @@ port has its register at the pin and no port arc passes through an SRAM.
 Not checked
 -----------
 
-- ``make handoff`` has not been run end to end. Its steps were run by hand
-  on copies of the L7, E7 and T8 databases: the partitions' timing views at
-  the three corners, the pin orders, the budget tables, the file copies and
-  the copy of the flat results.
+- ``make handoff`` has not yet been run end to end on the T22 databases,
+  nor on LE3 and TE1, so none of the views above has been made from the
+  databases that are to be handed off. Its steps were last run by hand on
+  copies of the L7, E7 and T8 databases.
+- ``make signoff`` has not run from a clean checkout. Its last run end to
+  end was at commit ``3373134`` on a warm build folder. The lane (L8r) and
+  the engine (E7r) alone were rebuilt from a fresh clone, and ``make
+  release`` has not run.
+- E7r's timing views differ from E7's in the setup and hold constraints of
+  four input pins, by 2 to 3 ps at each corner, because the routed ECO
+  stage changed after E7. T22 was built against E7's views, so a top built
+  from a clean checkout does not repeat it exactly.
+- The top's insertion settings were not corrected for the clock port's
+  driving cell, and no top has been built with corrected values.
 - The timing views carry the functional mode only. Shift is timed flat and
   by each partition's own sign-off.
 - The partitions' shift SDCs still hold ``scan_en`` at the port. Plain
   OpenSTA then stops the clock at every clock gate (2,841 endpoints of the
   engine go untimed), which the top's shift SDC avoids by holding the scan
   flops' SE pins instead. The partitions' sign-off runs pass in shift.
-- In shift, OpenSTA still checks the D pins of the scan flops, so the flat
-  shift hold at the fast corner shows the top's functional hold misses
-  (-23.3 ps into ``u_regs.read_data``).
 - The parasitics in the hand-off are the flow's single extraction. The
   sign-off runs extract their own at each corner, and the flat results use
   those.
 - No check compares a partition's timing view with the partition's own
-  netlist timing at the top's loads.
-- ``make eco-top`` has run end to end only on a copy of T8 with L7's views
-  in place of the ECO lane's, which shows that its steps run but gives no
-  figure for the ECO.
+  netlist timing at the top's loads. The comparison on T21 that found the
+  views without derate was made outside the flow.
+- The command's port buffer reading is a fault of the command. The
+  project's ``check-port-buffers`` passed on T21, and its run on T22 is not
+  recorded.

@@ -158,8 +158,9 @@ Open (listed in `signoff/pending`):
   SRAM row.
 - The top with the ECO lane (TE1, `make eco-top` on T22): SIGNOFF OPEN
   with the frozen top's hold and IR items and 11 slew pins. Its mutant
-  run has one survivor in the lane's clear grant (mutant 101) that has not
-  been examined. Flat timing after the ECO (F8, LE3 with TE1 and E7): setup
+  run had one survivor, mutant 101 (the scan write-back grant in the lane's
+  write record), which a later phase of the ECO top bench's `queued_write`
+  kills (runs/mutant_survivors.rst, note 7). Flat timing after the ECO (F8, LE3 with TE1 and E7): setup
   met in both modes (func +9.0 ps at the slow corner), hold down to
   -28.7 ps (slow) and -20.3 ps (fast) on the pipe inputs, as before the ECO.
 - The hand-off views were not built again for T22, and the release run and
