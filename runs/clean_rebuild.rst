@@ -68,8 +68,29 @@ for example). The top's runs T18 to T22 were built against E7's views. A top
 built from a clean checkout takes E7r's, so it does not repeat those runs
 exactly.
 
-Not run: the top and ``make signoff`` as a whole from a clean checkout, and
-a lane build with the Makefile's default of four threads, so whether the
-router's result depends on the thread count is not known for the lane. The
-engine's route repeated E7's at four threads; E7's own thread count was not
-recorded.
+Lane hand-off from a clean checkout (L8h)
+-----------------------------------------
+
+Commit ``9163dd5`` pins each level's flow to the thread count of its
+signed-off layout (lane 8, engine 4, top 7), where the Makefile had run
+every level on four. From a fresh clone of that commit into an empty build
+folder, ``make handoff-lpm_lane`` ran synthesis through the stream and the
+hand-off views in 2 h 27 min of wall time, beside another route on seven
+threads. The detailed route took L8's path, as the router counts its
+violations after each pass:
+
+::
+
+   L8    10838, 2083, 1901, 47, 4, 4, 0
+   L8h   10838, 2083, 1901, 47, 4, 4, 0
+
+``final.def``, ``final.v`` and the swap list equal L8's byte for byte, and
+so do the hand-off abstract and the three timing views against L8's own
+(``build/lpm_lane/abstract``). The synthesized netlist differs from the one
+in the main build folder only in the source paths that Yosys writes into its
+attributes, since the two checkouts lie in different folders.
+
+Not run: the top and ``make signoff`` as a whole from a clean checkout. The
+engine's hand-off from the same clone was still running when this record
+was written. The engine's route repeated E7's at four threads; E7's own
+thread count was not recorded.
