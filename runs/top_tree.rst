@@ -723,6 +723,94 @@ worst func setup path is now lane 3's fill index register into the top
 (``lk3_req_key[12]`` into ``u_lane3/p1_key_q[12]``, -27.4 ps at the slow
 corner).
 
+Run T24: slew and hold mended at the global route
+-------------------------------------------------
+
+T22 left 16 pins over the 320 ps slew limit at the slow corner and 7 hold
+misses at the fast corner (-5.3 ps), all on nets that the top's global
+route does not repair, since its repair pass is left out
+(``ROUTE_SKIP_REPAIR``) and the tree stage's repair sees placement wires
+only. The routed round (T23, ``eco_round.rst``) did not converge, so T24
+mends both at the global route instead, where the detailed router still
+routes every net.
+
+We read T22's global route with its own parasitics (an OpenSTA session on
+``global_route.odb``, outside the flow) and compared it with the sign-off
+extraction:
+
+- Every one of the 16 pins over the limit at sign-off reads over 208 ps at
+  the global route (65% of the limit), but the route underestimates some
+  by up to 1.5 times (``u_update.inv_done_in[2]``: 261.7 ps against
+  390.8 ps, ``place1315/A``: 313.5 against 428.1 ps).
+- The worst nets at the global route ran between the strips around the
+  engine instead of over it on M7. ``_06556_`` (``_18404_`` in the south
+  strip to ``_18405_/A2`` in the north strip, 30 um apart in x) went 64 um
+  along the north strip on M2, 98 um down the engine's east edge on M3,
+  inside the engine's core margin, and 33 um back on M2, about 8 kOhm of
+  wire (448 ps at its input). Of the nets between the strips, 124 crossed
+  over the engine on M7, 72 through the west pin channel on M3, M5 or M7,
+  and 5 along the east edge on M3.
+- The engine's fill outputs into ``u_fill`` read +9.0 ps of hold at the
+  global route and -5.3 ps at sign-off, so the hold patch, which mends
+  endpoints below 0, left them alone.
+
+The changes (``global_route.tcl``, ``slew_patch.tcl``, ``hold_patch.tcl``):
+
+- ``ROUTE_CLOSED_SIDES = lpm_engine east``: the band from 2.16 um inside
+  the engine's east edge to the die's edge gets no capacity below M7. In a
+  trial global route from T22's tree (no repair), ``_06556_`` and its
+  neighbours then crossed on M7, and the worst setup before repair went
+  from -31.6 to -12.6 ps with no overflow.
+- ``HOLD_PATCH_MARGIN = 20``: the hold patch mends functional endpoints up
+  to 20 ps, while scan inputs with slack are left alone.
+- ``SLEW_PATCH_MARGIN = 35``: after setup repair, every net over 208 ps
+  takes a stronger size of its driver in the same flavour, or a BUFx12f at
+  the driver where none clears it.
+
+At the global route, T24 against T22 (the stage's own report, slow and fast
+corners together, global-route parasitics):
+
+============================================  ==========  ==========
+figure                                        T22         T24
+============================================  ==========  ==========
+cells                                         14,772      14,866
+cell area (um2)                               2,507.1     2,521.6
+hold patch delay cells                        0           57
+slew patch: resized drivers, BUFx12f          n/a         44, 37
+pins over 320 ps                              7           2
+pins over 208 ps after the patch              n/a         17
+setup, hold (ps)                              0.0, -3.1   0.0, -3.1
+overflow                                      0           0
+============================================  ==========  ==========
+
+The hold left at -3.1 ps is on pipe inputs, whose nets take no top cell.
+The two pins still over 320 ps (``_20631_/A``, 324.6 ps, and
+``_18398_/A2``, 324.5 ps) are on nets whose patch buffer drives the wire
+alone, where the wire's own resistance sets the slew. A second pass of the
+patch in the same session stopped on EST-0104 (inconsistent parasitics
+state) after an incremental route, so the patch runs once.
+
+The detailed route followed T22's markers for three passes and then
+stalled in the south strip's densest window, where the register read
+multiplexer's OA222 and OA22 cells stand (x 39 um, y 116.5 um), and on
+spacings to the VDD and VSS straps on M3 and M4 at x 71.7, 76.0 and
+84.6 um:
+
+::
+
+   T22   13256, 3448, 2972, 409, 76, 21, 6, 5, 5, 1, 1, 0
+   T24   13263, 3461, 2932, 279, 67, 27, 19, 18, 18
+
+The route was still in its tenth pass, after 45 minutes, when this record
+was written, so T24 has no detailed route, finishing or sign-off figures
+yet. Its settings (``ROUTE_CLOSED_SIDES``, ``HOLD_PATCH_MARGIN`` and
+``SLEW_PATCH_MARGIN`` as above) are therefore not in the top's
+configuration, whose scripts take them but which still builds T22, and T22
+stays the top's layout. Not checked: whether the patch's buffers clear the
+slew misses at sign-off, and whether the 20 ps margin clears the fill
+outputs' hold on the extracted layout.
+
+
 Why the flat run reads the pipe inputs worse
 --------------------------------------------
 
