@@ -127,12 +127,13 @@ dict for {net_name pin_names} $slew_nets {
 
   set location [list [ord::dbu_to_microns [lindex [$inst getLocation] 0]] \
                      [ord::dbu_to_microns [lindex [$inst getLocation] 1]]]
+  # The new net takes a prefix of its own, because a net named like an instance breaks the Verilog netlist (T24).
   if {[llength $missing_loads] == 0 || [llength $missing_loads] == [llength $loads]} {
     insert_buffer -buffer_cell $slew_buffer -net $net -location $location \
-      -buffer_name slew_patch_ -net_name slew_patch_
+      -buffer_name slew_patch_ -net_name slew_net_
   } else {
     insert_buffer -buffer_cell $slew_buffer -load_pins $missing_loads -location $location \
-      -buffer_name slew_patch_ -net_name slew_patch_
+      -buffer_name slew_patch_ -net_name slew_net_
   }
   incr buffered
   puts "Slew patch: $slew_buffer at [$inst getName] on $net_name, in front of [llength $missing_loads] of [llength $loads] loads"
