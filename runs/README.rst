@@ -75,7 +75,7 @@ T22    80f17ab     lpm_top     sign-off   +15.9     0        -5.3    0         0
 F6     5e5a302     flat        sign-off   -101.8    -106     -22.7   n/a       n/a    n/a          top_tree
 F7     80f17ab     flat        sign-off   +11.9     0        -27.4   n/a       n/a    n/a          top_tree
 T23    (r)         lpm_top     eco route  +15.9     0        -10.9   n/a       (r)    n/a          eco_round
-T24    (s)         lpm_top     glob. rt.  0         0        -3.1    0         (s)    2,522        top_tree
+T24    (s)         lpm_top     sign-off   +17.4     0        +0.5    0         0      2,522        top_tree
 TE1    80f17ab     top ECO     sign-off   +15.9     0        -5.3    0         0      2,507        parity_eco
 F8     80f17ab     flat ECO    sign-off   +9.0      0        -28.7   n/a       n/a    n/a          parity_eco
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
@@ -154,10 +154,11 @@ flat timing check on LE3 with TE1 and E7 (``parity_eco.rst``).
 
 (s) ran on a worktree after commit ``8151237``, with the scripts of commit
 ``b09f9ab``: T22's tree with the engine's east side closed below M7, the
-hold patch to a 20 ps margin and the slew patch at the global route. Its
-figures are the global route's. Its detailed route had 18 markers after
-nine passes and was still running when the row was written
-(``top_tree.rst``).
+hold patch to a 20 ps margin and the slew patch at the global route,
+routed to no markers in ten passes. Its slack is read by ``signoff run
+--only timing,placement,macros,grid,routing``, which also finds three slew
+pins at the slow corner and 35 nets without parasitics, named like their
+buffers by the patch; it is not adopted (``top_tree.rst``).
 
 (r) ran on a worktree after commit ``8e9ef40``: T22 with a round of
 buffers, resized drivers and delay cells on the routed layout and a route

@@ -790,26 +790,68 @@ alone, where the wire's own resistance sets the slew. A second pass of the
 patch in the same session stopped on EST-0104 (inconsistent parasitics
 state) after an incremental route, so the patch runs once.
 
-The detailed route followed T22's markers for three passes and then
-stalled in the south strip's densest window, where the register read
-multiplexer's OA222 and OA22 cells stand (x 39 um, y 116.5 um), and on
-spacings to the VDD and VSS straps on M3 and M4 at x 71.7, 76.0 and
-84.6 um:
+The detailed route followed T22's markers for three passes, held at 18
+to 19 for three more in the south strip's densest window, where the
+register read multiplexer's OA222 and OA22 cells stand (x 39 um, y
+116.5 um), and against the VDD and VSS straps on M3 and M4, and then
+cleared them in one pass of 72 minutes. It took 4 h 30 min on seven
+threads, beside the lane's clean rebuild on eight:
 
 ::
 
    T22   13256, 3448, 2972, 409, 76, 21, 6, 5, 5, 1, 1, 0
-   T24   13263, 3461, 2932, 279, 67, 27, 19, 18, 18
+   T24   13263, 3461, 2932, 279, 67, 27, 19, 18, 18, 0
 
-The route was still in its tenth pass, after 45 minutes, when this record
-was written, so T24 has no detailed route, finishing or sign-off figures
-yet. Its settings (``ROUTE_CLOSED_SIDES``, ``HOLD_PATCH_MARGIN`` and
-``SLEW_PATCH_MARGIN`` as above) are therefore not in the top's
-configuration, whose scripts take them but which still builds T22, and T22
-stays the top's layout. Not checked: whether the patch's buffers clear the
-slew misses at sign-off, and whether the 20 ps margin clears the fill
-outputs' hold on the extracted layout.
+The routed layout, with the crossings on M7 over the engine:
 
+.. image:: images/lpm_top.T24.routed.png
+
+``signoff run signoff/lpm_top.toml --only
+timing,placement,macros,grid,routing`` on T24 (its own output folder):
+
+===================================  ==================  ==================
+figure                               T22 (whole run)     T24 (--only)
+===================================  ==================  ==================
+setup, slow corner                   +15.9 ps            +17.4 ps
+hold, fast corner                    -5.3 ps, 7 ends     +0.5 ps
+hold, slow corner                    met                 +19.1 ps
+slew misses, slow / typical / fast   16 / 5 / 4          3 / 1 / 1
+worst slew                           428.1 ps            338.8 ps
+port skew, clock checks              met                 met
+routing, placement, grid, macros     pass                pass
+parasitics                           pass                fail, 35 nets
+===================================  ==================  ==================
+
+The hold misses are gone in both modes, and the worst hold is now a pipe
+input (``lk1_req_key[12]``, +0.5 ps). The hold rows of the pending list
+then fail as rows under which nothing fails.
+
+The parasitics check fails because of the patch itself. It named each new
+net with the same prefix as its buffer, and the numbering gave 37 nets the
+name of their own buffer (``slew_patch_3002`` is both), which a Verilog
+netlist cannot carry. The sign-off extraction left 35 of those nets
+without parasitics. They are the short nets from each driver to its
+buffer, so the slack and slew above rest on a few um of wire less than
+the layout has. The flow's own extraction, which reads the database by
+object and not by name, gives the same three slew misses. Commit
+``5ffcc81`` names the new nets ``slew_net_``, and a patch of T22's global
+route with it writes no name that is both a net and an instance. T24
+itself was not built again.
+
+The three pins still over the limit are on nets that cross through the
+engine's west pin channel on M3 or M5 for about 100 um, although both ends
+lie 35 to 65 um east of it: ``net1475`` into ``place1474/A`` (338.8 ps),
+``net1499`` from a patch buffer into ``_20631_/A`` (326.5 ps) and
+``net1525`` into ``wire1524/A`` (320.5 ps). A stronger driver does not
+help there, since the wire's resistance sets the slew. The channel has
+rows, and a buffer at the middle of such a route would halve it.
+
+The whole ``signoff run`` of T24 was started as well, but it cannot pass
+with the parasitics failure and had not ended when this record was
+written. T24 is therefore not adopted. Its settings are not in the top's
+configuration, whose scripts take them, and T22 stays the top's layout.
+The next top run is T24's settings with the renamed nets, from the tree
+stage, with a midpoint buffer for the nets whose slew the wire sets.
 
 Why the flat run reads the pipe inputs worse
 --------------------------------------------

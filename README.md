@@ -29,8 +29,9 @@ timing across the levels (F7) meets setup in both modes and misses hold
 by up to 27.4 ps on the pipe inputs, which the top's own run reads about
 40 ps better (runs/top_tree.rst). A round of buffers and delay cells on
 the routed top (T23) did not converge in its route and is not in the flow
-(runs/eco_round.rst), and the same repairs made at the global route (T24)
-had not finished routing when this was written. The parity ECO is specified, reviewed and tested on
+(runs/eco_round.rst). The same repairs made at the global route (T24)
+meet hold and leave 3 slew pins, but T24 is not adopted because its patch
+named nets like their buffers. The parity ECO is specified, reviewed and tested on
 RTL, and its layout stage on L8 (run LE3, commit `55184ff`) gives SIGNOFF
 PASS for the lane after the ECO. The top with the ECO lane (TE1, on T22)
 gives SIGNOFF OPEN with the frozen top's misses. The picture is T22. Figures are from the runs named in the table,
@@ -144,12 +145,13 @@ Open (listed in `signoff/pending`):
 - T24 mends the same nets at the global route instead: the engine's east
   side closed below M7 (nets between the strips had run down it on M2 and
   M3), delay cells to a 20 ps hold margin, and a stronger driver or a
-  BUFx12f on every net over 208 ps. Its global route has no overflow and
-  two pins over the limit on its own parasitics (T22: seven), but its
-  detailed route had 18 markers after nine passes, in the south strip's
-  densest window and against the supply straps, and had not finished when
-  this was written. Its settings are not in the top's configuration
-  (runs/top_tree.rst).
+  BUFx12f on every net over 208 ps. It routes to no markers, and
+  `signoff run --only timing,placement,macros,grid,routing` reads setup
+  +17.4 ps, hold met in both modes (+0.5 ps) and 3 slew pins at the slow
+  corner (worst 338.8 ps), but its parasitics check fails: the patch named
+  37 new nets like their own buffers, and 35 of them got no parasitics. The
+  naming is fixed in the scripts (commit `5ffcc81`) and T24 is not adopted,
+  so T22 stays the top (runs/top_tree.rst).
 - Flat timing (F7, T22 with L8 and E7): setup met in both modes (func
   +11.9 ps at the slow corner), hold down to -27.4 ps (slow) and -21.8 ps
   (fast) on the lanes' pipe inputs in both modes. The top's own run reads
