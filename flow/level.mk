@@ -90,7 +90,7 @@ $(STAMPS)/cts: $(STAMPS)/scan_stitch FORCE
 	  $(if $(CLOCK_SPREAD),$(SCRIPTS)/clock_balance.tcl),$(CTS_VARS),$<)
 
 $(STAMPS)/global_route: $(STAMPS)/cts FORCE
-	$(call stamp,$(SCRIPTS)/global_route.tcl $(if $(ROUTE_HOLD_PATCH),$(SCRIPTS)/hold_patch.tcl) $(if $(SLEW_PATCH_MARGIN),$(SCRIPTS)/slew_patch.tcl),ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENT \
+	$(call stamp,$(SCRIPTS)/global_route.tcl $(if $(ROUTE_HOLD_PATCH),$(SCRIPTS)/hold_patch.tcl) $(if $(SLEW_PATCH_MARGIN),$(SCRIPTS)/slew_patch.tcl $(SCRIPTS)/slew_repeaters.tcl),ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENT \
 	  ROUTE_ITERATIONS ROUTE_ALLOW_OVERFLOW ROUTE_SKIP_REPAIR ROUTE_SETUP_REPAIR ROUTE_SPARE_LAYER ROUTE_HOLD_PATCH HOLD_PATCH_MARGIN SLEW_PATCH_MARGIN ROUTE_CLOSED_SIDES,$<)
 
 $(STAMPS)/route: $(STAMPS)/global_route FORCE

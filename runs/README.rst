@@ -76,6 +76,7 @@ F6     5e5a302     flat        sign-off   -101.8    -106     -22.7   n/a       n
 F7     80f17ab     flat        sign-off   +11.9     0        -27.4   n/a       n/a    n/a          top_tree
 T23    (r)         lpm_top     eco route  +15.9     0        -10.9   n/a       (r)    n/a          eco_round
 T24    (s)         lpm_top     sign-off   +17.4     0        +0.5    0         0      2,522        top_tree
+T25    (t)         lpm_top     glob. rt.  0         0        -3.1    0         n/a    2,523        top_tree
 TE1    80f17ab     top ECO     sign-off   +15.9     0        -5.3    0         0      2,507        parity_eco
 F8     80f17ab     flat ECO    sign-off   +9.0      0        -28.7   n/a       n/a    n/a          parity_eco
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
@@ -159,6 +160,10 @@ routed to no markers in ten passes. Its slack is read by ``signoff run
 --only timing,placement,macros,grid,routing``, which also finds three slew
 pins at the slow corner and 35 nets without parasitics, named like their
 buffers by the patch; it is not adopted (``top_tree.rst``).
+
+(t) is T24's settings with the patch's nets renamed and repeaters at the
+middle of the routes that still miss, judged at the global route and not
+routed yet; the top's configuration holds its settings (``top_tree.rst``).
 
 (r) ran on a worktree after commit ``8e9ef40``: T22 with a round of
 buffers, resized drivers and delay cells on the routed layout and a route

@@ -62,6 +62,8 @@ export ROUTE_ADJUSTMENT = 0.10
 # The global router leaves its top layer unused over the partitions, so M8, which carries power only, is listed
 # to it with no capacity.
 export ROUTE_SPARE_LAYER = M8
+# Nets between the strips crossed down the engine's east edge on M2 and M3 instead of over the engine on M7.
+export ROUTE_CLOSED_SIDES = lpm_engine east
 # The last overflow at the engine's pin edge clears slowly, so the top takes more congestion iterations.
 export ROUTE_ITERATIONS = 100
 # The global route must end without overflow. Its repair pass is left out, since on this design it had not
@@ -70,9 +72,17 @@ export ROUTE_SKIP_REPAIR = 1
 # Hold misses left by the tree stage's repair (RSZ-0064: route counters into the ring's read register, about
 # 180 ps apart in clock arrival) get delay cells here, on the path's input with the most setup slack.
 export ROUTE_HOLD_PATCH = 1
+# The sign-off extraction read the engine's fill outputs into the fill return 14 ps worse in hold than this stage's
+# estimate (T22: +9.0 ps here, -5.3 ps at sign-off), so functional endpoints are patched up to 20 ps (T24: hold met).
+export HOLD_PATCH_MARGIN = 20
 # With the strips apart, a register that global placement puts across the engine from its logic drives a 100 um
 # wire, which the tree stage's placement-based repair does not see (T17: -69.1 ps on lane 1's miss queue). Setup
 # is therefore repaired here on global-route parasitics, path by path, for a bounded number of passes.
 export ROUTE_SETUP_REPAIR = 20
+# Without the stage's repair pass, slew was last repaired on placement wires. On T22 the sign-off extraction read
+# 16 pins over the limit, all of them over 208 ps at this stage, and some up to 1.5 times this stage's figure.
+# Every net over the limit less 35% therefore gets a stronger driver or a buffer here, and one that still misses
+# gets a repeater at the middle of its route (T24 left 3 pins on nets through the west pin channel).
+export SLEW_PATCH_MARGIN = 35
 # The top's detailed route writes its markers after every pass, so that a slow pass can be read while it runs.
 export ROUTE_REPORT_STEP = 1

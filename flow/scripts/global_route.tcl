@@ -102,7 +102,8 @@ if {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] || [info exists ::env(ROUTE_SKIP_R
     estimate_parasitics -global_routing
   }
   # The slew patch comes after timing repair, which can leave weak drivers on the nets that it buffered. It runs
-  # once, because a second pass in the same session stopped on EST-0104 (inconsistent parasitics state).
+  # once: a second pass on T24, whose patch had named nets like their buffers, stopped on EST-0104 (inconsistent
+  # parasitics state). The repeaters follow in an incremental route of their own.
   if {[info exists ::env(SLEW_PATCH_MARGIN)]} {
     global_route -start_incremental
     detailed_placement
@@ -110,6 +111,7 @@ if {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] || [info exists ::env(ROUTE_SKIP_R
     detailed_placement
     global_route -end_incremental -congestion_report_file reports/congestion_slew_patch.rpt
     estimate_parasitics -global_routing
+    source $::env(PROJECT_ROOT)/flow/scripts/slew_repeaters.tcl
     set_max_transition $slew_threshold [current_design]
     puts "Slew patch: [llength [slew_misses]] pins over the threshold after the incremental route"
     set_max_transition $slew_limit [current_design]

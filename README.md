@@ -152,6 +152,11 @@ Open (listed in `signoff/pending`):
   37 new nets like their own buffers, and 35 of them got no parasitics. The
   naming is fixed in the scripts (commit `5ffcc81`) and T24 is not adopted,
   so T22 stays the top (runs/top_tree.rst).
+- T25, T24 with the renamed nets and a repeater at the middle of each
+  route that still misses, is judged at the global route only (one pin at
+  324.5 ps on its parasitics, T24: two). The top's configuration holds its
+  settings, so `make` now builds T25, whose detailed route and sign-off
+  have not run; the figures above remain T22's.
 - Flat timing (F7, T22 with L8 and E7): setup met in both modes (func
   +11.9 ps at the slow corner), hold down to -27.4 ps (slow) and -21.8 ps
   (fast) on the lanes' pipe inputs in both modes. The top's own run reads
