@@ -31,7 +31,10 @@ by up to 27.4 ps on the pipe inputs, which the top's own run reads about
 the routed top (T23) did not converge in its route and is not in the flow
 (runs/eco_round.rst). The same repairs made at the global route (T24)
 meet hold and leave 3 slew pins, but T24 is not adopted because its patch
-named nets like their buffers. The parity ECO is specified, reviewed and tested on
+named nets like their buffers. The top's configuration now builds T25, T24
+with that naming fixed and repeaters on the wires that set their own slew,
+whose detailed route has not run, so `make` no longer rebuilds T22 (commit
+`80f17ab` does). The parity ECO is specified, reviewed and tested on
 RTL, and its layout stage on L8 (run LE3, commit `55184ff`) gives SIGNOFF
 PASS for the lane after the ECO. The top with the ECO lane (TE1, on T22)
 gives SIGNOFF OPEN with the frozen top's misses. The picture is T22. Figures are from the runs named in the table,
