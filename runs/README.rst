@@ -66,6 +66,7 @@ T16    (m)         lpm_top     glob. rt.  -24.7     -52      -5.7    0         n
 T17    (o)         lpm_top     glob. rt.  -69.1     -71      0       0         (o)    n/a          top_tree
 L8r    e12b426     lpm_lane    route      0         0        0       0         0      3,062        clean_rebuild
 L8h    9163dd5     lpm_lane    route      0         0        0       0         0      3,062        clean_rebuild
+E7h    9163dd5     lpm_engine  route      0         0        0       0         0      1,511        clean_rebuild
 E7r    0c2d553     lpm_engine  sign-off   +6.5      0        +6.2    0         0      1,511        clean_rebuild
 T18    (p)         lpm_top     glob. rt.  0 (+3.1)  0        0       0         (p)    2,603        top_tree
 T19    (p)         lpm_top     glob. pl.  n/a       n/a      n/a     n/a       n/a    n/a          top_tree
@@ -181,7 +182,8 @@ L8r is the lane built again from a fresh clone into an empty build folder,
 read by the flow's finishing report (no slack below 0 at either corner);
 its layout equals L8's byte for byte (``clean_rebuild.rst``). L8h is the
 lane's hand-off made the same way by ``make handoff-lpm_lane`` at the
-thread count that the Makefile now pins, again equal to L8.
+thread count that the Makefile now pins, again equal to L8, and E7h the
+engine's hand-off from the same clone, equal to E7r.
 
 (l) is the commit that brings the mend's corner check, LE3: LE2 with the
 mend's second round routed around the two corner spacings that its check

@@ -90,7 +90,14 @@ so do the hand-off abstract and the three timing views against L8's own
 in the main build folder only in the source paths that Yosys writes into its
 attributes, since the two checkouts lie in different folders.
 
+``make handoff-lpm_engine`` then ran in the same clone (E7h), in 3 h 32 min
+of wall time beside other runs, 20 minutes of it stopped. Its detailed
+route took E7's path (8541, 2601, 2021, 188, 38, 20, 12, 11, 11, 1, 1, 0),
+and its ``final.def``, ``final.v``, swap list, abstract and three timing
+views equal E7r's byte for byte, so it also makes E7r's eight swaps where
+E7 in the main build folder has four. The hand-off abstract equals E7's.
+
 Not run: the top and ``make signoff`` as a whole from a clean checkout. The
-engine's hand-off from the same clone was still running when this record
-was written. The engine's route repeated E7's at four threads; E7's own
-thread count was not recorded.
+clone's global-route script is older than the one that the top now uses,
+so its partitions' stamps change when it moves to a later commit, although
+their stages do not.
