@@ -151,8 +151,10 @@ Open (listed in `signoff/pending`):
   BUFx12f on every net over 208 ps. It routes to no markers, and
   `signoff run --only timing,placement,macros,grid,routing` reads setup
   +17.4 ps, hold met in both modes (+0.5 ps) and 3 slew pins at the slow
-  corner (worst 338.8 ps), but its parasitics check fails: the patch named
-  37 new nets like their own buffers, and 35 of them got no parasitics. The
+  corner (worst 338.8 ps), and its whole run passes DRC and LVS, but it
+  gives SIGNOFF FAIL: the patch named 37 new nets like their own buffers,
+  so 35 of them got no parasitics and every check that reads the netlist
+  with Yosys stopped on the duplicate name. The
   naming is fixed in the scripts (commit `5ffcc81`) and T24 is not adopted,
   so T22 stays the top (runs/top_tree.rst).
 - T25, T24 with the renamed nets and a repeater at the middle of each
