@@ -9,10 +9,10 @@ XSTATE_ROUTED ?= final.v
 .PHONY: checks check-xstate check-slvt check-flat-timing check-scan check-channels check-levels checks-bad \
         check-xstate-bad check-slvt-bad check-flat-timing-bad check-flat-timing-shift-bad check-scan-bad check-cell-models-bad \
         check-channels-bad check-levels-bad check-port-buffers check-port-buffers-bad check-ir-grid check-ir-grid-bad \
-        check-lane-margins check-lane-margins-bad check-flat-timing-eco
+        check-lane-margins check-lane-margins-bad check-flat-timing-eco check-eco-top-frozen check-eco-top-frozen-bad
 
 checks: check-xstate check-slvt check-flat-timing check-scan check-channels check-levels check-port-buffers \
-        check-ir-grid check-lane-margins
+        check-ir-grid check-lane-margins check-eco-top-frozen
 
 # A bad input must give exactly the miss named, and the check must fail on it.
 define expect_miss
@@ -123,7 +123,7 @@ check-channels-bad:
 
 checks-bad: check-xstate-bad check-slvt-bad check-flat-timing-bad check-flat-timing-shift-bad check-scan-bad \
             check-cell-models-bad check-channels-bad check-levels-bad check-port-buffers-bad check-ir-grid-bad \
-            check-lane-margins-bad
+            check-lane-margins-bad check-eco-top-frozen-bad
 
 # IR DROP AND CLOCK TREES ACROSS LEVELS
 # Read from the sign-off reports of the three levels, so it runs after them.
@@ -168,3 +168,19 @@ check-ir-grid:
 check-ir-grid-bad:
 	$(call expect_miss,python3 checks/ir_grid.py --sources tests/cases/checks/ir_grid/corner_bump.sources.toml \
 	  --name ir-grid-bad,ir-grid-bad,^MISS  top/VDD: [0-9.]*% .* at most 2%)
+
+# FROZEN ECO TOP
+# An ECO top that needs no swap keeps the frozen top's database byte for byte, and the sign-off command's frozen
+# check refuses a start that equals the final layout. This comparison stands in for that case only.
+check-eco-top-frozen:
+	python3 checks/eco_top_frozen.py
+
+# The same files with one cell of the ECO copy's DEF moved.
+ECO_FROZEN_BAD := $(CHECKS_BUILD)/eco-top-frozen-bad
+check-eco-top-frozen-bad:
+	rm -rf $(ECO_FROZEN_BAD) && mkdir -p $(ECO_FROZEN_BAD)/frozen $(ECO_FROZEN_BAD)/eco
+	cp build/lpm_top/final.odb build/lpm_top/final.def build/lpm_top/final.v $(ECO_FROZEN_BAD)/frozen/
+	cp build/lpm_top/final.odb build/lpm_top/final.v $(ECO_FROZEN_BAD)/eco/
+	sed '0,/ PLACED ( \([0-9]*\) / s// PLACED ( 54\1 /' build/lpm_top/final.def > $(ECO_FROZEN_BAD)/eco/final.def
+	$(call expect_miss,python3 checks/eco_top_frozen.py --frozen $(ECO_FROZEN_BAD)/frozen --eco $(ECO_FROZEN_BAD)/eco \
+	  --name eco-top-frozen-bad,eco-top-frozen-bad,^MISS  final.def: differs from the frozen top.s at line)

@@ -34,22 +34,22 @@ Clock insertion
 ---------------
 
 The port budgets below are measured from the mean clock arrival at the
-top's own registers. T22 (commit ``80f17ab``) gives these figures in its
-route stage report, on the routed layout with propagated clocks, from the
+top's own registers. T25 (the configuration of commit ``d65be6f``) gives
+these figures in its route stage report, on the routed layout with propagated clocks, from the
 clock port to that mean arrival. The spread is the latest register arrival
 less the earliest.
 
 ============  ======  =========  ========
 clock         corner  insertion  spread
 ============  ======  =========  ========
-``clk``       slow    492.8 ps   33.4 ps
-``clk``       fast    303.2 ps   36.0 ps
-``ring_clk``  slow    163.6 ps   19.1 ps
-``ring_clk``  fast    96.2 ps    15.8 ps
+``clk``       slow    492.2 ps   33.7 ps
+``clk``       fast    302.5 ps   36.6 ps
+``ring_clk``  slow    164.4 ps   18.1 ps
+``ring_clk``  fast    96.7 ps    15.2 ps
 ============  ======  =========  ========
 
-T22's sign-off run reads the same mean arrivals, and 371.1 ps for ``clk``
-at the typical corner. These are T22's figures and will move with any new
+T25's sign-off run reads the same mean arrivals, and 370.5 ps for ``clk``
+at the typical corner. These are T25's figures and will move with any new
 build of the top.
 
 The chip's tree must drive each clock pin of the block ahead of the
@@ -66,10 +66,10 @@ pin at its own mean register arrival less the partition's insertion
 (``CLOCK_INSERTION``, 254 ps for ``lpm_lane`` and 335 ps for
 ``lpm_engine``), and a lane's pin 40 ps later still (``CLOCK_TAP_LATE``),
 because the pipe inputs pass from the die pin to the lane pin with no top
-cell and need the setup. In T22 the targets at the slow corner are
-278.8 ps after the clock port for the lanes and 157.8 ps for the engine.
-After the routed ECO stage the lanes' pins switch at 277.7 to 280.2 ps and
-the engine's at 161.0 ps.
+cell and need the setup. In T25 the targets at the slow corner are
+277.8 ps after the clock port for the lanes and 156.8 ps for the engine.
+After the routed ECO stage the lanes' pins switch at 274.5 to 277.8 ps and
+the engine's at 154.2 ps.
 
 ==============  ==================  ======================  ===============  =====
 partition       insertion (slow)    measured, slow / fast   register spread  run
@@ -80,7 +80,7 @@ partition       insertion (slow)    measured, slow / fast   register spread  run
 
 The measured figures come from each partition's route stage report, and
 the spreads are at the slow corner. The spread limit is 60 ps at every level. The
-lane (L8) and the top (T22) meet it, and the engine's 86.7 ps is an open
+lane (L8) and the top (T25) meet it, and the engine's 86.7 ps is an open
 item of sign-off.
 
 The insertion delays in the top's settings are about 50 ps high. They were
@@ -91,7 +91,7 @@ the slow corner, against 282.0 ps with it. The taps therefore put the
 lanes' registers about 20 ps before the top's instead of 40 ps after, and
 the engine's about 65 ps before. This was measured on T21 in separate
 OpenSTA sessions, outside the flow, and the settings were not changed for
-T22.
+T22 or T25.
 
 Port budgets
 ------------
@@ -139,10 +139,8 @@ Every input pin of a partition must see at most 320 ps of slew, the
 specification's limit for every cell input. The top's SDCs set it on the
 whole design, which OpenSTA applies to the partitions' pins as well, and
 the partitions' Liberty views carry it on each input pin, so that repair at
-the top buffers every net into a partition. T22 was built with it. Its 16
-pins over the limit at the slow corner (worst 428.1 ps) are on the top's
-own repair buffers and gates, on nets that cross between the strips, which
-the top's global route does not repair for slew.
+the top buffers every net into a partition. T25 was built with it and has
+no pin over the limit (worst 312.7 ps at the slow corner).
 
 Pipe
 ----
@@ -204,7 +202,7 @@ Power
   256x128).
 - Signals route on M2 to M7. M8 and M9 over the block carry power only.
 
-On T22 with L8 and E7, ``check-ir-grid`` reads at most 1.66% (VDD) and
+On T25 with L8 and E7, ``check-ir-grid`` reads at most 1.66% (VDD) and
 1.83% (VSS) for a partition plus the top grid. The sign-off command's
 3.88% and 3.58% put each partition's whole power at its centre line, and
 stand as a fault of the command.
@@ -221,19 +219,19 @@ level               run    commit       sign-off verdict
 ==================  =====  ===========  ==================
 ``lpm_lane``        L8     ``c18bcb6``  SIGNOFF PASS
 ``lpm_engine``      E7     ``38cd891``  SIGNOFF PASS
-``lpm_top``         T22    ``80f17ab``  SIGNOFF OPEN
+``lpm_top``         T25    ``d65be6f``  SIGNOFF OPEN
 lane after ECO      LE3    ``55184ff``  SIGNOFF PASS
-top after ECO       TE1    ``80f17ab``  SIGNOFF OPEN
+top after ECO       TE2    ``d65be6f``  SIGNOFF OPEN
 ==================  =====  ===========  ==================
 
 L8 is the lane in its portrait outline (78.192 x 108.000 um), and E7 the
-engine with its pins on the west edge. T22 is the top on the revised
+engine with its pins on the west edge. T25 is the top on the revised
 floorplan (180.144 x 345.600 um, 1.92:1), built against L8 and E7, with no
-router markers and setup +15.9 ps at the slow corner. It is open on hold
-at the fast corner (-5.3 ps on 7 endpoints, the engine's fill outputs into
-the fill return and lane 1's miss output), on 16 slew pins, and on the
-command's IR and port buffer readings, so the block is handed off not
-signed off.
+router markers, setup +14.7 ps at the slow corner and hold +2.0 ps at the
+fast corner. It is open only on the command's IR and port buffer
+readings, which stand as faults of the command, but the flat timing
+misses hold on the pipe inputs, so the block is handed off not signed
+off.
 
 For ``lpm_lane`` and ``lpm_engine``:
 
@@ -283,28 +281,28 @@ are taken from the routed netlists of all three levels with each level's
 parasitics from its own sign-off run, so ``make signoff`` hands them off
 after its checks, and results with misses are handed off as they stand.
 
-F7 is the flat timing of T22 with L8 and E7 (commit ``80f17ab``), and F8
-the same check after the parity ECO (LE3 under the lane instances of TE1,
-with E7). Worst slack, with total negative slack where there is a miss:
+F9 is the flat timing of T25 with L8 and E7, and F10 the same check after
+the parity ECO (LE3 under the lane instances of TE2, with E7). Worst slack,
+with total negative slack where there is a miss:
 
 ======  ======  ==========  ===================  ==========  ===================
-mode    corner  F7 setup    F7 hold              F8 setup    F8 hold
+mode    corner  F9 setup    F9 hold              F10 setup   F10 hold
 ======  ======  ==========  ===================  ==========  ===================
-func    slow    +11.9 ps    -27.4 ps (-226.0)    +9.0 ps     -28.7 ps (-236.9)
-func    fast    +141.7 ps   -21.8 ps (-1,523.4)  +142.7 ps   -20.3 ps (-1,345.9)
-shift   slow    +375.8 ps   -27.4 ps (-226.0)    +375.8 ps   -28.7 ps (-236.9)
-shift   fast    +640.2 ps   -21.8 ps (-1,523.4)  +640.2 ps   -20.3 ps (-1,345.9)
+func    slow    +11.9 ps    -26.5 ps (-197.5)    +9.0 ps     -26.1 ps (-186.9)
+func    fast    +141.3 ps   -21.9 ps (-1,441.1)  +142.6 ps   -20.1 ps (-1,238.0)
+shift   slow    +371.7 ps   -26.5 ps (-197.5)    +371.7 ps   -26.1 ps (-186.9)
+shift   fast    +637.8 ps   -21.9 ps (-1,441.1)  +637.8 ps   -20.1 ps (-1,238.0)
 ======  ======  ==========  ===================  ==========  ===================
 
-No endpoint is unconstrained. F7 times 39,625 endpoints in func and 40,489
-in shift, and F8 40,353 and 41,217.
+No endpoint is unconstrained. F9 times 39,625 endpoints in func and 40,489
+in shift, and F10 40,353 and 41,217.
 
-The worst setup path is lane 3's fill index register into the top. The
-hold misses are on the lanes' pipe inputs (worst ``lk3_req_key[12]`` into
-``u_lane3/p1_key_q[12]``), and shift shows the same paths because OpenSTA
-checks a scan flop's D pin with SE held at 1. The top's own run reads
-these inputs 42 ps better at the slow corner and 17 ps at the fast corner,
-for two reasons measured on T21:
+The worst setup path is lane 3's fill index register into its pending
+queue. The hold misses are on the lanes' pipe inputs (worst
+``lk3_req_key[12]`` into ``u_lane3/p1_key_q[12]``), and shift shows the
+same paths because OpenSTA checks a scan flop's D pin with SE held at 1.
+The top's own run reads these inputs about 40 ps better at the slow corner
+and 17 ps at the fast corner, for two reasons measured on T21:
 
 - The flat mean arrival takes in every register, and the engine's and the
   lanes' registers arrive before the top's own, so the flat reference lies
@@ -317,8 +315,10 @@ for two reasons measured on T21:
 The same measurement found the insertion settings high (Clock insertion,
 above). A top cell in front of a lane pin cannot take up the difference,
 because the nearest rows are up to 39 um from the pin and the detour costs
-more setup than the pins have (trial T23, not in the flow). These misses
-stay listed.
+more setup than the pins have (trial T23, not in the flow). A lane with a
+30 ps hold budget on its pipe inputs (trial L9) reads -1.2 ps in the flat
+run with T25 but misses its own sign-off, so it is not in the flow. These
+misses stay listed.
 
 Each timing view is written in a session with one corner loaded, because
 with several corners loaded the fast view takes the slow clock-to-output. It
@@ -329,7 +329,7 @@ partitions' SDCs, and both hold. ``write_timing_model`` writes no slew
 limit, so the same script then adds ``max_transition : 320`` to every signal
 input pin of the view. L8's views were written with that step. E7's were
 first written before it, and the records do not say whether the copies
-that T22 read carry the limit. The top's SDC limit reaches those pins in
+that T25 read carry the limit. The top's SDC limit reaches those pins in
 either case.
 
 The SDCs read the sign-off command's clock arrival helper
@@ -361,15 +361,13 @@ The flat results come from ``check-flat-timing-eco``, which reads the
 netlists and sign-off parasitics of ``lpm_lane_eco``, ``lpm_engine`` and
 ``lpm_top_eco`` and times both modes at the slow and fast corners.
 
-LE3 is the ECO on L8, and TE1 is ``make eco-top`` on T22 with LE3's views.
-TE1's comparison found LE3's outline, 219 pins, layers and obstructions
+LE3 is the ECO on L8, and TE2 is ``make eco-top`` on T25 with LE3's views.
+TE2's comparison found LE3's outline, 219 pins, layers and obstructions
 equal to the frozen lane's, with the pins written in another order, so the
-chip needs no new lane abstract for its floorplan. Its swap stage made 11
-slew swaps and left the lanes' taps within 2 ps of their targets. Its
-sign-off run passes the frozen table and is open on the frozen top's items:
-hold -5.3 ps at the fast corner on 6 endpoints, 11 slew pins, and the IR
-and port buffer readings. Setup keeps +15.9 ps, as in T22. F8 (above)
-misses hold on the same pipe inputs as F7, for the same reasons.
+chip needs no new lane abstract for its floorplan. Its swap stage made no
+swap and left the lanes' taps within 4 ps of their targets. Its sign-off
+run is open on the command's IR and port buffer readings only. F10
+(above) misses hold on the same pipe inputs as F9, for the same reasons.
 
 Estimates
 ---------
@@ -379,7 +377,7 @@ The SRAMs have a typical view only, which is used at every corner with a
 estimates:
 
 - every slack on a path from or to an SRAM, at each level and in the flat
-  results F7 and F8 (the lane's L3 read and compare, the engine's bank
+  results F9 and F10 (the lane's L3 read and compare, the engine's bank
   reads),
 - the SRAM power of 4 mW per 256x64 and 7 mW per 256x128 at full read rate,
   and the IR drop figures that use it.
@@ -390,17 +388,16 @@ port has its register at the pin and no port arc passes through an SRAM.
 Not checked
 -----------
 
-- ``make handoff`` has not yet been run end to end on the T22 databases,
-  nor on LE3 and TE1, so none of the views above has been made from the
-  databases that are to be handed off. Its steps were last run by hand on
-  copies of the L7, E7 and T8 databases.
+- ``make handoff`` ran end to end on the databases of the table above (L8,
+  E7, T25, LE3 and TE2) in a warm build folder, where every level was up to
+  date, so it only made the views. It has not run from a clean checkout.
 - ``make signoff`` has not run from a clean checkout. Its last run end to
   end was at commit ``3373134`` on a warm build folder. The lane (L8r) and
   the engine (E7r) alone were rebuilt from a fresh clone, and ``make
   release`` has not run.
 - E7r's timing views differ from E7's in the setup and hold constraints of
   four input pins, by 2 to 3 ps at each corner, because the routed ECO
-  stage changed after E7. T22 was built against E7's views, so a top built
+  stage changed after E7. T25 was built against E7's views, so a top built
   from a clean checkout does not repeat it exactly.
 - The top's insertion settings were not corrected for the clock port's
   driving cell, and no top has been built with corrected values.
@@ -417,5 +414,5 @@ Not checked
   netlist timing at the top's loads. The comparison on T21 that found the
   views without derate was made outside the flow.
 - The command's port buffer reading is a fault of the command. The
-  project's ``check-port-buffers`` passed on T21, and its run on T22 is not
-  recorded.
+  project's ``check-port-buffers`` passes on T25 with L8 (316 of 316 pipe
+  ports).

@@ -1,4 +1,4 @@
-# Thread counts of the signed-off layouts (L8, E7, T22), because the detailed router's result can depend on them.
+# Thread counts of the signed-off layouts (L8, E7, T25), because the detailed router's result can depend on them.
 # FLOW_THREADS, where given, overrides them for every level.
 LEVEL_THREADS_lpm_lane := 8
 LEVEL_THREADS_lpm_engine := 4

@@ -77,7 +77,13 @@ F6     5e5a302     flat        sign-off   -101.8    -106     -22.7   n/a       n
 F7     80f17ab     flat        sign-off   +11.9     0        -27.4   n/a       n/a    n/a          top_tree
 T23    (r)         lpm_top     eco route  +15.9     0        -10.9   n/a       (r)    n/a          eco_round
 T24    (s)         lpm_top     sign-off   +17.4     0        +0.5    0         0      2,522        top_tree
-T25    (t)         lpm_top     glob. rt.  0         0        -3.1    0         n/a    2,523        top_tree
+T25a   (t)         lpm_top     glob. rt.  0         0        -3.1    0         n/a    2,523        top_tree
+T25    (u)         lpm_top     sign-off   +14.7     0        +2.0    0         0      2,523        top_tree
+F9     (u)         flat        sign-off   +11.9     0        -26.5   n/a       n/a    n/a          top_tree
+TE2    (u)         top ECO     sign-off   +14.7     0        +0.9    0         0      2,523        parity_eco
+F10    (u)         flat ECO    sign-off   +9.0      0        -26.1   n/a       n/a    n/a          parity_eco
+L9a    (v)         lpm_lane    glob. rt.  0         0        -9.4    0         n/a    3,065        lane_pipe_hold
+L9     (v)         lpm_lane    sign-off   +17.1     0        -6.5    0         0      3,058        lane_pipe_hold
 TE1    80f17ab     top ECO     sign-off   +15.9     0        -5.3    0         0      2,507        parity_eco
 F8     80f17ab     flat ECO    sign-off   +9.0      0        -28.7   n/a       n/a    n/a          parity_eco
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
@@ -163,8 +169,20 @@ pins at the slow corner and 35 nets without parasitics, named like their
 buffers by the patch; it is not adopted (``top_tree.rst``).
 
 (t) is T24's settings with the patch's nets renamed and repeaters at the
-middle of the routes that still miss, judged at the global route and not
-routed yet; the top's configuration holds its settings (``top_tree.rst``).
+middle of the routes that still miss, judged at the global route in a
+worktree with the scripts of commit ``c6433fa`` (``top_tree.rst``).
+
+(u) is T25a's global route taken to GDS with the configuration of commit
+``d65be6f`` (seven threads, no markers in nine passes) and read by
+``signoff run`` (SIGNOFF OPEN with only the command's two ``tool:``
+items). F9 is the flat timing check on T25 with L8 and E7, TE2 ``make
+eco-top`` on T25 with LE3, read by ``signoff run
+signoff/lpm_top_eco.toml``, and F10 the flat check on LE3 with TE2 and E7.
+
+(v) ran in a worktree after commit ``732e98a`` with a 30 ps hold budget on
+the lane's pipe inputs (40 ps in L9a, stopped at its global route) and the
+clock gates' output nets routed with the default rule; it is not adopted
+(``lane_pipe_hold.rst``).
 
 (r) ran on a worktree after commit ``8e9ef40``: T22 with a round of
 buffers, resized drivers and delay cells on the routed layout and a route

@@ -375,6 +375,50 @@ with E7) meets setup in both modes (func +9.0 ps at the slow corner, lane
 -28.7 ps at the slow corner and -20.3 ps at the fast corner, as F7 does
 before the ECO. No endpoint is unconstrained in either mode.
 
+Run TE2: the ECO lane in T25
+----------------------------
+
+TE2 is ``make eco-top`` on T25 (runs/top_tree.rst) with LE3's views and
+GDS, four threads, 4 min. The abstract comparison passed as for TE1, and
+the swap stage found nothing to swap:
+
+::
+
+   before   setup 14.7 ps slow, hold -10.5 ps fast, 0 slew misses
+   after    setup 14.7 ps slow, hold -10.5 ps fast, 0 slew misses
+   swaps    0 for setup, 0 for hold, 0 for slew
+
+The stage's own hold figure is the flow's reading of the pipe inputs
+against the lane views. ``signoff run signoff/lpm_top_eco.toml --record -j
+4`` reads setup +14.7 ps and hold +0.9 ps, no slew pin over the limit, and
+passes DRC, LVS, the bench and mutants, but its verdict is SIGNOFF FAIL:
+
+::
+
+   ERROR frozen       0 of 1 items passed, 60 s
+           error run: frozen.start is the final layout itself
+   ERROR goals        2 of 7 items passed, 0 s
+           error cells_added: this run measured no figure cells_added; ...
+   SIGNOFF FAIL lpm_top_eco (not signed off): 26 passed; failed: frozen, goals; open: ir, electrical
+
+With no swap to make, the stage wrote the frozen top's database, DEF and
+netlist again byte for byte, and the ECO top differs from T25 only in the
+lane layout streamed under the four lane instances and in the lane views
+that time it. The command refuses to compare a start with itself, and the
+ECO targets (cells added, removed, moved and resized, nets routed again)
+come from that comparison. These stand as ``tool:`` rows, and the project's
+``check-eco-top-frozen`` stands in: it compares the two databases, DEFs and
+netlists and finds them equal. It is seen to fail on a copy with one cell
+of the DEF moved (``check-eco-top-frozen-bad``). With the rows in place,
+``--only frozen,goals`` reads the frozen check as open.
+
+The pending rows for the ECO top's slew and hold were removed before this
+run, after ``--only timing`` showed nothing failing under them. Flat timing
+after the ECO (F10: LE3 under the four lane instances of TE2, with E7)
+meets setup in both modes (func +9.0 ps at the slow corner) and misses
+hold on the pipe inputs, -26.1 ps at the slow corner and -20.1 ps at the
+fast corner, as F9 does before the ECO.
+
 Not run or not finished
 -----------------------
 
@@ -389,8 +433,9 @@ Not run or not finished
   flags six such spots against ``clknet_0_clk_regs`` and a key clock net.
   Sign-off holds those nets to the ordinary spacing and does not report
   them.
-- The top's ECO ran on T22 (TE1, above), not on a signed-off top, since
-  no top on the revised floorplan is signed off.
+- The top's ECO ran on T22 (TE1) and on T25 (TE2), neither of them a
+  signed-off top, since no top on the revised floorplan gives SIGNOFF
+  PASS.
 - The first database of the stage had no supply connection on any cell,
   because a DEF carries no global connection rules. ``eco_join.tcl`` and
   ``eco_mend.tcl`` tie them.

@@ -42,32 +42,32 @@ lpm_lane_eco,wire_length_um,202658
 lpm_top,bench_cycles,33862
 lpm_top,bench_hit_lookups_per_cycle,3.5
 lpm_top,bench_top_misses_per_cycle,1
-lpm_top,cell_area_um2,2507.1
+lpm_top,cell_area_um2,2523.4
 lpm_top,core_area_um2,60005.2
 lpm_top,die_area_um2,62257.8
 lpm_top,excepted_endpoints,180
 lpm_top,exceptions,16
-lpm_top,hold_slack_ns,-0.005314
+lpm_top,hold_slack_ns,0.002003
 lpm_top,max_delays_ns,4.889
 lpm_top,period_ns,0.889
 lpm_top,power_mw,228.283
-lpm_top,setup_slack_ns,0.015935
+lpm_top,setup_slack_ns,0.014654
 lpm_top,synth_cells,12578
 lpm_top,timed_endpoints,15965
-lpm_top,wire_length_um,168256
+lpm_top,wire_length_um,168037
 lpm_top_eco,bench_cycles,33862
 lpm_top_eco,bench_hit_lookups_per_cycle,3.5
 lpm_top_eco,bench_top_misses_per_cycle,1
-lpm_top_eco,cell_area_um2,2507.1
+lpm_top_eco,cell_area_um2,2523.4
 lpm_top_eco,core_area_um2,60005.2
 lpm_top_eco,die_area_um2,62257.8
 lpm_top_eco,excepted_endpoints,180
 lpm_top_eco,exceptions,16
-lpm_top_eco,hold_slack_ns,-0.005314
+lpm_top_eco,hold_slack_ns,0.000908
 lpm_top_eco,max_delays_ns,4.889
 lpm_top_eco,period_ns,0.889
 lpm_top_eco,power_mw,229.223
-lpm_top_eco,setup_slack_ns,0.015935
+lpm_top_eco,setup_slack_ns,0.014654
 lpm_top_eco,synth_cells,12578
 lpm_top_eco,timed_endpoints,15965
-lpm_top_eco,wire_length_um,168256
+lpm_top_eco,wire_length_um,168037
