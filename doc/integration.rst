@@ -365,8 +365,12 @@ LE3 is the ECO on L8, and TE2 is ``make eco-top`` on T25 with LE3's views.
 TE2's comparison found LE3's outline, 219 pins, layers and obstructions
 equal to the frozen lane's, with the pins written in another order, so the
 chip needs no new lane abstract for its floorplan. Its swap stage made no
-swap and left the lanes' taps within 4 ps of their targets. Its sign-off
-run is open on the command's IR and port buffer readings only. F10
+swap and left the lanes' taps within 4 ps of their targets, so its
+database, DEF and netlist are the frozen top's, and only its GDS (with the
+ECO lane's layout under the lane instances) and the lane views that time it
+differ. Its sign-off run is open on the command's IR and port buffer
+readings, and on the frozen check and its ECO targets, which the command
+cannot judge on a database equal to its start. F10
 (above) misses hold on the same pipe inputs as F9, for the same reasons.
 
 Estimates

@@ -409,8 +409,25 @@ ECO targets (cells added, removed, moved and resized, nets routed again)
 come from that comparison. These stand as ``tool:`` rows, and the project's
 ``check-eco-top-frozen`` stands in: it compares the two databases, DEFs and
 netlists and finds them equal. It is seen to fail on a copy with one cell
-of the DEF moved (``check-eco-top-frozen-bad``). With the rows in place,
-``--only frozen,goals`` reads the frozen check as open.
+of the DEF moved (``check-eco-top-frozen-bad``).
+
+That first run also used a copy of the ECO top bench made before the phase
+of ``queued_write`` that kills mutant 101 (``make eco-top`` does not make
+the bench copy, ``make eco`` does), and listed 101 among the survivors. The
+copy was made again with ``make eco-bench``, and the whole run was repeated
+with the rows in place (six jobs, 52 min):
+
+::
+
+   OPEN  frozen       0 of 1 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 14 (all) ... survivor 19 (all) ... survivor 91 (control) ...
+   PASS  drc          3 of 3 items passed
+   OPEN  goals        2 of 7 items passed
+   SIGNOFF OPEN lpm_top_eco (not signed off): 26 passed; open: frozen, ir, electrical, goals
+
+Setup and hold read as before, and mutant 101 is killed again, so the three
+survivors are the documented equivalents.
 
 The pending rows for the ECO top's slew and hold were removed before this
 run, after ``--only timing`` showed nothing failing under them. Flat timing

@@ -29,12 +29,12 @@ budget on those inputs (L9, a trial) brings the flat hold to -1.2 ps with
 T25 but misses its own sign-off, so it is not adopted
 (runs/lane_pipe_hold.rst). The parity ECO on L8 (LE3, commit `55184ff`)
 gives SIGNOFF PASS for the lane after the ECO. The top with the ECO lane
-(TE2, on T25) meets setup and hold with no slew pin over, but its first
-whole run gives SIGNOFF FAIL: with nothing to swap, the ECO stage wrote the
-frozen top's database again byte for byte, and the command's frozen check
-refuses a start equal to the final layout. That stands as a `tool:` row
-with `check-eco-top-frozen` in its place, and the second run is in
-runs/parity_eco.rst.
+(TE2, on T25) meets setup and hold with no slew pin over and gives
+SIGNOFF OPEN. With nothing to swap, its ECO stage wrote the frozen top's
+database again byte for byte, and the command's frozen check refuses a
+start equal to the final layout, so that check and the ECO targets drawn
+from it stand as `tool:` rows besides the frozen top's two, with
+`check-eco-top-frozen` in their place (runs/parity_eco.rst).
 The picture is T25. Figures are from the runs named in the table, listed in
 [runs/README.rst](runs/README.rst).
 
@@ -160,8 +160,9 @@ Open (listed in `signoff/pending`):
 - Engine register spread 86.7 ps against 60 ps (E7), not rebuilt because
   its sign-off stands, and engine utilization 27.7% against 52%, set by the
   SRAM row.
-- The top with the ECO lane (TE2, `make eco-top` on T25): setup +14.7 ps,
-  hold +0.9 ps, no slew pin over, DRC and LVS pass. Its database equals
+- The top with the ECO lane (TE2, `make eco-top` on T25): SIGNOFF OPEN,
+  setup +14.7 ps, hold +0.9 ps, no slew pin over, DRC and LVS pass, and
+  mutants with only the three documented equivalents. Its database equals
   the frozen top's, which the command's frozen check and the ECO targets
   drawn from it cannot judge (`tool:` rows, `check-eco-top-frozen` standing
   in), besides the two `tool:` items of the frozen top. Flat timing after the ECO (F10, LE3 with TE2
