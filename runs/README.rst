@@ -179,7 +179,7 @@ items). F9 is the flat timing check on T25 with L8 and E7, TE2 ``make
 eco-top`` on T25 with LE3, read by ``signoff run
 signoff/lpm_top_eco.toml``, and F10 the flat check on LE3 with TE2 and E7.
 
-(v) ran in a worktree after commit ``732e98a`` with a 30 ps hold budget on
+(v) ran in a worktree of commit ``d65be6f`` with a 30 ps hold budget on
 the lane's pipe inputs (40 ps in L9a, stopped at its global route) and the
 clock gates' output nets routed with the default rule; it is not adopted
 (``lane_pipe_hold.rst``).

@@ -29,7 +29,7 @@ before the mean clock arrival (``set_input_delay -min -30`` on the pipe
 inputs in both of the lane's SDCs, and ``input_ns = [-0.030, 0.588]`` for
 ``lk_req_*`` in the lane's sign-off configuration). The SDC is an input of
 global placement, so the lane was rebuilt from there in a worktree after
-commit ``732e98a`` (eight threads). The placement and the tree came out as
+commit ``d65be6f`` (eight threads). The placement and the tree came out as
 L8's (the same 267.9 ps of insertion at global route), and the hold repair
 added the delay.
 
