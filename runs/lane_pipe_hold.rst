@@ -107,21 +107,27 @@ whose tap is late.
 Diagnosis
 ---------
 
-- The flow read +2.9 ps of hold at the fast corner where sign-off reads
-  -6.5 ps. The flow times both corners in one session, where
-  ``at_mean_arrival`` picks one reference register for both
-  (``u_waiters.g_slot[4].entry_q[0]``, behind a clock gate), while sign-off
-  times each corner alone and picks ``u_pending.miss_key[37]`` at the fast
-  corner. Only port paths depend on the reference, so the flow repairs the
-  pipe inputs against a reference that lies later than sign-off's at the
-  fast corner.
+- The flow's stages read the constraints before their parasitics. The
+  budgets' reference, the register nearest the mean arrival
+  (``at_mean_arrival``), is therefore chosen on estimates and kept after
+  extraction. In the report of L9's finishing stage it is
+  ``u_waiters.g_slot[4].entry_q[0]``, behind a clock gate. With the
+  sign-off parasitics that register's clock arrives at 180.7 ps at the
+  fast corner, where the mean is 153.5 ps, so the flow times the pipe
+  inputs' hold against a reference 27 ps late. Sign-off reads the
+  constraints after extraction and picks ``u_pending.miss_key[37]``
+  (153.4 ps). Only port paths depend on the reference. Loaded with the
+  sign-off netlist and parasitics, the two corners in one session read
+  ``lk_req_key[43]`` at -6.2 ps and the fast corner alone at -6.6 ps, so
+  the two-corner session itself is not the cause (ad hoc OpenSTA sessions,
+  not part of the flow).
 - The 15 slew pins are on nets of the new route (the worst on a scan
   input), which we did not examine further. The routed ECO stage only swaps
   threshold voltages and left 20 misses in the flow's reading.
 
 L9 is not adopted: the committed scripts still build L8, and the budget,
 the configuration change and the new switch are not committed. The next
-lane run needs the flow's fast-corner reference for the pipe inputs, or
-margin for it, a delay cell that fits pins with 30 to 60 ps of setup, and
-a slew margin that holds on the new route. A top built against that lane
+lane run needs the constraints read after each stage's parasitics, so that
+the flow repairs against sign-off's reference, a delay cell that fits pins
+with 30 to 60 ps of setup, and a slew margin that holds on the new route. A top built against that lane
 follows it, since the top's stages hash the partitions' views.

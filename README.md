@@ -149,9 +149,10 @@ Open (listed in `signoff/pending`):
   engine's fill output into the fill return at -1.2 ps), but misses its own
   sign-off by 6.5 ps of hold on 26 endpoints and 15 slew pins, so it is not
   adopted and its changes are not committed (runs/lane_pipe_hold.rst). The
-  flow times both corners in one session and picks one reference register
-  for both, which lies later than sign-off's at the fast corner, so it
-  repaired the pipe inputs against the wrong reference.
+  flow's stages read the constraints before their parasitics, so the
+  register that the port budgets take as the mean arrival is chosen on
+  estimates. In L9 it arrives 27 ps after the mean at the fast corner, and
+  the flow repaired the pipe inputs against that reference.
 - Top IR as read by the command (`tool:`, tried again with version 1.6d on
   T25: 3.88% / 3.58%, still at the engine's centre line), with the
   project's `check-ir-grid` standing in, and the command's port buffer
