@@ -19,10 +19,10 @@ again from clean checkouts, the lane repeats L8 byte for byte and the
 engine routes as E7 with four more swaps, and passes too. The top
 T25, built from the configuration of commit `d65be6f` against L8 and E7,
 routes with no markers and gives SIGNOFF OPEN: setup +14.7 ps, hold
-+2.0 ps, no slew pin over the limit, DRC and LVS pass, and only the
-command's two `tool:` items stand in `signoff/pending` (its IR reading at
-the engine's centre line and its port buffer reading at the pipe ports),
-each with the project's own check standing in. Flat timing across the
++2.0 ps, no slew pin over the limit, DRC and LVS pass. The only items of
+its run that stand in `signoff/pending` are the command's two `tool:`
+items (its IR reading at the engine's centre line and its port buffer
+reading at the pipe ports), each with the project's own check standing in. Flat timing across the
 levels (F9) meets setup in both modes and misses hold by up to 26.5 ps on
 the pipe inputs, which the lane alone meets. A lane with a 30 ps hold
 budget on those inputs (L9, a trial) brings the flat hold to -1.2 ps with
