@@ -29,7 +29,7 @@ module lpm_lane_pick #(
   assign wrap_grant = request & ~(at_or_below(request) << 1);
   assign grant = (|upper) ? upper_grant : wrap_grant;
   assign found = |request;
-  assign after = ~at_or_below(grant);
+  assign after = at_or_below(grant) << 1;
 
   // ENCODE
   always_comb begin
