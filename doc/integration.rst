@@ -161,12 +161,15 @@ Update client
 
 - An update is transferred when ``upd_valid`` and ``upd_ready`` are both
   high. ``upd_valid`` and ``upd_data`` are held until then.
-- One update is in progress at a time. ``upd_ready`` stays low until the
-  acknowledge of the previous update has been given.
+- One update is in progress at a time. After a transfer ``upd_ready`` stays
+  low until the acknowledge cycle, in which it may be high again.
 - The acknowledge carries the update's id and its status. Once it is given,
   no lookup returns a next hop that the update removed or covered.
-- An acknowledge can take up to about 8,300 cycles after the broadcast to
-  the lanes, because every cache is scanned in idle cycles.
+- While every pipe keeps one idle cycle in eight, an update that changes the
+  table is acknowledged at most 6,717 cycles after its transfer, because
+  every cache is scanned in idle cycles. A refused or not-found update is
+  acknowledged at most 48 cycles after its transfer, and a bad request
+  exactly 2 cycles after.
 
 Ring master
 -----------
@@ -178,10 +181,13 @@ Ring master
   Each node stores one frame.
 - A frame is addressed by its hop count, which each node passes on less one
   until it reaches zero, so the two instances on the chip need no strap.
-- A frame that reaches a node while its ``clk`` domain is in reset returns
-  with status 2, and the master may send it again later.
+- A frame for a ``clk`` register that reaches a node while its ``clk``
+  domain is in reset returns with status 2, and the master may send it again
+  later. Identification and scratch are served in that state.
 - After ``ring_rst_n`` the node ignores its input until it has seen
-  ``ring_in_valid`` low.
+  ``ring_in_valid`` low. With E the first ``ring_clk`` edge at which
+  ``ring_rst_n`` is sampled high, the node samples its input from edge E + 2
+  and receives a frame whose first byte is sampled at edge E + 3 or later.
 
 Scan
 ----

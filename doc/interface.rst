@@ -126,18 +126,25 @@ bits       field     values
 Exactly one acknowledge (``upd_ack_valid`` for one cycle) follows each accepted
 update, before the next update is accepted. ``upd_ready`` is low from the cycle
 after an accepted transfer until the acknowledge has been given, and low while
-the core is in reset or initialising.
+the core is in reset or initialising. ``upd_ready`` may be high again in the
+acknowledge cycle.
 
-=======  =============  ===========================================================
-status   name           meaning
-=======  =============  ===========================================================
-0        inserted       a new route was added
-1        replaced       the route existed, its next hop was replaced
-2        deleted        the route was removed
-3        refused        insert of a new route into a full bucket, table unchanged
-4        not found      delete of a route that is not in the table
-5        bad request    illegal op or length, table unchanged
-=======  =============  ===========================================================
+For an update transferred in cycle n, the acknowledge comes no later than the
+cycle in the last column, while every pipe keeps one idle cycle in eight. A bad
+request is acknowledged in exactly cycle n + 2. The long bound is set by the
+scan of every cache in idle cycles (Cartmel-LPM specification, section
+Acknowledge bound).
+
+=======  =============  ===========================================================  ===========
+status   name           meaning                                                      acknowledge
+=======  =============  ===========================================================  ===========
+0        inserted       a new route was added                                        n + 6,717
+1        replaced       the route existed, its next hop was replaced                 n + 6,717
+2        deleted        the route was removed                                        n + 6,717
+3        refused        insert of a new route into a full bucket, table unchanged    n + 48
+4        not found      delete of a route that is not in the table                   n + 48
+5        bad request    illegal op or length, table unchanged                        n + 2
+=======  =============  ===========================================================  ===========
 
 A route is identified by (VRF, length, prefix masked to length). The prefix is
 masked to its length before it is stored or compared, so 10.1.2.3/16 and
@@ -179,7 +186,8 @@ ignores its input until it has sampled ``ring_in_valid`` low.
 byte         content
 ===========  ====================================================================
 0            hop count
-1            bit 0 write (1) or read (0), bits 6:4 status, bit 7 done
+1            bit 0 write (1) or read (0), bits 3:1 passed on unchanged, bits 6:4
+             status, bit 7 done
 2            register address
 3 to 6       data, byte 3 is bits 7:0
 7            passed on unchanged
@@ -190,13 +198,32 @@ byte         content
   decremented by one.
 - A frame with done clear and hop count zero is served by this node: the access
   is made, done is set, status is written, and for a read the data bytes carry
-  the register value. The hop count stays zero.
+  the register value. The hop count stays zero. A write, a bad access or a
+  frame with status 2 passes its data bytes on unchanged.
 - Status 0 is OK, 1 is a bad access (unmapped address, or a write to a
   read-only register), 2 means that the ``clk`` domain was in reset, and no
   access was made.
 - The node stores a whole frame before it sends it on, as 8 consecutive valid
   cycles on ``ring_out``. The ring master sends a frame only after the previous
   frame has come back to it, so the node holds at most one frame.
+
+If a frame's last byte is sampled at ``ring_clk`` edge T, its first byte leaves
+in the cycle given below, and the other seven follow in consecutive cycles.
+
+=================  ==========================================================
+first byte leaves  frame
+=================  ==========================================================
+T + 5              passed on, bad access, or served from a node register
+T + 6              for a ``clk`` register while ``clk`` is in reset or
+                   initialising (status 2)
+T + 9 or T + 10    served from a ``clk`` register
+=================  ==========================================================
+
+A ``clk`` register is reached through two synchronisers each way. At the clock
+periods of the specification (4 ns and 889 ps) the acknowledge is sampled in
+the first or the second ``ring_clk`` cycle after the request, depending on the
+phase between the clocks. If the ``clk`` domain enters reset during the
+access, the frame returns with status 2 by cycle T + 11.
 
 Registers
 ~~~~~~~~~
@@ -207,8 +234,10 @@ All registers are 32 bits. Unused bits read as zero.
 address                         access  content
 ==============================  ======  ===========================================================
 0x00                            RO      identification, 0x4C504D01
-0x01                            RO      status: bit 0 an update is in progress
-0x02                            RW      scratch
+0x01                            RO      status: bit 0 an update is in progress, set from the
+                                        cycle after an update is transferred up to the cycle
+                                        before its acknowledge, bad requests included
+0x02                            RW      scratch, cleared by ``ring_rst_n``, kept through ``rst_n``
 0x10 + L (L = 0 to 32)          RO      number of routes of length L (12 bits)
 0x38                            RO      populated-length bitmap, lengths 0 to 31
 0x39                            RO      populated-length bitmap, bit 0 is length 32
@@ -222,12 +251,16 @@ address                         access  content
 RW1 counters are 32 bits, wrap, and are cleared by a write of any value. Every
 other address is unmapped.
 
+Identification and scratch are held in the ring node and are served during a
+``clk`` reset. A bad access returns status 1 in any state.
+
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is
-synchronised in its own domain by two flip-flops, then pipelined to the
-partitions.
+synchronised in its own domain by two flip-flops. ``rst_n`` is then pipelined
+to the partitions, and the ring node takes ``ring_rst_n`` straight from its
+synchroniser.
 
 - ``rst_n`` low clears all ``clk`` state. The lanes then write every cache set
   invalid and the engine writes every table word empty, starting when the reset
@@ -244,10 +277,14 @@ partitions.
 - ``rst_n`` must stay low for at least 8 ``clk`` cycles. The sweep itself runs
   after release, so no longer reset is needed to clear the memories.
 - ``ring_rst_n`` low clears the ring node. A frame held or being received is
-  lost, and ``ring_out_valid`` is low no later than the fourth ``ring_clk`` edge after
-  ``ring_rst_n`` is sampled low. It must stay low for at least 8 ``ring_clk``
-  cycles. The ``clk`` domain is not affected. An access that was handed to the
-  ``clk`` domain before the reset may still be made.
+  lost, and ``ring_out_valid`` is low no later than the third ``ring_clk`` edge
+  after ``ring_rst_n`` is sampled low. It must stay low for at least 8
+  ``ring_clk`` cycles. The ``clk`` domain is not affected. An access that was
+  handed to the ``clk`` domain before the reset may still be made.
+- Let E be the first ``ring_clk`` edge at which ``ring_rst_n`` is sampled high.
+  The node samples its input from edge E + 2, and the first frame that it
+  receives is one whose first byte is sampled at edge E + 3 or later, after a
+  sample with ``ring_in_valid`` low.
 - A reset of ``clk`` alone leaves the ring node running. A frame that needs a
   ``clk`` register while ``clk`` is in reset is returned with status 2.
 
@@ -296,18 +333,27 @@ port                   dir  width  function
 ``evt_fill_drop``      out  1
 =====================  ===  =====  ======================================================
 
+- Each accepted lookup gives exactly one pulse of ``evt_hit``, ``evt_miss``,
+  ``evt_merge`` or ``evt_untracked``, in cycle n + 5 for a lookup presented in
+  cycle n.
 - The lane starts with 8 miss credits and sends a miss only while it holds a
   credit. Each ``miss_credit`` pulse returns one. A stale entry's miss is sent
   again with the same index.
+- A lane sends its waiting misses in round-robin order of entry index, one in
+  each cycle in which it holds a credit. Between the cycle in which a miss
+  begins to wait and its own send, at most 19 (``PENDING_ENTRIES`` - 1) other
+  misses are sent, so a tracked lookup's miss leaves with at most the 20th
+  credit that the lane spends from then on. With credits returning at one in
+  k cycles, it leaves within about 20 k cycles.
 - Exactly one fill arrives for each miss sent, with that miss's index. Fills
   need no credit and may arrive in any cycle.
 - At most one invalidation is outstanding: ``inv_valid`` comes again only after
-  ``inv_done``. ``inv_done`` follows ``inv_valid`` within 8,300 cycles while the
-  pipe keeps one idle cycle in eight.
+  ``inv_done``. For ``inv_valid`` in cycle V, ``inv_done`` comes no later than
+  cycle V + 6,666 while the pipe keeps one idle cycle in eight.
 - Lane reset: the first lookup accepted is one presented in cycle F + 260, where
   F is the first edge at which the lane's ``rst_n`` is sampled high. The lane
-  sends no miss and no ``inv_done`` before then. Results stop from the second
-  edge after ``rst_n`` is sampled low.
+  sends no miss and no ``inv_done`` before then. Results and event pulses stop
+  from the second edge after ``rst_n`` is sampled low.
 
 ``lpm_engine``
 ~~~~~~~~~~~~~~

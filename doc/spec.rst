@@ -41,8 +41,9 @@ exactly 6 cycles after the lookup was sampled, from register L6.
 stage  work
 =====  ======================================================================
 L1     port registers, placed at the pipe pins
-L2     set index (XOR fold of the 44-bit key to 8 bits), SRAM slot
-       arbitration and address, pending-table key compare
+L2     set index ``key[7:0] ^ key[15:8] ^ key[23:16] ^ key[31:24] ^
+       key[39:32] ^ {4'b0, key[43:40]}``, SRAM slot arbitration and
+       address, pending-table key compare
 L3     SRAM read of all four ways, four 44-bit key compares
 L4     way select and hit, pending match result, forwarding of SRAM
        writes made after the read
@@ -75,15 +76,23 @@ does two more things before it uses the match:
   before that entry was written.
 
 A miss with a confirmed match becomes a waiter of that entry. A miss without
-one allocates a free entry, records the victim way (the first invalid way of
-the set, else a round-robin pointer per lane) and sends a miss with the entry
-index. A miss that finds no free entry or no free waiter slot is returned at
-the hit latency as untracked. A merge in the same cycle in which the entry's
-last waiter leaves keeps the entry allocated.
+one allocates a free entry, records the victim way and sends a miss with the
+entry index. The victim is the first invalid way of the set, or else the way
+named by a round-robin pointer. There is one pointer for all sets, moved by
+one at each allocation that finds all four ways valid, whether or not the
+fill then brings a route. A miss that finds no free entry or no free waiter
+slot is returned at the hit latency as untracked. A merge in the same cycle
+in which the entry's last waiter leaves keeps the entry allocated.
+
+Entries whose miss waits to be sent are served in round-robin order of entry
+index, one in each cycle in which the lane holds a credit. After a send the
+search starts at the entry above it, so a waiting entry is passed over by
+at most ``PENDING_ENTRIES`` - 1 others.
 
 A fill with a route sets the entry to returning, stores the next hop and
 queues the cache write. Its waiters leave one per cycle in cycles in which no
-hit or untracked result leaves. The entry is freed once its last waiter has
+hit or untracked result leaves. Waiters of filled entries take turns in
+round-robin order of waiter slot. The entry is freed once its last waiter has
 left and its cache write has been made or dropped, so a lookup that read the
 set before the write and is not forwarded still merges into it. A fill with
 no route is never written to the cache, and its waiters get the no-route
@@ -104,10 +113,11 @@ in the next cycle. Idle slots go to fill writes, except while a scan runs,
 when contested slots alternate between the scan and fill writes. The turn is
 kept across scans, so a scan's first contested slot goes to the scan if a
 fill write has had a slot since the previous scan's last access, and to the
-fill write otherwise. The scan reads a set in one slot and clears the ways inside
-the prefix in a later slot, and fill writes to that set wait in between, so
-the read and the write-back are atomic against fills. A set with nothing to
-clear takes no write-back. Lookups never wait for either.
+fill write otherwise. The scan reads a set in one slot and clears the ways
+inside the prefix in a later slot. Every fill write waits in between, so the
+read and the write-back are atomic against fills, and the write-back takes
+the first idle slot that it can use. A set with nothing to clear takes no
+write-back. Lookups never wait for either.
 
 SRAM writes made after a lookup's L3 read are forwarded to it at L4, so L5
 decides on the set as it stands at the start of the L5 cycle. A write in the
@@ -185,7 +195,8 @@ For a lookup, from L4:
 - A failing way never matches. The hit comes from the lowest matching way
   that passes.
 - A failing way counts as invalid for the victim choice. The round-robin
-  pointer moves only when all four ways are valid and pass.
+  pointer then moves only at an allocation that finds all four ways valid
+  and passing.
 - Writes made after the read are forwarded at L4 and L5 as in the frozen
   lane, and a way that a fill, scan or clear write has reached since the read
   no longer fails.
@@ -497,8 +508,8 @@ Top
 - Ring node. It receives a frame, serves or forwards it, and reads or writes
   ``clk`` registers through a request and acknowledge handshake across
   ``lpm_sync``.
-- Reset path. A two-stage synchroniser per reset and one pipeline register
-  to each partition.
+- Reset path. A two-stage synchroniser per reset, and for ``rst_n`` one
+  pipeline register to each partition.
 
 Ordering
 --------
@@ -689,11 +700,17 @@ status 2 too, so a ``clk`` reset never holds a frame.
 ``ring_rst_n``
 ~~~~~~~~~~~~~~
 
-``ring_rst_n`` reaches the ring node through its two synchroniser stages and
-one pipeline register, and must stay low for at least 8 ``ring_clk`` cycles
-(one clean sample is enough, as above). A frame held or being received is
-lost, and after release the node ignores its input until it has sampled
+``ring_rst_n`` reaches the ring node straight from its two synchroniser
+stages, and must stay low for at least 8 ``ring_clk`` cycles (one clean
+sample is enough, as above). A frame held or being received is lost, and
+after release the node ignores its input until it has sampled
 ``ring_in_valid`` low, so a frame cut by the reset is discarded whole.
+
+With E the first edge at which the first stage samples ``ring_rst_n`` high,
+the second stage is high from E + 1 and the node's registers leave reset at
+edge E + 2, which takes the node's first input sample. A frame is received
+only after a sample with ``ring_in_valid`` low, so the first frame received
+has its first byte sampled at edge E + 3 or later.
 
 A ring reset leaves the ``clk`` domain running. An access already handed to
 it is made, and its acknowledge is ignored. After the reset the node sends
@@ -811,21 +828,71 @@ cycles:
 
 Six credits keep one miss per cycle moving. Each receiving queue holds 8
 entries and each sender starts with 8 credits, which leaves two to spare and
-a queue of a power of two. One lane alone can then keep the engine at one
-miss per cycle.
+a queue of a power of two. The credits therefore never limit a lane's miss
+rate, which is set by its pending entries. A one-pass miss holds its entry
+for about 27 cycles from allocation to release, so the 20 entries of one
+lane carry about 0.7 misses per cycle. A lane also sends at most one miss
+per lookup, and its pipe gives at most 7 lookups in 8 cycles. The engine's
+one miss per cycle therefore needs more than one lane.
 
 Scan bound
 ~~~~~~~~~~
 
-The pipe leaves at least one idle cycle in eight. While fill writes contend,
-the scan gets every other idle slot, one in 16 cycles. It needs 256 reads
-and at most 256 write-backs:
+The pipe leaves at least one idle cycle in eight, so idle slots are at most
+8 cycles apart. A scan read granted in slot X has its result in cycle X + 2,
+and the scan asks for its next access from slot X + 3 on. In the worst case
+a fill write waits at every idle slot. Then:
 
-   512 x 16 = 8,192 cycles, + 6 for rule 4 = 8,198 cycles.
+- A read after a write-back in slot W is asked for from slot W + 1. The
+  first idle slot (by W + 8) goes to a fill write, because contested slots
+  alternate, and the next (by W + 16) to the read.
+- A read after a read with nothing to clear in slot R is asked for from
+  slot R + 3. The first idle slot from there (by R + 10) goes to a fill
+  write and the next (by R + 18) to the read.
+- A write-back after its read in slot R takes the first idle slot from
+  R + 3, by R + 10, because fill writes are held in between.
 
-The bound stated at the lane port is 8,300 cycles from ``inv_valid`` to
-``inv_done``, which leaves about 100 cycles for the pin registers and the
-first slot.
+A set therefore takes at most 10 + 16 = 26 cycles with a write-back and 18
+without. With ``inv_valid`` at the lane pin in cycle V, the scan starts in
+V + 2 and asks from V + 3, and a fill write may take the first idle slot, so
+the first read comes by V + 18. ``inv_done`` leaves the lane 8 cycles after
+the slot of the last write-back, 6 of them for rule 4:
+
+   18 + 255 x 26 + 10 + 8 = 6,666 cycles from ``inv_valid`` to ``inv_done``.
+
+The bound is exact. It is reached by a pipe that leaves an idle slot two
+cycles after each scan read and otherwise one in eight, with a fill write
+waiting at every contested slot and a way inside the prefix in every set.
+
+Acknowledge bound
+~~~~~~~~~~~~~~~~~
+
+The sequencer acknowledges an update only after the engine has applied it
+and, when the table changed, after all four scans. For a transfer in cycle
+n, the cycles at the top are given below with the pipes and the engine idle,
+and at the latest while every pipe keeps one idle cycle in eight.
+
+=============================================  ========  =============
+step                                           idle      at the latest
+=============================================  ========  =============
+bad request acknowledged                       n + 2     n + 2
+update at the engine's pin                     n + 2     n + 2
+update enters E1                               n + 3     n + 38
+``upd_done`` at the top                        n + 9     n + 44
+refused or not found acknowledged              n + 13    n + 48
+``inv_valid`` at the lane pins                 n + 14    n + 49
+last ``inv_done`` at the top                   n + 786   n + 6,715
+acknowledge after a change                     n + 788   n + 6,717
+=============================================  ========  =============
+
+The update enters E1 once no miss is in E1 to E3 and none recirculates. The
+miss that was taken into E1 in cycle n + 2, just before the update held new
+misses, can make nine passes of four cycles (lengths 32 to 0), which gives
+the 35 cycles between the two columns. With idle pipes the scan reads one
+set in three cycles and writes nothing, which gives 772 cycles from
+``inv_valid`` to ``inv_done``, and the worst scan gives the 6,666 of Scan
+bound. The top registers ``inv_done`` at its pin, so the acknowledge leaves
+two cycles after the last ``inv_done``.
 
 L3 budget
 ~~~~~~~~~
