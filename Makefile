@@ -10,9 +10,11 @@ include eco/eco.mk
 include eco/bench.mk
 
 # FUNCTION
-# The lock, the testbenches, their mutants and, from RTL freeze, coverage. Each level writes its own folder
-# under build/signoff, so the levels may run side by side.
-bench: $(addprefix bench-,$(LEVELS))
+# The lock, the testbenches, their mutants and, from RTL freeze, coverage, for every level and for the parity ECO's
+# lane and top. The ECO's runs make its patched copies first, so an edit to rtl/ or tb/ that a patch no longer
+# fits exactly fails here. Each configuration writes its own folder under build/signoff, so they may run side by
+# side, and the two tops start first because their mutants take the longest.
+bench: $(addprefix bench-,lpm_top lpm_top_eco lpm_engine lpm_lane lpm_lane_eco)
 
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage

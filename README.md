@@ -97,9 +97,9 @@ Closed:
   its counterexample.
 - RTL of all three levels at full size, frozen. Self-checking testbenches at
   every level; lock, design, bench, mutants and coverage run in CI for every
-  level. Eleven of the fifteen surviving mutants are killed by directed
-  bench runs, and the other four are argued equivalent
-  (runs/mutant_survivors.rst).
+  level and for the parity ECO's lane and top. Eleven of the fifteen
+  surviving mutants are killed by directed bench runs, and the other four are
+  argued equivalent (runs/mutant_survivors.rst).
 - Lane L8 in the revised outline: SIGNOFF PASS in both modes at every corner.
   Its read stage and SRAM write side keep 220.6 and 60.1 ps on the routed,
   extracted layout for the parity change (runs/outline_revision.rst).
@@ -191,7 +191,7 @@ also needs rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, lane flow through global placement, floorplan checks, early sign-off of every level, then lock, testbenches, mutants and coverage of every level under `signoff` |
+| `make ci` | the test command: model tests, lane flow through global placement, floorplan checks, early sign-off of every level, then lock, testbenches, mutants and coverage under `signoff` of every level and of the parity ECO's lane and top, whose patches must apply exactly to the committed RTL and testbench (`make eco`) |
 | `make place-lpm_lane` | synthesis to placement of one level (`lpm_lane`, `lpm_engine`, `lpm_top`) |
 | `make route-lpm_lane` | the level to GDS (`build/NAME/final.gds`) with its run record |
 | `make handoff` | hand-off views of every level in `build/handoff/NAME`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC by mode and pin order, and those after the parity ECO in `build/handoff/eco/NAME` |
