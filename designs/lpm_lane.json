@@ -39,7 +39,8 @@
       "+test=random +seed=2",
       "+test=reset",
       "+test=waiter_slots",
-      "+test=scan_turns"
+      "+test=scan_turns",
+      "+test=credit_turns"
     ]
   },
   "spec": "doc/spec.rst",

@@ -27,7 +27,7 @@
      for (int v = acked_version; v <= table_version; v++)
        if (versions[v].expected_result(key) == {hit, next_hop})
          return 1;
-@@ -328,6 +339,10 @@
+@@ -332,6 +343,10 @@
        fail($sformatf("tag %0d key %h gave hit %0d next hop %h, table versions %0d to %0d give %h",
                       tag, tag_key[tag], lk_res_hit, lk_res_next_hop, acked_version,
                       table_version, current_answer(tag_key[tag])));
@@ -38,17 +38,17 @@
      case (tag_expect[tag])
        EXPECT_HIT:
          if (!fixed || !lk_res_hit)
-@@ -2038,7 +2053,8 @@
+@@ -2143,7 +2158,8 @@
      for (int tag = 0; tag < 256; tag++)
        tag_busy[tag] = 1'b0;
      if (!(test_name inside {"basic", "untracked", "fill_queue", "invalidation", "load", "random",
--                            "reset", "waiter_slots", "scan_turns"})) begin
-+                            "reset", "waiter_slots", "scan_turns", "parity_cases",
-+                            "parity_stuck"})) begin
+-                            "reset", "waiter_slots", "scan_turns", "credit_turns"})) begin
++                            "reset", "waiter_slots", "scan_turns", "credit_turns",
++                            "parity_cases", "parity_stuck"})) begin
        $display("unknown test %s", test_name);
        $display("BENCH FAIL");
        $finish;
-@@ -2124,5 +2140,24 @@
+@@ -2237,5 +2253,24 @@
        end_run();
      end
    end

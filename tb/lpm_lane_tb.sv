@@ -210,6 +210,9 @@ module lpm_lane_tb;
   bit          credit_hold = 1'b0;
   int          credit_delay_min = 2;
   int          credit_delay_max = 5;
+  int          credit_spacing = 0;        // least distance between credits, 0 for none
+  int          credit_last = 0;
+  int          index_sends [32];
   int          fill_delay_min = 8;
   int          fill_delay_max = 20;
   bit          hold_new_misses = 1'b0;
@@ -270,6 +273,7 @@ module lpm_lane_tb;
       miss_outstanding[index]     = 1'b0;
       index_used[index]           = 1'b0;
       index_stale_possible[index] = 1'b0;
+      index_sends[index]          = 0;
     end
     credit_due.delete();
     lane_credits    = CREDITS;
@@ -378,6 +382,7 @@ module lpm_lane_tb;
   // MISS CHECKS
   function automatic void take_miss();
     int          index;
+    int          credit_edge;
     logic [43:0] key;
     index = miss_index;
     key   = miss_key;
@@ -407,7 +412,12 @@ module lpm_lane_tb;
     miss_answer[index]      = current_answer(key);
     miss_due[index]         = cycle + pick(fill_delay_min, fill_delay_max);
     miss_hold[index]        = hold_new_misses;
-    credit_due.push_back(cycle + pick(credit_delay_min, credit_delay_max));
+    credit_edge = cycle + pick(credit_delay_min, credit_delay_max);
+    if (credit_spacing > 0 && credit_edge < credit_last + credit_spacing)
+      credit_edge = credit_last + credit_spacing;
+    credit_last = credit_edge;
+    credit_due.push_back(credit_edge);
+    index_sends[index]++;
     misses_received++;
     if (misses_for_key.exists(key))
       misses_for_key[key]++;
@@ -1830,6 +1840,32 @@ module lpm_lane_tb;
     idle(4);
   endtask
 
+  // Entries below the given one stay allocated, and merges into a holder key of one of them
+  // fill every slot below the free one, so each new key takes the given entry with the lowest
+  // free slot as its only waiter. Entry 0 uses entry 1 as holder and never meets slot 1.
+  task automatic lone_waiters(int entry);
+    logic [43:0] keys [ENTRIES];
+    logic [43:0] holder;
+    logic [43:0] key;
+    int          held;
+
+    occupy_entries(keys, entry == 0 ? 2 : entry);
+    if (entry == 0)
+      answer_one(keys[0]);
+    holder = keys[entry == 0 ? 1 : 0];
+    held   = entry == 0 ? 1 : entry;
+    while (held < WAITERS) begin
+      key = key_no_route(next_probe());
+      lookup_paced(key, EXPECT_MISS);
+      wait_miss_of(key, 1);
+      answer_one(key);
+      lookup_paced(holder, EXPECT_MISS);
+      held++;
+    end
+    release_all();
+    wait_drained();
+  endtask
+
   task automatic test_waiter_slots();
     logic [43:0] keys [ENTRIES];
     logic [43:0] late;
@@ -1882,6 +1918,10 @@ module lpm_lane_tb;
     answer_one(late);
     release_all();
     wait_drained(2000);
+
+    // every entry with its only waiter in each slot from its own number up
+    for (int entry = 0; entry < ENTRIES; entry++)
+      lone_waiters(entry);
     probe_entries();
     check_counts(1'b1);
   endtask
@@ -1924,6 +1964,71 @@ module lpm_lane_tb;
     background = 0;
     wait_drained();
     check_counts(1'b0);
+  endtask
+
+  // CREDIT TURN RUN
+  // Downstream frees one miss slot every CREDIT_SPACING cycles while the pipe presents a new key
+  // in seven cycles of eight, so entries queue for credits at the miss port. Fills come one cycle
+  // after their miss.
+  localparam int CREDIT_SPACING = 21;
+  localparam int TURN_BOUND     = 4 * ENTRIES * CREDIT_SPACING;
+
+  int longest_wait = 0;
+  bit wait_reported = 1'b0;
+
+  function automatic void check_waits();
+    int oldest;
+    oldest = -1;
+    for (int tag = 0; tag < 256; tag++)
+      if (tag_busy[tag] && (oldest < 0 || tag_presented[tag] < tag_presented[oldest]))
+        oldest = tag;
+    if (oldest < 0 || cycle - tag_presented[oldest] <= longest_wait)
+      return;
+    longest_wait = cycle - tag_presented[oldest];
+    if (longest_wait > TURN_BOUND && !wait_reported) begin
+      wait_reported = 1'b1;
+      fail($sformatf("tag %0d key %h unanswered after %0d cycles, bound %0d", oldest,
+                     tag_key[oldest], longest_wait, TURN_BOUND));
+    end
+  endfunction
+
+  task automatic test_credit_turns();
+    int end_cycle;
+    int fewest;
+    int most;
+
+    standard_routes();
+    reset_lane(8);
+    fill_delay_min = 1;
+    fill_delay_max = 1;
+    credit_spacing = CREDIT_SPACING;
+    end_cycle      = cycle + 4 * TURN_BOUND;
+    for (int n = 0; cycle < end_cycle && !wait_reported; n++) begin
+      lookup_paced(key16(30000 + n), EXPECT_ANY);
+      check_waits();
+    end
+
+    // drain
+    while (outstanding_lookups() != 0 && !wait_reported) begin
+      step();
+      check_waits();
+    end
+    if (wait_reported)
+      return;
+    wait_drained();
+    credit_spacing = 0;
+
+    fewest = misses_received;
+    most   = 0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      fewest = index_sends[index] < fewest ? index_sends[index] : fewest;
+      most   = index_sends[index] > most ? index_sends[index] : most;
+    end
+    $display("misses %0d, untracked %0d, longest wait %0d of %0d cycles, %0d to %0d per entry",
+             misses_received, untracked_results, longest_wait, TURN_BOUND, fewest, most);
+    if (untracked_results == 0)
+      fail("pending entries never ran out, so no miss waited for a credit");
+    check_counts(1'b1);
   endtask
 
   // RESET RUN
@@ -2038,7 +2143,7 @@ module lpm_lane_tb;
     for (int tag = 0; tag < 256; tag++)
       tag_busy[tag] = 1'b0;
     if (!(test_name inside {"basic", "untracked", "fill_queue", "invalidation", "load", "random",
-                            "reset", "waiter_slots", "scan_turns"})) begin
+                            "reset", "waiter_slots", "scan_turns", "credit_turns"})) begin
       $display("unknown test %s", test_name);
       $display("BENCH FAIL");
       $finish;
@@ -2121,6 +2226,14 @@ module lpm_lane_tb;
     wait (started);
     if (test_name == "scan_turns") begin
       test_scan_turns();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "credit_turns") begin
+      test_credit_turns();
       end_run();
     end
   end
