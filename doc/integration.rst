@@ -135,6 +135,9 @@ events, bitmap, update, status, ``rst_n``
 ``scan_in``, ``scan_out``, ``scan_en``      both, shift     5.0 ns    4.97 ns
 ==========================================  ==============  ========  ========
 
+The lane's pipe inputs may change up to 30 ps before the lane's mean clock
+arrival, and the lane meets hold on them with that margin.
+
 Every input pin of a partition must see at most 320 ps of slew, the
 specification's limit for every cell input. The top's SDCs set it on the
 whole design, which OpenSTA applies to the partitions' pins as well, and

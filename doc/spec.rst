@@ -807,6 +807,12 @@ every level, ``shift``            ``scan_in``, ``scan_out``, ``scan_en``      5.
   edge. Their outside is the top's 578 ps plus 10 ps for the top's wire from
   the die pin to the lane pin, and inside is 889 - 588 - 27 = 274 ps. L1 and
   L6 therefore hold no logic.
+- The lane's pipe inputs may also change up to 30 ps before the lane's mean
+  clock arrival (a minimum input delay of -30 ps), so the lane holds 30 ps
+  of hold margin on them itself. The top cannot add delay on these nets, and
+  the four lanes' taps and pin wires differ, so flat timing of the top with
+  a lane built to a minimum of 0 read their hold up to 26.5 ps worse than the
+  lane alone (F9).
 - The ``shift`` budgets apply at 10 ns in both domains.
 
 Sizes and margins

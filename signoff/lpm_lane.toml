@@ -22,7 +22,7 @@ sdc = ["flow/sdc/lpm_lane.shift.sdc"]
 [[timing.port]]
 name = ["lk_req_*"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.588]
+input_ns = [-0.030, 0.588]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]

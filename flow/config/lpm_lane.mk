@@ -31,15 +31,17 @@ export READ_STAGE_SLACK = 150
 export WRITE_STAGE_SLACK = 100
 
 # REPAIR
-# The fill-index paths lost 44 ps from global route to the extracted layout, and one 57-load net grew
-# from under 320 ps of slew to 329 ps, so repair before routing keeps these margins (ps and percent).
+# The fill-index paths lost 44 ps from global route to the extracted layout, so repair before routing keeps
+# this setup margin (ps). Slew is repaired to 70% of the limit, because L9's route read 15 pins up to 342 ps at
+# sign-off after a repair to 80%.
 export SETUP_MARGIN = 60
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 30
 
 # ROUTING
 # With 25% held back on every layer, the first detailed-route pass left 13,057 markers, most of them on M2 and
 # M3, which carried 52% and 61% of their tracks while M6 carried 7.5%. More of M2 and M3 is held back here.
 export ROUTE_LAYER_ADJUSTMENT = M2 0.55 M3 0.45 M4 0.2 M5 0.2 M6 0.15
+export ROUTE_PLAIN_GATE_NETS = 1
 
 # ROUTED ECO
 # The routed lane keeps the parity change's margins at the slow corner (ps): the read stage for the check beside

@@ -372,6 +372,8 @@ detailed_placement
 
 # PORT BUDGETS
 # With the tree built, the constraints are read again, so the port delays count from the mean clock arrival.
+# The tree's wires are estimated first, because the reference register is chosen from the arrivals they give.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 estimate_parasitics -placement

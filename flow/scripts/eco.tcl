@@ -4,9 +4,6 @@ source $::env(PROJECT_ROOT)/flow/scripts/corners.tcl
 # READ
 read_corners
 read_db routed.odb
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 
 set db [ord::get_db]
@@ -17,6 +14,15 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef reports/eco.spef
+read_spef -corner slow reports/eco.spef
+read_spef -corner fast reports/eco.spef
+
+# CONSTRAINTS
+# Read after the extraction, as sign-off reads them, so that the port budgets' reference register is chosen on
+# the extracted clock tree. The parasitics are read again, since a load set after them is timed wrongly.
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
 read_spef -corner slow reports/eco.spef
 read_spef -corner fast reports/eco.spef
 

@@ -5,9 +5,6 @@ source $::env(PROJECT_ROOT)/flow/scripts/reports.tcl
 # READ
 read_corners
 read_db routed.odb
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 
 set block [ord::get_db_block]
@@ -57,6 +54,15 @@ write_verilog final.v
 # EXTRACTION
 # Only after the database and DEF are written, because extraction drops the router's patches.
 extract final.spef
+
+# CONSTRAINTS
+# Read after the extraction, as sign-off reads them, so that the port budgets count from the register nearest
+# the mean of the extracted arrivals. The parasitics are read again, since a load set after them is timed wrongly.
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
+read_spef -corner slow final.spef
+read_spef -corner fast final.spef
 puts [format "Routed slack: setup %.1f / %.1f ps, hold %.1f / %.1f ps (slow / fast)" \
   [worst slow max] [worst fast max] [worst slow min] [worst fast min]]
 

@@ -5,13 +5,8 @@ source $::env(PROJECT_ROOT)/flow/scripts/reports.tcl
 # READ
 read_corners
 read_db cts.odb
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
 set_layers
 set_dont_use $::env(STAGE_DONT_USE)
-
-# scan_en stays free, as in the tree stage, so that repair keeps the shift paths' hold.
-unset_case_analysis [get_ports scan_en]
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -68,12 +63,41 @@ if {[info exists ::env(ROUTE_CLOSED_SIDES)]} {
   }
 }
 
+# The tree's non-default rule on a clock gate's output net, about a micron long, stopped the incremental route
+# after repair on L9 (GRT-0183, heap underflow). A level that states ROUTE_PLAIN_GATE_NETS routes those nets with
+# the default rule.
+if {[info exists ::env(ROUTE_PLAIN_GATE_NETS)]} {
+  set plain 0
+  foreach inst [$block getInsts] {
+    set gate_pin [$inst findITerm GCLK]
+    if {$gate_pin eq "NULL" || [$gate_pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$gate_pin getNet]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr plain
+    }
+  }
+  puts "Clock gate nets given the default rule: $plain"
+}
+
 # The route stops on any overflow that remains after its congestion iterations, unless the level states
 # that it goes on to detailed routing with the overflow reported.
 pin_access
 set congestion [expr {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] ? "-allow_congestion" : ""}]
 set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 50}]
 global_route -congestion_iterations $iterations -congestion_report_file reports/congestion.rpt -verbose {*}$congestion
+estimate_parasitics -global_routing
+
+# CONSTRAINTS
+# Read only now, because the port budgets take their reference register from the clock arrivals that the
+# parasitics give. Read on the tree stage's estimates, L9's reference arrived 27 ps after the mean at sign-off.
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+
+# scan_en stays free, as in the tree stage, so that repair keeps the shift paths' hold.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 
 # REPAIR
@@ -160,8 +184,9 @@ for {set round 1} {$round <= 5} {incr round} {
         set best_slack $setup
       }
     }
-    # The delay cell costs about 70 ps at the slow corner, and a BUFx2 about 30 ps.
-    if {$best eq "" || $best_slack < 60} {
+    # The delay cell costs about 70 ps at the slow corner, and a BUFx2 about 30 ps, which pins with 45 ps of setup
+    # can take. On L9a some pipe inputs had 45 to 60 ps and missed hold with the patch kept to 60.
+    if {$best eq "" || $best_slack < 45} {
       continue
     }
     set cell [expr {$best_slack > 120 ? "HB1xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]

@@ -12,8 +12,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # MODE
-# Shift holds scan enable on for the whole test.
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds scan enable on at every scan flop for the whole test. The case is set on the flops and not on the
+# port, because OpenSTA turns off the clock gate's unconditional CLK to GCLK arc once its conditional one is on
+# (SE constant at 1), and that arc is the gate's only rising one, so the registers behind it would go untimed.
+set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
 # Shift holds reset off, so the chains keep their contents.
 set_case_analysis 1 [get_ports rst_n]
 

@@ -36,7 +36,9 @@ set outside [at_mean_arrival clk]
 
 # Pipe ports, the top's 578 ps plus 10 ps of top wire from the die edge
 set_input_delay {*}$outside -max 588 $pipe_in
-set_input_delay {*}$outside -min 0 $pipe_in
+# The top's taps and wires reach the four lanes apart, so data may arrive up to 30 ps before this lane's mean
+# clock arrival, and the lane adds that much hold margin itself.
+set_input_delay {*}$outside -min -30 $pipe_in
 set_output_delay {*}$outside -max 588 $pipe_out
 set_output_delay {*}$outside -min 0 $pipe_out
 

@@ -12,8 +12,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # MODE
-# Shift holds scan enable on for the whole test.
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds scan enable on at every scan flop for the whole test. The case is set on the flops and not on the
+# port, because OpenSTA turns off the clock gate's unconditional CLK to GCLK arc once its conditional one is on
+# (SE constant at 1), and that arc is the gate's only rising one, so the registers behind it would go untimed.
+set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
 # Shift holds reset off, so the chains keep their contents.
 set_case_analysis 1 [get_ports rst_n]
 
@@ -46,7 +48,9 @@ set_output_delay {*}$outside -min 0 $scan_ports_out
 
 # Pipe ports, as in functional mode
 set_input_delay {*}$outside -max 588 $pipe_in
-set_input_delay {*}$outside -min 0 $pipe_in
+# The top's taps and wires reach the four lanes apart, so data may arrive up to 30 ps before this lane's mean
+# clock arrival, and the lane adds that much hold margin itself.
+set_input_delay {*}$outside -min -30 $pipe_in
 set_output_delay {*}$outside -max 588 $pipe_out
 set_output_delay {*}$outside -min 0 $pipe_out
 
