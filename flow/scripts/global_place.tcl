@@ -13,6 +13,9 @@ check_macros
 
 # PORT BUFFERS
 buffer_ports
+# buffer_ports skips scan_en, which the functional constraints hold at 0, but shift mode switches it, so it gets
+# a buffer of its own ahead of its loads.
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets scan_en] -buffer_name scan_en_buffer -net_name scan_en_buffered
 
 # GLOBAL PLACEMENT
 # A level may set a lower overflow at which placement stops, where the stock figure leaves cells over a partition.
