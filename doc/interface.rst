@@ -248,7 +248,8 @@ address                         access  content
 0x40 + 8 N + 4                  RW1     lane N cache writes dropped because the fill queue was full
 ==============================  ======  ===========================================================
 
-RW1 counters are 32 bits, wrap, and are cleared by a write of any value. Every
+RW1 counters are 32 bits, wrap, and are cleared by a write of any value. An
+event in the cycle of the clearing write is not counted. Every
 other address is unmapped.
 
 Identification and scratch are held in the ring node and are served during a
