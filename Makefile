@@ -27,10 +27,11 @@ model:
 	bash model/murphi/run.sh
 
 # EARLY SIGN-OFF
-# The lane is judged on its placed database, the engine and the top on their synthesized netlists.
-early: flow-ci synth-lpm_engine synth-lpm_top
+# The partitions are judged on their placed databases, the top on its synthesized netlist. The partitions' shift
+# constraints hold SE at the scan flops, which exist only from the scan stage on.
+early: flow-ci global-place-lpm_engine synth-lpm_top
 	$(SIGNOFF) run signoff/lpm_lane.toml --early build/lpm_lane/global_place.odb
-	$(SIGNOFF) run signoff/lpm_engine.toml --early build/lpm_engine/synth.v
+	$(SIGNOFF) run signoff/lpm_engine.toml --early build/lpm_engine/global_place.odb
 	$(SIGNOFF) run signoff/lpm_top.toml --early build/lpm_top/synth.v
 
 # CONTINUOUS INTEGRATION

@@ -191,7 +191,7 @@ also needs rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, lane flow through global placement, floorplan checks, early sign-off of every level, then lock, testbenches, mutants and coverage under `signoff` of every level and of the parity ECO's lane and top, whose patches must apply exactly to the committed RTL and testbench (`make eco`) |
+| `make ci` | the test command: model tests, lane and engine flows through global placement, floorplan checks, early sign-off of every level, then lock, testbenches, mutants and coverage under `signoff` of every level and of the parity ECO's lane and top, whose patches must apply exactly to the committed RTL and testbench (`make eco`) |
 | `make place-lpm_lane` | synthesis to placement of one level (`lpm_lane`, `lpm_engine`, `lpm_top`) |
 | `make route-lpm_lane` | the level to GDS (`build/NAME/final.gds`) with its run record |
 | `make handoff` | hand-off views of every level in `build/handoff/NAME`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC by mode and pin order, and those after the parity ECO in `build/handoff/eco/NAME` |
