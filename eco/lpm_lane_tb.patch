@@ -38,7 +38,7 @@
      case (tag_expect[tag])
        EXPECT_HIT:
          if (!fixed || !lk_res_hit)
-@@ -2143,7 +2158,8 @@
+@@ -2141,7 +2156,8 @@
      for (int tag = 0; tag < 256; tag++)
        tag_busy[tag] = 1'b0;
      if (!(test_name inside {"basic", "untracked", "fill_queue", "invalidation", "load", "random",
@@ -48,7 +48,7 @@
        $display("unknown test %s", test_name);
        $display("BENCH FAIL");
        $finish;
-@@ -2237,5 +2253,24 @@
+@@ -2235,5 +2251,24 @@
        end_run();
      end
    end

@@ -1,6 +1,6 @@
 --- a/tb/lpm_top_tb.sv
 +++ b/tb/lpm_top_tb.sv
-@@ -281,6 +281,7 @@
+@@ -283,6 +283,7 @@
    int          lane_outstanding [LANES] = '{default: 0};
    int          sample_run [LANES] = '{default: 0};
    int          first_accept_edge [LANES] = '{default: -1};
@@ -8,7 +8,7 @@
  
    // per lane counts since the last reset or counter clear
    int          seen_accepted [LANES] = '{default: 0};
-@@ -465,6 +466,7 @@
+@@ -467,6 +468,7 @@
      key = tag_key[lane][tag];
      latency = cycle - tag_edge[lane][tag];
      results_checked++;
@@ -16,7 +16,7 @@
  
      // untracked
      if (!hit && next_hop == NEXT_HOP_UNTRACKED) begin
-@@ -1671,7 +1673,7 @@
+@@ -1697,7 +1699,7 @@
  
    task automatic run_queued_write();
      int round;
@@ -25,7 +25,7 @@
      start_run();
      send_update(OP_INSERT, 16, QUEUE_VRF, ip(36, 1, 0, 0), 16'h3600);
      send_update(OP_INSERT, 16, QUEUE_VRF, ip(37, 0, 0, 0), 16'h3700);
-@@ -1682,9 +1684,128 @@
+@@ -1708,9 +1710,128 @@
          queued_write_round(lane, round, delay);
          round++;
        end

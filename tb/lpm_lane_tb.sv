@@ -5,7 +5,7 @@ module lpm_lane_tb;
 
   localparam int OPEN_CYCLE   = 260;   // first lookup accepted, after the edge sampling rst_n high
   localparam int CREDITS      = 8;
-  localparam int INV_BOUND    = 8300;
+  localparam int INV_BOUND    = 6666;  // inv_valid sampled in cycle V, inv_done by cycle V + 6666
   localparam int ENTRIES      = 20;    // pending entries per lane
   localparam int WAITERS      = 2 * ENTRIES;
   localparam int STALE_MARGIN = 10;    // invalidation at the pin to its entries being marked
@@ -516,8 +516,9 @@ module lpm_lane_tb;
     if (reset_active && cycle == reset_low_edge + 1)
       flush_after_reset();
 
-    if (inv_outstanding && !inv_late_reported && cycle - inv_edge > INV_BOUND) begin
-      fail($sformatf("no inv_done %0d cycles after the invalidation", cycle - inv_edge));
+    // Checked after take_inv_done, which accepts an inv_done sampled in cycle V + INV_BOUND.
+    if (inv_outstanding && !inv_late_reported && cycle - inv_edge >= INV_BOUND) begin
+      fail($sformatf("no inv_done by cycle V + %0d", INV_BOUND));
       inv_late_reported = 1'b1;
     end
 
@@ -748,11 +749,8 @@ module lpm_lane_tb;
   endtask
 
   task automatic wait_inv_done();
-    while (inv_outstanding || inv_request) begin
-      if (cycle - inv_edge > INV_BOUND + 100)
-        return;
+    while ((inv_outstanding || inv_request) && !inv_late_reported)
       step();
-    end
   endtask
 
   // Applies an update to the model table, and sends its invalidation one edge later.

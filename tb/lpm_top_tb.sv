@@ -9,8 +9,10 @@ module lpm_top_tb;
   localparam int READY_CYCLE  = FIRST_ACCEPT_CYCLE;      // an update is accepted from cycle E + 263
   localparam int ENTRIES_MIN  = 8;
   localparam int LANE_ENTRIES = 20;                      // PENDING_ENTRIES of the lanes as built
-  localparam int ACK_BOUND    = 8400;                    // lane invalidation bound plus the sequencer
-  localparam int RING_QUIET   = 5;                       // ring_out_valid low after the fourth edge
+  localparam int ACK_CHANGED  = 6717;                    // table changed, acknowledged by cycle n + 6717
+  localparam int ACK_KEPT     = 48;                      // refused or not found, by cycle n + 48
+  localparam int ACK_BAD      = 2;                       // bad request, in exactly cycle n + 2
+  localparam int RING_QUIET   = 3;                       // ring_out_valid sampled low from edge Fr + 3
   localparam int RING_OPEN    = 4;
   localparam int RING_TIMEOUT = 250;
   localparam realtime MARGIN_NS = 40.0;                  // crossing margin around clk resets and updates
@@ -327,7 +329,7 @@ module lpm_top_tb;
   int          outstanding_file_status = -1;
   int          transfer_edge = 0;
   int          last_ack_latency = 0;
-  int          max_ack_latency = 0;
+  int          max_ack_latency [3] = '{default: 0};   // changed, refused or not found, bad request
   realtime     last_update_event = 0;
   int          next_update_id = 0;
   int          update_queue_head_status = -1;
@@ -519,6 +521,20 @@ module lpm_top_tb;
   endfunction
 
   // UPDATE MONITOR
+  function automatic int ack_class(logic [2:0] status);
+    if (status_changes_table(status))
+      return 0;
+    return status == STATUS_BAD_REQUEST ? 2 : 1;
+  endfunction
+
+  function automatic int ack_bound(logic [2:0] status);
+    case (ack_class(status))
+      0:       return ACK_CHANGED;
+      1:       return ACK_KEPT;
+      default: return ACK_BAD;
+    endcase
+  endfunction
+
   function automatic void monitor_updates();
     logic [2:0] status;
     if (!armed)
@@ -547,13 +563,21 @@ module lpm_top_tb;
         acked_updates++;
         prune_versions();
         last_ack_latency = cycle - transfer_edge;
-        if (last_ack_latency > max_ack_latency)
-          max_ack_latency = last_ack_latency;
+        if (outstanding_status == STATUS_BAD_REQUEST && last_ack_latency < ACK_BAD)
+          fail($sformatf("update %0d bad request acknowledged in cycle n + %0d, expected n + %0d",
+                         outstanding_id, last_ack_latency, ACK_BAD));
+        if (last_ack_latency > max_ack_latency[ack_class(outstanding_status)])
+          max_ack_latency[ack_class(outstanding_status)] = last_ack_latency;
         last_update_event = $realtime;
       end
     end
-    if (update_outstanding && cycle - transfer_edge == ACK_BOUND + 1)
-      fail($sformatf("update %0d not acknowledged within %0d cycles", outstanding_id, ACK_BOUND));
+
+    // Checked after the acknowledge above, which accepts one in cycle n + bound. A core reset
+    // sampled before then may drop the acknowledge.
+    if (update_outstanding && core_state == CORE_OPEN
+        && cycle - transfer_edge == ack_bound(outstanding_status))
+      fail($sformatf("update %0d status %0d not acknowledged by cycle n + %0d", outstanding_id,
+                     outstanding_status, ack_bound(outstanding_status)));
 
     // ready
     if (core_state == CORE_RESET && cycle >= reset_edge + QUIET_CYCLE && upd_ready)
@@ -1159,9 +1183,11 @@ module lpm_top_tb;
   task automatic finish_run();
     $display("CHECKED results %0d (fixed latency %0d, engine %0d, untracked %0d), discarded lookups %0d",
              results_checked, fixed_results, late_results, untracked_results, lookups_discarded);
-    $display("CHECKED updates %0d (status counts %0d %0d %0d %0d %0d %0d), longest acknowledge %0d cycles",
-             updates_checked, status_count[0], status_count[1], status_count[2], status_count[3],
-             status_count[4], status_count[5], max_ack_latency);
+    $display("CHECKED updates %0d (status counts %0d %0d %0d %0d %0d %0d)", updates_checked,
+             status_count[0], status_count[1], status_count[2], status_count[3], status_count[4],
+             status_count[5]);
+    $display("CHECKED longest acknowledge %0d cycles after a change, %0d refused or not found, %0d bad request",
+             max_ack_latency[0], max_ack_latency[1], max_ack_latency[2]);
     $display("CHECKED ring frames %0d, counter sets %0d, core resets %0d, ring resets %0d",
              frames_checked, counters_checked, resets_checked, ring_epoch);
     $display("FIGURE cycles %0d", cycle);
