@@ -63,23 +63,35 @@ if {[info exists ::env(ROUTE_CLOSED_SIDES)]} {
   }
 }
 
-# The tree's non-default rule on a clock gate's output net, about a micron long, stopped the incremental route
-# after repair on L9 (GRT-0183, heap underflow). A level that states ROUTE_PLAIN_GATE_NETS routes those nets with
-# the default rule.
+# With the tree's non-default rule, short nets at and below the clock gates stopped the incremental route after
+# repair, on L9 a gate's output net and on L11 the net below its first buffer (GRT-0183, heap underflow). A level
+# that states ROUTE_PLAIN_GATE_NETS routes every net from a clock gate's output down to its registers with the
+# default rule.
 if {[info exists ::env(ROUTE_PLAIN_GATE_NETS)]} {
-  set plain 0
+  set gated {}
   foreach inst [$block getInsts] {
     set gate_pin [$inst findITerm GCLK]
-    if {$gate_pin eq "NULL" || [$gate_pin getNet] eq "NULL"} {
-      continue
+    if {$gate_pin ne "NULL" && [$gate_pin getNet] ne "NULL"} {
+      lappend gated [$gate_pin getNet]
     }
-    set net [$gate_pin getNet]
+  }
+  set plain 0
+  while {[llength $gated] > 0} {
+    set net [lindex $gated 0]
+    set gated [lrange $gated 1 end]
     if {[$net getNonDefaultRule] ne "NULL"} {
       $net setNonDefaultRule NULL
       incr plain
     }
+    foreach load [$net getITerms] {
+      set buffer_out [[$load getInst] findITerm Y]
+      if {[$load getIoType] eq "INPUT" && [string match BUF* [[[$load getInst] getMaster] getName]] \
+            && $buffer_out ne "NULL" && [$buffer_out getNet] ne "NULL"} {
+        lappend gated [$buffer_out getNet]
+      }
+    }
   }
-  puts "Clock gate nets given the default rule: $plain"
+  puts "Gated clock nets given the default rule: $plain"
 }
 
 # The route stops on any overflow that remains after its congestion iterations, unless the level states
