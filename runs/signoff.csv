@@ -13,19 +13,19 @@ lpm_engine,setup_slack_ns,-0.000171
 lpm_engine,synth_cells,7864
 lpm_engine,timed_endpoints,8795
 lpm_engine,wire_length_um,191153
-lpm_lane,bench_cycles,9919
-lpm_lane,cell_area_um2,3062.27
+lpm_lane,bench_cycles,9506
+lpm_lane,cell_area_um2,3024.8
 lpm_lane,core_area_um2,8047.23
 lpm_lane,die_area_um2,8444.74
 lpm_lane,excepted_endpoints,0
 lpm_lane,exceptions,3
-lpm_lane,hold_slack_ns,0.003121
+lpm_lane,hold_slack_ns,0.007349
 lpm_lane,period_ns,0.889
-lpm_lane,power_mw,34.2346
-lpm_lane,setup_slack_ns,0.005876
-lpm_lane,synth_cells,19168
-lpm_lane,timed_endpoints,13647
-lpm_lane,wire_length_um,191362
+lpm_lane,power_mw,34.1408
+lpm_lane,setup_slack_ns,0.006462
+lpm_lane,synth_cells,19178
+lpm_lane,timed_endpoints,13717
+lpm_lane,wire_length_um,191125
 lpm_lane_eco,bench_cycles,9919
 lpm_lane_eco,cell_area_um2,3179.14
 lpm_lane_eco,core_area_um2,8047.23

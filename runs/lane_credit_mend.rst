@@ -1,0 +1,116 @@
+Lane after the miss-port mend (L10, L11)
+========================================
+
+The lane's pick module gave its round-robin users the positions below the
+grant instead of those above, so the miss port and the waiter return were
+fixed priority, and under a credit shortage the lowest pending entries took
+every credit while the others waited as long as new keys kept arriving. The
+mend changes one line of RTL, so the lane was synthesized and laid out
+again. The same rebuild took in the changes that L9 had shown to be needed
+(runs/lane_pipe_hold.rst):
+
+- the pipe inputs' hold budget of 30 ps (``set_input_delay -min -30``);
+- the constraints read after each stage's parasitics, so that the port
+  budgets' reference register is chosen on the arrivals that the stage
+  times with;
+- slew repaired to 70% of the limit, and the hold patch taking pins with
+  45 ps of setup;
+- both shift SDCs holding SE at the scan flops instead of ``scan_en`` at
+  the port, so that the registers behind clock gates are timed in shift.
+
+Both runs used eight threads from an empty build folder. The engine was
+rebuilt beside them (E8, E9, runs/engine_rebuild.rst).
+
+L10
+---
+
+L10 ran from synthesis to its hand-off views (19,178 synthesized cells,
+20,562 routed). Its global route met setup and left -4.4 ps of hold at the
+fast corner, and the detailed route took 8 passes to no marker (11838, 2230,
+2015, 72, 11, 3, 3, 0). The routed ECO stage mended hold with 9
+threshold-voltage swaps:
+
+::
+
+   before   setup 6.0 ps slow, hold -4.3 ps fast, 0 slew misses
+   after    setup 6.0 ps slow, hold 1.8 ps fast, 0 slew misses
+   read stage   setup 190.6 ps slow
+   SRAM inputs  setup 72.6 ps slow
+
+``signoff run signoff/lpm_lane.toml --record -j 4`` was stopped after 24 of
+its checks, since one had failed:
+
+::
+
+   FAIL  electrical   12 of 13 items passed, 345 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
+   PASS  slack        36 of 36 items passed, 345 s
+
+``buffer_ports`` leaves out an input under case analysis, and the
+functional SDC holds ``scan_en`` at 0. With the shift SDC holding the port
+at 1 as well, the port never switched and the command did not judge it.
+With SE held at the flops, ``scan_en`` switches in shift mode. Global
+placement now puts a BUFx2 between the port and its loads at every level.
+DRC and mutants were not run on L10.
+
+L11
+---
+
+L11 ran from global placement with the port buffer. Its global route
+stopped in hold repair:
+
+::
+
+   [ERROR GRT-0183] Net clknet_0_u_waiters.g_slot\[15\].slot_clk: heap underflow during 3D maze routing.
+
+L9 had stopped the same way on a clock gate's own output net, which L10 and
+this run already routed with the default rule. This time the net lay below
+the gate's first buffer. ``ROUTE_PLAIN_GATE_NETS`` now clears the tree's
+non-default rule on every net from a gate's output down to its registers
+(172 of the lane's 179 rule nets), and the stage was run again. The
+detailed route took 7 passes (9664, 2003, 1550, 30, 3, 3, 0), and the
+routed ECO stage found nothing to swap (setup +5.9 ps, hold +6.9 ps, read
+stage 187.8 ps, SRAM inputs 65.5 ps).
+
+``signoff run signoff/lpm_lane.toml --record -j 4`` reads:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 136 s
+   PASS  slack        36 of 36 items passed, 136 s
+   PASS  drc          3 of 3 items passed, 752 s
+   PASS  mutants      2 of 2 items passed, 774 s
+   SIGNOFF PASS lpm_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================================  ==============  ==============
+figure                                      L8              L11
+==========================================  ==============  ==============
+synthesized / routed cells                  19,168 / 20,121 19,178 / 20,009
+setup, func, slow (ps)                      +5.9            +6.5
+hold, func, fast (ps)                       +3.1            +7.3
+worst setup and hold endpoint               (a)             pipe inputs
+                                                            (lk_req_key[3],
+                                                            lk_req_key[9])
+shift setup, slow (ns)                      +4.76           +3.65
+worst slew, slow (ps)                       299.0           309.1
+clock pin slew, typical (ps)                30.5            38.2
+port register skew, slow (ps)               19.8            16.2
+register arrival spread, slow (ps)          40.0            61.9
+clock insertion, slow, flow (ps)            253.8           251.6
+read stage / SRAM inputs, routed (ps)       220.6 / 60.1    187.8 / 65.5
+IR drop (VDD)                               0.28%           0.25%
+==========================================  ==============  ==============
+
+(a) see runs/outline_revision.rst.
+
+- Both the worst setup and the worst hold are pipe inputs, which now keep
+  the 30 ps hold budget. Their window between setup and hold is about 14 ps
+  wide at sign-off.
+- The shift-mode setup is now the path from ``scan_en`` to the clock gates'
+  SE pins, which were held constant before. Every one of the 3,185 clock
+  pins is timed in shift.
+- The register arrivals spread by 61.9 ps against the specification's
+  60 ps. This is the flow's figure. The sign-off command's port register
+  skew (16.2 ps against 44.45 ps) is met.
+- The lane bench's ``bench_cycles`` fell from 9,919 to 9,506, because the
+  miss port now turns, and was recorded again.
