@@ -9,10 +9,11 @@ XSTATE_ROUTED ?= final.v
 .PHONY: checks check-xstate check-slvt check-flat-timing check-scan check-channels check-levels checks-bad \
         check-xstate-bad check-slvt-bad check-flat-timing-bad check-flat-timing-shift-bad check-scan-bad check-cell-models-bad \
         check-channels-bad check-levels-bad check-port-buffers check-port-buffers-bad check-ir-grid check-ir-grid-bad \
-        check-lane-margins check-lane-margins-bad check-flat-timing-eco check-eco-top-frozen check-eco-top-frozen-bad
+        check-lane-margins check-lane-margins-bad check-flat-timing-eco check-eco-top-frozen check-eco-top-frozen-bad \
+        check-timing-views check-timing-views-bad
 
 checks: check-xstate check-slvt check-flat-timing check-scan check-channels check-levels check-port-buffers \
-        check-ir-grid check-lane-margins check-eco-top-frozen
+        check-ir-grid check-lane-margins check-eco-top-frozen check-timing-views
 
 # A bad input must give exactly the miss named, and the check must fail on it.
 define expect_miss
@@ -123,7 +124,7 @@ check-channels-bad:
 
 checks-bad: check-xstate-bad check-slvt-bad check-flat-timing-bad check-flat-timing-shift-bad check-scan-bad \
             check-cell-models-bad check-channels-bad check-levels-bad check-port-buffers-bad check-ir-grid-bad \
-            check-lane-margins-bad check-eco-top-frozen-bad
+            check-lane-margins-bad check-eco-top-frozen-bad check-timing-views-bad
 
 # IR DROP AND CLOCK TREES ACROSS LEVELS
 # Read from the sign-off reports of the three levels, so it runs after them.
@@ -184,3 +185,14 @@ check-eco-top-frozen-bad:
 	sed '0,/ PLACED ( \([0-9]*\) / s// PLACED ( 54\1 /' build/lpm_top/final.def > $(ECO_FROZEN_BAD)/eco/final.def
 	$(call expect_miss,python3 checks/eco_top_frozen.py --frozen $(ECO_FROZEN_BAD)/frozen --eco $(ECO_FROZEN_BAD)/eco \
 	  --name eco-top-frozen-bad,eco-top-frozen-bad,^MISS  final.def: differs from the frozen top.s at line)
+
+# PARTITION TIMING VIEWS
+# Every setup and hold constraint of the partitions' views must carry the derates, as the figure that the view's
+# own session timed with them.
+check-timing-views:
+	python3 checks/timing_views.py
+
+# The lane's slow view of lk_req_key[12] as write_timing_model writes it, before the derates are folded in.
+check-timing-views-bad:
+	$(call expect_miss,python3 checks/timing_views.py tests/cases/checks/timing_views/lpm_lane_slow.lib \
+	  --name timing-views-bad,timing-views-bad,^MISS  lpm_lane_slow lk_req_key\[12\] hold_rising rise: [0-9.]* ps in the view)

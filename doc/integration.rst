@@ -63,10 +63,11 @@ and must not set a latency on a partition's pin.
 
 Each partition carries its own tree. The top taps a partition's ``clk``
 pin at its own mean register arrival less the partition's insertion
-(``CLOCK_INSERTION``, 254 ps for ``lpm_lane`` and 335 ps for
-``lpm_engine``), and a lane's pin 40 ps later still (``CLOCK_TAP_LATE``),
-because the pipe inputs pass from the die pin to the lane pin with no top
-cell and need the setup. In T25 the targets at the slow corner are
+(``CLOCK_INSERTION``), and a lane's pin 40 ps later still
+(``CLOCK_TAP_LATE``), because the pipe inputs pass from the die pin to the
+lane pin with no top cell and need the setup. T25 was built with typed
+insertions of 254 ps for ``lpm_lane`` and 335 ps for ``lpm_engine``. In T25
+the targets at the slow corner are
 277.8 ps after the clock port for the lanes and 156.8 ps for the engine.
 After the routed ECO stage the lanes' pins switch at 274.5 to 277.8 ps and
 the engine's at 154.2 ps.
@@ -83,15 +84,18 @@ the spreads are at the slow corner. The spread limit is 60 ps at every level. Th
 lane (L8) and the top (T25) meet it, and the engine's 86.7 ps is an open
 item of sign-off.
 
-The insertion delays in the top's settings are about 50 ps high. They were
-read in the partitions' own runs, where the SDC puts a BUFx2 driving cell
-on the clock port, while the top's tap drives the pin with no such cell.
-Without it the lane's late clock path to ``p1_key_q[12]`` is 230.8 ps at
-the slow corner, against 282.0 ps with it. The taps therefore put the
-lanes' registers about 20 ps before the top's instead of 40 ps after, and
-the engine's about 65 ps before. This was measured on T21 in separate
-OpenSTA sessions, outside the flow, and the settings were not changed for
-T22 or T25.
+Those typed insertions are about 50 ps high. They were read in the
+partitions' own runs, where the SDC puts a BUFx2 driving cell on the clock
+port, while the top's tap drives the pin with no such cell. Without it the
+lane's late clock path to ``p1_key_q[12]`` is 230.8 ps at the slow corner,
+against 282.0 ps with it (T21). The taps therefore put T25's lane
+registers about 20 ps before the top's instead of 40 ps after, and the
+engine's about 65 ps before.
+
+The top's settings now read ``CLOCK_INSERTION`` from the file that each
+partition's timing view session writes at the slow corner (Hand-off views,
+below), where the pin has no driving cell. The file is an input of the
+top's tree stage, and the stage stops when a partition has none.
 
 Port budgets
 ------------
@@ -316,10 +320,10 @@ and 17 ps at the fast corner, for two reasons measured on T21:
 - The flat mean arrival takes in every register, and the engine's and the
   lanes' registers arrive before the top's own, so the flat reference lies
   about 20 ps earlier than the top's.
-- The lane's timing view carries no derate inside the lane. Its hold arc
-  for ``lk_req_key[12]`` is 155.1 ps, where the lane alone with the 5%
-  derate reads 169.5 ps, and the flat run adds the tap's slew at the lane's
-  clock pin.
+- The lane's timing view that T25 read carries no derate inside the lane.
+  Its hold arc for ``lk_req_key[12]`` is 155.1 ps, where the lane alone
+  with the 5% derate reads 169.5 ps, and the flat run adds the tap's slew
+  at the lane's clock pin.
 
 The same measurement found the insertion settings high (Clock insertion,
 above). A top cell in front of a lane pin cannot take up the difference,
@@ -340,6 +344,27 @@ input pin of the view. L8's views were written with that step. E7's were
 first written before it, and the records do not say whether the copies
 that T25 read carry the limit. The top's SDC limit reaches those pins in
 either case.
+
+``write_timing_model`` times the setup and hold constraints without the
+SDC's derates, and the top's derates act on the view's delay arcs but on
+no check. The same session therefore times the worst setup and hold check
+from each input pin, for a rising and a falling input, once with the
+derates as the SDC sets them and once with none, and adds the difference
+to that constraint. Every constraint that ``write_timing_model`` writes is
+a single value, so the fold is exact at the slew that the session timed.
+The view's ``comment`` attribute records the fold, and
+``abstract/NAME_derates_CORNER.txt`` lists each constraint before and
+after it. ``check-timing-views`` holds every view to that list. The
+clock-to-output arcs need no fold, because the top's cell derate reaches
+them. An OpenSTA session on a lane view at the slow corner scales the
+``lk_res_hit`` arc by exactly 1.05 late and 0.95 early, and leaves its
+setup and hold values as written.
+
+The session also writes ``abstract/NAME_insertion_CORNER.txt``, with the
+mean, earliest and latest register arrival (``insertion_ps``, ``min_ps``,
+``max_ps``) as the top's tap sees them. Each register's arrival is midway
+between early and late, and the SRAMs are left out, as in the top's own
+mean.
 
 The SDCs read the sign-off command's clock arrival helper
 (``/opt/signoff/sdc.tcl``), which puts each budget at the mean register
@@ -412,8 +437,8 @@ Not checked
   four input pins, by 2 to 3 ps at each corner, because the routed ECO
   stage changed after E7. T25 was built against E7's views, so a top built
   from a clean checkout does not repeat it exactly.
-- The top's insertion settings were not corrected for the clock port's
-  driving cell, and no top has been built with corrected values.
+- No top has been built with the folded views or with the insertions that
+  the partitions' sessions write.
 - The timing views carry the functional mode only. Shift is timed flat and
   by each partition's own sign-off.
 - The partitions' shift SDCs still hold ``scan_en`` at the port. Plain
@@ -423,9 +448,10 @@ Not checked
 - The parasitics in the hand-off are the flow's single extraction. The
   sign-off runs extract their own at each corner, and the flat results use
   those.
-- No check compares a partition's timing view with the partition's own
-  netlist timing at the top's loads. The comparison on T21 that found the
-  views without derate was made outside the flow.
+- ``check-timing-views`` holds each setup and hold constraint to the
+  figure that the view's own session timed. No check compares the
+  clock-to-output arcs with the partition's netlist timing at the top's
+  loads.
 - The command's port buffer reading is a fault of the command. The
   project's ``check-port-buffers`` passes on T25 with L8 (316 of 316 pipe
   ports).

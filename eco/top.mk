@@ -23,6 +23,7 @@ export SLOW_LIBS := $(call eco_lane,$(SLOW_LIBS))
 export TYPICAL_LIBS := $(call eco_lane,$(TYPICAL_LIBS))
 export FAST_LIBS := $(call eco_lane,$(FAST_LIBS))
 STREAM_GDS := $(call eco_lane,$(STREAM_GDS))
+CLOCK_INSERTION_FILES := $(call eco_lane,$(CLOCK_INSERTION_FILES))
 
 ifneq ($(words $(filter $(ECO_LANE_VIEWS),$(STAGE_LEFS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(STREAM_GDS))),5)
 $(error the top's views do not name the frozen lane's as $(FROZEN_LANE)/..., so the ECO lane's cannot replace them)

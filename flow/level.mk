@@ -87,7 +87,7 @@ $(STAMPS)/scan_stitch: $(STAMPS)/place FORCE
 
 $(STAMPS)/cts: $(STAMPS)/scan_stitch FORCE
 	$(call stamp,$(SCRIPTS)/$(CTS_SCRIPT).tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/reports.tcl $(FUNC_SDC) \
-	  $(if $(CLOCK_SPREAD),$(SCRIPTS)/clock_balance.tcl),$(CTS_VARS),$<)
+	  $(if $(CLOCK_SPREAD),$(SCRIPTS)/clock_balance.tcl) $(CLOCK_INSERTION_FILES),$(CTS_VARS),$<)
 
 $(STAMPS)/global_route: $(STAMPS)/cts FORCE
 	$(call stamp,$(SCRIPTS)/global_route.tcl $(if $(ROUTE_HOLD_PATCH),$(SCRIPTS)/hold_patch.tcl) $(if $(SLEW_PATCH_MARGIN),$(SCRIPTS)/slew_patch.tcl $(SCRIPTS)/slew_repeaters.tcl),ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENT \

@@ -43,10 +43,13 @@ export READ_STAGE_SLACK = 0
 
 # CLOCK TREE
 # The top's leaves drive at most eight registers, the Liberty fanout limit. Each partition's clock pin is tapped at
-# the top's mean arrival less the partition's insertion delay at the slow corner as measured on its routed layout
-# (L8 253.8 ps, E7 334.9 ps), in ps.
+# the top's mean arrival less the partition's insertion delay at the slow corner, in ps. The insertion is read from
+# the file that the partition's timing view session writes, where the pin is driven with no driving cell, as the
+# top's tap drives it. A partition whose file is missing gets no figure, and the tree stage stops on it.
 export CLOCK_CLUSTER_SIZE = 8
-export CLOCK_INSERTION = lpm_lane 254 lpm_engine 335
+CLOCK_INSERTION_FILES := $(foreach block,lpm_lane lpm_engine,$(FLOW_ROOT)/build/$(block)/abstract/$(block)_insertion_slow.txt)
+insertion_figure = $(patsubst %_insertion_slow.txt,%,$(notdir $(1))) $(or $(word 2,$(file <$(1))),missing)
+export CLOCK_INSERTION = $(foreach path,$(CLOCK_INSERTION_FILES),$(call insertion_figure,$(path)))
 # The lanes are clocked 40 ps late on purpose. Balanced, the pipe inputs missed setup by up to 38 ps at the slow
 # corner, which is the 5% derate on the top's 440 ps tree and the lane's pin, while the pipe outputs kept 175 ps
 # and the pipe inputs' hold at the fast corner 28 ps or more.

@@ -390,6 +390,11 @@ set port_box [$clock_port getBBox]
 set port_x [expr {[$port_box xMax] + [ord::microns_to_dbu 3.0]}]
 set port_y [$port_box yMin]
 set insertion [dict create {*}$::env(CLOCK_INSERTION)]
+dict for {name delay} $insertion {
+  if {![string is double -strict $delay]} {
+    error "CLOCK_INSERTION gives $name no insertion delay ($delay)"
+  }
+}
 set tap_late [dict create {*}$::env(CLOCK_TAP_LATE)]
 set tap_count 0
 
