@@ -1,18 +1,18 @@
 name,figure,value
 lpm_engine,bench_cycles,3819
 lpm_engine,bench_engine_misses_per_cycle,1
-lpm_engine,cell_area_um2,1510.95
+lpm_engine,cell_area_um2,1502.64
 lpm_engine,core_area_um2,15724.9
 lpm_engine,die_area_um2,16292.3
 lpm_engine,excepted_endpoints,0
 lpm_engine,exceptions,3
-lpm_engine,hold_slack_ns,0.001144
+lpm_engine,hold_slack_ns,0.002095
 lpm_engine,period_ns,0.889
-lpm_engine,power_mw,86.9069
-lpm_engine,setup_slack_ns,-0.000171
+lpm_engine,power_mw,86.9314
+lpm_engine,setup_slack_ns,0.018164
 lpm_engine,synth_cells,7864
-lpm_engine,timed_endpoints,8795
-lpm_engine,wire_length_um,191153
+lpm_engine,timed_endpoints,8813
+lpm_engine,wire_length_um,189485
 lpm_lane,bench_cycles,9506
 lpm_lane,cell_area_um2,3024.8
 lpm_lane,core_area_um2,8047.23
