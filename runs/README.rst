@@ -87,7 +87,7 @@ L9     (v)         lpm_lane    sign-off   +17.1     0        -6.5    0         0
 TE1    80f17ab     top ECO     sign-off   +15.9     0        -5.3    0         0      2,507        parity_eco
 F8     80f17ab     flat ECO    sign-off   +9.0      0        -28.7   n/a       n/a    n/a          parity_eco
 L10    (w)         lpm_lane    sign-off   +6.0      0        +1.8    0         0      3,097        lane_credit_mend
-E8     (w)         lpm_engine  glob. rt.  -8.0      -34.9    -1.6    0         n/a    1,535        engine_rebuild
+E9a    (w)         lpm_engine  glob. rt.  -8.0      -34.9    -1.6    0         n/a    1,535        engine_rebuild
 L11    aefb0bc     lpm_lane    sign-off   +6.5      0        +7.3    0         0      3,025        lane_credit_mend
 E9     aefb0bc     lpm_engine  sign-off   +18.2     0        +2.1    0         0      1,503        engine_rebuild
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
@@ -190,7 +190,7 @@ clock gates' output nets routed with the default rule; it is not adopted
 
 (w) ran on the working tree between commits ``4c612ab`` and ``301f3bd``:
 L10 with the lane's miss-port mend, read by the flow (its sign-off run
-stopped on the missing ``scan_en`` port buffer), and E8 stopped in its
+stopped on the missing ``scan_en`` port buffer), and E9a stopped in its
 detailed route. L11 and E9 are the sign-off runs of the lane and engine on
 the committed scripts (``lane_credit_mend.rst``, ``engine_rebuild.rst``).
 

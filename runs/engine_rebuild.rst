@@ -1,5 +1,5 @@
-Engine on the current scripts (E8, E9)
-======================================
+Engine on the current scripts (E9a, E9)
+=======================================
 
 The engine's RTL did not change, but three changes to shared scripts and
 constraints reach it: the stages read their constraints after their
@@ -8,7 +8,7 @@ at the port, and global placement buffers ``scan_en``. The build folder was
 empty, so the engine was rebuilt from synthesis on four threads beside the
 lane (runs/lane_credit_mend.rst).
 
-- E8 ran the first two changes. Its global route left -8.0 ps of setup at
+- E9a ran the first two changes. Its global route left -8.0 ps of setup at
   the slow corner and -1.6 ps of hold at the fast corner, and it was stopped
   during its detailed route once L10's sign-off had shown the missing port
   buffer on ``scan_en``. Before that, an OpenSTA session on its global-route

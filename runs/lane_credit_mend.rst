@@ -19,7 +19,7 @@ again. The same rebuild took in the changes that L9 had shown to be needed
   the port, so that the registers behind clock gates are timed in shift.
 
 Both runs used eight threads from an empty build folder. The engine was
-rebuilt beside them (E8, E9, runs/engine_rebuild.rst).
+rebuilt beside them (E9a, E9, runs/engine_rebuild.rst).
 
 L10
 ---
