@@ -127,13 +127,16 @@ checks-bad: check-xstate-bad check-slvt-bad check-flat-timing-bad check-flat-tim
             check-lane-margins-bad check-eco-top-frozen-bad check-timing-views-bad
 
 # IR DROP AND CLOCK TREES ACROSS LEVELS
-# Read from the sign-off reports of the three levels, so it runs after them.
+# Read from the sign-off reports of the three levels, so it runs after them, and from the partitions' insertion
+# files beside their timing views.
 check-levels:
 	python3 checks/levels.py
 
 check-levels-bad:
 	$(call expect_miss,python3 checks/levels.py --lane tests/cases/checks/levels/lane.json \
-	  --engine tests/cases/checks/levels/engine.json --top tests/cases/checks/levels/top.json --name levels-bad,levels-bad,^MISS  ir/VSS: 3.40%)
+	  --engine tests/cases/checks/levels/engine.json --top tests/cases/checks/levels/top.json \
+	  --lane-insertion tests/cases/checks/levels/lane_insertion.txt \
+	  --engine-insertion tests/cases/checks/levels/engine_insertion.txt --name levels-bad,levels-bad,^MISS  ir/VSS: 3.40%)
 
 # PIPE PORT BUFFERS ACROSS LEVELS
 # The top's pipe ports reach the lane pins with no cell between, so the buffer that each pin meets is

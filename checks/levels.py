@@ -45,11 +45,23 @@ def figure(report, name):
     return None
 
 
+def view_insertion(path):
+    # One line such as 'insertion_ps 206.4 min_ps 181.2 max_ps 243.1 registers 3181'
+    path = Path(path)
+    if not path.is_file():
+        return None
+    match = re.match(r"^insertion_ps ([0-9.]+) ", path.read_text())
+    return float(match.group(1)) if match else None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lane", default=str(ROOT / "build/signoff/lpm_lane/report.json"))
     parser.add_argument("--engine", default=str(ROOT / "build/signoff/lpm_engine/report.json"))
     parser.add_argument("--top", default=str(ROOT / "build/signoff/lpm_top/report.json"))
+    parser.add_argument("--lane-insertion", default=str(ROOT / "build/lpm_lane/abstract/lpm_lane_insertion_slow.txt"))
+    parser.add_argument("--engine-insertion",
+                        default=str(ROOT / "build/lpm_engine/abstract/lpm_engine_insertion_slow.txt"))
     parser.add_argument("--name", default="levels")
     args = parser.parse_args()
 
@@ -86,16 +98,18 @@ def main():
                   f"{per_level['lpm_top'][rail]:.2f}% (at most {TOTAL_DROP_PCT}%)")
 
     # CLOCK TREES
+    # The insertion is the one that the top's tap sees, written by the timing view's session with the clock pin
+    # driven directly. The sign-off report's arrival includes the SDC's driving cell, about 50 ps more.
+    insertion_files = {"lpm_lane": args.lane_insertion, "lpm_engine": args.engine_insertion}
     for level, target in TREES.items():
         if level not in reports:
             continue
-        insertion = figure(reports[level], "clock_arrival_clk_func_SS_ns")
+        insertion = view_insertion(insertion_files[level])
         spread = figure(reports[level], "clock_skew_ns")
         if insertion is None or spread is None:
-            print(f"MISS  clock/{level}: clock_arrival_clk_func_SS_ns or clock_skew_ns not reported")
+            print(f"MISS  clock/{level}: no insertion in {insertion_files[level]} or no clock_skew_ns reported")
             misses += 1
             continue
-        insertion *= 1000.0
         spread *= 1000.0
         off = abs(insertion - target["insertion"]) > target["tolerance"]
         print(f"{'MISS ' if off else 'ok   '} clock/{level}/insertion: {insertion:.1f} ps "
