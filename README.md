@@ -110,10 +110,11 @@ Open (listed in `signoff/pending` where a figure stands):
 - The top against L11 and E9 (T26), its sign-off, the flat timing across the
   levels in both modes, and the ECO top. Until they run, T25, TE2, F9 and
   F10 are the last measured figures, on the unmended lane.
-- The parity ECO on L11 (LE4). Its held route and clean-up left 115 markers
-  after two clean-up steps, and the third step stopped on a pin with no
-  access point (DRT-1231 on `u_pending.g_entry[11].key_q[18]/SE`, a net that
-  the ECO did not change).
+- The parity ECO on L11 (LE4) has no routed database. Its clean-up stopped
+  in its third step on a pin with no access point (DRT-1231 on
+  `u_pending.g_entry[11].key_q[18]/SE`, a net that the ECO did not change),
+  and stopped after two steps instead, the mend's three rounds left 253
+  markers on the nets that it routed. LE3 on L8 needed 11 clean-up steps.
 - Partition clock insertion as the top drives it: lane 206.4 ps and engine
   294.4 ps against the specification's 240 and 340 ps +/- 25 ps.
 - Register arrival spread: lane 61.9 ps and engine 67.5 ps against 60 ps.
