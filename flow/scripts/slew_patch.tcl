@@ -1,9 +1,10 @@
 # SLEW PATCH
 # The sign-off extraction read up to 1.5 times the global route's slew on the nets that cross between the strips
 # (T22: 428 ps at place1315/A against 313 ps), so every net over the limit less SLEW_PATCH_MARGIN percent is
-# mended here, where the detailed route still routes all nets. A net first takes a stronger size of its driver
-# in the same flavour. Where none clears it, a BUFx12f goes in at the driver, since the long nets cross the
-# engine, where no cell can stand, and the buffer helps by driving the wire harder, not by splitting it.
+# mended here, where the detailed route still routes all nets. A BUFx12f goes in at the driver, since the long
+# nets cross the engine, where no cell can stand, and the buffer helps by driving the wire harder, not by
+# splitting it. Drivers are not resized here: on T26 the first swapMaster on global-route parasitics stopped the
+# stage with EST-0104 (inconsistent parasitics state), while insert_buffer keeps them consistent.
 # The caller has started an incremental global route and then the detailed placer, which legalises each buffer.
 set slew_limit [sta::max_slew_check_limit]
 set slew_threshold [expr {$slew_limit * (1.0 - $::env(SLEW_PATCH_MARGIN) / 100.0)}]
@@ -24,45 +25,6 @@ proc slew_misses {} {
   return $pins
 }
 
-proc is_dont_use {name} {
-  foreach pattern $::env(STAGE_DONT_USE) {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Drive strengths read from the cell name, for example xp33 as 0.33 and x1p5 as 1.5
-proc drive_strength {text} {
-  return [expr {double([string map {p .} [regsub {^p} $text 0p]])}]
-}
-
-proc stronger_masters {inst} {
-  set db [ord::get_db]
-  if {![regexp {^(.+?)x([0-9p]+)f?_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> family drive flavour]} {
-    return {}
-  }
-  set drive [drive_strength $drive]
-  set sizes {}
-  foreach lib [$db getLibs] {
-    foreach cell [$lib getMasters] {
-      set name [$cell getName]
-      if {[regexp "^${family}x(\[0-9p\]+)f?_ASAP7_75t_${flavour}\$" $name -> size] && ![is_dont_use $name]} {
-        set size [drive_strength $size]
-        if {$size > $drive} {
-          lappend sizes [list $size $cell]
-        }
-      }
-    }
-  }
-  return [lmap size [lsort -real -index 0 $sizes] {lindex $size 1}]
-}
-
-proc pin_slew {pin} {
-  return [get_property $pin slew_max]
-}
-
 # Misses grouped by net. Clock nets belong to the tree, and the pipe nets are kept free of buffers.
 set slew_nets {}
 foreach name [slew_misses] {
@@ -79,7 +41,6 @@ foreach name [slew_misses] {
 }
 puts "Slew patch: [dict size $slew_nets] nets over the threshold"
 
-set resized 0
 set buffered 0
 dict for {net_name pin_names} $slew_nets {
   set net [get_nets $net_name]
@@ -98,33 +59,8 @@ dict for {net_name pin_names} $slew_nets {
     puts "Slew patch: $net_name is driven by [$inst getName] already, left alone"
     continue
   }
-  set pins [get_pins $pin_names]
   set loads [get_pins -of_objects $net -filter "direction==input"]
   set missing_loads [get_pins -quiet $pin_names -filter "direction==input"]
-
-  set setup_before [get_property $driver slack_max]
-  set hold_before [get_property $driver slack_min]
-  set old_master [$inst getMaster]
-  set kept 0
-  foreach master [stronger_masters $inst] {
-    $inst swapMaster $master
-    set worst 0.0
-    foreach pin $pins {
-      set worst [expr {max($worst, [pin_slew $pin])}]
-    }
-    if {$worst <= $slew_threshold && [get_property $driver slack_max] >= min($::env(SETUP_MARGIN), $setup_before) \
-          && [get_property $driver slack_min] >= min($::env(HOLD_MARGIN), $hold_before)} {
-      puts [format "Slew patch: %s %s -> %s, %.1f ps" [$inst getName] [$old_master getName] [$master getName] $worst]
-      incr resized
-      set kept 1
-      break
-    }
-    $inst swapMaster $old_master
-  }
-  if {$kept} {
-    continue
-  }
-
   set location [list [ord::dbu_to_microns [lindex [$inst getLocation] 0]] \
                      [ord::dbu_to_microns [lindex [$inst getLocation] 1]]]
   # The new net takes a prefix of its own, because a net named like an instance breaks the Verilog netlist (T24).
@@ -138,5 +74,5 @@ dict for {net_name pin_names} $slew_nets {
   incr buffered
   puts "Slew patch: $slew_buffer at [$inst getName] on $net_name, in front of [llength $missing_loads] of [llength $loads] loads"
 }
-puts "Slew patch: $resized drivers resized, $buffered buffers added"
+puts "Slew patch: $buffered buffers added"
 set_max_transition $slew_limit [current_design]
