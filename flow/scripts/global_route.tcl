@@ -130,12 +130,9 @@ if {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] || [info exists ::env(ROUTE_SKIP_R
   # A level may also repair setup here, path by path, without the net-by-net slew pass that is too slow on the
   # top. It comes last, because on T20 the estimate after the hold patch's incremental route read the miss
   # arbiter's select across the engine 138 ps slower than the estimate before it, with the same wire length.
-  # The repair runs inside the incremental route, so that the router follows every net that it changes. On T26,
-  # whose repair changed nets before the incremental route began, the next slack query stopped on EST-0104
-  # (inconsistent parasitics state).
   if {[info exists ::env(ROUTE_SETUP_REPAIR)]} {
-    global_route -start_incremental
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp -max_passes $::env(ROUTE_SETUP_REPAIR)
+    global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file reports/congestion_setup_repair.rpt
     estimate_parasitics -global_routing
