@@ -1,0 +1,69 @@
+Top against the current partitions (T26)
+========================================
+
+T26 is the top built from synthesis against L11 and E9, with the
+partitions' timing views carrying the OCV derate in their input checks and
+the clock taps set from the insertion that the views' session reads with the
+clock pin driven directly. Its configuration is T25's otherwise, on 14
+threads.
+
+Clock taps
+----------
+
+The tree stage read ``CLOCK_INSERTION = lpm_lane 206.4 lpm_engine 294.4``
+from the views' insertion files, where T25 had used 254 and 335 ps, figures
+that included the sign-off SDC's driving cell on ``clk``. The engine's pin
+must now switch 137.5 ps after the clock port, so the top's own tree was
+delayed at its root by five buffers:
+
+::
+
+   top register mean arrival 431.9 ps at the slow corner, 5 root delay buffers
+   partition  pin arrival  target (ps), slow corner
+   u_engine     138.1   137.5
+   u_lane0      266.1   265.5
+   u_lane1      258.6   265.5
+   u_lane2      267.1   265.5
+   u_lane3      266.0   265.5
+
+The lanes' targets are the top's mean less 206.4 ps plus the 40 ps of
+``CLOCK_TAP_LATE``, so their registers now switch about 40 ps after the
+top's, as the specification plans. The tree stage met setup and hold at
+both corners, with the top's registers spread over 32.5 ps.
+
+Global route
+------------
+
+The global route stopped in its slew patch:
+
+::
+
+   Slew patch: threshold 208.0 ps against the 320.0 ps limit
+   Slew patch: 45 nets over the threshold
+   [ERROR EST-0104] inconsistent parasitics state
+
+We ran the stage in scratch folders to find the step. Reading the
+constraints before the parasitics (T25's script), estimating again before
+the patch, and taking away the incremental route around it all stopped the
+same way. Probes of setup and hold slack passed after every step up to the
+patch and before the patch's first driver, so the stop lies in its resize
+loop, the first ``swapMaster`` on a driver (``place1192``, BUFx3) and the
+slew query after it. The patch now buffers each net without
+trying a stronger driver first, as ``insert_buffer`` in the hold patch
+already does inside the same incremental route. In a scratch folder on seven
+threads it added 45 BUFx12f and left 8 pins over the 208 ps threshold, and
+the stage ran through:
+
+::
+
+   corner   setup WNS   setup TNS   hold WNS    hold TNS   (ps)
+   slow          -4.8       -11.9        0.0         0.0
+   fast           0.0         0.0        0.0         0.0
+
+The setup miss is the pipe input ``lk1_req_key[3]`` into lane 1, whose
+tap is 7 ps early (258.6 ps against 265.5), and which the top cannot
+buffer. That run's script repaired setup inside the incremental route,
+where the committed one repairs it before; the repair found no move for its
+40 endpoints in either place, so the database is the same. Its database,
+reports and log were copied into the build folder, and the detailed route
+was started from it on 14 threads.
