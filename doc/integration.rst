@@ -34,23 +34,24 @@ Clock insertion
 ---------------
 
 The port budgets below are measured from the mean clock arrival at the
-top's own registers. T25 (the configuration of commit ``d65be6f``) gives
-these figures in its route stage report, on the routed layout with propagated clocks, from the
-clock port to that mean arrival. The spread is the latest register arrival
-less the earliest.
+top's own registers. The top's stage reports give that arrival from the
+clock port with propagated clocks, and the spread as the latest register
+arrival less the earliest. T26 is in detailed route. The table gives the
+figures of its tree stage, on estimated wires, and leaves the routed ones
+open.
 
-============  ======  =========  ========
-clock         corner  insertion  spread
-============  ======  =========  ========
-``clk``       slow    492.2 ps   33.7 ps
-``clk``       fast    302.5 ps   36.6 ps
-``ring_clk``  slow    164.4 ps   18.1 ps
-``ring_clk``  fast    96.7 ps    15.2 ps
-============  ======  =========  ========
+============  ======  ==============  ===========  ================  ================
+clock         corner  tree insertion  tree spread  routed insertion  routed spread
+============  ======  ==============  ===========  ================  ================
+``clk``       slow    429.7 ps        32.5 ps      not yet measured  not yet measured
+``clk``       fast    261.7 ps        18.2 ps      not yet measured  not yet measured
+``ring_clk``  slow    162.4 ps        21.1 ps      not yet measured  not yet measured
+``ring_clk``  fast    95.1 ps         19.5 ps      not yet measured  not yet measured
+============  ======  ==============  ===========  ================  ================
 
-T25's sign-off run reads the same mean arrivals, and 370.5 ps for ``clk``
-at the typical corner. These are T25's figures and will move with any new
-build of the top.
+The tree stage reports the slow and fast corners only, and the typical
+corner is read by the top's sign-off run. The spread limit is 60 ps at
+every level, and T26's tree stage meets it.
 
 The chip's tree must drive each clock pin of the block ahead of the
 neighbouring pipe, update and ring logic by the insertion above, because
@@ -65,37 +66,60 @@ Each partition carries its own tree. The top taps a partition's ``clk``
 pin at its own mean register arrival less the partition's insertion
 (``CLOCK_INSERTION``), and a lane's pin 40 ps later still
 (``CLOCK_TAP_LATE``), because the pipe inputs pass from the die pin to the
-lane pin with no top cell and need the setup. T25 was built with typed
-insertions of 254 ps for ``lpm_lane`` and 335 ps for ``lpm_engine``. In T25
-the targets at the slow corner are
-277.8 ps after the clock port for the lanes and 156.8 ps for the engine.
-After the routed ECO stage the lanes' pins switch at 274.5 to 277.8 ps and
-the engine's at 154.2 ps.
+lane pin with no top cell and need the setup. The insertion is read from
+the file that each partition's timing view session writes at the slow
+corner (Hand-off views, below), where the pin is driven with no driving
+cell, as the top's tap drives it. The file is an input of the top's tree
+stage, and the stage stops when a partition has none.
 
-==============  ==================  ======================  ===============  =====
-partition       insertion (slow)    measured, slow / fast   register spread  run
-==============  ==================  ======================  ===============  =====
-``lpm_lane``    240 +/- 25 ps       253.8 / 151.7 ps        40.0 ps          L8
-``lpm_engine``  340 +/- 25 ps       334.9 / 202.1 ps        86.7 ps          E7
-==============  ==================  ======================  ===============  =====
+The insertion files of L11 and E9 give these figures. The spreads come from
+each partition's route stage report, which covers the slow and fast
+corners.
 
-The measured figures come from each partition's route stage report, and
-the spreads are at the slow corner. The spread limit is 60 ps at every level. The
-lane (L8) and the top (T25) meet it, and the engine's 86.7 ps is an open
-item of sign-off.
+==============  =======  =========  ============  ===
+partition       corner   insertion  spread        run
+==============  =======  =========  ============  ===
+``lpm_lane``    slow     206.4 ps   61.9 ps       L11
+``lpm_lane``    typical  158.4 ps   not reported  L11
+``lpm_lane``    fast     131.7 ps   40.3 ps       L11
+``lpm_engine``  slow     294.4 ps   67.5 ps       E9
+``lpm_engine``  typical  228.1 ps   not reported  E9
+``lpm_engine``  fast     190.6 ps   48.9 ps       E9
+==============  =======  =========  ============  ===
 
-Those typed insertions are about 50 ps high. They were read in the
-partitions' own runs, where the SDC puts a BUFx2 driving cell on the clock
-port, while the top's tap drives the pin with no such cell. Without it the
-lane's late clock path to ``p1_key_q[12]`` is 230.8 ps at the slow corner,
-against 282.0 ps with it (T21). The taps therefore put T25's lane
-registers about 20 ps before the top's instead of 40 ps after, and the
-engine's about 65 ps before.
+The specification asks for 240 ps in the lane and 340 ps in the engine,
+each within 25 ps at the slow corner. Both partitions lie below that range
+and over the spread limit, and both items are listed as open. The sign-off
+command's port register skew is met at both, with at most 16.2 ps in L11
+and 17.8 ps in E9 over the three corners against 44.45 ps.
 
-The top's settings now read ``CLOCK_INSERTION`` from the file that each
-partition's timing view session writes at the slow corner (Hand-off views,
-below), where the pin has no driving cell. The file is an input of the
-top's tree stage, and the stage stops when a partition has none.
+Note that the partitions' own route reports and sign-off runs read a
+higher insertion at the slow corner (251.6 ps in L11 and 351.7 ps in E9),
+because their SDCs put a BUFx2 driving cell on the clock port. Only the
+files' figures apply to the top's taps.
+
+T26's tree stage read ``lpm_lane 206.4 lpm_engine 294.4`` from the files.
+When the taps were set, the top's registers had a mean arrival of 431.9 ps
+at the slow corner, which put the engine's target at 137.5 ps and the
+lanes' at 265.5 ps. The top's tree has five delay buffers at its root,
+because the engine's pin cannot otherwise switch that early.
+
+============  ========  ===========
+instance      target    pin arrival
+============  ========  ===========
+``u_engine``  137.5 ps  138.1 ps
+``u_lane0``   265.5 ps  266.1 ps
+``u_lane1``   265.5 ps  258.6 ps
+``u_lane2``   265.5 ps  267.1 ps
+``u_lane3``   265.5 ps  266.0 ps
+============  ========  ===========
+
+Lane 1's pin switches 6.9 ps before its target. T26's global route meets
+hold at both corners and has its worst setup on that lane's pipe input
+``lk1_req_key[3]`` (-4.8 ps at the slow corner, with a total negative slack
+of -11.9 ps). The taps are trimmed again on the routed layout (Cartmel-LPM
+specification, section Clocks and modes), and T26's routed pin arrivals are
+not yet measured.
 
 Port budgets
 ------------
@@ -146,8 +170,8 @@ Every input pin of a partition must see at most 320 ps of slew, the
 specification's limit for every cell input. The top's SDCs set it on the
 whole design, which OpenSTA applies to the partitions' pins as well, and
 the partitions' Liberty views carry it on each input pin, so that repair at
-the top buffers every net into a partition. T25 was built with it and has
-no pin over the limit (worst 312.7 ps at the slow corner).
+the top buffers every net into a partition. T26's global route reports no
+pin over the limit. Its routed slew is not yet measured.
 
 Pipe
 ----
@@ -215,10 +239,23 @@ Power
   256x128).
 - Signals route on M2 to M7. M8 and M9 over the block carry power only.
 
-On T25 with L8 and E7, ``check-ir-grid`` reads at most 1.66% (VDD) and
-1.83% (VSS) for a partition plus the top grid. The sign-off command's
-3.88% and 3.58% put each partition's whole power at its centre line, and
-stand as a fault of the command.
+The partitions' drops are read by their own sign-off runs. The top has not
+been read on the current levels, and its last figures are those of T25,
+built against L8 and E7.
+
+=======================================  ======  ======  ==================
+reading                                  VDD     VSS     run
+=======================================  ======  ======  ==================
+within ``lpm_lane``                      0.25%   0.25%   L11 sign-off
+within ``lpm_engine``                    0.60%   0.53%   E9 sign-off
+top, sign-off command                    3.88%   3.58%   T25 sign-off
+top and a partition, ``check-ir-grid``   1.66%   1.83%   T25
+=======================================  ======  ======  ==================
+
+The sign-off command puts each partition's whole power at its centre line,
+and its top figures stand as a fault of the command. The project's
+``check-ir-grid`` spreads that power over the partition's straps on the
+same grid and bumps, and stands in for it.
 
 Hand-off views
 --------------
@@ -227,24 +264,23 @@ Every view is made by ``make handoff`` from the databases in the build
 folder, into ``build/handoff/NAME``, and none is committed. These are the
 databases to hand off:
 
-==================  =====  ===========  ==================
-level               run    commit       sign-off verdict
-==================  =====  ===========  ==================
-``lpm_lane``        L8     ``c18bcb6``  SIGNOFF PASS
-``lpm_engine``      E7     ``38cd891``  SIGNOFF PASS
-``lpm_top``         T25    ``d65be6f``  SIGNOFF OPEN
-lane after ECO      LE3    ``55184ff``  SIGNOFF PASS
-top after ECO       TE2    ``d65be6f``  SIGNOFF OPEN
-==================  =====  ===========  ==================
+==================  =======  ===========  ===============================
+level               run      commit       sign-off verdict
+==================  =======  ===========  ===============================
+``lpm_lane``        L11      ``aefb0bc``  SIGNOFF PASS
+``lpm_engine``      E9       ``aefb0bc``  SIGNOFF PASS
+``lpm_top``         T26                   open, in detailed route
+lane after ECO      LE4                   open, no routed database
+top after ECO       not run               open
+==================  =======  ===========  ===============================
 
-L8 is the lane in its portrait outline (78.192 x 108.000 um), and E7 the
-engine with its pins on the west edge. T25 is the top on the revised
-floorplan (180.144 x 345.600 um, 1.92:1), built against L8 and E7, with no
-router markers, setup +14.7 ps at the slow corner and hold +2.0 ps at the
-fast corner. It is open only on the command's IR and port buffer
-readings, which stand as faults of the command, but the flat timing
-misses hold on the pipe inputs, so the block is handed off not signed
-off.
+The records name no commit for T26 and LE4 yet. L11 is the lane in its
+portrait outline (78.192 x 108.000 um), and E9 the engine in its outline
+of 167.616 x 97.200 um. T26 is the top on the revised floorplan
+(180.144 x 345.600 um, 1.92:1), built against L11 and E9 with their folded
+timing views and with its taps set from their insertion files. Until T26
+is routed and signed off, the block is not signed off, and the top's
+hand-off set waits for its route.
 
 For ``lpm_lane`` and ``lpm_engine``:
 
@@ -286,52 +322,8 @@ ECO top            ``handoff-eco``,                        as ``lpm_top``, in ``
 =================  ======================================  ========================================
 
 The top's layout (``lpm_top.gds``) has the partitions' and the cells'
-layouts in it. The top has no abstract, timing view or budget table. Its
-flat timing results in ``flat_timing`` are the summary of
-``check-flat-timing`` (one line an item, for each mode at the slow and fast
-corners, and its verdict last) and the worst paths of each session. They
-are taken from the routed netlists of all three levels with each level's
-parasitics from its own sign-off run, so ``make signoff`` hands them off
-after its checks, and results with misses are handed off as they stand.
-
-F9 is the flat timing of T25 with L8 and E7, and F10 the same check after
-the parity ECO (LE3 under the lane instances of TE2, with E7). Worst slack,
-with total negative slack where there is a miss:
-
-======  ======  ==========  ===================  ==========  ===================
-mode    corner  F9 setup    F9 hold              F10 setup   F10 hold
-======  ======  ==========  ===================  ==========  ===================
-func    slow    +11.9 ps    -26.5 ps (-197.5)    +9.0 ps     -26.1 ps (-186.9)
-func    fast    +141.3 ps   -21.9 ps (-1,441.1)  +142.6 ps   -20.1 ps (-1,238.0)
-shift   slow    +371.7 ps   -26.5 ps (-197.5)    +371.7 ps   -26.1 ps (-186.9)
-shift   fast    +637.8 ps   -21.9 ps (-1,441.1)  +637.8 ps   -20.1 ps (-1,238.0)
-======  ======  ==========  ===================  ==========  ===================
-
-No endpoint is unconstrained. F9 times 39,625 endpoints in func and 40,489
-in shift, and F10 40,353 and 41,217.
-
-The worst setup path is lane 3's fill index register into its pending
-queue. The hold misses are on the lanes' pipe inputs (worst
-``lk3_req_key[12]`` into ``u_lane3/p1_key_q[12]``), and shift shows the
-same paths because OpenSTA checks a scan flop's D pin with SE held at 1.
-The top's own run reads these inputs about 40 ps better at the slow corner
-and 17 ps at the fast corner, for two reasons measured on T21:
-
-- The flat mean arrival takes in every register, and the engine's and the
-  lanes' registers arrive before the top's own, so the flat reference lies
-  about 20 ps earlier than the top's.
-- The lane's timing view that T25 read carries no derate inside the lane.
-  Its hold arc for ``lk_req_key[12]`` is 155.1 ps, where the lane alone
-  with the 5% derate reads 169.5 ps, and the flat run adds the tap's slew
-  at the lane's clock pin.
-
-The same measurement found the insertion settings high (Clock insertion,
-above). A top cell in front of a lane pin cannot take up the difference,
-because the nearest rows are up to 39 um from the pin and the detour costs
-more setup than the pins have (trial T23, not in the flow). A lane with a
-30 ps hold budget on its pipe inputs (trial L9) reads -1.2 ps in the flat
-run with T25 but misses its own sign-off, so it is not in the flow. These
-misses stay listed.
+layouts in it. The top has no abstract, timing view or budget table, and
+its flat timing results go in ``flat_timing`` (Flat timing, below).
 
 Each timing view is written in a session with one corner loaded, because
 with several corners loaded the fast view takes the slow clock-to-output. It
@@ -340,10 +332,7 @@ leaves out the clock port's driving cell, because ``write_timing_model``
 would add its delay to every arc. We read ``timing_model.tcl`` and the two
 partitions' SDCs, and both hold. ``write_timing_model`` writes no slew
 limit, so the same script then adds ``max_transition : 320`` to every signal
-input pin of the view. L8's views were written with that step. E7's were
-first written before it, and the records do not say whether the copies
-that T25 read carry the limit. The top's SDC limit reaches those pins in
-either case.
+input pin of the view. L11's and E9's views have it.
 
 ``write_timing_model`` times the setup and hold constraints without the
 SDC's derates, and the top's derates act on the view's delay arcs but on
@@ -360,6 +349,16 @@ them. An OpenSTA session on a lane view at the slow corner scales the
 ``lk_res_hit`` arc by exactly 1.05 late and 0.95 early, and leaves its
 setup and hold values as written.
 
+In L11's and E9's views the fold adds the following to each setup and hold
+constraint (524 values in each lane view and 624 in each engine view):
+
+==============  ==================  ==================  ==================
+partition       slow                typical             fast
+==============  ==================  ==================  ==================
+``lpm_lane``    14.35 to 20.01 ps   10.67 to 14.32 ps   8.60 to 11.14 ps
+``lpm_engine``  17.66 to 26.75 ps   13.60 to 19.23 ps   11.10 to 15.23 ps
+==============  ==================  ==================  ==================
+
 The session also writes ``abstract/NAME_insertion_CORNER.txt``, with the
 mean, earliest and latest register arrival (``insertion_ps``, ``min_ps``,
 ``max_ps``) as the top's tap sees them. Each register's arrival is midway
@@ -370,6 +369,37 @@ The SDCs read the sign-off command's clock arrival helper
 (``/opt/signoff/sdc.tcl``), which puts each budget at the mean register
 arrival of the layout that is read. The budget tables give the same budgets
 as plain figures for a tool without it.
+
+Flat timing
+-----------
+
+The flat check (``check-flat-timing``) times the whole block from the
+routed netlists of all three levels, each with the parasitics that its own
+sign-off run extracted, under the top's SDC of each mode. The partitions
+are read as netlists and not as timing views, and the check sees every path
+across a partition pin with the partition's own tree. It runs both modes at
+the slow and fast corners, and for each session it reports:
+
+- drivers without parasitics,
+- unconstrained endpoints and unclocked register pins,
+- the worst setup and hold slack, with the total negative slack.
+
+The summary has one line an item and its verdict last, and the five worst
+paths of each session are written beside it. Because the check reads the
+sign-off runs' parasitics, ``make signoff`` runs it after them, and ``make
+handoff-flat-timing`` copies its results into
+``build/handoff/lpm_top/flat_timing``. Results with misses are handed off
+as they stand. Once the three levels have their sign-off runs, ``make
+check-flat-timing`` runs it alone.
+
+The flat check has not been run on the current levels, because T26 has no
+sign-off run yet. The pipe inputs need the closest look when it runs,
+because L11's own worst hold is on them (+7.3 ps on ``lk_req_key[9]`` at
+the fast corner) and the top cannot add delay between a die pin and a lane
+pin. Note also that the flat check puts the port budgets at the mean
+arrival over the registers of all three levels, where the top's own run
+takes the top's registers only, so the two runs can read the pipe ports
+differently.
 
 Views after the parity ECO
 --------------------------
@@ -395,17 +425,13 @@ The flat results come from ``check-flat-timing-eco``, which reads the
 netlists and sign-off parasitics of ``lpm_lane_eco``, ``lpm_engine`` and
 ``lpm_top_eco`` and times both modes at the slow and fast corners.
 
-LE3 is the ECO on L8, and TE2 is ``make eco-top`` on T25 with LE3's views.
-TE2's comparison found LE3's outline, 219 pins, layers and obstructions
-equal to the frozen lane's, with the pins written in another order, so the
-chip needs no new lane abstract for its floorplan. Its swap stage made no
-swap and left the lanes' taps within 4 ps of their targets, so its
-database, DEF and netlist are the frozen top's, and only its GDS (with the
-ECO lane's layout under the lane instances) and the lane views that time it
-differ. Its sign-off run is open on the command's IR and port buffer
-readings, and on the frozen check and its ECO targets, which the command
-cannot judge on a database equal to its start. F10
-(above) misses hold on the same pipe inputs as F9, for the same reasons.
+LE4 is the ECO on L11, and it has no routed database yet. Its clean-up
+stops in its third step on DRT-1231, because
+``u_pending.g_entry[11].key_q[18]/SE`` has no access point, on a net that
+the ECO does not change. When the clean-up is stopped after two steps
+instead, the mend's three rounds leave 253 markers on the nets that they
+route. The ECO top and its flat check have not been run against the current
+levels, and no ECO lane abstract has yet been compared with L11's.
 
 Estimates
 ---------
@@ -415,8 +441,7 @@ The SRAMs have a typical view only, which is used at every corner with a
 estimates:
 
 - every slack on a path from or to an SRAM, at each level and in the flat
-  results F9 and F10 (the lane's L3 read and compare, the engine's bank
-  reads),
+  results (the lane's L3 read and compare, the engine's bank reads),
 - the SRAM power of 4 mW per 256x64 and 7 mW per 256x128 at full read rate,
   and the IR drop figures that use it.
 
@@ -426,25 +451,17 @@ port has its register at the pin and no port arc passes through an SRAM.
 Not checked
 -----------
 
-- ``make handoff`` ran end to end on the databases of the table above (L8,
-  E7, T25, LE3 and TE2) in a warm build folder, where every level was up to
-  date, so it only made the views. It has not run from a clean checkout.
-- ``make signoff`` has not run from a clean checkout. Its last run end to
-  end was at commit ``3373134`` on a warm build folder. The lane (L8r) and
-  the engine (E7r) alone were rebuilt from a fresh clone, and ``make
-  release`` has not run.
-- E7r's timing views differ from E7's in the setup and hold constraints of
-  four input pins, by 2 to 3 ps at each corner, because the routed ECO
-  stage changed after E7. T25 was built against E7's views, so a top built
-  from a clean checkout does not repeat it exactly.
-- No top has been built with the folded views or with the insertions that
-  the partitions' sessions write.
+- T26 has not been routed or signed off, and no figure of the routed top
+  is measured.
+- ``make handoff`` has not run on the current levels. The partition sets in
+  the build folder were made from L11 and E9 before their timing views
+  carried the derate fold, so they must be made again, and no set of the
+  top or of the ECO has been made.
+- ``make signoff`` and ``make release`` have not run from a clean checkout.
+  L11 and E9 were built from an empty build folder, but not by ``make
+  signoff``.
 - The timing views carry the functional mode only. Shift is timed flat and
   by each partition's own sign-off.
-- The partitions' shift SDCs still hold ``scan_en`` at the port. Plain
-  OpenSTA then stops the clock at every clock gate (2,841 endpoints of the
-  engine go untimed), which the top's shift SDC avoids by holding the scan
-  flops' SE pins instead. The partitions' sign-off runs pass in shift.
 - The parasitics in the hand-off are the flow's single extraction. The
   sign-off runs extract their own at each corner, and the flat results use
   those.
@@ -453,5 +470,5 @@ Not checked
   clock-to-output arcs with the partition's netlist timing at the top's
   loads.
 - The command's port buffer reading is a fault of the command. The
-  project's ``check-port-buffers`` passes on T25 with L8 (316 of 316 pipe
-  ports).
+  project's ``check-port-buffers`` stands in for it and was last run on
+  T25 with L8 (316 of 316 pipe ports).

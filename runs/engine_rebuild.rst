@@ -39,7 +39,7 @@ hold, func, fast (ps)                     +4.6            +2.1
 shift setup, slow (ns)                    +4.66           +2.98
 worst slew, slow (ps)                     311.5           300.1
 clock pin slew, typical (ps)              (a)             35.6
-port register skew, slow (ps)             (a)             13.0
+port register skew (ps)                   (a)             17.8
 register arrival spread, slow (ps)        86.7            67.5
 clock insertion, slow, flow (ps)          334.9           351.7
 IR drop (VDD)                             0.57%           0.60%

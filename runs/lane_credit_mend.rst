@@ -82,24 +82,22 @@ stage 187.8 ps, SRAM inputs 65.5 ps).
    PASS  mutants      2 of 2 items passed, 774 s
    SIGNOFF PASS lpm_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-==========================================  ==============  ==============
-figure                                      L8              L11
-==========================================  ==============  ==============
-synthesized / routed cells                  19,168 / 20,121 19,178 / 20,009
-setup, func, slow (ps)                      +5.9            +6.5
-hold, func, fast (ps)                       +3.1            +7.3
-worst setup and hold endpoint               (a)             pipe inputs
-                                                            (lk_req_key[3],
-                                                            lk_req_key[9])
-shift setup, slow (ns)                      +4.76           +3.65
-worst slew, slow (ps)                       299.0           309.1
-clock pin slew, typical (ps)                30.5            38.2
-port register skew, slow (ps)               19.8            16.2
-register arrival spread, slow (ps)          40.0            61.9
-clock insertion, slow, flow (ps)            253.8           251.6
-read stage / SRAM inputs, routed (ps)       220.6 / 60.1    187.8 / 65.5
-IR drop (VDD)                               0.28%           0.25%
-==========================================  ==============  ==============
+==========================================  =================  ==============================
+figure                                      L8                 L11
+==========================================  =================  ==============================
+synthesized / routed cells                  19,168 / 20,121    19,178 / 20,009
+setup, func, slow (ps)                      +5.9               +6.5
+hold, func, fast (ps)                       +3.1               +7.3
+worst setup / hold endpoint                 (a)                lk_req_key[3] / lk_req_key[9]
+shift setup, slow (ns)                      +4.76              +3.65
+worst slew, slow (ps)                       299.0              309.1
+clock pin slew, typical (ps)                30.5               38.2
+port register skew, slow (ps)               19.8               16.2
+register arrival spread, slow (ps)          40.0               61.9
+clock insertion, slow, flow (ps)            253.8              251.6
+read stage / SRAM inputs, routed (ps)       220.6 / 60.1       187.8 / 65.5
+IR drop (VDD)                               0.28%              0.25%
+==========================================  =================  ==============================
 
 (a) see runs/outline_revision.rst.
 

@@ -47,7 +47,7 @@ own route. Figures are from the runs named in the table, listed in
 | lane pipe-input hold budget | data 30 ps before the lane's mean arrival | met (worst hold +7.3 ps on `lk_req_key[9]`) | L11 sign-off |
 | lane read stage / SRAM write side, routed, slow | at least 150 ps / 30 ps | 187.8 ps / 65.5 ps | L11 flow |
 | lane port skew, clock pin slew | 44.45 ps, 60 ps | 16.2 ps, 38.2 ps | L11 sign-off |
-| engine port skew, clock pin slew | 44.45 ps, 60 ps | 13.0 ps, 35.6 ps | E9 sign-off |
+| engine port skew, clock pin slew | 44.45 ps, 60 ps | 17.8 ps, 35.6 ps | E9 sign-off |
 | static IR drop in a partition | 1% | lane 0.25%, engine 0.60% | L11, E9 sign-off |
 | shift mode setup, slow | 0 ps | lane +3.65 ns, engine +2.98 ns, every clock pin timed | L11, E9 sign-off |
 | router violations, DRC, LVS | none | 0, pass, pass | L11, E9 sign-off |
