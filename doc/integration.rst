@@ -453,10 +453,10 @@ Not checked
 
 - T26 has not been routed or signed off, and no figure of the routed top
   is measured.
-- ``make handoff`` has not run on the current levels. The partition sets in
-  the build folder were made from L11 and E9 before their timing views
-  carried the derate fold, so they must be made again, and no set of the
-  top or of the ECO has been made.
+- ``make handoff`` has not run as a whole on the current levels. The
+  partition sets were made from L11 and E9 with their folded views
+  (``make handoff-lpm_lane handoff-lpm_engine``), and no set of the top or
+  of the ECO has been made.
 - ``make signoff`` and ``make release`` have not run from a clean checkout.
   L11 and E9 were built from an empty build folder, but not by ``make
   signoff``.
