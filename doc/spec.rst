@@ -811,8 +811,8 @@ every level, ``shift``            ``scan_in``, ``scan_out``, ``scan_en``      5.
   clock arrival (a minimum input delay of -30 ps), so the lane holds 30 ps
   of hold margin on them itself. The top cannot add delay on these nets, and
   the four lanes' taps and pin wires differ, so flat timing of the top with
-  a lane built to a minimum of 0 read their hold up to 26.5 ps worse than the
-  lane alone (F9).
+  a lane built to a minimum of 0 read their hold as low as -26.5 ps, where
+  the lane alone met it by about 3 ps (F9).
 - The ``shift`` budgets apply at 10 ns in both domains.
 
 Sizes and margins
