@@ -48,7 +48,8 @@ export READ_STAGE_SLACK = 0
 # top's tap drives it. A partition whose file is missing gets no figure, and the tree stage stops on it.
 export CLOCK_CLUSTER_SIZE = 8
 CLOCK_INSERTION_FILES := $(foreach block,lpm_lane lpm_engine,$(FLOW_ROOT)/build/$(block)/abstract/$(block)_insertion_slow.txt)
-insertion_figure = $(patsubst %_insertion_slow.txt,%,$(notdir $(1))) $(or $(word 2,$(file <$(1))),missing)
+# The flow's own make expands every variable once without arguments, so the file is read only when one is named.
+insertion_figure = $(if $(1),$(patsubst %_insertion_slow.txt,%,$(notdir $(1))) $(or $(word 2,$(file <$(1))),missing))
 export CLOCK_INSERTION = $(foreach path,$(CLOCK_INSERTION_FILES),$(call insertion_figure,$(path)))
 # The lanes are clocked 40 ps late on purpose. Balanced, the pipe inputs missed setup by up to 38 ps at the slow
 # corner, which is the 5% derate on the top's 440 ps tree and the lane's pin, while the pipe outputs kept 175 ps
