@@ -61,7 +61,7 @@ own route. Figures are from the runs named in the table, listed in
 | SLVT share | at most 35% | lane 8.8% and engine 30.2% at placement; all levels not measured on the current layouts | L11, E9 |
 | parity errors detected (odd count in one group) | every one | 71 of 71; even counts in one group pass, as specified (4 of 4) | lane ECO bench, RTL |
 | lane after the parity ECO | 0 ps, 30 ps write data, 150 ps read stage | not measured on L11 (LE3 on L8: +3.0 / +4.5 ps, 32.2 ps, 153.9 ps) | LE3 |
-| CI | about 20 minutes | 1,168 s from a fresh clone with an empty HOME, beside two detailed routes | `.ci/run` at `3b27d8e` |
+| CI | about 20 minutes | 1,332 s from a fresh clone with an empty HOME, at the lowest priority beside a 14-thread detailed route | `.ci/run` at `22f92ca` |
 
 The SRAM delays come from a typical-only view, derated 10%, so every slack
 that crosses an SRAM is an estimate, and so are power and IR drop, which
