@@ -67,3 +67,28 @@ where the committed one repairs it before; the repair found no move for its
 40 endpoints in either place, so the database is the same. Its database,
 reports and log were copied into the build folder, and the detailed route
 was started from it on 14 threads.
+
+Detailed route
+--------------
+
+The detailed route on 14 threads, from 05:41, converges more slowly than
+T25's (13308, 3586, 2879, 256, 47, 11, 9, 9, 0):
+
+::
+
+   T26   14057, 4362, 3722, 759, 391, 218, 185 markers after the first seven passes
+
+The first three passes took 10 to 14 minutes each, and the later ones 8 to
+18 minutes, since their workers run on few tiles. After the seventh pass
+the markers lie in one spot of about 20 x 20 um at x 30 to 40 um and y 110
+to 130 um, the west end of the south strip, where the update sequencer
+and its clock gate's tree sit: 80 end-of-line keep-out, 45 spacing, 29
+short and 19 end-of-line spacing markers, mostly on M2 and M3, on
+top-level nets and on ``u_update``'s gated clock nets. Nothing else in the
+die holds a marker.
+
+The run had not finished when this record was written, and the top has no
+routed database, sign-off run or flat timing on the current levels. The
+spot is the next thing to read: the global-route congestion map there, and
+which of the new cells (the 45 slew-patch BUFx12f at their drivers, the
+five root delay buffers, the hold patch's 23 delay cells) stand in it.
