@@ -88,7 +88,12 @@ top-level nets and on ``u_update``'s gated clock nets. Nothing else in the
 die holds a marker.
 
 The run had not finished when this record was written, and the top has no
-routed database, sign-off run or flat timing on the current levels. The
-spot is the next thing to read: the global-route congestion map there, and
-which of the new cells (the 45 slew-patch BUFx12f at their drivers, the
-five root delay buffers, the hold patch's 23 delay cells) stand in it.
+routed database, sign-off run or flat timing on the current levels.
+
+An OpenROAD session on the global-route database counts 822 cells with
+their centres in x 28 to 42 um and y 108 to 132 um, 170 um2 of cells in
+336 um2. 241 of them belong to ``u_update``, and 67 are clock-tree buffers,
+whose nets carry the tree's non-default rule. Only 4 are slew-patch buffers
+and 1 is a hold-patch cell. The clock buffers bunched at the sequencer are
+the first thing to read against T25's tree, with the global-route
+congestion map there.
