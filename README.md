@@ -15,8 +15,9 @@ freeze: its round-robin pick had turned into fixed priority, so under a
 credit shortage a waiting miss could be passed over for as long as new keys
 kept arriving. Every level is therefore laid out again on the current
 scripts. The lane L11 and the engine E9 (scripts of commit `aefb0bc`) give
-SIGNOFF PASS in both modes at every corner. The top has not yet been built
-against them. Its last routed run, T25 (commit `2a1262c`, SIGNOFF OPEN with
+SIGNOFF PASS in both modes at every corner. The top against them, T26,
+reached detailed route, which converged slowly on one spot at the update
+sequencer and had not finished (runs/top_current.rst). Its last routed run, T25 (commit `2a1262c`, SIGNOFF OPEN with
 only the command's `tool:` items), was built against L8 and E7, which carry
 the unmended lane, with partition views that left the OCV derate out of
 their input checks and clock taps set from insertion figures that included
@@ -108,8 +109,13 @@ Closed:
 
 Open (listed in `signoff/pending` where a figure stands):
 - The top against L11 and E9 (T26), its sign-off, the flat timing across the
-  levels in both modes, and the ECO top. Until they run, T25, TE2, F9 and
-  F10 are the last measured figures, on the unmended lane.
+  levels in both modes, and the ECO top. T26's taps follow the partitions'
+  insertion as planned, and its global route met hold with setup -4.8 ps on
+  one pipe input into lane 1. Its detailed route left 185 markers after
+  seven passes, all in one spot of about 20 x 20 um at the update
+  sequencer, where 67 clock-tree buffers stand. Until the top is signed
+  off, T25, TE2, F9 and F10 are the last measured figures, on the unmended
+  lane.
 - The parity ECO on L11 (LE4) has no routed database. Its clean-up stopped
   in its third step on a pin with no access point (DRT-1231 on
   `u_pending.g_entry[11].key_q[18]/SE`, a net that the ECO did not change),
