@@ -90,6 +90,8 @@ L10    (w)         lpm_lane    sign-off   +6.0      0        +1.8    0         0
 E9a    (w)         lpm_engine  glob. rt.  -8.0      -34.9    -1.6    0         n/a    1,535        engine_rebuild
 L11    aefb0bc     lpm_lane    sign-off   +6.5      0        +7.3    0         0      3,025        lane_credit_mend
 E9     aefb0bc     lpm_engine  sign-off   +18.2     0        +2.1    0         0      1,503        engine_rebuild
+LE4    (x)         lane ECO    eco route  n/a       n/a      n/a     n/a       253    n/a          lane_credit_mend
+T26    (x)         lpm_top     glob. rt.  -4.8      -11.9    0       0         (x)    2,426        top_current
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -193,6 +195,12 @@ L10 with the lane's miss-port mend, read by the flow (its sign-off run
 stopped on the missing ``scan_en`` port buffer), and E9a stopped in its
 detailed route. L11 and E9 are the sign-off runs of the lane and engine on
 the committed scripts (``lane_credit_mend.rst``, ``engine_rebuild.rst``).
+
+(x) LE4 is the parity ECO on L11, stopped in its mend with 253 markers on
+the mended nets after its clean-up had stopped on DRT-1231 (``signoff/pending``,
+row lane_eco). T26 is the top against L11 and E9 at commit ``22f92ca``,
+read at global route; its detailed route left 162 markers after eight
+passes and had not finished (``top_current.rst``).
 
 (r) ran on a worktree after commit ``8e9ef40``: T22 with a round of
 buffers, resized drivers and delay cells on the routed layout and a route

@@ -76,7 +76,7 @@ T25's (13308, 3586, 2879, 256, 47, 11, 9, 9, 0):
 
 ::
 
-   T26   14057, 4362, 3722, 759, 391, 218, 185 markers after the first seven passes
+   T26   14057, 4362, 3722, 759, 391, 218, 185, 162 markers after the first eight passes
 
 The first three passes took 10 to 14 minutes each, and the later ones 8 to
 18 minutes, since their workers run on few tiles. After the seventh pass
