@@ -105,7 +105,10 @@ Closed:
 - Own checks: four-state reset, SLVT share, scan shift, channels, pipe port
   buffers, the IR stand-in, the lane margins, the frozen ECO top's comparison
   and the timing views; each is seen to fail on a bad input (`make
-  checks-bad`).
+  checks-bad`). On the current build, the four whose bad input is made from
+  the routed top (IR stand-in, flat timing in both modes, the frozen ECO
+  top) could not run, since no top is routed, and fail on the missing
+  files.
 
 Open (listed in `signoff/pending` where a figure stands):
 - The top against L11 and E9 (T26), its sign-off, the flat timing across the
