@@ -94,6 +94,12 @@ An OpenROAD session on the global-route database counts 822 cells with
 their centres in x 28 to 42 um and y 108 to 132 um, 170 um2 of cells in
 336 um2. 241 of them belong to ``u_update``, and 67 are clock-tree buffers,
 whose nets carry the tree's non-default rule. Only 4 are slew-patch buffers
-and 1 is a hold-patch cell. The clock buffers bunched at the sequencer are
-the first thing to read against T25's tree, with the global-route
-congestion map there.
+and 1 is a hold-patch cell. 65 of the 67 buffer the route counters' gated clocks
+(``u_update.gen_count[N].count_clk``, one gate for each of the 33 lengths),
+and 22 of them drive nets that keep the tree's non-default rule. The global
+route had no overflow anywhere (M2 at 17.8% of its resources), so the spot
+is one of pin access and spacing among dense cells and double-spaced clock
+wires. Two changes follow from this reading and have not been tried: the
+default rule for the top's gated clock nets (``ROUTE_PLAIN_GATE_NETS``, as
+the lane has it), and counter gates placed apart or feeding their twelve
+registers without a buffer level.
