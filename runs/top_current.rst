@@ -76,10 +76,10 @@ T25's (13308, 3586, 2879, 256, 47, 11, 9, 9, 0):
 
 ::
 
-   T26   14057, 4362, 3722, 759, 391, 218, 185, 162 markers after the first eight passes
+   T26   14057, 4362, 3722, 759, 391, 218, 185, 162, 156 markers after the first nine passes
 
 The first three passes took 10 to 14 minutes each, and the later ones 8 to
-18 minutes, since their workers run on few tiles. After the seventh pass
+18 minutes, since their workers run on few tiles. After the seventh pass,
 the markers lie in one spot of about 20 x 20 um at x 30 to 40 um and y 110
 to 130 um, the west end of the south strip, where the update sequencer
 and its clock gate's tree sit: 80 end-of-line keep-out, 45 spacing, 29

@@ -114,8 +114,8 @@ Open (listed in `signoff/pending` where a figure stands):
 - The top against L11 and E9 (T26), its sign-off, the flat timing across the
   levels in both modes, and the ECO top. T26's taps follow the partitions'
   insertion as planned, and its global route met hold with setup -4.8 ps on
-  one pipe input into lane 1. Its detailed route left 162 markers after
-  eight passes, all in one spot of about 20 x 20 um at the update
+  one pipe input into lane 1. Its detailed route left 156 markers after
+  nine passes, all in one spot of about 20 x 20 um at the update
   sequencer, where 67 clock-tree buffers stand. Until the top is signed
   off, T25, TE2, F9 and F10 are the last measured figures, on the unmended
   lane.
