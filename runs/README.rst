@@ -200,7 +200,7 @@ the committed scripts (``lane_credit_mend.rst``, ``engine_rebuild.rst``).
 the mended nets after its clean-up had stopped on DRT-1231 (``signoff/pending``,
 row lane_eco). T26 is the top against L11 and E9 at commit ``22f92ca``,
 read at global route; its detailed route left 156 markers after nine
-passes and had not finished (``top_current.rst``).
+passes and was stopped there (``top_current.rst``).
 
 (r) ran on a worktree after commit ``8e9ef40``: T22 with a round of
 buffers, resized drivers and delay cells on the routed layout and a route

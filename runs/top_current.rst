@@ -87,7 +87,7 @@ short and 19 end-of-line spacing markers, mostly on M2 and M3, on
 top-level nets and on ``u_update``'s gated clock nets. Nothing else in the
 die holds a marker.
 
-The run had not finished when this record was written, and the top has no
+The run was stopped during its tenth pass, since the count had stalled, and the top has no
 routed database, sign-off run or flat timing on the current levels.
 
 An OpenROAD session on the global-route database counts 822 cells with

@@ -17,7 +17,7 @@ kept arriving. Every level is therefore laid out again on the current
 scripts. The lane L11 and the engine E9 (scripts of commit `aefb0bc`) give
 SIGNOFF PASS in both modes at every corner. The top against them, T26,
 reached detailed route, which converged slowly on one spot at the update
-sequencer and had not finished (runs/top_current.rst). Its last routed run, T25 (commit `2a1262c`, SIGNOFF OPEN with
+sequencer and was stopped (runs/top_current.rst). Its last routed run, T25 (commit `2a1262c`, SIGNOFF OPEN with
 only the command's `tool:` items), was built against L8 and E7, which carry
 the unmended lane, with partition views that left the OCV derate out of
 their input checks and clock taps set from insertion figures that included
