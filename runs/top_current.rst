@@ -87,8 +87,9 @@ short and 19 end-of-line spacing markers, mostly on M2 and M3, on
 top-level nets and on ``u_update``'s gated clock nets. Nothing else in the
 die holds a marker.
 
-The run was stopped during its tenth pass, since the count had stalled, and the top has no
-routed database, sign-off run or flat timing on the current levels.
+The run was stopped during its tenth pass, since the count had stalled,
+and the top has no routed database, sign-off run or flat timing on the
+current levels.
 
 An OpenROAD session on the global-route database counts 822 cells with
 their centres in x 28 to 42 um and y 108 to 132 um, 170 um2 of cells in
