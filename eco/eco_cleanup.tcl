@@ -10,6 +10,31 @@ read_db $::env(CLEANUP_INPUT)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 read_guides eco/unrouted.guides
 
+# NETS ROUTED AGAIN
+set block [ord::get_db_block]
+set file [open $::env(CLEANUP_PINS)]
+while {[gets $file line] >= 0} {
+  set line [string trim $line]
+  if {$line eq ""} {
+    continue
+  }
+  set split [string last / $line]
+  set inst [$block findInst [string range $line 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error "no instance for the pin $line"
+  }
+  set pin [$inst findITerm [string range $line [expr {$split + 1}] end]]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    error "no net on the pin $line"
+  }
+  set net [$pin getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "Wires removed for [$net getName] at $line"
+}
+close $file
+
 # CLEAN-UP
 # The first step keeps every existing wire and only finds the markers, and each later step rips up and routes
 # again the nets in the tiles that hold one, all other tiles untouched. Worker offsets change from step to step

@@ -54,7 +54,8 @@ $(ECO_STAMPS)/eco_route: $(ECO_STAMPS)/eco_lane FORCE
 	  $(ECO_SCRIPTS)/eco_join.tcl,ECO_ROUTE_ROUNDS ECO_ROUTE_PASSES,$<)
 
 $(ECO_STAMPS)/eco_cleanup: $(ECO_STAMPS)/eco_route FORCE
-	$(call stamp,$(ECO_SCRIPTS)/guides.tcl $(ECO_SCRIPTS)/eco_cleanup.tcl,ECO_CLEANUP_STEPS,$<)
+	$(call stamp,$(ECO_SCRIPTS)/guides.tcl $(ECO_SCRIPTS)/eco_cleanup.tcl $(ECO_SCRIPTS)/cleanup_pins.txt,ECO_CLEANUP_STEPS \
+	  ECO_CLEANUP_ATTEMPTS,$<)
 
 $(ECO_BUILD)/eco/unrouted.def: $(ECO_STAMPS)/eco_lane | $(ECO_BUILD)/synth.v
 	$(call eco_run,eco_lane,$(ECO_SCRIPTS)/eco_lane.tcl)
@@ -86,10 +87,26 @@ ECO_CLEANUP_STEPS ?= 12
 
 CLEANUP := $(ECO_SCRIPTS)/eco_cleanup.tcl
 
+# The clean-up on L11's ECO stopped in its third step on a pin without an access point (DRT-1231), on a frozen
+# net whose wire the ECO had kept. Such a net loses its wires and is routed again from its guide. The pins come
+# from eco/cleanup_pins.txt, and each further pin that a clean-up stops on is added and the clean-up started
+# again, up to ECO_CLEANUP_ATTEMPTS times.
+ECO_CLEANUP_ATTEMPTS ?= 4
+CLEANUP_PINS := $(ECO_SCRIPTS)/cleanup_pins.txt
+
 $(ECO_BUILD)/eco/cleaned.odb: $(ECO_STAMPS)/eco_cleanup | $(ECO_BUILD)/eco/joined.odb
-	cd $(ECO_BUILD) && CLEANUP_INPUT=eco/joined.odb CLEANUP_OUTPUT=$@ CLEANUP_REPORT=reports/cleanup_drc.rpt \
-	  CLEANUP_STEPS=$(ECO_CLEANUP_STEPS) $(OPENROAD) $(CLEANUP) > logs/eco_cleanup.log 2>&1 \
-	  || { tail -20 logs/eco_cleanup.log; exit 1; }
+	cd $(ECO_BUILD) && rm -f $@ && grep -v "^#" $(CLEANUP_PINS) > eco/cleanup_pins.txt && \
+	for attempt in $$(seq $(ECO_CLEANUP_ATTEMPTS)); do \
+	  CLEANUP_INPUT=eco/joined.odb CLEANUP_OUTPUT=$@ CLEANUP_REPORT=reports/cleanup_drc.rpt \
+	    CLEANUP_PINS=eco/cleanup_pins.txt CLEANUP_STEPS=$(ECO_CLEANUP_STEPS) $(OPENROAD) $(CLEANUP) \
+	    > logs/eco_cleanup.log 2>&1 && break; \
+	  cp logs/eco_cleanup.log logs/eco_cleanup_$$attempt.log; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' logs/eco_cleanup.log); \
+	  test -n "$$pin" || { tail -20 logs/eco_cleanup.log; exit 1; }; \
+	  echo "Clean-up attempt $$attempt stopped on DRT-1231 at $$pin"; \
+	  ! grep -qxF "$$pin" eco/cleanup_pins.txt || { echo "that pin's net was already routed again"; exit 1; }; \
+	  echo "$$pin" >> eco/cleanup_pins.txt; \
+	done; test -f $@ || { echo "the clean-up did not end in $(ECO_CLEANUP_ATTEMPTS) attempts"; exit 1; }
 
 # The clean-up can stop on a few markers that its later steps no longer move (one M4 short of a signal against a
 # VSS via on LE2). Their signal nets lose their wires and are routed once more between held wires. A new router

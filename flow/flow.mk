@@ -1,8 +1,8 @@
-# Thread counts of the current layouts (L10, E8, T26), because the detailed router's result can depend on them.
+# Thread counts of the current layouts (L11, E9, T27), because the detailed router's result can depend on them.
 # FLOW_THREADS, where given, overrides them for every level.
 LEVEL_THREADS_lpm_lane := 8
 LEVEL_THREADS_lpm_engine := 4
-LEVEL_THREADS_lpm_top := 14
+LEVEL_THREADS_lpm_top := 10
 FLOW_MAKE = $(MAKE) --no-print-directory -f flow/level.mk THREADS=$(or $(FLOW_THREADS),$(LEVEL_THREADS_$*),4)
 
 .PHONY: flow-ci check-floorplan-bad bump-sources

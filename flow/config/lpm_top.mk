@@ -88,5 +88,9 @@ export ROUTE_SETUP_REPAIR = 20
 # Every net over the limit less 35% therefore gets a stronger driver or a buffer here, and one that still misses
 # gets a repeater at the middle of its route (T24 left 3 pins on nets through the west pin channel).
 export SLEW_PATCH_MARGIN = 35
+# On T26 the detailed route stalled at 156 markers, all in the 20 um square of the route counters' gated clocks,
+# where 22 of their 65 buffers drove nets with the tree's double-spaced rule. Every net below a clock gate takes
+# the default rule here, as in the lane.
+export ROUTE_PLAIN_GATE_NETS = 1
 # The top's detailed route writes its markers after every pass, so that a slow pass can be read while it runs.
 export ROUTE_REPORT_STEP = 1
