@@ -82,6 +82,10 @@ def describe_outline(outline):
 
 
 # COMPARISON
+def inside(shape, outer):
+    return outer[0] <= shape[0] and outer[1] <= shape[1] and shape[2] <= outer[2] and shape[3] <= outer[3]
+
+
 def compare(label, reference, candidate, result):
     result(reference["outline"] == candidate["outline"],
            f"{label}/outline: {describe_outline(candidate['outline'])}"
@@ -103,11 +107,16 @@ def compare(label, reference, candidate, result):
     result(reference_layers == candidate_layers, f"{label}/layers: {' '.join(sorted(candidate_layers))}"
            + ("" if reference_layers == candidate_layers else f", against {' '.join(sorted(reference_layers))}"))
 
-    lost = reference["obstructions"] - candidate["obstructions"]
-    gained = candidate["obstructions"] - reference["obstructions"]
-    result(not (lost or gained), f"{label}/obstructions: {len(candidate['obstructions'])} shapes, "
-           f"{len(lost)} missing, {len(gained)} added")
-    for layer, shape in sorted(lost | gained)[:20]:
+    # The abstract's obstruction is the bounding box of the partition's own shapes, so an ECO that reroutes a wire
+    # near the edge can shrink it. The top routed around the frozen obstruction, so a smaller one keeps its
+    # layout legal, and only a shape reaching outside the frozen ones on its layer is a miss.
+    outside = sorted((layer, shape) for layer, shape in candidate["obstructions"]
+                     if not any(layer == frozen_layer and inside(shape, frozen_shape)
+                                for frozen_layer, frozen_shape in reference["obstructions"]))
+    smaller = len(candidate["obstructions"] - reference["obstructions"]) - len(outside)
+    result(not outside, f"{label}/obstructions: {len(candidate['obstructions'])} shapes, {len(outside)} outside "
+           f"the frozen ones, {smaller} inside them but smaller")
+    for layer, shape in outside[:20]:
         print(f"      {layer} {' '.join(f'{v / 1000:g}' for v in shape)}")
 
     if reference["order"] != candidate["order"] and set(reference["order"]) == set(candidate["order"]):

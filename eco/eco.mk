@@ -18,15 +18,18 @@ eco-rtl:
 # LANE ECO
 # The parity change on the frozen lane's routed database, into build/lpm_lane_eco. The frozen lane is built
 # first by route-lpm_lane.
-.PHONY: eco-lane
+.PHONY: eco-lane eco-frozen-except
 
 eco-lane: eco-rtl
 	$(MAKE) --no-print-directory -f eco/lane.mk THREADS=$(or $(FLOW_THREADS),4) eco-lane
 
+eco-frozen-except: eco-rtl
+	$(MAKE) --no-print-directory -f eco/lane.mk THREADS=$(or $(FLOW_THREADS),4) eco-frozen-except
+
 # TOP ECO
 # The frozen top's finished database, timed, swapped, finished and streamed with the ECO lane's views, into
 # build/lpm_top_eco. The frozen top is built first by route-lpm_top.
-.PHONY: eco-top handoff-eco check-lane-abstract-bad
+.PHONY: eco-top handoff-eco check-lane-abstract-bad check-lane-obstruction-bad
 
 eco-top: eco-lane
 	$(MAKE) --no-print-directory -f eco/top.mk THREADS=$(or $(FLOW_THREADS),4) eco-top
@@ -41,4 +44,9 @@ check-lane-abstract-bad:
 	$(call expect_miss,python3 eco/abstract_compare.py --frozen tests/cases/eco/lane_abstract.lef \
 	  --eco tests/cases/eco/lane_abstract_moved_pin.lef,lane-abstract-bad,^MISS  abstract/pins: .* 1 with another direction)
 
-checks-bad: check-lane-abstract-bad
+# A lane abstract whose obstruction reaches 24 nm past the frozen one must stop it too.
+check-lane-obstruction-bad:
+	$(call expect_miss,python3 eco/abstract_compare.py --frozen tests/cases/eco/lane_abstract.lef \
+	  --eco tests/cases/eco/lane_abstract_grown_obstruction.lef,lane-obstruction-bad,^MISS  abstract/obstructions: .* 6 outside the frozen ones)
+
+checks-bad: check-lane-abstract-bad check-lane-obstruction-bad

@@ -358,6 +358,10 @@ legalize_new
 
 # CLOCKS OF NEW FLOPS
 # A new flop takes the nearest leaf of its clock: under the clock gate that the RTL gives it, or under the root.
+# A leaf counts 8 um further for each new flop that it has already taken, because on LE5 two parity flops on one
+# leaf of a pending entry's tree raised its clock pin slew to 73.3 ps.
+set leaf_penalty [ord::microns_to_dbu 8.0]
+set leaf_taken [dict create]
 set clock_report [open reports/eco_clocks.txt w]
 puts $clock_report "flop clock_net leaf_distance_um"
 foreach item $new_flops {
@@ -368,14 +372,17 @@ foreach item $new_flops {
   foreach net [clock_leaves [clock_root $gate]] {
     lassign [inst_center [[$net getFirstOutput] getInst]] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$leaf eq "" || $distance < $leaf_distance} {
+    set cost [expr {$distance + $leaf_penalty * ([dict exists $leaf_taken [$net getName]] ? [dict get $leaf_taken [$net getName]] : 0)}]
+    if {$leaf eq "" || $cost < $leaf_cost} {
       set leaf $net
+      set leaf_cost $cost
       set leaf_distance $distance
     }
   }
   if {$leaf eq ""} {
     error "$name: no leaf under [[clock_root $gate] getName]"
   }
+  dict incr leaf_taken [$leaf getName]
   [$inst findITerm CLK] connect $leaf
   puts $clock_report [format "%s %s %.1f" $name [$leaf getName] [microns [expr {round($leaf_distance)}]]]
 }
@@ -516,6 +523,20 @@ foreach net [signal_nets] {
 set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? [list -slew_margin $::env(SLEW_MARGIN)] : {}}]
 repair_design {*}$slew_margin
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp -skip_pin_swap -skip_buffer_removal
+# The new flops move the lane's mean clock arrival, and with it the register that the pipe inputs' budget is
+# measured from. On LE5 the untouched pipe-input nets then missed hold by up to 27.5 ps here and 9.9 ps at
+# sign-off, so the nets on every path that misses hold are released for the hold repair.
+set released 0
+foreach path_end [find_timing_paths -path_delay min -slack_max $::env(HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    set net [$block findNet [get_full_name [get_nets -quiet -of_objects $pin]]]
+    if {$net ne "NULL" && [$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch 0
+      incr released
+    }
+  }
+}
+puts "Nets released for the hold repair: $released"
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal
 set_dont_use $::env(STAGE_DONT_USE)

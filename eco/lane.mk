@@ -14,7 +14,7 @@ HANDOFF := $(PROJECT_ROOT)/build/handoff/eco/$(LEVEL)
 # Registers whose inputs the timing report lists before and after: the L3 way compare and parity check
 ECO_REPORT_REGISTERS := p3_match_q p3_error_q
 
-.PHONY: eco-lane eco-lane-synth eco-lane-route eco-lane-equiv eco-lane-timing eco-lane-handoff
+.PHONY: eco-frozen-except eco-lane eco-lane-synth eco-lane-route eco-lane-equiv eco-lane-timing eco-lane-handoff
 
 eco-lane: $(ECO_BUILD)/final.gds $(ECO_BUILD)/abstract/$(LEVEL).lef $(ECO_BUILD)/reports/equiv.txt \
           $(ECO_BUILD)/reports/timing_fast.txt
@@ -208,3 +208,9 @@ $(ECO_BUILD)/reports/timing_fast.txt: $(ECO_BUILD)/final.odb $(ECO_SCRIPTS)/eco_
 # HAND-OFF
 eco-lane-handoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/abstract/$(LEVEL).lef
 	$(call handoff_views,$(ECO_BUILD))
+
+# FROZEN CHECK
+# The sign-off configuration's except list, written from the ECO stage's list of removed cells.
+eco-frozen-except: $(ECO_BUILD)/eco/unrouted.def
+	python3 $(ECO_SCRIPTS)/frozen_except.py --cells $(ECO_BUILD)/reports/eco_cells.txt \
+	  --config $(PROJECT_ROOT)/signoff/lpm_lane_eco.toml

@@ -16,7 +16,7 @@
  
      // untracked
      if (!hit && next_hop == NEXT_HOP_UNTRACKED) begin
-@@ -1697,7 +1699,7 @@
+@@ -1699,7 +1701,7 @@
  
    task automatic run_queued_write();
      int round;
@@ -25,7 +25,7 @@
      start_run();
      send_update(OP_INSERT, 16, QUEUE_VRF, ip(36, 1, 0, 0), 16'h3600);
      send_update(OP_INSERT, 16, QUEUE_VRF, ip(37, 0, 0, 0), 16'h3700);
-@@ -1708,9 +1710,128 @@
+@@ -1710,9 +1712,128 @@
          queued_write_round(lane, round, delay);
          round++;
        end

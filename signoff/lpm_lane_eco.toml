@@ -75,61 +75,61 @@ load_ff = 5.0
 workload = "test=load"
 
 # FROZEN LANE
-# The ECO starts from the signed-off lane L8. The except list holds the 91 parity and clear registers of the patch,
-# which join the clock tree's leaves, and the 358 cells of the replaced cones that nothing else reads. It is the
-# "removed" part of the stage's reports/eco_cells.txt, and changes only with the synthesis of either RTL.
+# The ECO starts from the signed-off lane L11. The except list holds the parity and clear registers of the patch,
+# which join the clock tree's leaves, and the cells of the replaced cones that nothing else reads. The list is
+# written by eco/frozen_except.py (make eco-frozen-except) from the "removed" part of the stage's
+# reports/eco_cells.txt, and changes only with the synthesis of either RTL.
 [frozen]
 start = "build/lpm_lane/final.odb"
 keep = ["ports", "outline", "pins", "pin_order", "placement", "clock_tree"]
 reason = "parity registers added by the patch, and cells of the cones that it replaces"
 except = [
-  "clear_set_q*", "clear_valid_q*", "clear_way_q*", "p3_error_q*", "p4_fail_q*",
-  "u_pending.g_entry*.parity_q*", "u_pending.g_queue*.parity_q*",
-  "hold2640", "hold2645", "hold2652", "hold2666", "hold2679", "hold2733", "place1396", "place1397",
-  "place1400", "place1401", "place1402", "place1462", "place1791", "place1792", "place1793", "place1794",
-  "place1795", "place1796", "place1797", "place1798", "place1799", "place1800", "place1801", "place1802",
-  "place1976", "place1977", "place1978", "_18549_", "_18605_", "_18606_", "_23092_", "_23097_",
-  "_23098_", "_23099_", "_23100_", "_23102_", "_23104_", "_23105_", "_23107_", "_23108_",
-  "_23110_", "_23111_", "_23157_", "_23159_", "_23160_", "_23163_", "_23164_", "_23166_",
-  "_23167_", "_23175_", "_23177_", "_23178_", "_23179_", "_23180_", "_23181_", "_23182_",
-  "_23187_", "_23189_", "_23191_", "_23192_", "_23193_", "_23194_", "_23195_", "_23196_",
-  "_23205_", "_23207_", "_23216_", "_23217_", "_23218_", "_23219_", "_23220_", "_23221_",
-  "_23230_", "_23232_", "_23234_", "_23235_", "_23236_", "_23237_", "_23238_", "_23239_",
-  "_23247_", "_23248_", "_23250_", "_23252_", "_23253_", "_23254_", "_23255_", "_23256_",
-  "_23257_", "_23267_", "_23268_", "_23269_", "_23270_", "_23272_", "_23273_", "_23274_",
-  "_23275_", "_23276_", "_23277_", "_23278_", "_23279_", "_23280_", "_23281_", "_23283_",
-  "_23284_", "_23286_", "_23288_", "_23290_", "_23291_", "_23296_", "_23301_", "_23306_",
-  "_23311_", "_23312_", "_23313_", "_23317_", "_23318_", "_23319_", "_23321_", "_23322_",
-  "_23325_", "_23330_", "_23335_", "_23343_", "_23344_", "_23345_", "_23348_", "_23349_",
-  "_23352_", "_23355_", "_23356_", "_23358_", "_23361_", "_23362_", "_23364_", "_23365_",
-  "_23366_", "_23367_", "_23368_", "_23369_", "_23370_", "_23371_", "_23372_", "_23373_",
-  "_23374_", "_23375_", "_23376_", "_23377_", "_23378_", "_23379_", "_23381_", "_23382_",
-  "_23383_", "_23384_", "_23385_", "_23386_", "_23387_", "_23388_", "_23390_", "_23391_",
-  "_23392_", "_23393_", "_23394_", "_23395_", "_23396_", "_23397_", "_23398_", "_23399_",
-  "_23400_", "_23401_", "_23402_", "_23403_", "_23404_", "_23405_", "_23406_", "_23407_",
-  "_23408_", "_23409_", "_23410_", "_23411_", "_23412_", "_23413_", "_23414_", "_23415_",
-  "_23416_", "_23417_", "_23418_", "_23419_", "_23420_", "_23421_", "_23422_", "_23423_",
-  "_23424_", "_23425_", "_23426_", "_23427_", "_23428_", "_23429_", "_23430_", "_23431_",
-  "_23432_", "_23433_", "_23434_", "_23435_", "_23436_", "_23437_", "_23438_", "_23439_",
-  "_23440_", "_23441_", "_23442_", "_23443_", "_23444_", "_23445_", "_23446_", "_23447_",
-  "_23448_", "_23449_", "_23450_", "_23451_", "_23610_", "_23612_", "_23613_", "_23614_",
-  "_23615_", "_23616_", "_23617_", "_23618_", "_23619_", "_23620_", "_23622_", "_23623_",
-  "_23624_", "_23625_", "_23626_", "_23627_", "_23628_", "_23629_", "_23630_", "_23631_",
-  "_23633_", "_23634_", "_23635_", "_23636_", "_23637_", "_23638_", "_23639_", "_23640_",
-  "_23641_", "_23642_", "_23644_", "_23645_", "_23646_", "_23647_", "_23648_", "_23649_",
-  "_23650_", "_23651_", "_23652_", "_23653_", "_23655_", "_23656_", "_23657_", "_23658_",
-  "_23659_", "_23666_", "_23667_", "_23668_", "_23669_", "_23670_", "_23671_", "_23673_",
-  "_23674_", "_23675_", "_23676_", "_23677_", "_23678_", "_23679_", "_23680_", "_23681_",
-  "_23682_", "_28629_", "_28630_", "_28631_", "_28632_", "_28633_", "_28634_", "_28636_",
-  "_28637_", "_28638_", "_28639_", "_28640_", "_28641_", "_28642_", "_28643_", "_28644_",
-  "_28645_", "_28646_", "_28647_", "_28648_", "_28649_", "_28650_", "_28651_", "_28652_",
-  "_28653_", "_28654_", "_28655_", "_28656_", "_28657_", "_28658_", "_28660_", "_28662_",
-  "_28663_", "_28665_", "_28666_", "_31637_", "_31638_", "_31639_", "_31640_", "_31641_",
-  "_31770_", "_31771_", "_31772_", "_31773_", "_31774_", "_31780_", "_31781_", "_31782_",
-  "_31783_", "_31784_", "_33091_", "_33092_", "_33129_", "_33130_", "_33131_", "_33132_",
-  "_33135_", "_33136_", "_33372_", "_33373_", "_33374_", "_33375_", "_33376_", "_33377_",
-  "_33744_", "_33877_", "_33878_", "_34179_", "_34181_", "_34183_", "_34184_", "_34185_",
-  "_34186_", "_34187_", "_34188_", "_34190_", "_34191_", "_34192_",
+  "clear_set_q*", "clear_valid_q*", "clear_way_q*", "p3_error_q*", "p4_fail_q*", "u_pending.g_entry*.parity_q*", "u_pending.g_queue*.parity_q*", "_18607_",
+  "_18608_", "_18609_", "_23161_", "_23166_", "_23167_", "_23168_", "_23169_", "_23171_",
+  "_23173_", "_23175_", "_23177_", "_23179_", "_23215_", "_23220_", "_23234_", "_23235_",
+  "_23236_", "_23237_", "_23238_", "_23239_", "_23240_", "_23241_", "_23250_", "_23252_",
+  "_23253_", "_23254_", "_23255_", "_23256_", "_23257_", "_23258_", "_23267_", "_23269_",
+  "_23270_", "_23271_", "_23272_", "_23273_", "_23274_", "_23275_", "_23285_", "_23286_",
+  "_23288_", "_23297_", "_23298_", "_23299_", "_23300_", "_23301_", "_23312_", "_23313_",
+  "_23315_", "_23317_", "_23318_", "_23319_", "_23320_", "_23321_", "_23331_", "_23332_",
+  "_23334_", "_23336_", "_23338_", "_23339_", "_23340_", "_23341_", "_23354_", "_23355_",
+  "_23357_", "_23359_", "_23360_", "_23361_", "_23362_", "_23363_", "_23364_", "_23365_",
+  "_23368_", "_23373_", "_23378_", "_23381_", "_23383_", "_23388_", "_23391_", "_23392_",
+  "_23393_", "_23401_", "_23402_", "_23403_", "_23411_", "_23412_", "_23416_", "_23417_",
+  "_23419_", "_23420_", "_23423_", "_23424_", "_23427_", "_23430_", "_23431_", "_23433_",
+  "_23436_", "_23437_", "_23439_", "_23440_", "_23441_", "_23442_", "_23443_", "_23444_",
+  "_23445_", "_23446_", "_23447_", "_23448_", "_23449_", "_23450_", "_23451_", "_23452_",
+  "_23453_", "_23454_", "_23456_", "_23457_", "_23458_", "_23459_", "_23460_", "_23461_",
+  "_23462_", "_23463_", "_23465_", "_23466_", "_23467_", "_23468_", "_23469_", "_23470_",
+  "_23471_", "_23472_", "_23473_", "_23474_", "_23475_", "_23476_", "_23477_", "_23478_",
+  "_23479_", "_23480_", "_23481_", "_23482_", "_23483_", "_23484_", "_23485_", "_23486_",
+  "_23487_", "_23488_", "_23489_", "_23490_", "_23491_", "_23492_", "_23493_", "_23494_",
+  "_23495_", "_23496_", "_23497_", "_23498_", "_23499_", "_23500_", "_23501_", "_23502_",
+  "_23503_", "_23504_", "_23505_", "_23506_", "_23507_", "_23508_", "_23509_", "_23510_",
+  "_23511_", "_23512_", "_23513_", "_23514_", "_23515_", "_23516_", "_23517_", "_23518_",
+  "_23519_", "_23520_", "_23521_", "_23522_", "_23523_", "_23524_", "_23525_", "_23526_",
+  "_23703_", "_23705_", "_23706_", "_23707_", "_23708_", "_23709_", "_23710_", "_23711_",
+  "_23712_", "_23713_", "_23715_", "_23716_", "_23717_", "_23718_", "_23719_", "_23720_",
+  "_23721_", "_23722_", "_23723_", "_23724_", "_23726_", "_23727_", "_23728_", "_23729_",
+  "_23730_", "_23731_", "_23732_", "_23733_", "_23734_", "_23735_", "_23737_", "_23738_",
+  "_23739_", "_23740_", "_23741_", "_23742_", "_23743_", "_23744_", "_23745_", "_23746_",
+  "_23748_", "_23749_", "_23750_", "_23751_", "_23752_", "_23759_", "_23760_", "_23761_",
+  "_23762_", "_23763_", "_23764_", "_23766_", "_23767_", "_23768_", "_23769_", "_23770_",
+  "_23771_", "_23772_", "_23773_", "_23774_", "_23775_", "_28691_", "_28693_", "_28694_",
+  "_28695_", "_28698_", "_28699_", "_28702_", "_28703_", "_28704_", "_28706_", "_28707_",
+  "_28708_", "_28709_", "_28710_", "_28711_", "_28712_", "_28713_", "_28714_", "_28715_",
+  "_28716_", "_28717_", "_28718_", "_28719_", "_28720_", "_28721_", "_28722_", "_28723_",
+  "_28724_", "_28725_", "_28726_", "_28728_", "_28729_", "_28731_", "_28732_", "_31691_",
+  "_31692_", "_31693_", "_31694_", "_31695_", "_31696_", "_31810_", "_31811_", "_31812_",
+  "_31813_", "_31817_", "_31818_", "_31819_", "_31820_", "_31821_", "_33106_", "_33107_",
+  "_33109_", "_33141_", "_33142_", "_33143_", "_33144_", "_33145_", "_33179_", "_33180_",
+  "_33383_", "_33384_", "_33385_", "_33386_", "_33387_", "_33388_", "_33759_", "_33892_",
+  "_33893_", "_34135_", "_34136_", "_34202_", "_34204_", "_34205_", "_34206_", "_34207_",
+  "_34208_", "_34209_", "_34210_", "_34211_", "_34212_", "_34214_", "_34216_", "hold2530",
+  "hold2689", "place1404", "place1405", "place1406", "place1407", "place1408", "place1428", "place1491",
+  "place1831", "place1832", "place1833", "place1834", "place1835", "place1836", "place1837", "place1838",
+  "place1839", "place1840", "place1841", "place1842", "place1843", "place1844", "place1845", "place2048",
+  "place2049", "place2050", "place2051",
 ]
 
 # ECO TARGETS

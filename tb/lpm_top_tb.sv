@@ -759,6 +759,7 @@ module lpm_top_tb;
   } burst_t;
 
   burst_t      ring_returned [$];
+  realtime     ring_back_time = 0;      // first byte of the last frame taken back
   int          ring_cycle = 0;
   bit          ring_in_reset = 1'b0;
   bit          ring_armed = 1'b0;
@@ -847,6 +848,7 @@ module lpm_top_tb;
       burst_t burst;
       burst = ring_returned.pop_front();
       frame = burst.data;
+      ring_back_time = burst.start_time;
       came = 1'b1;
     end
   endtask
@@ -2199,6 +2201,70 @@ module lpm_top_tb;
     end_run();
   endtask
 
+  // CLK RESET ACROSS A COUNTER ACCESS
+  // A clear that meets the reset may come back with either status, because the reset clears the
+  // counter at the same edge as the clear. The status alone is therefore not judged, but the data
+  // bytes, the turnaround and the counter after the reset are.
+  task automatic clk_reset_across_counter(bit write, int offset, bit odd_edge);
+    logic [7:0]  address;
+    logic [31:0] data;
+    logic [31:0] seeded;
+    logic [31:0] value;
+    logic [2:0]  status;
+    bit          came;
+    realtime     last_byte_time;
+    int          turnaround;
+    string       access;
+    address = event_address(0, EVT_MISS);
+    data = 32'hC1EA_0000 | (32'(offset) << 4) | (32'(odd_edge) << 1) | 32'(write);
+    access = $sformatf("counter %0s with a clk reset %0d cycles after the last byte (%0s ring edge)",
+                       write ? "clear" : "read", offset, odd_edge ? "odd" : "even");
+
+    // four new misses on lane 0
+    for (int i = 0; i < 4; i++)
+      lookup(0, ip_key(RESET_VRF, 91, offset, {odd_edge, write}, i), 2);
+    drain();
+    wait_cycles(24);
+    ring_read(address, seeded, status);
+    if (status != RING_OK || seeded != 32'd4)
+      fail($sformatf("miss counter reads %0d with status %0d before the %0s", seeded, status, access));
+
+    fork
+      ring_access(write, address, data, 8'h0, 1'b0, came, status, value,
+                  (ring_cycle / 2) * 2 + 6 + int'(odd_edge));
+      begin
+        @(posedge ring_in_valid);
+        repeat (8) @(posedge ring_clk);
+        last_byte_time = $realtime;
+        repeat (offset) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (RESET_CYCLES_MIN) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    turnaround = $rtoi((ring_back_time - last_byte_time) / 4.0 + 0.5);
+
+    if (!came)
+      fail($sformatf("%0s: frame lost", access));
+    else if (status == RING_RESET) begin
+      if (value != data)
+        fail($sformatf("%0s: status 2 frame came back with data %h", access, value));
+      if (turnaround > 11)
+        fail($sformatf("%0s: status 2 frame left at T + %0d", access, turnaround));
+    end else if (status == RING_OK) begin
+      if (turnaround != 9 && turnaround != 10)
+        fail($sformatf("%0s: frame left at T + %0d", access, turnaround));
+      if (!write && value != seeded)
+        fail($sformatf("%0s: read gives %0d, the counter held %0d", access, value, seeded));
+    end
+
+    wait_open();
+    ring_read(address, value, status);
+    if (status != RING_OK || value != 32'd0)
+      fail($sformatf("%0s: counter reads %0d with status %0d after the reset", access, value, status));
+  endtask
+
   // RING RESET
   task automatic run_ring_reset();
     logic [31:0] value;
@@ -2206,7 +2272,7 @@ module lpm_top_tb;
     logic [43:0] keys [$];
     bit          came;
     int          release_at;
-    max_cycles = 40000;
+    max_cycles = 75000;
     start_run();
     apply_update(OP_INSERT, 16, RESET_VRF, ip(90, 1, 0, 0), 16'h9016);
     for (int i = 0; i < 16; i++)
@@ -2266,6 +2332,15 @@ module lpm_top_tb;
       ring_idle(6);
       ring_read(REG_SCRATCH, value, status);
     end
+
+    // minimum clk reset in each clk cycle around the acknowledge of a counter clear and a counter
+    // read, from frames on even and odd ring edges, which fall half a clk period apart
+    ring_write(event_address(0, EVT_MISS), 32'h0, status);
+    for (int offset = 14; offset <= 25; offset++)
+      for (int odd_edge = 0; odd_edge <= 1; odd_edge++) begin
+        clk_reset_across_counter(1'b1, offset, odd_edge[0]);
+        clk_reset_across_counter(1'b0, offset, odd_edge[0]);
+      end
     end_run();
   endtask
 

@@ -78,7 +78,9 @@ export ROUTE_SKIP_REPAIR = 1
 export ROUTE_HOLD_PATCH = 1
 # The sign-off extraction read the engine's fill outputs into the fill return 14 ps worse in hold than this stage's
 # estimate (T22: +9.0 ps here, -5.3 ps at sign-off), so functional endpoints are patched up to 20 ps (T24: hold met).
-export HOLD_PATCH_MARGIN = 20
+# On T27 the fill return and lane 0's miss queue still missed by up to 6.3 ps at the fast corner, where the
+# fill return's leaf was clocked 47 ps after the top's mean, so the margin is 30 ps.
+export HOLD_PATCH_MARGIN = 30
 # With the strips apart, a register that global placement puts across the engine from its logic drives a 100 um
 # wire, which the tree stage's placement-based repair does not see (T17: -69.1 ps on lane 1's miss queue). Setup
 # is therefore repaired here on global-route parasitics, path by path, for a bounded number of passes.

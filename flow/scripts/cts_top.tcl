@@ -219,6 +219,46 @@ clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -repair_clock_nets \
   -clk_nets [join $clock_nets " "]
 
+# LONG LEAVES
+# The builder places a tree's leaf buffers on its own grid, so with few sinks a leaf can lie far from them. On T27
+# the ring's input registers at the west edge hung on 80 um of wire from a leaf buffer at x = 82 um, with 84.7 ps of
+# clock pin slew at the slow corner. Registers and gates more than 30 um from their leaf buffer move to a copy of
+# it, fed from the same net and placed halfway to them, so that neither wire is longer than about 40 um.
+set leaf_reach [ord::microns_to_dbu 30.0]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set buffer [$driver getInst]
+  lassign [$driver getAvgXY] found buffer_x buffer_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isInputSignal] && ![string match BUF* $master] && ![string match INV* $master] \
+          && abs($x - $buffer_x) + abs($y - $buffer_y) > $leaf_reach} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_far]
+  set copy_net [odb::dbNet_create $block [$net getName]_far]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  lassign [middle $far] far_x far_y
+  $copy setLocation [expr {round(($far_x + $buffer_x) / 2.0)}] [expr {round(($far_y + $buffer_y) / 2.0)}]
+  $copy setPlacementStatus PLACED
+  puts "Leaf [$net getName]: [llength $far] sinks more than 30 um from [$buffer getName], on a copy of it"
+}
+
 # BALANCE
 # Each branch, a gate or a root of free registers, is named by the clock cell at its input. The lead that all
 # branches of a region share is taken up by delay buffers ahead of its trunk buffer. Then an early branch gets
