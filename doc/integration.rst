@@ -36,9 +36,9 @@ Clock insertion
 The port budgets below are measured from the mean clock arrival at the
 top's own registers. The top's stage reports give that arrival from the
 clock port with propagated clocks, and the spread as the latest register
-arrival less the earliest. T26 is in detailed route. The table gives the
-figures of its tree stage, on estimated wires, and leaves the routed ones
-open.
+arrival less the earliest. The table gives the figures of T26's tree
+stage, on estimated wires. After routing, T28's register spread is 53.6 ps
+at the slow corner, against 21.7 ps at its global route.
 
 ============  ======  ==============  ===========  ================  ================
 clock         corner  tree insertion  tree spread  routed insertion  routed spread
@@ -269,18 +269,18 @@ level               run      commit       sign-off verdict
 ==================  =======  ===========  ===============================
 ``lpm_lane``        L11      ``aefb0bc``  SIGNOFF PASS
 ``lpm_engine``      E9       ``aefb0bc``  SIGNOFF PASS
-``lpm_top``         T26                   open, in detailed route
-lane after ECO      LE4                   open, no routed database
+``lpm_top``         T28                   SIGNOFF FAIL, hold -5.3 ps
+lane after ECO      LE6                   SIGNOFF FAIL, setup -6.1 ps, clock pin slew
 top after ECO       not run               open
 ==================  =======  ===========  ===============================
 
-The records name no commit for T26 and LE4 yet. L11 is the lane in its
+T28 and LE6 ran on the scripts of the commit that records them. L11 is the lane in its
 portrait outline (78.192 x 108.000 um), and E9 the engine in its outline
-of 167.616 x 97.200 um. T26 is the top on the revised floorplan
+of 167.616 x 97.200 um. T28 is the top on the revised floorplan
 (180.144 x 345.600 um, 1.92:1), built against L11 and E9 with their folded
-timing views and with its taps set from their insertion files. Until T26
-is routed and signed off, the block is not signed off, and the top's
-hand-off set waits for its route.
+timing views and with its taps set from their insertion files. It is routed
+and misses hold by 5.3 ps at the fast corner, so the block is not signed
+off, and the top's hand-off set has not been made from it.
 
 For ``lpm_lane`` and ``lpm_engine``:
 
@@ -392,8 +392,8 @@ handoff-flat-timing`` copies its results into
 as they stand. Once the three levels have their sign-off runs, ``make
 check-flat-timing`` runs it alone.
 
-The flat check has not been run on the current levels, because T26 has no
-sign-off run yet. The pipe inputs need the closest look when it runs,
+The flat check has not been run on the current levels. T28's sign-off
+ended at the close of the session. The pipe inputs need the closest look when it runs,
 because L11's own worst hold is on them (+7.3 ps on ``lk_req_key[9]`` at
 the fast corner) and the top cannot add delay between a die pin and a lane
 pin. Note also that the flat check puts the port budgets at the mean
@@ -425,13 +425,11 @@ The flat results come from ``check-flat-timing-eco``, which reads the
 netlists and sign-off parasitics of ``lpm_lane_eco``, ``lpm_engine`` and
 ``lpm_top_eco`` and times both modes at the slow and fast corners.
 
-LE4 is the ECO on L11, and it has no routed database yet. Its clean-up
-stops in its third step on DRT-1231, because
-``u_pending.g_entry[11].key_q[18]/SE`` has no access point, on a net that
-the ECO does not change. When the clean-up is stopped after two steps
-instead, the mend's three rounds leave 253 markers on the nets that they
-route. The ECO top and its flat check have not been run against the current
-levels, and no ECO lane abstract has yet been compared with L11's.
+LE6 is the ECO on L11. It is routed with no marker, and its abstract lies
+inside L11's, with the same outline, pins and layers. Its sign-off misses
+setup by 6.1 ps at a fill-queue slot gate and the clock pin slew on 6 pins
+(runs/lane_credit_mend.rst). The ECO top and its flat check have not been
+run against it.
 
 Estimates
 ---------
@@ -451,8 +449,8 @@ port has its register at the pin and no port arc passes through an SRAM.
 Not checked
 -----------
 
-- T26 has not been routed or signed off, and no figure of the routed top
-  is measured.
+- T28 is routed and misses hold at the fast corner by 5.3 ps on 22
+  endpoints where the partitions' outputs enter the top.
 - ``make handoff`` has not run as a whole on the current levels. The
   partition sets were made from L11 and E9 with their folded views
   (``make handoff-lpm_lane handoff-lpm_engine``), and no set of the top or

@@ -202,7 +202,10 @@ byte         content
   frame with status 2 passes its data bytes on unchanged.
 - Status 0 is OK, 1 is a bad access (unmapped address, or a write to a
   read-only register), 2 means that the ``clk`` domain was in reset, and no
-  access was made.
+  access was made. A counter clear whose acknowledge comes one ``clk`` cycle
+  before the reset takes effect can also return status 2. The clear is then
+  made in the same cycle in which the reset clears the counter, so the
+  register holds its reset value in either case.
 - The node stores a whole frame before it sends it on, as 8 consecutive valid
   cycles on ``ring_out``. The ring master sends a frame only after the previous
   frame has come back to it, so the node holds at most one frame.

@@ -526,14 +526,25 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp -skip_pi
 # The new flops move the lane's mean clock arrival, and with it the register that the pipe inputs' budget is
 # measured from. On LE5 the untouched pipe-input nets then missed hold by up to 27.5 ps here and 9.9 ps at
 # sign-off, so the nets on every path that misses hold are released for the hold repair.
-set released 0
+# Pin names are read out first, because a timing query frees the paths.
+set missing_pins {}
 foreach path_end [find_timing_paths -path_delay min -slack_max $::env(HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
   foreach pin [[$path_end path] pins] {
-    set net [$block findNet [get_full_name [get_nets -quiet -of_objects $pin]]]
-    if {$net ne "NULL" && [$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
-      $net setDoNotTouch 0
-      incr released
-    }
+    lappend missing_pins [get_full_name $pin]
+  }
+}
+set released 0
+foreach name [lsort -unique $missing_pins] {
+  set port [$block findBTerm $name]
+  if {$port ne "NULL"} {
+    set net [$port getNet]
+  } else {
+    set sta_net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    set net [expr {$sta_net eq "" ? "NULL" : [$block findNet [get_full_name $sta_net]]}]
+  }
+  if {$net ne "NULL" && [$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 0
+    incr released
   }
 }
 puts "Nets released for the hold repair: $released"

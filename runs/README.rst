@@ -92,6 +92,10 @@ L11    aefb0bc     lpm_lane    sign-off   +6.5      0        +7.3    0         0
 E9     aefb0bc     lpm_engine  sign-off   +18.2     0        +2.1    0         0      1,503        engine_rebuild
 LE4    (x)         lane ECO    eco route  n/a       n/a      n/a     n/a       253    n/a          lane_credit_mend
 T26    (x)         lpm_top     glob. rt.  -4.8      -11.9    0       0         (x)    2,426        top_current
+T27    485d977     lpm_top     sign-off   +5.4      0        -6.3    0         0      2,427        top_current
+LE5    (y)         lane ECO    sign-off   -18.0     -18      -9.9    0         0      3,144        lane_credit_mend
+T28    (z)         lpm_top     sign-off   +8.3      0        -5.3    0         0      2,427        top_current
+LE6    (z)         lane ECO    sign-off   -6.1      -8       +2.1    0         0      3,147        lane_credit_mend
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -201,6 +205,12 @@ the mended nets after its clean-up had stopped on DRT-1231 (``signoff/pending``,
 row lane_eco). T26 is the top against L11 and E9 at commit ``22f92ca``,
 read at global route; its detailed route left 156 markers after nine
 passes and was stopped there (``top_current.rst``).
+
+(y) ran on the working tree between commits ``485d977`` and ``1bd97df``, with
+the clean-up routing the access-point pin's net again and the except list of
+``1bd97df``. (z) ran on the working tree after ``1bd97df`` with the scripts of
+the commit that records them. Neither T27 nor T28 has an ECO top or a flat
+run.
 
 (r) ran on a worktree after commit ``8e9ef40``: T22 with a round of
 buffers, resized drivers and delay cells on the routed layout and a route

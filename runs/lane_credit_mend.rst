@@ -112,3 +112,54 @@ IR drop (VDD)                               0.28%              0.25%
   skew (16.2 ps against 44.45 ps) is met.
 - The lane bench's ``bench_cycles`` fell from 9,919 to 9,506, because the
   miss port now turns, and was recorded again.
+
+Parity ECO on L11: LE5 and LE6
+------------------------------
+
+LE4's clean-up had stopped on a pin without an access point (DRT-1231 on
+``u_pending.g_entry[11].key_q[18]/SE``), on a frozen net whose wire the ECO
+kept. The clean-up now removes the wires of the nets on the pins listed in
+``eco/cleanup_pins.txt`` and routes them again from their guides, and a
+clean-up that stops on DRT-1231 adds the pin and starts again.
+
+LE5 ended its clean-up with no marker in six steps (32.6 minutes, 912
+markers at the start). Its sign-off passed the frozen check once the except
+list was written again from the ECO stage's removed cells
+(``eco/frozen_except.py``), and missed three items:
+
+::
+
+   fail setup/func/SS: -0.01801 ns, fill_index_q[4]$_DFF_P_/QN to u_pending.g_queue[1].u_slot_gate.u_icg/ENA; 2 endpoints
+   fail hold/func/FF: -0.009896 ns, lk_req_key[29] to p1_key_q[29]$_DFF_P_/D; 19 endpoints
+   fail slew/func/TT: 73.313 ps (at most 60), u_pending.g_entry[10].way_q[1]$_DFF_P_/CLK; 2 pins
+
+The hold misses are untouched pipe inputs. The new flops move the lane's
+mean clock arrival, so the pipe inputs' budget is measured from another
+register (``u_scan.mask[4]`` in place of ``u_pending.g_entry[8].key_q[2]``),
+and the ECO stage's hold repair was barred from untouched nets. Its own
+estimate had read hold -27.5 ps. The slew miss is a leaf of entry 10's tree
+that took two of the three new parity flops.
+
+LE6 releases the nets on every path that misses hold for the ECO stage's
+hold repair (367 nets), and a leaf counts 8 um further for each new flop
+that it has taken. The clean-up took nine steps (47.5 minutes). Its
+sign-off:
+
+::
+
+   fail setup/func/SS: -0.006123 ns, fill_index_q[1]$_DFF_P_/QN to u_pending.g_queue[1].u_slot_gate.u_icg/ENA; 2 endpoints
+   fail slew/func/TT: 102.65 ps (at most 60), u_pending.g_entry[16].way_q[1]$_DFF_P_/CLK; 6 pins
+
+=============================  ============  ============
+figure (sign-off)              LE5           LE6
+=============================  ============  ============
+setup, slow (ps)               -18.0         -6.1
+hold, fast (ps)                -9.9          met
+clock pin slew, worst (ps)     73.3          102.65
+router markers                 0             0
+=============================  ============  ============
+
+The leaf penalty spread the new flops, but onto leaves further away, and the
+rerouted leaf of entry 16 came out worse. Choosing each leaf by its
+estimated slew rather than by distance was not tried. The top's ECO
+against LE6 was not run.

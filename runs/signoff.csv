@@ -27,34 +27,34 @@ lpm_lane,synth_cells,19178
 lpm_lane,timed_endpoints,13717
 lpm_lane,wire_length_um,191125
 lpm_lane_eco,bench_cycles,9506
-lpm_lane_eco,cell_area_um2,3143.81
+lpm_lane_eco,cell_area_um2,3146.77
 lpm_lane_eco,core_area_um2,8047.23
 lpm_lane_eco,die_area_um2,8444.74
 lpm_lane_eco,excepted_endpoints,0
 lpm_lane_eco,exceptions,3
-lpm_lane_eco,hold_slack_ns,-0.009896
+lpm_lane_eco,hold_slack_ns,0.002086
 lpm_lane_eco,period_ns,0.889
-lpm_lane_eco,power_mw,34.3757
-lpm_lane_eco,setup_slack_ns,-0.01801
+lpm_lane_eco,power_mw,34.3897
+lpm_lane_eco,setup_slack_ns,-0.006123
 lpm_lane_eco,synth_cells,19756
 lpm_lane_eco,timed_endpoints,14105
-lpm_lane_eco,wire_length_um,202271
+lpm_lane_eco,wire_length_um,203581
 lpm_top,bench_cycles,33858
 lpm_top,bench_hit_lookups_per_cycle,3.5
 lpm_top,bench_top_misses_per_cycle,1
-lpm_top,cell_area_um2,2427.22
+lpm_top,cell_area_um2,2427.12
 lpm_top,core_area_um2,60005.2
 lpm_top,die_area_um2,62257.8
 lpm_top,excepted_endpoints,180
 lpm_top,exceptions,16
-lpm_top,hold_slack_ns,-0.006275
+lpm_top,hold_slack_ns,-0.005321
 lpm_top,max_delays_ns,4.889
 lpm_top,period_ns,0.889
-lpm_top,power_mw,227.613
-lpm_top,setup_slack_ns,0.005377
+lpm_top,power_mw,227.632
+lpm_top,setup_slack_ns,0.008314
 lpm_top,synth_cells,12578
 lpm_top,timed_endpoints,15956
-lpm_top,wire_length_um,159664
+lpm_top,wire_length_um,159726
 lpm_top_eco,bench_cycles,33862
 lpm_top_eco,bench_hit_lookups_per_cycle,3.5
 lpm_top_eco,bench_top_misses_per_cycle,1

@@ -104,3 +104,78 @@ wires. Two changes follow from this reading and have not been tried: the
 default rule for the top's gated clock nets (``ROUTE_PLAIN_GATE_NETS``, as
 the lane has it), and counter gates placed apart or feeding their twelve
 registers without a buffer level.
+
+Run T27: plain rule below the clock gates
+-----------------------------------------
+
+T27 is T26 from its tree stage with ``ROUTE_PLAIN_GATE_NETS`` set at the top,
+on 10 threads. The global route gave 172 nets below the clock gates the
+default rule, kept no overflow and read the same timing as T26 (setup
+-4.5 ps on ``lk1_req_key[3]``, hold met). The detailed route converged in
+eight passes:
+
+::
+
+   T26   14057, 4362, 3722, 759, 391, 218, 185, 162, 156 (stopped)
+   T27   12809, 3670, 2845, 267, 42, 3, 3, 0
+
+Its sign-off (``signoff run signoff/lpm_top.toml``) gave SIGNOFF FAIL on two
+items besides the command's ``tool:`` rows:
+
+::
+
+   fail hold/func/FF: -0.006275 ns, u_engine/fill_index[1] to u_fill.fill_index[1]$_DFF_P_/D; 28 of 7797 endpoints miss
+   fail slew/func/TT: 79.238 ps (at most 60), u_ring.in_data[6]$_DFF_P_/CLK; 8 of 3518 pins over
+
+Setup was +5.4 ps. The slew miss sits on the ring's input registers at the
+west edge. The tree builder put both of their leaf buffers at x = 82 um,
+on its own grid, so they drove 80 um of wire (84.7 ps at the slow corner). The
+hold misses are the engine's fill outputs and lane 0's miss outputs into the
+top. Their capture branch was clocked 47 ps after the top's mean at the fast
+corner, behind a trunk wire that the extraction read slower than the global
+route did, and the hold patch had left them above its 20 ps margin on the
+global route's estimate.
+
+Run T28: split leaves, a wider hold margin and faster branch buffers
+--------------------------------------------------------------------
+
+T28 starts from the scan-stitched placement with three changes.
+
+- The tree stage moves registers more than 30 um from their leaf buffer to
+  a copy of it placed halfway. This split two ring leaves and two leaves of
+  the register tree.
+- The hold patch margin is 30 ps. It added 115 delay cells (T27: 90).
+- The ECO stage swaps the tree's delay and root buffers to a faster flavour,
+  one at a time, where that lowers the total hold miss at the fast corner.
+
+The global route met setup and hold with no overflow, and the detailed route
+ended with no marker after its passes. The clock pin slew fell to 49.3 ps.
+Hold at the fast corner did not close:
+
+::
+
+   route stage    setup 9.6 ps slow, hold -10.0 ps fast (TNS -242.9 ps)
+   Late branch: clock_delay_14 to BUFx12_ASAP7_75t_SL, hold miss -107.7 ps in all
+   Late branch: clock_delay_15 to BUFx3_ASAP7_75t_SL, hold miss -59.7 ps in all
+   Late branch: clock_root_1 to BUFx12_ASAP7_75t_SL, hold miss -45.5 ps in all
+   after          setup 9.6 ps slow, hold -5.3 ps fast
+
+The register spread after routing is 53.6 ps at the slow corner, against
+21.7 ps at the global route. The top's tree is balanced on estimated wires,
+so the branch that the balance delays most comes out late once extracted.
+Closing this needs the balance to read routed or extracted clock wires, or
+delay cells on the partition outputs added by an ECO route, and neither
+was run.
+
+=========================  ============  ============  ============
+figure                     T25           T27           T28
+=========================  ============  ============  ============
+detailed route passes      9             8             9
+setup, slow (ps)           +14.7         +5.4          +8.3
+hold, fast (ps)            +2.0          -6.3          -5.3 (22 endpoints)
+ring_clk pin slew (ps)     within 60     84.7          49.3
+register spread, slow      n/a           51.1          53.6
+=========================  ============  ============  ============
+
+T28's sign-off gave SIGNOFF FAIL on hold alone, with DRC and LVS passed and
+the clock checks met, besides the command's ``tool:`` rows.

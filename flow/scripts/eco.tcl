@@ -230,6 +230,58 @@ if {[info exists ::env(ECO_WRITE_SLACK)]} {
 }
 set hold_swaps [mend min fast -1 $hold_margin slack_max $setup_margin]
 
+# LATE BRANCHES
+# At the top, hold misses can remain where a branch of the tree is later after extraction than the tree stage's
+# estimate. On T28 the branch of the fill return and two lanes' miss queues was clocked 50 ps after the top's mean
+# at the fast corner, behind a trunk wire that the extraction read slower, and the partitions' outputs into it
+# missed hold by up to 10 ps with no data cell left to swap. The branches' own delay and root buffers then take a
+# faster flavour, one at a time, each kept only if the total hold miss at the fast corner falls and setup at the
+# slow corner keeps its margin.
+proc hold_miss_total {} {
+  set total 0.0
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set total [expr {$total + [$path_end slack]}]
+  }
+  return [expr {1e12 * $total}]
+}
+
+set branch_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clock_delay_* [$inst getName]] || [string match clock_root_* [$inst getName]]} {
+    lappend branch_buffers $inst
+  }
+}
+set branch_swaps 0
+set miss_total [hold_miss_total]
+while {$miss_total < 0 && $branch_swaps < 24} {
+  set best ""
+  set best_total $miss_total
+  foreach inst $branch_buffers {
+    set master [swapped_master $inst 1]
+    if {$master eq ""} {
+      continue
+    }
+    set old_master [$inst getMaster]
+    $inst swapMaster $master
+    set total [hold_miss_total]
+    if {$total > $best_total + 0.5 && [worst_slack slow max] >= $setup_margin} {
+      set best [list $inst $master]
+      set best_total $total
+    }
+    $inst swapMaster $old_master
+  }
+  if {$best eq ""} {
+    break
+  }
+  lassign $best inst master
+  $inst swapMaster $master
+  dict set swaps [$inst getName] [$master getName]
+  incr branch_swaps
+  set miss_total $best_total
+  puts [format "Late branch: %s to %s, hold miss %.1f ps in all" [$inst getName] [$master getName] $miss_total]
+}
+incr hold_swaps $branch_swaps
+
 # Slew misses take a faster flavour at the net's driver, which drives harder, while its hold stays above margin.
 set slew_swaps 0
 with_output_to_variable slew_report {report_check_types -max_slew -violators}

@@ -15,17 +15,16 @@ freeze: its round-robin pick had turned into fixed priority, so under a
 credit shortage a waiting miss could be passed over for as long as new keys
 kept arriving. Every level is therefore laid out again on the current
 scripts. The lane L11 and the engine E9 (scripts of commit `aefb0bc`) give
-SIGNOFF PASS in both modes at every corner. The top against them, T26,
-reached detailed route, which converged slowly on one spot at the update
-sequencer and was stopped (runs/top_current.rst). Its last routed run, T25 (commit `2a1262c`, SIGNOFF OPEN with
-only the command's `tool:` items), was built against L8 and E7, which carry
-the unmended lane, with partition views that left the OCV derate out of
-their input checks and clock taps set from insertion figures that included
-a driving cell. None of T25's, TE2's or the flat runs' figures therefore
-describe the current design, and they are kept in the table below only as
-the last measured top. The parity ECO on L11 (LE4) has not yet passed its
-own route. Figures are from the runs named in the table, listed in
-[runs/README.rst](runs/README.rst). The picture is T25.
+SIGNOFF PASS in both modes at every corner. The top against them, T28, is
+routed with no marker and gives SIGNOFF FAIL on one item, hold at the fast
+corner (-5.3 ps on 22 endpoints where the partitions' outputs enter the
+top), besides the command's `tool:` rows (runs/top_current.rst). The parity
+ECO on L11, LE6, is routed with no marker and misses setup by 6.1 ps at one
+clock gate and the clock pin slew on 6 pins (runs/lane_credit_mend.rst). The
+ECO top and the flat timing across the levels have not been run on these
+layouts. T28 and LE6 ran on the scripts of the commit that records them.
+Figures are from the runs named in the table, listed in
+[runs/README.rst](runs/README.rst). The picture is T28.
 
 ## Targets and results
 
@@ -40,11 +39,11 @@ own route. Figures are from the runs named in the table, listed in
 | mutants caught, all / control | 85% / 70% | lane 30 of 30 / 20 of 20, engine 30 of 30 / 19 of 20, top 28 of 30 / 19 of 20, lane ECO 30 of 30 / 20 of 20, top ECO 28 of 30 / 19 of 20 | L11, E9 sign-off; CI rehearsal at `3b27d8e` |
 | lane cells (estimate 20,000) | 40,000 | 19,178 synthesized, 20,009 routed | L11 |
 | engine cells (estimate 21,000) | 42,000 | 7,864 synthesized, 9,835 routed | E9 |
-| top's own cells (estimate 12,000) | 24,000 | 12,578 synthesized; 14,873 routed in T25 | T25 |
+| top's own cells (estimate 12,000) | 24,000 | 12,578 synthesized; 14,223 routed | T28 |
 | lane setup / hold, func, slow to fast | 0 ps | +6.5 ps (slow) / +7.3 ps (fast) | L11 sign-off |
 | engine setup / hold, func, slow to fast | 0 ps | +18.2 ps (slow) / +2.1 ps (fast) | E9 sign-off |
-| top setup / hold, func, slow to fast | 0 ps | not measured on the current levels (T25 against L8 and E7: +14.7 / +2.0 ps) | T25 sign-off |
-| flat setup / hold, func and shift | 0 ps | not measured on the current levels (F9, T25 with L8 and E7: setup +11.9 ps, hold -26.5 ps on the pipe inputs) | F9 |
+| top setup / hold, func, slow to fast | 0 ps | +8.3 ps / -5.3 ps on 22 endpoints (open) | T28 sign-off |
+| flat setup / hold, func and shift | 0 ps | not run on the current levels (F9, T25 with L8 and E7: setup +11.9 ps, hold -26.5 ps on the pipe inputs) | F9 |
 | lane pipe-input hold budget | data 30 ps before the lane's mean arrival | met (worst hold +7.3 ps on `lk_req_key[9]`) | L11 sign-off |
 | lane read stage / SRAM write side, routed, slow | at least 150 ps / 30 ps | 187.8 ps / 65.5 ps | L11 flow |
 | lane port skew, clock pin slew | 44.45 ps, 60 ps | 16.2 ps, 38.2 ps | L11 sign-off |
@@ -58,10 +57,10 @@ own route. Figures are from the runs named in the table, listed in
 | partition views' input checks | with the 5% derate | folded in: lane 14.3 to 20.0 ps, engine 17.7 to 26.8 ps at the slow corner | `check-timing-views`, L11, E9 |
 | lane utilization | 54% | 53.5% at placement | L11 |
 | engine utilization | 52% | 33.5% (open) | E9 |
-| top outline | about 2:1 | 180.144 x 345.600 um, 1.92:1 | T25 |
+| top outline | about 2:1 | 180.144 x 345.600 um, 1.92:1 | T28 |
 | SLVT share | at most 35% | lane 8.8% and engine 30.2% at placement; all levels not measured on the current layouts | L11, E9 |
 | parity errors detected (odd count in one group) | every one | 71 of 71; even counts in one group pass, as specified (4 of 4) | lane ECO bench, RTL |
-| lane after the parity ECO | 0 ps, 30 ps write data, 150 ps read stage | not measured on L11 (LE3 on L8: +3.0 / +4.5 ps, 32.2 ps, 153.9 ps) | LE3 |
+| lane after the parity ECO | 0 ps, 30 ps write data, 150 ps read stage | setup -6.1 ps (open), hold +2.1 ps; 58.5 ps write data and 155.0 ps read stage in the flow; clock pin slew 102.65 ps (open) | LE6 sign-off and flow |
 | CI | about 20 minutes | 1,332 s from a fresh clone with an empty HOME, at the lowest priority beside a 14-thread detailed route | `.ci/run` at `22f92ca` |
 
 The SRAM delays come from a typical-only view, derated 10%, so every slack
@@ -105,25 +104,28 @@ Closed:
 - Own checks: four-state reset, SLVT share, scan shift, channels, pipe port
   buffers, the IR stand-in, the lane margins, the frozen ECO top's comparison
   and the timing views; each is seen to fail on a bad input (`make
-  checks-bad`). On the current build, the four whose bad input is made from
-  the routed top (IR stand-in, flat timing in both modes, the frozen ECO
-  top) could not run, since no top is routed, and fail on the missing
-  files.
+  checks-bad`). The four whose bad input is made from the routed top (IR
+  stand-in, flat timing in both modes, the frozen ECO top) were last seen
+  to fail as planted on T25, and were not run again on T28. A lane ECO
+  abstract whose obstruction grows past the frozen one now stops the ECO
+  top (`check-lane-obstruction-bad`), since LE5's obstruction shrank by
+  24 nm and the comparison had asked for equal shapes.
 
 Open (listed in `signoff/pending` where a figure stands):
-- The top against L11 and E9 (T26), its sign-off, the flat timing across the
-  levels in both modes, and the ECO top. T26's taps follow the partitions'
-  insertion as planned, and its global route met hold with setup -4.8 ps on
-  one pipe input into lane 1. Its detailed route left 156 markers after
-  nine passes, all in one spot of about 20 x 20 um at the update
-  sequencer, where 67 clock-tree buffers stand. Until the top is signed
-  off, T25, TE2, F9 and F10 are the last measured figures, on the unmended
-  lane.
-- The parity ECO on L11 (LE4) has no routed database. Its clean-up stopped
-  in its third step on a pin with no access point (DRT-1231 on
-  `u_pending.g_entry[11].key_q[18]/SE`, a net that the ECO did not change),
-  and stopped after two steps instead, the mend's three rounds left 253
-  markers on the nets that it routed. LE3 on L8 needed 11 clean-up steps.
+- The top T28 misses hold at the fast corner by 5.3 ps on 22 endpoints
+  (45.5 ps in all), the engine's fill outputs and lanes 0 and 1's miss
+  outputs into the top. The branch that captures them is clocked about
+  50 ps after the top's mean once extracted, and the register spread grows
+  from 21.7 ps at the global route to 53.6 ps after routing, because the
+  top's tree is balanced on estimated wires. The ECO stage's flavour swaps
+  of that branch took the miss from -10.0 ps to -5.3 ps.
+- The parity ECO LE6 misses setup by 6.1 ps at a fill-queue slot gate's
+  enable and the clock pin slew on 6 pins of one pending entry (102.65 ps
+  against 60 ps). LE5, with each new flop on its nearest leaf, had missed
+  hold on 19 pipe inputs as well.
+- The ECO top, the flat timing across the levels in both modes and
+  `check-levels` have not been run against T28 and LE6. Until they are,
+  TE2, F9 and F10 are the last measured figures, on the unmended lane.
 - Partition clock insertion as the top drives it: lane 206.4 ps and engine
   294.4 ps against the specification's 240 and 340 ps +/- 25 ps.
 - Register arrival spread: lane 61.9 ps and engine 67.5 ps against 60 ps.
@@ -131,13 +133,18 @@ Open (listed in `signoff/pending` where a figure stands):
 - Engine utilization 33.5% against 52%, set by the row of eight SRAMs.
 - IR at the top as read by the command and the port buffers at the pipe
   ports (`tool:` rows, with the project's `check-ir-grid` and
-  `check-port-buffers` standing in), last read on T25.
+  `check-port-buffers` standing in), last read on T25; the command read the same 3.88% and 3.58% on T28.
 - Weaknesses found while closing the interface and benches, not yet tested:
   the lane bench's hardest scan reaches 6,142 of the 6,666 cycles that it
-  checks, and the top's acknowledges reach 5,054 of 6,717 and 32 of 48. A
-  `clk` reset at the exact cycle in which a ring access completes may return
-  status 2 for a counter clear that was made, which the interface does not
-  allow; this was found by reading the RTL and has not been simulated.
+  checks, and the top's acknowledges reach 5,054 of 6,717 and 32 of 48.
+- A `clk` reset in the cycle after a counter clear is acknowledged returns
+  status 2 for a clear that was made. The top bench's `ring_reset` run now
+  sweeps a minimum reset over the cycles around a clear and a read, and the
+  counter reads 0 in every case, as the interface now states. Metastable
+  resolution of the two synchronizers is not simulated.
+- The top's sign-off and the lane ECO's were run once each on T28 and LE6,
+  with their misses listed afterwards, so their recorded verdict is SIGNOFF
+  FAIL rather than OPEN.
 - `credit_turns` runs in the frozen lane's bench only, since the ECO lane's
   bench already holds the command's limit of 12 runs. The ECO leaves the
   miss port unchanged.
