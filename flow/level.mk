@@ -15,7 +15,7 @@ SCRIPTS := $(PROJECT_ROOT)/flow/scripts
 ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/$(LEVEL)/base
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place global_place scan_stitch cts global_route detailed_route route abstract handoff record route_record FORCE
+.PHONY: synth floorplan place global_place scan_stitch cts global_route detailed_route hold_route route abstract handoff record route_record FORCE
 
 # LIBRARIES
 # Yosys maps plain flops to DFFHQx4, which has no scan twin, so it is barred here and on every later stage.
@@ -94,7 +94,8 @@ $(STAMPS)/global_route: $(STAMPS)/cts FORCE
 	  ROUTE_ITERATIONS ROUTE_ALLOW_OVERFLOW ROUTE_SKIP_REPAIR ROUTE_SETUP_REPAIR ROUTE_SPARE_LAYER ROUTE_PLAIN_GATE_NETS ROUTE_HOLD_PATCH HOLD_PATCH_MARGIN SLEW_PATCH_MARGIN ROUTE_CLOSED_SIDES,$<)
 
 $(STAMPS)/route: $(STAMPS)/global_route FORCE
-	$(call stamp,$(SCRIPTS)/route.tcl,ROUTE_END_ITERATION ROUTE_REPORT_STEP,$<)
+	$(call stamp,$(SCRIPTS)/route.tcl $(if $(ROUTED_HOLD_MARGIN),$(SCRIPTS)/hold_route.tcl),ROUTE_END_ITERATION \
+	  ROUTE_REPORT_STEP $(if $(ROUTED_HOLD_MARGIN),ROUTED_HOLD_MARGIN ECO_SETUP_MARGIN HOLD_ROUTE_ATTEMPTS),$<)
 
 $(STAMPS)/eco: $(STAMPS)/route FORCE
 	$(call stamp,$(SCRIPTS)/eco.tcl $(SCRIPTS)/corners.tcl $(FUNC_SDC),ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_READ_SLACK ECO_WRITE_SLACK,$<)
@@ -162,6 +163,35 @@ $(BUILD_DIR)/global_route.odb: $(STAMPS)/global_route | $(BUILD_DIR)/cts.odb
 
 $(BUILD_DIR)/routed.odb: $(STAMPS)/route | $(BUILD_DIR)/global_route.odb
 	$(call run_stage,route)
+ifneq ($(ROUTED_HOLD_MARGIN),)
+	mv $@ $(BUILD_DIR)/detailed.odb
+	$(hold_route_steps)
+endif
+
+# A level with ROUTED_HOLD_MARGIN gives the routed layout delay cells where extracted hold is below that margin,
+# and routes them. A route that stops on a pin without an access point (DRT-1231) is started again with that
+# pin's net routed anew, up to HOLD_ROUTE_ATTEMPTS times.
+HOLD_ROUTE_ATTEMPTS ?= 4
+
+define hold_route_steps
+	cd $(BUILD_DIR) && rm -f routed.odb && HOLD_ROUTE_STEP=find $(OPENROAD) $(SCRIPTS)/hold_route.tcl \
+	  > logs/hold_route_find.log 2>&1 || { tail -20 logs/hold_route_find.log; exit 1; }
+	cd $(BUILD_DIR) && : > reports/hold_route_pins.txt && \
+	for attempt in $$(seq $(HOLD_ROUTE_ATTEMPTS)); do \
+	  HOLD_ROUTE_STEP=route HOLD_ROUTE_PINS=reports/hold_route_pins.txt $(OPENROAD) $(SCRIPTS)/hold_route.tcl \
+	    > logs/hold_route.log 2>&1 && break; \
+	  cp logs/hold_route.log logs/hold_route_$$attempt.log; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' logs/hold_route.log); \
+	  test -n "$$pin" || { tail -20 logs/hold_route.log; exit 1; }; \
+	  echo "Routed hold repair, attempt $$attempt, stopped on DRT-1231 at $$pin"; \
+	  ! grep -qxF "$$pin" reports/hold_route_pins.txt || { echo "that pin's net was already routed again"; exit 1; }; \
+	  echo "$$pin" >> reports/hold_route_pins.txt; \
+	done; test -f routed.odb || { echo "the routed hold repair did not end in $(HOLD_ROUTE_ATTEMPTS) attempts"; exit 1; }
+endef
+
+# The repair alone, on a detailed route kept as detailed.odb
+hold_route: | $(BUILD_DIR)/detailed.odb
+	$(hold_route_steps)
 
 # Threshold-voltage swaps on the extracted routed layout, listed for the finishing stage
 $(BUILD_DIR)/eco_swaps.txt: $(STAMPS)/eco | $(BUILD_DIR)/routed.odb

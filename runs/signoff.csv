@@ -42,19 +42,19 @@ lpm_lane_eco,wire_length_um,203581
 lpm_top,bench_cycles,33858
 lpm_top,bench_hit_lookups_per_cycle,3.5
 lpm_top,bench_top_misses_per_cycle,1
-lpm_top,cell_area_um2,2427.12
+lpm_top,cell_area_um2,2438.37
 lpm_top,core_area_um2,60005.2
 lpm_top,die_area_um2,62257.8
 lpm_top,excepted_endpoints,180
 lpm_top,exceptions,16
-lpm_top,hold_slack_ns,-0.005321
+lpm_top,hold_slack_ns,0.001879
 lpm_top,max_delays_ns,4.889
 lpm_top,period_ns,0.889
-lpm_top,power_mw,227.632
-lpm_top,setup_slack_ns,0.008314
+lpm_top,power_mw,227.625
+lpm_top,setup_slack_ns,0.00688
 lpm_top,synth_cells,12578
 lpm_top,timed_endpoints,15956
-lpm_top,wire_length_um,159726
+lpm_top,wire_length_um,159900
 lpm_top_eco,bench_cycles,33862
 lpm_top_eco,bench_hit_lookups_per_cycle,3.5
 lpm_top_eco,bench_top_misses_per_cycle,1

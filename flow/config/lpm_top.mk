@@ -81,6 +81,10 @@ export ROUTE_HOLD_PATCH = 1
 # On T27 the fill return and lane 0's miss queue still missed by up to 6.3 ps at the fast corner, where the
 # fill return's leaf was clocked 47 ps after the top's mean, so the margin is 30 ps.
 export HOLD_PATCH_MARGIN = 30
+# The patch still left hold misses once routed (T28: -14.5 ps before the ECO stage's swaps, on the fill return
+# and lanes 0 and 1's miss queues, whose branch was clocked about 50 ps after the top's mean once extracted).
+# The routed layout therefore takes delay cells wherever extracted hold at the fast corner is below 10 ps.
+export ROUTED_HOLD_MARGIN = 10
 # With the strips apart, a register that global placement puts across the engine from its logic drives a 100 um
 # wire, which the tree stage's placement-based repair does not see (T17: -69.1 ps on lane 1's miss queue). Setup
 # is therefore repaired here on global-route parasitics, path by path, for a bounded number of passes.
