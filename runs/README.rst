@@ -96,6 +96,8 @@ T27    485d977     lpm_top     sign-off   +5.4      0        -6.3    0         0
 LE5    (y)         lane ECO    sign-off   -18.0     -18      -9.9    0         0      3,144        lane_credit_mend
 T28    (z)         lpm_top     sign-off   +8.3      0        -5.3    0         0      2,427        top_current
 LE6    (z)         lane ECO    sign-off   -6.1      -8       +2.1    0         0      3,147        lane_credit_mend
+T29    4965a5e     lpm_top     sign-off   +6.9      0        +1.9    0         0      2,438        top_current
+F11    4965a5e     flat        sign-off   -5.8      -65      +2.9    n/a       n/a    n/a          top_current
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -210,7 +212,8 @@ passes and was stopped there (``top_current.rst``).
 the clean-up routing the access-point pin's net again and the except list of
 ``1bd97df``. (z) ran on the working tree after ``1bd97df`` with the scripts of
 the commit that records them. Neither T27 nor T28 has an ECO top or a flat
-run.
+run. T29 is T28's detailed route with the routed hold repair of commit
+``4965a5e``, and F11 the flat check on T29 with L11 and E9.
 
 (r) ran on a worktree after commit ``8e9ef40``: T22 with a round of
 buffers, resized drivers and delay cells on the routed layout and a route

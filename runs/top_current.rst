@@ -179,3 +179,93 @@ register spread, slow      n/a           51.1          53.6
 
 T28's sign-off gave SIGNOFF FAIL on hold alone, with DRC and LVS passed and
 the clock checks met, besides the command's ``tool:`` rows.
+
+Run T29: delay cells on the routed layout
+-----------------------------------------
+
+T28's misses sit where partition outputs enter top registers, so there is
+no logic to swap on those paths, and the branch delay that causes them is
+only seen once the layout is extracted. T29 therefore adds a step after the
+detailed route (``flow/scripts/hold_route.tcl``, set by
+``ROUTED_HOLD_MARGIN``). It extracts the routed layout and, for every top
+register input below 10 ps of hold at the fast corner, tries delay cells in
+front of it from the shortest up, keeping the first that reaches 10 ps while
+setup stays above the ECO stage's margin. Partition pins and the pipe nets
+are left alone. A second session adds the chosen cells to the unextracted
+layout, legalizes them with every other cell locked, removes the changed
+nets' wires and routes incrementally. T29 is T28's detailed route with this
+step on the scripts of commit ``4965a5e``.
+
+::
+
+   Routed hold repair: 154 endpoints below 10 ps at the fast corner
+   Routed hold repair: 154 delay cells chosen    (90 BUFx2, 4 HB1xp67, 54 HB2xp67, 6 HB3xp67)
+   Routed hold repair, attempt 1, stopped on DRT-1231 at u_miss_arbiter.gen_queue\[0\].u_queue.in_data\[16\]$_DFF_P_/SI
+   [INFO DRT-0199]   Number of violations = 334.     (first pass)
+   [INFO DRT-0199]   Number of violations = 0.       (fifth pass, 10 minutes in all)
+   ECO stage      before setup 9.6 ps slow, hold 0.9 ps fast, 0 slew misses
+
+The first attempt stopped on a scan input without an access point, and the
+second, with that pin's net routed again, ended with no marker. The ECO
+stage's flavour swaps then found no hold miss, so the late branch kept its
+buffers. The sign-off run gave SIGNOFF OPEN with only the command's two
+``tool:`` items open (IR drop and the pipe port buffers), DRC and LVS
+passed:
+
+::
+
+   setup/func/SS 0.00688 ns (at least 0), lk0_req_key[3] to u_lane0/lk_req_key[3]
+   hold/func/FF 0.001879 ns (at least 0), lk1_req_key[9] to u_lane1/lk_req_key[9]
+   hold/func/SS 0.029891 ns (at least 0), ... in_data[14]$_DFF_P_/QN to u_update.inv_done_in[3]$_SDFF_PN0_/SI
+   slew/func/TT 24.744 ps (at most 60), u_ring.in_data[6]$_DFF_P_/CLK; 0 of 3518 pins over
+
+The worst hold is now on a pipe input, which passes straight to the lane and
+takes no top cell. The register spread after routing is 54.0 ps at the slow
+corner, unchanged from T28, so the tree itself is as unbalanced as before and
+the delay cells carry the difference.
+
+=========================  ============  ============
+figure                     T28           T29
+=========================  ============  ============
+setup, slow (ps)           +8.3          +6.9
+hold, fast (ps)            -5.3          +1.9
+cells                      14,223        14,377
+cell area (um2)            2,427.1       2,438.4
+router markers             0             0
+=========================  ============  ============
+
+Flat timing F11 and the levels check on T29
+-------------------------------------------
+
+F11 is ``checks/flat_timing.py --stage final`` on the sign-off netlists and
+parasitics of T29, L11 and E9, in both modes at both corners. Hold is met
+everywhere, where F9 (on T25) had missed it by 26.5 ps on the pipe inputs.
+Setup at the slow corner misses on five pipe inputs:
+
+::
+
+   MISS  setup/func/slow: worst slack -5.8 ps, total negative -64.7 ps
+   ok    hold/func/fast: worst slack 2.9 ps, total negative 0.0 ps
+   ok    setup/shift/slow: worst slack 412.0 ps, total negative 0.0 ps
+   ok    hold/shift/fast: worst slack 2.9 ps, total negative 0.0 ps
+
+   578.0 1071.0 v input external delay
+         109.0 1184.0 v u_lane3/hold2680/Y (HB4xp67_ASAP7_75t_R)
+          33.6 1217.8 v u_lane3/hold2410/Y (BUFx4_ASAP7_75t_SL)
+          30.4 1248.5 v u_lane3/input108/Y (BUFx3_ASAP7_75t_SL)
+         420.4 1309.4   clock network delay (propagated)
+                 -5.8   slack (VIOLATED)
+
+The budget counts from the flat mean register arrival (493.0 ps here), and
+the lanes' port registers are clocked 73 ps before it, while the lane's own
+hold budget on these inputs put 173 ps of delay cells on the path. The top's
+sign-off reads the same path through the lane's timing view at +6.9 ps. A
+later lane tap would take the setup back but spend the +1.9 ps of hold that
+the top's sign-off reads at ``lk1_req_key[9]``, so the miss is listed rather
+than traded, and its cure lies in the lane's pipe-input delay cells.
+
+``check-levels`` on the same runs misses as before on IR with the command's
+top figure (4.48% and 4.11% against 3%), on the partitions' insertion (lane
+206.4 ps, engine 294.4 ps) and on their register spread (61.9 ps, 67.5 ps).
+``check-ir-grid`` reads at most 1.68% (VDD) and 1.82% (VSS) with a
+partition's own drop.
