@@ -357,13 +357,15 @@ proc legalize_new {{also {}}} {
 legalize_new
 
 # CLOCKS OF NEW FLOPS
-# A new flop takes the nearest leaf of its clock: under the clock gate that the RTL gives it, or under the root.
-# A leaf counts 8 um further for each new flop that it has already taken, because on LE5 two parity flops on one
-# leaf of a pending entry's tree raised its clock pin slew to 73.3 ps.
+# A new flop takes a leaf of its clock, under the clock gate that the RTL gives it or under the root. The leaf is
+# the one whose net, with the new flop, spans the smallest half-perimeter, because the incremental route routes
+# the whole leaf net again. On LE6 the nearest leaf by driver distance spanned 35 um, and its route came back at
+# 109 um, mostly on M2 and M3 (102.65 ps of clock pin slew). A leaf also counts 8 um more for each new flop that
+# it has already taken, because on LE5 two parity flops on one leaf raised its slew to 73.3 ps.
 set leaf_penalty [ord::microns_to_dbu 8.0]
 set leaf_taken [dict create]
 set clock_report [open reports/eco_clocks.txt w]
-puts $clock_report "flop clock_net leaf_distance_um"
+puts $clock_report "flop clock_net leaf_distance_um leaf_span_um"
 foreach item $new_flops {
   lassign $item name gate
   set inst [$block findInst $name]
@@ -372,11 +374,24 @@ foreach item $new_flops {
   foreach net [clock_leaves [clock_root $gate]] {
     lassign [inst_center [[$net getFirstOutput] getInst]] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    set cost [expr {$distance + $leaf_penalty * ([dict exists $leaf_taken [$net getName]] ? [dict get $leaf_taken [$net getName]] : 0)}]
+    set low_x $x
+    set high_x $x
+    set low_y $y
+    set high_y $y
+    foreach iterm [$net getITerms] {
+      lassign [inst_center [$iterm getInst]] pin_x pin_y
+      set low_x [expr {min($low_x, $pin_x)}]
+      set high_x [expr {max($high_x, $pin_x)}]
+      set low_y [expr {min($low_y, $pin_y)}]
+      set high_y [expr {max($high_y, $pin_y)}]
+    }
+    set span [expr {$high_x - $low_x + $high_y - $low_y}]
+    set cost [expr {$span + $leaf_penalty * ([dict exists $leaf_taken [$net getName]] ? [dict get $leaf_taken [$net getName]] : 0)}]
     if {$leaf eq "" || $cost < $leaf_cost} {
       set leaf $net
       set leaf_cost $cost
       set leaf_distance $distance
+      set leaf_span $span
     }
   }
   if {$leaf eq ""} {
@@ -384,7 +399,8 @@ foreach item $new_flops {
   }
   dict incr leaf_taken [$leaf getName]
   [$inst findITerm CLK] connect $leaf
-  puts $clock_report [format "%s %s %.1f" $name [$leaf getName] [microns [expr {round($leaf_distance)}]]]
+  puts $clock_report [format "%s %s %.1f %.1f" $name [$leaf getName] [microns [expr {round($leaf_distance)}]] \
+    [microns [expr {round($leaf_span)}]]]
 }
 close $clock_report
 

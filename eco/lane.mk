@@ -118,17 +118,24 @@ $(ECO_BUILD)/eco/cleaned.odb: $(ECO_STAMPS)/eco_cleanup | $(ECO_BUILD)/eco/joine
 ECO_MEND_ROUNDS ?= 3
 MEND_WIRES := python3 $(ECO_SCRIPTS)/mend_wires.py
 
+# Nets with a shape outside the frozen lane's obstruction, which the top's routing keeps clear of, are mended too,
+# with blockages over the strip beyond that obstruction.
+FROZEN_LEF := $(BUILD_DIR)/abstract/lpm_lane.lef
+EDGES = $(MEND_WIRES) edges --frozen $(BUILD_DIR)/final.def --frozen-lef $(FROZEN_LEF) --lef $(TECH_LEF)
+
 $(ECO_STAMPS)/eco_mend: $(ECO_STAMPS)/eco_cleanup FORCE
 	$(call stamp,$(ECO_SCRIPTS)/eco_mend.tcl $(ECO_SCRIPTS)/held_wires.py $(ECO_SCRIPTS)/mend_wires.py \
-	  $(ECO_SCRIPTS)/guides.tcl $(ECO_SCRIPTS)/eco_route.tcl,ECO_ROUTE_PASSES ECO_MEND_ROUNDS,$<)
+	  $(ECO_SCRIPTS)/guides.tcl $(ECO_SCRIPTS)/eco_route.tcl $(FROZEN_LEF),ECO_ROUTE_PASSES ECO_MEND_ROUNDS,$<)
 
 $(ECO_BUILD)/routed.odb: $(ECO_STAMPS)/eco_mend | $(ECO_BUILD)/eco/cleaned.odb
-	cd $(ECO_BUILD) && if grep -q "^violation type:" reports/cleanup_drc.rpt; then \
-	  STEP=write $(OPENROAD) $(ECO_SCRIPTS)/eco_mend.tcl > logs/eco_mend_write.log 2>&1 \
-	    || { tail -20 logs/eco_mend_write.log; exit 1; }; \
-	  $(HELD_WIRES) markers --report reports/cleanup_drc.rpt --nets eco/mend_nets.txt && \
+	cd $(ECO_BUILD) && STEP=write $(OPENROAD) $(ECO_SCRIPTS)/eco_mend.tcl > logs/eco_mend_write.log 2>&1 \
+	  || { tail -20 logs/eco_mend_write.log; exit 1; }
+	cd $(ECO_BUILD) && $(EDGES) --input eco/cleaned.def --nets eco/edge_nets.txt --output eco/edge_spots.txt
+	cd $(ECO_BUILD) && if grep -q "^violation type:" reports/cleanup_drc.rpt || test -s eco/edge_nets.txt; then \
+	  $(HELD_WIRES) markers --report reports/cleanup_drc.rpt --nets eco/marker_nets.txt && \
+	  sort -u eco/marker_nets.txt eco/edge_nets.txt > eco/mend_nets.txt && \
 	  $(HELD_WIRES) hold --input eco/cleaned.def --nets eco/mend_nets.txt --lef $(TECH_LEF) --output eco/mend_held.def && \
-	  : > eco/mend_spots.txt || exit 1; \
+	  cp eco/edge_spots.txt eco/mend_spots.txt || exit 1; \
 	  for round in $$(seq $(ECO_MEND_ROUNDS)); do \
 	    $(MEND_WIRES) block --input eco/mend_held.def --spots eco/mend_spots.txt --output eco/mend_blocked.def && \
 	    HELD_DEF=eco/mend_blocked.def GUIDES=eco/unrouted.guides ROUTED_DEF=eco/mend_routed.def \
@@ -145,6 +152,8 @@ $(ECO_BUILD)/routed.odb: $(ECO_STAMPS)/eco_mend | $(ECO_BUILD)/eco/cleaned.odb
 	    cat eco/mend_found.txt >> eco/mend_spots.txt; \
 	  done; \
 	  test ! -s eco/mend_found.txt || { cat eco/mend_found.txt; echo "spots left after $(ECO_MEND_ROUNDS) rounds"; exit 1; }; \
+	  $(EDGES) --input eco/mended.def --nets eco/edge_left.txt --output eco/edge_left_spots.txt && \
+	  test ! -s eco/edge_left.txt || { echo "nets still outside the frozen obstruction"; exit 1; }; \
 	else \
 	  cp reports/cleanup_drc.rpt reports/route_drc.rpt && cp eco/cleaned.odb $@; \
 	fi

@@ -163,3 +163,54 @@ The leaf penalty spread the new flops, but onto leaves further away, and the
 rerouted leaf of entry 16 came out worse. Choosing each leaf by its
 estimated slew rather than by distance was not tried. The top's ECO
 against LE6 was not run.
+
+Parity ECO on L11: LE7 and LE8
+------------------------------
+
+LE6's slew miss came from the route, not the load. Its leaf of entry 16
+spanned 35 um with the new flop, and the ECO's incremental global route sent
+it mostly over M2 and M3: 37.4 um of wire in L11 became 109.3 um. LE7 gives
+each new flop the leaf whose net, with the flop, spans the smallest
+half-perimeter, still counting 8 um more for each new flop that a leaf has
+taken. The most grown leaf net of LE7 went from 26.2 um to 42.3 um, and the
+clock pin slew passed (37.96 ps against 60 ps at the typical corner).
+
+The clean-up began at 1,181 markers and ended clean in seven steps
+(29.8 minutes). The setup miss at the fill queue's slot gate grew:
+
+::
+
+   ECO stage  before setup -107.9 ps slow, hold -1.6 ps fast
+              after  setup -13.9 ps slow, hold 2.6 ps fast
+   fail setup/func/SS: -0.01386 ns, fill_index_q[3]$_DFF_P_/QN to u_pending.g_queue[1].u_slot_gate.u_icg/ENA; 2 of 6926 endpoints miss
+
+The path starts at the fill queue's read index, which the parity bits load
+further (fanout 16, 168.7 ps from clock to output at the slow corner), and
+ends at a clock gate clocked 118 ps before the launching register. The
+ECO's repair at its global route had read this path met (+61.9 ps), so the
+loss is in the held-wire route of the new nets.
+
+The ECO top then stopped on LE7's abstract. An M3 wire of a rerouted net
+(``_17506_``) ran 12 nm past the west edge of the frozen lane's
+obstruction, at which the top's routing stops:
+
+::
+
+   MISS  abstract/obstructions: 12 shapes, 12 outside the frozen ones, 0 inside them but smaller
+         M3 0.025 0 78.131 108
+
+LE6 had the same edge. LE8 is LE7 with a last mend: every net with a shape
+outside the frozen obstruction is routed again between held wires, with a
+blockage over the strip beyond the obstruction on each layer that no frozen
+wire enters (``eco/mend_wires.py edges``). Two mend rounds routed
+``_17506_`` clean, and the abstract comparison then passed. Its timing
+equals LE7's.
+
+=============================  ============  ============  ============
+figure (sign-off)              LE6           LE7           LE8
+=============================  ============  ============  ============
+setup, slow (ps)               -6.1          -13.9         -13.9
+hold, fast (ps)                +2.1          +2.6          see below
+clock pin slew, worst (ps)     102.65        37.96         see below
+obstruction within frozen      no            no            yes
+=============================  ============  ============  ============
