@@ -170,7 +170,7 @@ $(ECO_STAMPS)/stream: $(ECO_STAMPS)/finish FORCE
 	$(call stamp,$(SCRIPTS)/stream.py,$(STREAM_VARS),$<)
 
 $(ECO_STAMPS)/abstract: $(ECO_STAMPS)/finish FORCE
-	$(call stamp,$(SCRIPTS)/abstract.tcl $(SCRIPTS)/timing_model.tcl,,$<)
+	$(call stamp,$(SCRIPTS)/abstract.tcl $(SCRIPTS)/timing_model.tcl $(ECO_SCRIPTS)/frozen_obstruction.py $(FROZEN_LEF),,$<)
 
 $(ECO_BUILD)/eco_swaps.txt: $(ECO_STAMPS)/eco | $(ECO_BUILD)/routed.odb
 	$(call eco_run,eco,$(SCRIPTS)/eco.tcl)
@@ -183,8 +183,12 @@ $(ECO_BUILD)/final.gds: $(ECO_STAMPS)/stream | $(ECO_BUILD)/final.odb
 	  -rd lefs='$(STAGE_LEFS)' -rd cells='$(GDS_FILES)' -rd in_def=final.def -rd out=final.gds \
 	  -r $(SCRIPTS)/stream.py > logs/stream.log 2>&1 || { tail -20 logs/stream.log; exit 1; }
 
+# The abstract keeps the frozen lane's obstructions, which must hold every shape of the ECO lane, so that the top
+# is timed and streamed against the abstract that it was routed with. The sign-off command compares the two, and
+# LE8's own obstruction was 24 nm narrower on the west side.
 $(ECO_BUILD)/abstract/$(LEVEL).lef: $(ECO_STAMPS)/abstract | $(ECO_BUILD)/final.odb
 	$(call eco_run,abstract,$(SCRIPTS)/abstract.tcl)
+	python3 $(ECO_SCRIPTS)/frozen_obstruction.py --frozen $(FROZEN_LEF) --eco $@
 	cd $(ECO_BUILD) && for corner in slow typical fast; do \
 	  CORNER_NAME=$$corner $(OPENROAD) $(SCRIPTS)/timing_model.tcl > logs/timing_model_$$corner.log 2>&1 \
 	    || { tail -20 logs/timing_model_$$corner.log; exit 1; }; \

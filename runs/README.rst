@@ -98,6 +98,10 @@ T28    (z)         lpm_top     sign-off   +8.3      0        -5.3    0         0
 LE6    (z)         lane ECO    sign-off   -6.1      -8       +2.1    0         0      3,147        lane_credit_mend
 T29    4965a5e     lpm_top     sign-off   +6.9      0        +1.9    0         0      2,438        top_current
 F11    4965a5e     flat        sign-off   -5.8      -65      +2.9    n/a       n/a    n/a          top_current
+LE7    (aa)        lane ECO    sign-off   -13.9     -24      +2.6    0         0      3,146        lane_credit_mend
+LE8    30b5297     lane ECO    sign-off   -13.9     -24      +2.6    0         0      3,146        lane_credit_mend
+TE3    (aa)        top ECO     sign-off   +6.4      0        +0.6    0         0      2,438        lane_credit_mend
+F12    (aa)        flat ECO    sign-off   -7.7      -133     +4.0    n/a       n/a    n/a          lane_credit_mend
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -214,6 +218,13 @@ the clean-up routing the access-point pin's net again and the except list of
 the commit that records them. Neither T27 nor T28 has an ECO top or a flat
 run. T29 is T28's detailed route with the routed hold repair of commit
 ``4965a5e``, and F11 the flat check on T29 with L11 and E9.
+
+(aa) LE7 ran on the working tree between commits ``248a598`` and
+``30b5297`` (the leaf choice by net span, without the edge mend). LE8 is
+LE7's clean-up taken on through the edge mend of ``30b5297``, and its
+abstract was written again with the frozen lane's obstructions by the
+commit that records TE3. TE3 is ``make eco-top`` on T29 with LE8, and F12
+the flat check on TE3 with LE8 and E9.
 
 (r) ran on a worktree after commit ``8e9ef40``: T22 with a round of
 buffers, resized drivers and delay cells on the routed layout and a route

@@ -210,7 +210,39 @@ equals LE7's.
 figure (sign-off)              LE6           LE7           LE8
 =============================  ============  ============  ============
 setup, slow (ps)               -6.1          -13.9         -13.9
-hold, fast (ps)                +2.1          +2.6          see below
-clock pin slew, worst (ps)     102.65        37.96         see below
+hold, fast (ps)                +2.1          +2.6          +2.6
+clock pin slew, worst (ps)     102.65        37.96         37.96
 obstruction within frozen      no            no            yes
 =============================  ============  ============  ============
+
+LE8's sign-off gave SIGNOFF OPEN, open on the setup miss alone. Its own
+abstract obstruction was then 24 nm narrower than the frozen one on the west
+side, and the ECO top's sign-off failed its macro check on that difference
+from the abstract that the top was routed with. The ECO lane's abstract now
+carries the frozen lane's obstructions, after a check that every shape of
+its own lies inside them (``eco/frozen_obstruction.py``, which refuses LE7's
+abstract). LE8's sign-off was run again on that abstract with the same
+result.
+
+TE3 is ``make eco-top`` on T29 with LE8's views. Its ECO stage found no swap
+to make, so its layout equals T29's byte for byte (``check-eco-top-frozen``),
+and the command's frozen check again refuses a start equal to the final
+layout (``tool:`` rows). Its sign-off gave SIGNOFF OPEN, with setup +6.4 ps at the slow
+corner and hold +0.6 ps at the fast corner, DRC and LVS passed,
+and open items only on the command's ``tool:`` rows and on the lane ECO's
+listed miss.
+
+F12 is the flat check on TE3 with LE8 and E9:
+
+::
+
+   MISS  setup/func/slow: worst slack -7.7 ps, total negative -132.6 ps
+   ok    hold/func/fast: worst slack 4.0 ps, total negative 0.0 ps
+   ok    setup/shift/slow: worst slack 412.0 ps, total negative 0.0 ps
+   ok    hold/shift/fast: worst slack 4.0 ps, total negative 0.0 ps
+
+   u_lane0/fill_index_q[3]$_DFF_P_ to u_lane0/u_pending.g_queue[1].u_slot_gate.u_icg   -7.7
+   lk3_req_key[39] to u_lane3/p1_key_q[39]$_DFF_P_                                     -6.1
+
+Flat, each lane's slot gate misses by 6.6 to 7.7 ps (13.9 ps in the lane's
+own sign-off), and the pipe inputs miss as in F11.

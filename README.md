@@ -13,18 +13,21 @@ ASAP7 at 1.125 GHz (889 ps).
 **Status: not signed off.** The lane's miss port was mended after the RTL
 freeze: its round-robin pick had turned into fixed priority, so under a
 credit shortage a waiting miss could be passed over for as long as new keys
-kept arriving. Every level is therefore laid out again on the current
-scripts. The lane L11 and the engine E9 (scripts of commit `aefb0bc`) give
-SIGNOFF PASS in both modes at every corner. The top against them, T28, is
-routed with no marker and gives SIGNOFF FAIL on one item, hold at the fast
-corner (-5.3 ps on 22 endpoints where the partitions' outputs enter the
-top), besides the command's `tool:` rows (runs/top_current.rst). The parity
-ECO on L11, LE6, is routed with no marker and misses setup by 6.1 ps at one
-clock gate and the clock pin slew on 6 pins (runs/lane_credit_mend.rst). The
-ECO top and the flat timing across the levels have not been run on these
-layouts. T28 and LE6 ran on the scripts of the commit that records them.
-Figures are from the runs named in the table, listed in
-[runs/README.rst](runs/README.rst). The picture is T28.
+kept arriving. Every level was therefore laid out again. The lane L11 and
+the engine E9 give SIGNOFF PASS in both modes at every corner. The top
+against them, T29, is routed with no marker and gives SIGNOFF OPEN, open
+only on the command's two `tool:` items (IR drop and the pipe port buffers),
+with setup +6.9 ps and hold +1.9 ps (runs/top_current.rst). The flat timing
+across the three levels (F11) meets hold in both modes and misses setup by
+5.8 ps on five pipe inputs. The parity ECO on L11, LE8, is routed with no
+marker, passes its frozen check and gives SIGNOFF OPEN with one miss, setup
+by 13.9 ps at a fill-queue clock gate (runs/lane_credit_mend.rst). The ECO
+top TE3, T29 with LE8's views, gives SIGNOFF OPEN on the command's `tool:`
+items and on the lane ECO's listed miss (setup +6.4 ps, hold +0.6 ps). The
+flat timing after the ECO (F12) meets hold and misses setup by 7.7 ps at the
+lanes' fill-queue clock gates and by 6.1 ps on a pipe input. Figures are
+from the runs named in the table, listed in
+[runs/README.rst](runs/README.rst). The picture is T29.
 
 ## Targets and results
 
@@ -39,11 +42,11 @@ Figures are from the runs named in the table, listed in
 | mutants caught, all / control | 85% / 70% | lane 30 of 30 / 20 of 20, engine 30 of 30 / 19 of 20, top 28 of 30 / 19 of 20, lane ECO 30 of 30 / 20 of 20, top ECO 28 of 30 / 19 of 20 | L11, E9 sign-off; CI rehearsal at `3b27d8e` |
 | lane cells (estimate 20,000) | 40,000 | 19,178 synthesized, 20,009 routed | L11 |
 | engine cells (estimate 21,000) | 42,000 | 7,864 synthesized, 9,835 routed | E9 |
-| top's own cells (estimate 12,000) | 24,000 | 12,578 synthesized; 14,223 routed | T28 |
+| top's own cells (estimate 12,000) | 24,000 | 12,578 synthesized; 14,377 routed | T29 |
 | lane setup / hold, func, slow to fast | 0 ps | +6.5 ps (slow) / +7.3 ps (fast) | L11 sign-off |
 | engine setup / hold, func, slow to fast | 0 ps | +18.2 ps (slow) / +2.1 ps (fast) | E9 sign-off |
-| top setup / hold, func, slow to fast | 0 ps | +8.3 ps / -5.3 ps on 22 endpoints (open) | T28 sign-off |
-| flat setup / hold, func and shift | 0 ps | not run on the current levels (F9, T25 with L8 and E7: setup +11.9 ps, hold -26.5 ps on the pipe inputs) | F9 |
+| top setup / hold, func, slow to fast | 0 ps | +6.9 ps / +1.9 ps | T29 sign-off |
+| flat setup / hold, func and shift | 0 ps | setup -5.8 ps on 5 pipe inputs (open) / hold +2.9 ps; shift +412.0 / +2.9 ps | F11 (T29, L11, E9) |
 | lane pipe-input hold budget | data 30 ps before the lane's mean arrival | met (worst hold +7.3 ps on `lk_req_key[9]`) | L11 sign-off |
 | lane read stage / SRAM write side, routed, slow | at least 150 ps / 30 ps | 187.8 ps / 65.5 ps | L11 flow |
 | lane port skew, clock pin slew | 44.45 ps, 60 ps | 16.2 ps, 38.2 ps | L11 sign-off |
@@ -57,10 +60,12 @@ Figures are from the runs named in the table, listed in
 | partition views' input checks | with the 5% derate | folded in: lane 14.3 to 20.0 ps, engine 17.7 to 26.8 ps at the slow corner | `check-timing-views`, L11, E9 |
 | lane utilization | 54% | 53.5% at placement | L11 |
 | engine utilization | 52% | 33.5% (open) | E9 |
-| top outline | about 2:1 | 180.144 x 345.600 um, 1.92:1 | T28 |
+| top outline | about 2:1 | 180.144 x 345.600 um, 1.92:1 | T29 |
 | SLVT share | at most 35% | lane 8.8% and engine 30.2% at placement; all levels not measured on the current layouts | L11, E9 |
 | parity errors detected (odd count in one group) | every one | 71 of 71; even counts in one group pass, as specified (4 of 4) | lane ECO bench, RTL |
-| lane after the parity ECO | 0 ps, 30 ps write data, 150 ps read stage | setup -6.1 ps (open), hold +2.1 ps; 58.5 ps write data and 155.0 ps read stage in the flow; clock pin slew 102.65 ps (open) | LE6 sign-off and flow |
+| lane after the parity ECO | 0 ps, 30 ps write data, 150 ps read stage | setup -13.9 ps (open), hold +2.6 ps; 58.5 ps write data and 150.1 ps read stage in the flow; clock pin slew 37.96 ps | LE8 sign-off and flow |
+| top after the parity ECO, setup / hold | 0 ps | +6.4 ps / +0.6 ps | TE3 sign-off |
+| flat after the parity ECO, setup / hold | 0 ps | setup -7.7 ps at the lanes' slot gates and -6.1 ps on a pipe input (open) / hold +4.0 ps | F12 (TE3, LE8, E9) |
 | CI | about 20 minutes | 1,332 s from a fresh clone with an empty HOME, at the lowest priority beside a 14-thread detailed route | `.ci/run` at `22f92ca` |
 
 The SRAM delays come from a typical-only view, derated 10%, so every slack
@@ -105,35 +110,51 @@ Closed:
   buffers, the IR stand-in, the lane margins, the frozen ECO top's comparison
   and the timing views; each is seen to fail on a bad input (`make
   checks-bad`). The four whose bad input is made from the routed top (IR
-  stand-in, flat timing in both modes, the frozen ECO top) were last seen
-  to fail as planted on T25, and were not run again on T28. A lane ECO
-  abstract whose obstruction grows past the frozen one now stops the ECO
-  top (`check-lane-obstruction-bad`), since LE5's obstruction shrank by
-  24 nm and the comparison had asked for equal shapes.
+  stand-in, flat timing in both modes, the frozen ECO top) were seen to fail
+  as planted on T29. A lane ECO abstract whose obstruction grows past the
+  frozen one stops the ECO top (`check-lane-obstruction-bad`).
+- The top's hold closes on the routed layout: a step after the detailed
+  route puts delay cells in front of every top register below 10 ps of
+  extracted hold at the fast corner and routes them (154 cells on T29).
+- The parity ECO keeps the frozen lane's edge. New flops take the clock leaf
+  whose net spans least with them, which cleared LE6's clock pin slew, and
+  nets with a shape outside the frozen lane's obstruction are routed again
+  behind a blockage (`eco/mend_wires.py edges`, seen to find LE7's M3 wire
+  12 nm past it). The ECO lane's abstract then carries the frozen lane's
+  obstructions, after a check that every ECO shape lies inside them.
 
 Open (listed in `signoff/pending` where a figure stands):
-- The top T28 misses hold at the fast corner by 5.3 ps on 22 endpoints
-  (45.5 ps in all), the engine's fill outputs and lanes 0 and 1's miss
-  outputs into the top. The branch that captures them is clocked about
-  50 ps after the top's mean once extracted, and the register spread grows
-  from 21.7 ps at the global route to 53.6 ps after routing, because the
-  top's tree is balanced on estimated wires. The ECO stage's flavour swaps
-  of that branch took the miss from -10.0 ps to -5.3 ps.
-- The parity ECO LE6 misses setup by 6.1 ps at a fill-queue slot gate's
-  enable and the clock pin slew on 6 pins of one pending entry (102.65 ps
-  against 60 ps). LE5, with each new flop on its nearest leaf, had missed
-  hold on 19 pipe inputs as well.
-- The ECO top, the flat timing across the levels in both modes and
-  `check-levels` have not been run against T28 and LE6. Until they are,
-  TE2, F9 and F10 are the last measured figures, on the unmended lane.
+- Flat setup at the slow corner misses by 5.8 ps on five pipe inputs
+  (F11, TNS -64.7 ps). The lanes' port registers are clocked 73 ps before
+  the flat mean arrival that the pipe budget counts from, and the lane's
+  pipe-input hold budget put about 173 ps of delay cells on these paths.
+  The top's own sign-off, through the lane's timing view, reads the same
+  paths at +6.9 ps. A later lane tap would spend the top's +1.9 ps of
+  pipe-input hold, so the cure lies in the lane's delay cells.
+- The parity ECO LE8 misses setup by 13.9 ps on two endpoints at a
+  fill-queue slot gate's enable. The parity bits load the fill queue's read
+  index, and the gate is clocked 118 ps before the launching register. LE6,
+  with the new flops on other leaves, missed it by 6.1 ps and the clock pin
+  slew as well.
+- After the ECO, the flat timing F12 misses setup by 7.7 ps at every
+  lane's fill-queue clock gate and by 6.1 ps on a pipe input (TNS
+  -132.6 ps), with hold and shift met. The ECO top TE3 is open only on the
+  command's `tool:` items and on the lane ECO's own miss.
+- The hand-off views were not built again from these layouts in this
+  round (`make handoff` last ran on earlier runs).
+- The top's register spread after routing is 54.0 ps against 21.7 ps at
+  the global route, because its tree is balanced on estimated wires. The
+  routed hold repair carries the difference.
 - Partition clock insertion as the top drives it: lane 206.4 ps and engine
   294.4 ps against the specification's 240 and 340 ps +/- 25 ps.
 - Register arrival spread: lane 61.9 ps and engine 67.5 ps against 60 ps.
   The command's port register skew is met at both.
 - Engine utilization 33.5% against 52%, set by the row of eight SRAMs.
 - IR at the top as read by the command and the port buffers at the pipe
-  ports (`tool:` rows, with the project's `check-ir-grid` and
-  `check-port-buffers` standing in), last read on T25; the command read the same 3.88% and 3.58% on T28.
+  ports (`tool:` rows). The command reads 3.88% and 3.58% on T29 at the
+  engine's centre line, where it puts the engine's whole power, and
+  `check-ir-grid` reads at most 1.68% and 1.82% with a partition's own
+  drop. `check-port-buffers` stands in for the pipe ports.
 - Weaknesses found while closing the interface and benches, not yet tested:
   the lane bench's hardest scan reaches 6,142 of the 6,666 cycles that it
   checks, and the top's acknowledges reach 5,054 of 6,717 and 32 of 48.
@@ -142,9 +163,6 @@ Open (listed in `signoff/pending` where a figure stands):
   sweeps a minimum reset over the cycles around a clear and a read, and the
   counter reads 0 in every case, as the interface now states. Metastable
   resolution of the two synchronizers is not simulated.
-- The top's sign-off and the lane ECO's were run once each on T28 and LE6,
-  with their misses listed afterwards, so their recorded verdict is SIGNOFF
-  FAIL rather than OPEN.
 - `credit_turns` runs in the frozen lane's bench only, since the ECO lane's
   bench already holds the command's limit of 12 runs. The ECO leaves the
   miss port unchanged.
