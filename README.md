@@ -66,7 +66,7 @@ from the runs named in the table, listed in
 | lane after the parity ECO | 0 ps, 30 ps write data, 150 ps read stage | setup -13.9 ps (open), hold +2.6 ps; 58.5 ps write data and 150.1 ps read stage in the flow; clock pin slew 37.96 ps | LE8 sign-off and flow |
 | top after the parity ECO, setup / hold | 0 ps | +6.4 ps / +0.6 ps | TE3 sign-off |
 | flat after the parity ECO, setup / hold | 0 ps | setup -7.7 ps at the lanes' slot gates and -6.1 ps on a pipe input (open) / hold +4.0 ps | F12 (TE3, LE8, E9) |
-| CI | about 20 minutes | 1,332 s from a fresh clone with an empty HOME, at the lowest priority beside a 14-thread detailed route | `.ci/run` at `22f92ca` |
+| CI | about 20 minutes | 727 s from a fresh clone with an empty HOME | `.ci/run` at `bb50f33` |
 
 The SRAM delays come from a typical-only view, derated 10%, so every slack
 that crosses an SRAM is an estimate, and so are power and IR drop, which
