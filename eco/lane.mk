@@ -161,7 +161,8 @@ $(ECO_BUILD)/routed.odb: $(ECO_STAMPS)/eco_mend | $(ECO_BUILD)/eco/cleaned.odb
 # FINISHING
 # The flow's own routed ECO, finishing, stream and abstract steps, run in the ECO's folder.
 $(ECO_STAMPS)/eco: $(ECO_STAMPS)/eco_mend FORCE
-	$(call stamp,$(SCRIPTS)/eco.tcl $(SCRIPTS)/corners.tcl $(FUNC_SDC),ECO_SETUP_MARGIN ECO_HOLD_MARGIN,$<)
+	$(call stamp,$(SCRIPTS)/eco.tcl $(SCRIPTS)/corners.tcl $(FUNC_SDC),ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
+	  ECO_CLOCK_SPREAD ECO_CLOCK_SLEW ECO_PIPE_PORTS ECO_PIPE_SLACK,$<)
 
 $(ECO_STAMPS)/finish: $(ECO_STAMPS)/eco FORCE
 	$(call stamp,$(SCRIPTS)/finish.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/reports.tcl $(FUNC_SDC),$(FINISH_VARS),$<)

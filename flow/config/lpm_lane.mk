@@ -48,3 +48,13 @@ export ROUTE_PLAIN_GATE_NETS = 1
 # the key compare, and the SRAM write side for one XOR level. L8 read 146.5 and 15.1 ps before this stage.
 export ECO_READ_SLACK = 150
 export ECO_WRITE_SLACK = 30
+
+# The routed tree spread the registers' clock arrivals over 61.9 ps at the slow corner (L11), against the
+# specification's 60 ps, so the routed stage brings it within this bound (ps) and keeps every clock slew within
+# 60 ps.
+export ECO_CLOCK_SPREAD = 55
+export ECO_CLOCK_SLEW = 60
+# The pipe inputs read 12 ps worse in flat timing than in the lane, so they keep this setup margin here, and their
+# hold keeps the second figure for the top's reading through the lane's timing view (ps).
+export ECO_PIPE_PORTS = lk_req_*
+export ECO_PIPE_SLACK = 20 9

@@ -202,7 +202,172 @@ if {[info exists ::env(CLOCK_INSERTION)]} {
 }
 
 set before [format "setup %.1f ps slow, hold %.1f ps fast, %d slew misses" [worst_slack slow max] [worst_slack fast min] [slew_misses]]
+
+# PARTITION CLOCK TREE
+# A partition's tree is balanced on estimated wires, and the routed lane L11 came out with its registers spread
+# over 61.9 ps against the specification's 60 ps. The buffers and gates on the branches of the latest and the
+# earliest register therefore take a faster and a slower flavour, one at a time, until the spread is within
+# ECO_CLOCK_SPREAD. A swap is kept only if setup and hold keep their margins (or get no worse) and no pin that it
+# drives gets a slew above ECO_CLOCK_SLEW at the slow corner.
+proc register_arrivals {} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set arrivals $pin [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return $arrivals
+}
+
+proc arrival_figures {} {
+  set times [dict values [register_arrivals]]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list $mean [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+}
+
+# Cells of the tree from the clock port down, with their depth, and the cell that drives each register's clock.
+proc tree_cells {} {
+  global block
+  set depths {}
+  set nets [list [[$block findBTerm clk] getNet]]
+  set depth 0
+  while {[llength $nets]} {
+    incr depth
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$iterm isInputSignal] || [$master isBlock] || [$master findMTerm QN] ne "NULL" || \
+              [$master findMTerm Q] ne "NULL"} {
+          continue
+        }
+        if {[dict exists $depths [$inst getName]]} {
+          continue
+        }
+        dict set depths [$inst getName] $depth
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $depths
+}
+
+proc clock_path_cells {pin} {
+  global block
+  set cells {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    lappend cells $inst
+    set net "NULL"
+    foreach name {A CLK} {
+      set input [$inst findITerm $name]
+      if {$input ne "NULL"} {
+        set net [$input getNet]
+        break
+      }
+    }
+  }
+  return $cells
+}
+
+proc driven_slew {inst} {
+  set worst 0.0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set name [[$load getInst] getName]/[[$load getMTerm] getName]
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+          error "clock tree: no timing pin for $name"
+        }
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  return $worst
+}
+
+# A trial swap, undone, as {mean spread} or "" where a margin or the slew limit breaks
+proc clock_trial {inst master setup_floor hold_floor} {
+  global clock_slew_limit
+  set old_master [$inst getMaster]
+  $inst swapMaster $master
+  set result ""
+  if {[worst_slack slow max] >= $setup_floor && [worst_slack fast min] >= $hold_floor && \
+        [driven_slew $inst] <= $clock_slew_limit} {
+    set result [arrival_figures]
+  }
+  $inst swapMaster $old_master
+  return $result
+}
+
+set clock_lines {}
+set clock_swaps 0
+if {[info exists ::env(ECO_CLOCK_SPREAD)]} {
+  set clock_slew_limit $::env(ECO_CLOCK_SLEW)
+  set depths [tree_cells]
+  lassign [arrival_figures] mean spread
+  set start_spread $spread
+  while {$spread > $::env(ECO_CLOCK_SPREAD)} {
+    set setup_floor [expr {min($setup_margin, [worst_slack slow max])}]
+    set hold_floor [expr {min($hold_margin, [worst_slack fast min])}]
+    set ranked [lsort -real -stride 2 -index 1 [register_arrivals]]
+    set candidates {}
+    foreach {pin step} [list [lindex $ranked end-1] 1 [lindex $ranked 0] -1] {
+      foreach inst [clock_path_cells $pin] {
+        if {[dict exists $depths [$inst getName]] && [dict get $depths [$inst getName]] > 1} {
+          lappend candidates [list $inst $step]
+        }
+      }
+    }
+    set best ""
+    set best_spread [expr {$spread - 0.3}]
+    foreach candidate $candidates {
+      lassign $candidate inst step
+      set master [swapped_master $inst $step]
+      if {$master eq ""} {
+        continue
+      }
+      set trial [clock_trial $inst $master $setup_floor $hold_floor]
+      if {$trial ne "" && [lindex $trial 1] < $best_spread} {
+        set best [list $inst $master {*}$trial]
+        set best_spread [lindex $trial 1]
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best inst master mean spread
+    $inst swapMaster $master
+    dict set swaps [$inst getName] [$master getName]
+    incr clock_swaps
+  }
+  lappend clock_lines [format "clock    spread %.1f -> %.1f ps, at most %.1f ps (slow corner)" $start_spread $spread \
+    $::env(ECO_CLOCK_SPREAD)]
+  foreach line $clock_lines {
+    puts $line
+  }
+}
+
 set setup_swaps [mend max slow 1 $setup_margin slack_min $hold_margin]
+
+# PIPE INPUTS
+# The flat timing reads a lane's pipe inputs 12 ps worse in setup than the lane alone, because the budget counts
+# from the mean of every register in the die, which lies later than the lane's own mean. Their paths therefore
+# take faster flavours up to ECO_PIPE_SLACK's setup margin, while their hold keeps its second figure, which holds
+# the top's reading of the same pins through the lane's timing view (5.6 ps below the lane's own) above zero.
+if {[info exists ::env(ECO_PIPE_SLACK)]} {
+  lassign $::env(ECO_PIPE_SLACK) pipe_setup pipe_hold
+  incr setup_swaps [mend max slow 1 $pipe_setup slack_min $pipe_hold [list -from [get_ports $::env(ECO_PIPE_PORTS)]]]
+}
 
 # SRAM MARGINS
 # A level may keep setup slack on its SRAM read and write paths for a later change, so those paths take setup
@@ -319,9 +484,21 @@ close $file
 set summary [open reports/eco.txt w]
 puts $summary "before   $before"
 puts $summary "after    $after"
-puts $summary "swaps    $setup_swaps for setup, $hold_swaps for hold, $slew_swaps for slew"
+puts $summary "swaps    $setup_swaps for setup, $hold_swaps for hold, $slew_swaps for slew, $clock_swaps in the clock tree"
+foreach line $clock_lines {
+  puts $summary $line
+}
 foreach line $taps {
   puts $summary $line
+}
+if {[info exists ::env(ECO_PIPE_PORTS)]} {
+  set pipe_from [list -from [get_ports $::env(ECO_PIPE_PORTS)]]
+  set pipe_figures {}
+  foreach {corner side} {slow max fast min} {
+    set path_end [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 {*}$pipe_from] 0]
+    lappend pipe_figures [expr {1e12 * [$path_end slack]}] [get_full_name [$path_end pin]]
+  }
+  puts $summary [format "pipe in  setup %.1f ps slow (%s), hold %.1f ps fast (%s)" {*}$pipe_figures]
 }
 if {[llength $read_clocks] > 0} {
   foreach {label selection} [list "read stage" [list -from $read_clocks] "SRAM inputs" [list -to $write_pins]] {
