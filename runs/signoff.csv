@@ -19,10 +19,10 @@ lpm_lane,core_area_um2,8047.23
 lpm_lane,die_area_um2,8444.74
 lpm_lane,excepted_endpoints,0
 lpm_lane,exceptions,3
-lpm_lane,hold_slack_ns,0.007349
+lpm_lane,hold_slack_ns,0.007387
 lpm_lane,period_ns,0.889
 lpm_lane,power_mw,34.1408
-lpm_lane,setup_slack_ns,0.006462
+lpm_lane,setup_slack_ns,0.020785
 lpm_lane,synth_cells,19178
 lpm_lane,timed_endpoints,13717
 lpm_lane,wire_length_um,191125
@@ -42,19 +42,19 @@ lpm_lane_eco,wire_length_um,203115
 lpm_top,bench_cycles,33858
 lpm_top,bench_hit_lookups_per_cycle,3.5
 lpm_top,bench_top_misses_per_cycle,1
-lpm_top,cell_area_um2,2438.37
+lpm_top,cell_area_um2,2441.45
 lpm_top,core_area_um2,60005.2
 lpm_top,die_area_um2,62257.8
 lpm_top,excepted_endpoints,180
 lpm_top,exceptions,16
-lpm_top,hold_slack_ns,0.001879
+lpm_top,hold_slack_ns,0.005952
 lpm_top,max_delays_ns,4.889
 lpm_top,period_ns,0.889
-lpm_top,power_mw,227.625
-lpm_top,setup_slack_ns,0.00688
+lpm_top,power_mw,227.73
+lpm_top,setup_slack_ns,0.019091
 lpm_top,synth_cells,12578
 lpm_top,timed_endpoints,15956
-lpm_top,wire_length_um,159900
+lpm_top,wire_length_um,161900
 lpm_top_eco,bench_cycles,33858
 lpm_top_eco,bench_hit_lookups_per_cycle,3.5
 lpm_top_eco,bench_top_misses_per_cycle,1
