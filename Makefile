@@ -16,8 +16,12 @@ include eco/bench.mk
 # side, and the two tops start first because their mutants take the longest.
 bench: $(addprefix bench-,lpm_top lpm_top_eco lpm_engine lpm_lane lpm_lane_eco)
 
+# Three runs of five cores fill the machine without oversubscribing it. Under load the command's mutant step has
+# failed once to start its own bench script ("Text file busy"), a fault of the command that a retry would hide.
+BENCH_CORES ?= 5
+
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/$*.toml -j $(BENCH_CORES) --only lock,design,bench,mutants,coverage
 
 pytest:
 	$(PYTHON) -m pytest -q model
