@@ -36,22 +36,21 @@ Clock insertion
 The port budgets below are measured from the mean clock arrival at the
 top's own registers. The top's stage reports give that arrival from the
 clock port with propagated clocks, and the spread as the latest register
-arrival less the earliest. The table gives the figures of T26's tree
-stage, on estimated wires. After routing, T28's register spread is 53.6 ps
-at the slow corner, against 21.7 ps at its global route.
+arrival less the earliest. The table gives the figures of T30's tree
+stage, on estimated wires, and of its route stage, on extracted wires.
 
-============  ======  ==============  ===========  ================  ================
+============  ======  ==============  ===========  ================  =============
 clock         corner  tree insertion  tree spread  routed insertion  routed spread
-============  ======  ==============  ===========  ================  ================
-``clk``       slow    429.7 ps        32.5 ps      not yet measured  not yet measured
-``clk``       fast    261.7 ps        18.2 ps      not yet measured  not yet measured
-``ring_clk``  slow    162.4 ps        21.1 ps      not yet measured  not yet measured
-``ring_clk``  fast    95.1 ps         19.5 ps      not yet measured  not yet measured
-============  ======  ==============  ===========  ================  ================
+============  ======  ==============  ===========  ================  =============
+``clk``       slow    430.2 ps        28.6 ps      439.7 ps          26.5 ps
+``clk``       fast    262.3 ps        16.8 ps      270.5 ps          30.5 ps
+``ring_clk``  slow    164.5 ps        20.8 ps      155.6 ps          24.6 ps
+``ring_clk``  fast    95.8 ps         16.7 ps      91.6 ps           18.9 ps
+============  ======  ==============  ===========  ================  =============
 
-The tree stage reports the slow and fast corners only, and the typical
+The stage reports cover the slow and fast corners only, and the typical
 corner is read by the top's sign-off run. The spread limit is 60 ps at
-every level, and T26's tree stage meets it.
+every level, and T30 meets it.
 
 The chip's tree must drive each clock pin of the block ahead of the
 neighbouring pipe, update and ring logic by the insertion above, because
@@ -72,54 +71,54 @@ corner (Hand-off views, below), where the pin is driven with no driving
 cell, as the top's tap drives it. The file is an input of the top's tree
 stage, and the stage stops when a partition has none.
 
-The insertion files of L11 and E9 give these figures. The spreads come from
+The insertion files of L12 and E9 give these figures. The spreads come from
 each partition's route stage report, which covers the slow and fast
 corners.
 
 ==============  =======  =========  ============  ===
 partition       corner   insertion  spread        run
 ==============  =======  =========  ============  ===
-``lpm_lane``    slow     206.4 ps   61.9 ps       L11
-``lpm_lane``    typical  158.4 ps   not reported  L11
-``lpm_lane``    fast     131.7 ps   40.3 ps       L11
+``lpm_lane``    slow     206.5 ps   53.7 ps       L12
+``lpm_lane``    typical  158.5 ps   not reported  L12
+``lpm_lane``    fast     131.7 ps   37.6 ps       L12
 ``lpm_engine``  slow     294.4 ps   67.5 ps       E9
 ``lpm_engine``  typical  228.1 ps   not reported  E9
 ``lpm_engine``  fast     190.6 ps   48.9 ps       E9
 ==============  =======  =========  ============  ===
 
 The specification asks for 240 ps in the lane and 340 ps in the engine,
-each within 25 ps at the slow corner. Both partitions lie below that range
-and over the spread limit, and both items are listed as open. The sign-off
-command's port register skew is met at both, with at most 16.2 ps in L11
-and 17.8 ps in E9 over the three corners against 44.45 ps.
+each within 25 ps at the slow corner. Both partitions lie below that range,
+and the engine is also over the spread limit. These items are listed as
+open. The sign-off command's port register skew is met at both, with at
+most 16.3 ps in L12 and 17.8 ps in E9 over the three corners against
+44.45 ps.
 
 Note that the partitions' own route reports and sign-off runs read a
-higher insertion at the slow corner (251.6 ps in L11 and 351.7 ps in E9),
+higher insertion at the slow corner (251.7 ps in L12 and 351.7 ps in E9),
 because their SDCs put a BUFx2 driving cell on the clock port. Only the
 files' figures apply to the top's taps.
 
-T26's tree stage read ``lpm_lane 206.4 lpm_engine 294.4`` from the files.
+T30's tree stage read ``lpm_lane 206.5 lpm_engine 294.4`` from the files.
 When the taps were set, the top's registers had a mean arrival of 431.9 ps
 at the slow corner, which put the engine's target at 137.5 ps and the
-lanes' at 265.5 ps. The top's tree has five delay buffers at its root,
-because the engine's pin cannot otherwise switch that early.
+lanes' at 265.4 ps. The top's tree has five delay buffers at its root,
+because the engine's pin cannot otherwise switch that early. The routed
+stage trims the taps again on the extracted layout, against the routed
+mean of 439.7 ps (Cartmel-LPM specification, section Clocks and modes).
 
-============  ========  ===========
-instance      target    pin arrival
-============  ========  ===========
-``u_engine``  137.5 ps  138.1 ps
-``u_lane0``   265.5 ps  266.1 ps
-``u_lane1``   265.5 ps  258.6 ps
-``u_lane2``   265.5 ps  267.1 ps
-``u_lane3``   265.5 ps  266.0 ps
-============  ========  ===========
+============  ===========  ===========  ===========  ===========
+instance      tree target  tree pin     routed       routed pin
+                           arrival      target       arrival
+============  ===========  ===========  ===========  ===========
+``u_engine``  137.5 ps     137.2 ps     145.3 ps     142.3 ps
+``u_lane0``   265.4 ps     265.7 ps     273.2 ps     273.8 ps
+``u_lane1``   265.4 ps     257.5 ps     273.2 ps     269.0 ps
+``u_lane2``   265.4 ps     266.0 ps     273.2 ps     275.1 ps
+``u_lane3``   265.4 ps     266.6 ps     273.2 ps     272.9 ps
+============  ===========  ===========  ===========  ===========
 
-Lane 1's pin switches 6.9 ps before its target. T26's global route meets
-hold at both corners and has its worst setup on that lane's pipe input
-``lk1_req_key[3]`` (-4.8 ps at the slow corner, with a total negative slack
-of -11.9 ps). The taps are trimmed again on the routed layout (Cartmel-LPM
-specification, section Clocks and modes), and T26's routed pin arrivals are
-not yet measured.
+Lane 1's pin switches 4.2 ps before its target, and its pipe inputs carry
+the block's worst flat setup (+6.6 ps on ``lk1_req_key[11]``, F13).
 
 Port budgets
 ------------
@@ -170,8 +169,8 @@ Every input pin of a partition must see at most 320 ps of slew, the
 specification's limit for every cell input. The top's SDCs set it on the
 whole design, which OpenSTA applies to the partitions' pins as well, and
 the partitions' Liberty views carry it on each input pin, so that repair at
-the top buffers every net into a partition. T26's global route reports no
-pin over the limit. Its routed slew is not yet measured.
+the top buffers every net into a partition. T30's sign-off reads at most
+301.1 ps at the slow corner.
 
 Pipe
 ----
@@ -239,17 +238,16 @@ Power
   256x128).
 - Signals route on M2 to M7. M8 and M9 over the block carry power only.
 
-The partitions' drops are read by their own sign-off runs. The top has not
-been read on the current levels, and its last figures are those of T25,
-built against L8 and E7.
+The partitions' drops are read by their own sign-off runs, and the top's by
+its sign-off run and by ``check-ir-grid``.
 
 =======================================  ======  ======  ==================
 reading                                  VDD     VSS     run
 =======================================  ======  ======  ==================
-within ``lpm_lane``                      0.25%   0.25%   L11 sign-off
+within ``lpm_lane``                      0.25%   0.25%   L12 sign-off
 within ``lpm_engine``                    0.60%   0.53%   E9 sign-off
-top, sign-off command                    3.88%   3.58%   T25 sign-off
-top and a partition, ``check-ir-grid``   1.66%   1.83%   T25
+top, sign-off command                    3.88%   3.58%   T30 sign-off
+top and a partition, ``check-ir-grid``   1.68%   1.82%   T30
 =======================================  ======  ======  ==================
 
 The sign-off command puts each partition's whole power at its centre line,
@@ -332,7 +330,7 @@ leaves out the clock port's driving cell, because ``write_timing_model``
 would add its delay to every arc. We read ``timing_model.tcl`` and the two
 partitions' SDCs, and both hold. ``write_timing_model`` writes no slew
 limit, so the same script then adds ``max_transition : 320`` to every signal
-input pin of the view. L11's and E9's views have it.
+input pin of the view. L12's and E9's views have it.
 
 ``write_timing_model`` times the setup and hold constraints without the
 SDC's derates, and the top's derates act on the view's delay arcs but on
@@ -349,7 +347,7 @@ them. An OpenSTA session on a lane view at the slow corner scales the
 ``lk_res_hit`` arc by exactly 1.05 late and 0.95 early, and leaves its
 setup and hold values as written.
 
-In L11's and E9's views the fold adds the following to each setup and hold
+In L12's and E9's views the fold adds the following to each setup and hold
 constraint (524 values in each lane view and 624 in each engine view):
 
 ==============  ==================  ==================  ==================
@@ -392,14 +390,23 @@ handoff-flat-timing`` copies its results into
 as they stand. Once the three levels have their sign-off runs, ``make
 check-flat-timing`` runs it alone.
 
-The flat check has not been run on the current levels. T28's sign-off
-ended at the close of the session. The pipe inputs need the closest look when it runs,
-because L11's own worst hold is on them (+7.3 ps on ``lk_req_key[9]`` at
-the fast corner) and the top cannot add delay between a die pin and a lane
-pin. Note also that the flat check puts the port budgets at the mean
-arrival over the registers of all three levels, where the top's own run
-takes the top's registers only, so the two runs can read the pipe ports
-differently.
+F13, the check on T30 with L12 and E9, passes in both modes at both
+corners:
+
+==========  ======  ==========  =========
+mode        corner  setup       hold
+==========  ======  ==========  =========
+functional  slow    +6.6 ps     +10.7 ps
+functional  fast    +137.5 ps   +3.5 ps
+shift       slow    +404.1 ps   +10.7 ps
+shift       fast    +659.7 ps   +3.5 ps
+==========  ======  ==========  =========
+
+The worst setup is on the pipe inputs, which the top cannot buffer between
+a die pin and a lane pin. Note that the flat check puts the port budgets at
+the mean arrival over the registers of all three levels, where the top's
+own run takes the top's registers only, so the two runs read the pipe
+ports differently (+6.6 ps flat, +19.1 ps in T30's sign-off).
 
 Views after the parity ECO
 --------------------------

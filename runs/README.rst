@@ -102,6 +102,9 @@ LE7    (aa)        lane ECO    sign-off   -13.9     -24      +2.6    0         0
 LE8    30b5297     lane ECO    sign-off   -13.9     -24      +2.6    0         0      3,146        lane_credit_mend
 TE3    (aa)        top ECO     sign-off   +6.4      0        +0.6    0         0      2,438        lane_credit_mend
 F12    (aa)        flat ECO    sign-off   -7.7      -133     +4.0    n/a       n/a    n/a          lane_credit_mend
+L12    9d45c51     lpm_lane    sign-off   +20.8     0        +7.4    0         0      3,025        final_layouts
+T30    9d45c51     lpm_top     sign-off   +19.1     0        +6.0    0         0      2,441        final_layouts
+F13    9d45c51     flat        sign-off   +6.6      0        +3.5    n/a       n/a    n/a          final_layouts
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -225,6 +228,12 @@ LE7's clean-up taken on through the edge mend of ``30b5297``, and its
 abstract was written again with the frozen lane's obstructions by the
 commit that records TE3. TE3 is ``make eco-top`` on T29 with LE8, and F12
 the flat check on TE3 with LE8 and E9.
+
+L12 is L11 built again from the committed files with the routed stage of
+``9d45c51`` (register spread and pipe-input setup by flavour swaps), and E9
+was built again beside it with identical figures. T30 is the top against
+L12 and E9 on the same scripts, and F13 the flat check on T30 with L12
+and E9 (``final_layouts.rst``).
 
 (r) ran on a worktree after commit ``8e9ef40``: T22 with a round of
 buffers, resized drivers and delay cells on the routed layout and a route

@@ -1,0 +1,102 @@
+Layouts after the miss-port mend (L12, T30, LE9, TE4)
+=====================================================
+
+L11, T29 and the parity ECO LE8 left four items open: flat setup on the
+pipe inputs (F11, -5.8 ps), the lane ECO's setup at a fill-queue slot gate
+(LE8, -13.9 ps, and F12), the lane's register spread (61.9 ps against
+60 ps) and the hand-off views. This round lays out the lane's routed stage
+again, routes the top against it, runs the parity ECO and the ECO top on
+the new layouts, and builds the hand-off from them.
+
+The build folder was empty at the start, so L11 and E9 were built again
+from the committed files. Both routed exactly as before (lane markers
+9664, 2003, 1550, 30, 3, 3, 0, engine 8427, 2503, 2007, 262, 53, 11, 4, 4,
+0), and E9's sign-off figures are identical to its first run.
+
+Lane routed stage (L12)
+-----------------------
+
+Both lane items come from the clock. The pipe inputs' budget counts from
+the mean register arrival, and L11's port registers were clocked early in
+the tree, so their setup was thin (+5.9 ps in the lane, -5.8 ps flat,
+where the flat mean over all three levels is later still). The spread of
+61.9 ps came from two branches, one leaf late and one gated subtree early.
+
+The routed stage (``flow/scripts/eco.tcl``) now does two things before its
+usual setup and hold swaps:
+
+- It measures every register's arrival at the slow corner and tries a
+  faster flavour on the buffers of the latest register's branch and a
+  slower one on the earliest's, below the root. A swap is kept only when
+  the spread falls, setup and hold stay above their floors and no clock pin
+  slew passes 60 ps. The stage aims at 55 ps (``ECO_CLOCK_SPREAD``).
+- It swaps cells on the pipe-input paths to a faster flavour until their
+  setup reaches 20 ps, keeping 9 ps of hold (``ECO_PIPE_PORTS``,
+  ``ECO_PIPE_SLACK``).
+
+::
+
+   before   setup 5.9 ps slow, hold 6.9 ps fast, 0 slew misses
+   after    setup 20.5 ps slow, hold 6.9 ps fast, 0 slew misses
+   swaps    37 for setup, 0 for hold, 0 for slew, 2 in the clock tree
+   clock    spread 61.9 -> 53.7 ps, at most 55.0 ps (slow corner)
+   pipe in  setup 20.5 ps slow (p1_key_q[11]$_DFF_P_/D), hold 6.9 ps fast (p1_key_q[9]$_DFF_P_/D)
+
+The two tree swaps are ``clkbuf_leaf_14_clk`` to BUFx12 RVT and the root
+buffer of waiter slot 10's gated tree to BUFx16f SLVT. The pipe swaps are
+the delay and hold-patch buffers and input buffers on the key inputs, which
+move to LVT and SLVT.
+
+We also tried to raise the lane's insertion toward the specification's
+240 ps with slower flavours on the first three levels of the tree. Each
+swap added only 1 to 9 ps to the mean and cost setup, for example the root
+buffer to RVT gave +9.2 ps of insertion, a spread of 70.8 ps and setup
+-9.4 ps. The loop was taken out, and the insertion stays open.
+
+::
+
+   SIGNOFF PASS lpm_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The lane's sign-off reads setup +20.8 ps on ``lk_req_key[11]``, hold
++7.4 ps at the fast corner on ``lk_req_key[9]``, port register skew
+16.3 ps and clock pin slew 38.2 ps.
+
+Top (T30) and flat timing (F13)
+-------------------------------
+
+T30 is the top built against L12 and E9 on ten threads. Its detailed
+route ended clean after fourteen passes (13117 and 3871 markers after the
+first two), the routed hold repair put 48 delay cells in, and the routed
+stage trimmed the taps to the lanes' new target:
+
+::
+
+   tap      u_engine   130.5 ->  142.3 ps, target  145.3 ps (slow corner)
+   tap      u_lane0    265.3 ->  273.8 ps, target  273.2 ps (slow corner)
+   tap      u_lane1    269.0 ->  269.0 ps, target  273.2 ps (slow corner)
+   tap      u_lane2    268.6 ->  275.1 ps, target  273.2 ps (slow corner)
+   tap      u_lane3    279.9 ->  272.9 ps, target  273.2 ps (slow corner)
+
+The top's registers spread 26.5 ps at the slow corner after routing (T29
+54.0 ps). Its sign-off is open only on the command's ``tool:`` rows:
+
+::
+
+   SIGNOFF OPEN lpm_top (not signed off): 27 passed; open: ir, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+F13 is the flat check on T30 with L12 and E9:
+
+::
+
+   ok    setup/func/slow: worst slack 6.6 ps, total negative 0.0 ps
+   ok    hold/func/slow: worst slack 10.7 ps, total negative 0.0 ps
+   ok    setup/func/fast: worst slack 137.5 ps, total negative 0.0 ps
+   ok    hold/func/fast: worst slack 3.5 ps, total negative 0.0 ps
+   ok    setup/shift/slow: worst slack 404.1 ps, total negative 0.0 ps
+   ok    hold/shift/fast: worst slack 3.5 ps, total negative 0.0 ps
+   CHECK PASS flat-timing-final
+
+The worst flat setup path is ``lk1_req_key[11]`` into ``u_lane1/p1_key_q[11]``,
+with the lane's port register clocked at 418.6 ps against the 493.0 ps
+flat mean. The lane's 14.6 ps of pipe-input setup carried through to the
+flat path.
