@@ -523,9 +523,128 @@ puts "Nets emptied by the edits: $emptied"
 estimate_parasitics -global_routing
 
 # REPAIR
-# Only nets that the change touched may be buffered, so untouched nets are held. Frozen cells are not held,
-# because the resizer cannot buffer in front of a held load pin (RSZ-3006), but pin swaps and buffer removal are
-# off. Flavour swaps of frozen cells keep their layout.
+# The incremental global route has wires only for the nets that it routed, so its estimate times every other net,
+# the clock tree included, with pin loads alone. On LE8 repair read the fill queue's slot gates at +61.9 ps and
+# sign-off at -13.9 ps. Nets whose pins are as they were therefore take the frozen lane's extracted parasitics,
+# and the others keep the estimate. The two go into one file a corner, because read_spef drops every net that its
+# file leaves out.
+proc read_frozen_parasitics {} {
+  set changed [dict create]
+  foreach net [touched_nets] {
+    dict set changed [$net getName] 1
+  }
+  set list [open eco/frozen_nets.txt w]
+  foreach net [signal_nets] {
+    if {![dict exists $changed [$net getName]]} {
+      puts $list [$net getName]
+    }
+  }
+  close $list
+  estimate_parasitics -global_routing -spef_file eco/estimate.spef
+  foreach corner {slow fast} {
+    exec python3 $::env(PROJECT_ROOT)/eco/frozen_parasitics.py --frozen $::env(ECO_FROZEN_SPEF) \
+      --estimate eco/estimate_$corner.spef --nets eco/frozen_nets.txt --output eco/parasitics_$corner.spef >@ stdout 2>@ stderr
+    read_spef -corner $corner eco/parasitics_$corner.spef
+  }
+
+  # The port budgets' reference register is chosen again on these arrivals, as sign-off chooses it on the
+  # extracted tree, and the parasitics are read once more, since a load set after them is timed wrongly.
+  read_constraints $::env(FUNC_SDC)
+  unset_case_analysis [get_ports scan_en]
+  foreach corner {slow fast} {
+    read_spef -corner $corner eco/parasitics_$corner.spef
+  }
+}
+
+# Frozen cells keep their places. Repair legalizes the cells around its buffers and the cells that it sizes up,
+# and so moved a few frozen neighbours, which go back to their places. A frozen cell that repair made wider keeps
+# its new size only where it overlaps no other frozen cell, and the new cells make way. The cells given back their
+# width are returned.
+proc overlaps_frozen {inst} {
+  set box [$inst getBBox]
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other eq $inst || ![dict exists $::frozen_places [$other getName]]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && \
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc restore_frozen {} {
+  global block db frozen_places
+  set moved 0
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $frozen_places $name]} {
+      continue
+    }
+    lassign [dict get $frozen_places $name] x y orient master
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr moved
+    }
+    if {[[$inst getMaster] getWidth] != [[$db findMaster $master] getWidth]} {
+      lappend resized $inst
+    }
+  }
+  set narrowed {}
+  foreach inst $resized {
+    if {[overlaps_frozen $inst]} {
+      $inst swapMaster [$db findMaster [lindex [dict get $frozen_places [$inst getName]] 3]]
+      lappend narrowed $inst
+    }
+  }
+  puts "Frozen cells put back in their places: $moved; made wider by repair: [llength $resized],\
+    [llength $narrowed] of them given back their own width: [lmap inst $narrowed {$inst getName}]"
+  return $narrowed
+}
+
+# Frozen cells on the combinational cones of the touched nets, up to the registers, and the touched nets' own
+# drivers and loads. Only paths through these cells see the change.
+proc cone_cells {} {
+  set cone [dict create]
+  set pending {}
+  foreach net [touched_nets] {
+    lappend pending [list $net forward] [list $net backward]
+  }
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending end] net direction
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen $net $direction] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set seen $net $direction 1
+    foreach iterm [$net getITerms] {
+      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      dict set cone [$inst getName] 1
+      if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set other_net [$other getNet]
+        if {$other_net ne "NULL" && ($direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal])} {
+          lappend pending [list $other_net $direction]
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+# Only nets that the change touched may be buffered, so untouched nets are held. Frozen cells on the change's
+# cones are not held, because the resizer cannot buffer in front of a held load pin (RSZ-3006), but pin swaps and
+# buffer removal are off. Flavour swaps of frozen cells keep their layout.
 global_route -start_incremental
 set touched [dict create]
 foreach net [touched_nets] {
@@ -538,13 +657,76 @@ foreach net [signal_nets] {
 }
 set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? [list -slew_margin $::env(SLEW_MARGIN)] : {}}]
 repair_design {*}$slew_margin
+# repair_design estimates every net again, so the frozen parasitics are read after it.
+read_frozen_parasitics
+report_stage eco_repair_start
+
+# Setup repair works to the level's margin, which frozen paths need not keep. On the lane's second run with the
+# frozen parasitics, it turned a pipe input's frozen HB4xp67 delay cell into a BUFx4 (+25.7 ps of setup there in
+# the frozen lane), and hold repair then put a new delay cell in front of it. Frozen cells off the change's
+# cones are therefore held during setup repair. Their nets are all held as well, so no buffer meets a held pin.
+set cone [cone_cells]
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_places [$inst getName]] && ![dict exists $cone [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+puts "Frozen cells held during setup repair: [llength $held_cells] of [dict size $frozen_places]"
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp -skip_pin_swap -skip_buffer_removal
+
+# A frozen cell that repair made wider goes back to its own width where it overlaps another frozen cell, and the
+# path loses what the size gained. The loads that the change added to such a cell's output then go behind a
+# buffer, so that the cell drives what it drove in the frozen lane, and setup is repaired again. On the lane's
+# first run with the frozen parasitics, the six parity loads on the INVx1 after fill_index_q[1] stayed there and
+# the slot gate read -6.6 ps after the second route.
+for {set round 1} {$round <= 3} {incr round} {
+  set isolated 0
+  foreach inst [restore_frozen] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isDoNotTouch]} {
+        continue
+      }
+      set loads {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        set load [sta::sta_to_db_pin $pin]
+        if {$load ne "NULL" && [$load isInputSignal] && ![dict exists $frozen_places [[$load getInst] getName]]} {
+          lappend loads $pin
+          lassign [inst_center [$load getInst]] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+      }
+      if {[llength $loads] < 2} {
+        continue
+      }
+      set count [llength $loads]
+      insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_L -buffer_name eco_split -net_name eco_split_net \
+        -location [list [microns [expr {round($sum_x / $count)}]] [microns [expr {round($sum_y / $count)}]]]
+      puts "New loads of [$net getName] ($count, behind [$inst getName]) put behind a buffer"
+      incr isolated
+    }
+  }
+  if {$isolated == 0} {
+    break
+  }
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp -skip_pin_swap -skip_buffer_removal
+}
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+
 # The new flops move the lane's mean clock arrival, and with it the register that the pipe inputs' budget is
 # measured from. On LE5 the untouched pipe-input nets then missed hold by up to 27.5 ps here and 9.9 ps at
-# sign-off, so the nets on every path that misses hold are released for the hold repair.
+# sign-off, so the nets on every path that misses hold are released for the hold repair. A frozen path that
+# keeps positive hold, which its parasitics now show exactly, is left as it was.
 # Pin names are read out first, because a timing query frees the paths.
 set missing_pins {}
-foreach path_end [find_timing_paths -path_delay min -slack_max $::env(HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
   foreach pin [[$path_end path] pins] {
     lappend missing_pins [get_full_name $pin]
   }
@@ -571,53 +753,14 @@ foreach net [signal_nets] {
   $net setDoNotTouch 0
 }
 
-# Frozen cells keep their places. Repair legalizes the cells around its buffers and the cells that it sizes up,
-# and so moved a few frozen neighbours, which go back to their places. A frozen cell that repair made wider keeps
-# its new size only where it overlaps no other frozen cell, and the new cells make way.
-set moved 0
-set resized {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $frozen_places $name]} {
-    if {![dict exists $added $name]} {
-      dict set added $name [expr {[string match HB* [[$inst getMaster] getName]] ? "hold repair" : "slew and setup repair"}]
-    }
-    continue
-  }
-  lassign [dict get $frozen_places $name] x y orient master
-  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    incr moved
-  }
-  if {[[$inst getMaster] getWidth] != [[$db findMaster $master] getWidth]} {
-    lappend resized $inst
+  if {![dict exists $frozen_places [$inst getName]] && ![dict exists $added [$inst getName]]} {
+    set master [[$inst getMaster] getName]
+    dict set added [$inst getName] [expr {[string match HB* $master] ? "hold repair" : \
+      [string match eco_split* [$inst getName]] ? "new loads behind a buffer" : "slew and setup repair"}]
   }
 }
-
-proc overlaps_frozen {inst} {
-  set box [$inst getBBox]
-  foreach other [[ord::get_db_block] getInsts] {
-    if {$other eq $inst || ![dict exists $::frozen_places [$other getName]]} {
-      continue
-    }
-    set other_box [$other getBBox]
-    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && \
-          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set narrowed 0
-foreach inst $resized {
-  if {[overlaps_frozen $inst]} {
-    $inst swapMaster [$db findMaster [lindex [dict get $frozen_places [$inst getName]] 3]]
-    incr narrowed
-  }
-}
-puts "Frozen cells put back in their places: $moved; made wider by repair: [llength $resized], $narrowed of them given back their own width"
+restore_frozen
 legalize_new
 check_placement -verbose
 
@@ -641,7 +784,7 @@ foreach inst [$block getInsts] {
 }
 puts "Wires destroyed: [destroy_wires $sized_nets]"
 global_route -end_incremental -congestion_report_file reports/eco_congestion_repair.rpt
-estimate_parasitics -global_routing
+read_frozen_parasitics
 report_stage eco_global_route
 
 # CELLS

@@ -8,6 +8,7 @@ ECO_VERILOG_FILES := $(patsubst $(PROJECT_ROOT)/rtl/%,$(PROJECT_ROOT)/build/eco/
 ECO_ORFS_RESULTS := $(ECO_BUILD)/orfs/results/asap7/$(LEVEL)/base
 export ECO_START := $(BUILD_DIR)/final.odb
 export ECO_FROZEN_SYNTH := $(BUILD_DIR)/synth.v
+export ECO_FROZEN_SPEF := $(BUILD_DIR)/final.spef
 export ECO_SYNTH := $(ECO_BUILD)/synth.v
 HANDOFF := $(PROJECT_ROOT)/build/handoff/eco/$(LEVEL)
 
@@ -42,12 +43,12 @@ $(ECO_BUILD)/synth.v: $(ECO_STAMPS)/synth
 eco-lane-route: $(ECO_BUILD)/routed.odb
 
 $(ECO_STAMPS)/eco_lane: $(ECO_STAMPS)/synth FORCE
-	@for file in $(ECO_START) $(ECO_FROZEN_SYNTH); do \
+	@for file in $(ECO_START) $(ECO_FROZEN_SYNTH) $(ECO_FROZEN_SPEF); do \
 	  test -f $$file || { echo "$$file is missing: make route-lpm_lane builds the frozen lane"; exit 1; }; \
 	done
-	$(call stamp,$(ECO_START) $(ECO_FROZEN_SYNTH) $(ECO_SCRIPTS)/eco_lane.tcl $(ECO_SCRIPTS)/cones.py \
-	  $(ECO_SCRIPTS)/netlist.py $(SCRIPTS)/corners.tcl $(SCRIPTS)/reports.tcl $(FUNC_SDC),STAGE_DONT_USE SLOW_LIBS \
-	  FAST_LIBS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN ROUTE_LAYER_ADJUSTMENT,$<)
+	$(call stamp,$(ECO_START) $(ECO_FROZEN_SYNTH) $(ECO_FROZEN_SPEF) $(ECO_SCRIPTS)/eco_lane.tcl $(ECO_SCRIPTS)/cones.py \
+	  $(ECO_SCRIPTS)/netlist.py $(ECO_SCRIPTS)/frozen_parasitics.py $(SCRIPTS)/corners.tcl $(SCRIPTS)/reports.tcl \
+	  $(FUNC_SDC),STAGE_DONT_USE SLOW_LIBS FAST_LIBS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN ROUTE_LAYER_ADJUSTMENT,$<)
 
 $(ECO_STAMPS)/eco_route: $(ECO_STAMPS)/eco_lane FORCE
 	$(call stamp,$(ECO_SCRIPTS)/held_wires.py $(ECO_SCRIPTS)/guides.tcl $(ECO_SCRIPTS)/eco_route.tcl \
