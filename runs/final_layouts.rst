@@ -100,3 +100,72 @@ The worst flat setup path is ``lk1_req_key[11]`` into ``u_lane1/p1_key_q[11]``,
 with the lane's port register clocked at 418.6 ps against the 493.0 ps
 flat mean. The lane's 14.6 ps of pipe-input setup carried through to the
 flat path.
+
+Lane ECO (LE9)
+--------------
+
+LE8's repair had read the slot gate's path at +61.9 ps, and sign-off read
+-13.9 ps. The ECO's incremental global route has wires only for the nets
+that it routed, so the repair's estimate timed every other net, the clock
+tree included, with pin loads alone. The gate's early clock and the read
+index's load were both invisible to it.
+
+The ECO stage (``eco/eco_lane.tcl``) now reads, at each corner, one
+parasitics file that joins the frozen lane's extracted SPEF for every net
+whose pins are as they were with the estimate for the rest, and chooses
+the port budgets' reference register again on those arrivals:
+
+::
+
+   Parasitics: 19009 nets from the frozen layout, 1949 estimated, 0 kept nets without a frozen block
+
+With real parasitics the repair saw the miss (setup -76.4 ps at its start)
+and two more faults came to light, which the stage now handles:
+
+- Setup repair turned a frozen pipe-input delay cell into a buffer, and
+  hold repair then put a new delay cell in front of it. Frozen cells off
+  the change's cones are therefore held during setup repair (12,300 of
+  21,067).
+- A frozen cell that repair widened goes back to its own width where it
+  overlaps another frozen cell, which gave back what the size had gained.
+  The change's new loads on such a cell's output now go behind a buffer,
+  and setup is repaired again. On LE9 this put the 15 new loads of
+  ``fill_index_q[0]`` and three smaller groups behind buffers.
+
+::
+
+   Frozen cells held during setup repair: 12300 of 21067
+   New loads of _02710_ (15, behind fill_index_q\[0\]$_DFF_P_) put behind a buffer
+
+The repair's estimate after the global route met setup and hold at both
+corners. The held-wire route, clean-up and edge mend then ran as on LE8
+(6397 markers in the first pass, 668 after the fifth, one clean-up stop on
+DRT-1231 and one net mended at the west edge), and the abstract comparison
+passed:
+
+::
+
+   edges: 0 nets outside the frozen obstruction, 0 strips blocked
+   ok    12 obstruction shapes inside the frozen lane's 12, which the abstract now carries
+   before   setup 8.0 ps slow, hold 2.7 ps fast, 0 slew misses
+   read stage   setup 151.2 ps slow
+   SRAM inputs  setup 32.7 ps slow
+
+A first run of this stage named the split buffers' nets like the buffers
+(``eco_split``), and the sign-off's Yosys read stopped on a net and a cell
+of the same name. The nets are now ``eco_split_net``, and LE9 is the run
+after that fix, with the same route.
+
+::
+
+   SIGNOFF PASS lpm_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+LE9's sign-off reads setup +8.0 ps at the slow corner, from
+``fill_index_q[0]`` to a fill-queue slot's key register
+(``u_pending.g_queue[3].key_q[33]``, clocked through its slot gate), and
+hold +3.1 ps at the fast corner on ``lk_req_valid``. The slot gates'
+enables, which LE8 missed by 13.9 ps, are not among the five worst setup
+endpoints (all +8.0 to +9.3 ps). Port register skew is 18.0 ps, clock pin
+slew 37.8 ps and IR drop 0.25% on each rail. The ECO bench catches 30 of
+30 mutants (20 of 20 on control) and covers 99.6% of lines and 99.4% of
+branches.

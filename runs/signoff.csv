@@ -27,18 +27,18 @@ lpm_lane,synth_cells,19178
 lpm_lane,timed_endpoints,13717
 lpm_lane,wire_length_um,191125
 lpm_lane_eco,bench_cycles,9506
-lpm_lane_eco,cell_area_um2,3145.53
+lpm_lane_eco,cell_area_um2,3142.28
 lpm_lane_eco,core_area_um2,8047.23
 lpm_lane_eco,die_area_um2,8444.74
 lpm_lane_eco,excepted_endpoints,0
 lpm_lane_eco,exceptions,3
-lpm_lane_eco,hold_slack_ns,0.002568
+lpm_lane_eco,hold_slack_ns,0.003149
 lpm_lane_eco,period_ns,0.889
-lpm_lane_eco,power_mw,34.3917
-lpm_lane_eco,setup_slack_ns,-0.01386
+lpm_lane_eco,power_mw,34.3805
+lpm_lane_eco,setup_slack_ns,0.00804
 lpm_lane_eco,synth_cells,19756
 lpm_lane_eco,timed_endpoints,14105
-lpm_lane_eco,wire_length_um,203115
+lpm_lane_eco,wire_length_um,202859
 lpm_top,bench_cycles,33858
 lpm_top,bench_hit_lookups_per_cycle,3.5
 lpm_top,bench_top_misses_per_cycle,1
