@@ -8,12 +8,12 @@ XSTATE_ROUTED ?= final.v
 
 .PHONY: checks check-xstate check-slvt check-flat-timing check-scan check-channels check-levels checks-bad \
         check-xstate-bad check-slvt-bad check-flat-timing-bad check-flat-timing-shift-bad check-scan-bad check-cell-models-bad \
-        check-channels-bad check-levels-bad check-port-buffers check-port-buffers-bad check-ir-grid check-ir-grid-bad \
+        check-channels-bad check-levels-bad check-port-buffers check-port-buffers-eco check-port-buffers-bad check-ir-grid check-ir-grid-eco check-ir-grid-bad \
         check-lane-margins check-lane-margins-bad check-flat-timing-eco check-eco-top-frozen check-eco-top-frozen-bad \
         check-timing-views check-timing-views-bad
 
-checks: check-xstate check-slvt check-flat-timing check-scan check-channels check-levels check-port-buffers \
-        check-ir-grid check-lane-margins check-eco-top-frozen check-timing-views
+checks: check-xstate check-slvt check-flat-timing check-scan check-channels check-levels check-port-buffers check-port-buffers-eco \
+        check-ir-grid check-ir-grid-eco check-lane-margins check-timing-views
 
 # A bad input must give exactly the miss named, and the check must fail on it.
 define expect_miss
@@ -124,7 +124,7 @@ check-channels-bad:
 
 checks-bad: check-xstate-bad check-slvt-bad check-flat-timing-bad check-flat-timing-shift-bad check-scan-bad \
             check-cell-models-bad check-channels-bad check-levels-bad check-port-buffers-bad check-ir-grid-bad \
-            check-lane-margins-bad check-eco-top-frozen-bad check-timing-views-bad
+            check-lane-margins-bad check-timing-views-bad
 
 # IR DROP AND CLOCK TREES ACROSS LEVELS
 # Read from the sign-off reports of the three levels, so it runs after them, and from the partitions' insertion
@@ -143,6 +143,9 @@ check-levels-bad:
 # looked for inside the lane.
 check-port-buffers:
 	python3 checks/port_buffers.py --top build/lpm_top/final.v --lane build/lpm_lane/final.v
+
+check-port-buffers-eco:
+	python3 checks/port_buffers.py --top build/lpm_top_eco/final.v --lane build/lpm_lane_eco/final.v --name port-buffers-eco
 
 check-port-buffers-bad:
 	$(call expect_miss,python3 checks/port_buffers.py --top tests/cases/checks/port_buffers/top.v \
@@ -168,6 +171,11 @@ check-ir-grid:
 	python3 checks/ir_grid.py --database build/lpm_top/final.odb --lane build/signoff/lpm_lane/report.json \
 	  --engine build/signoff/lpm_engine/report.json
 
+check-ir-grid-eco:
+	python3 checks/ir_grid.py --database build/lpm_top_eco/final.odb --spef build/lpm_top_eco/final.spef \
+	  --activity build/signoff/lpm_top_eco/activity/activity.tcl --lane build/signoff/lpm_lane_eco/report.json \
+	  --engine build/signoff/lpm_engine/report.json --name ir-grid-eco
+
 # A single bump per rail in one corner of the same top.
 check-ir-grid-bad:
 	$(call expect_miss,python3 checks/ir_grid.py --sources tests/cases/checks/ir_grid/corner_bump.sources.toml \
@@ -175,7 +183,8 @@ check-ir-grid-bad:
 
 # FROZEN ECO TOP
 # An ECO top that needs no swap keeps the frozen top's database byte for byte, and the sign-off command's frozen
-# check refuses a start that equals the final layout. This comparison stands in for that case only.
+# check refuses a start that equals the final layout. This comparison stands in for that case only. Once the ECO
+# top retrims a clock tap, the command's own check runs, so neither target is part of checks or checks-bad.
 check-eco-top-frozen:
 	python3 checks/eco_top_frozen.py
 

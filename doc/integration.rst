@@ -260,25 +260,27 @@ Hand-off views
 
 Every view is made by ``make handoff`` from the databases in the build
 folder, into ``build/handoff/NAME``, and none is committed. These are the
-databases to hand off:
+databases to hand off, with the SLVT share of their routed cells as
+``check-slvt`` reads it (the limit is 35%):
 
-==================  =======  ===========  ===============================
-level               run      commit       sign-off verdict
-==================  =======  ===========  ===============================
-``lpm_lane``        L11      ``aefb0bc``  SIGNOFF PASS
-``lpm_engine``      E9       ``aefb0bc``  SIGNOFF PASS
-``lpm_top``         T28                   SIGNOFF FAIL, hold -5.3 ps
-lane after ECO      LE6                   SIGNOFF FAIL, setup -6.1 ps, clock pin slew
-top after ECO       not run               open
-==================  =======  ===========  ===============================
+==================  =======  ===========  ===============================================  ==========
+level               run      commit       sign-off verdict                                 SLVT share
+==================  =======  ===========  ===============================================  ==========
+``lpm_lane``        L12      ``9d45c51``  SIGNOFF PASS                                     9.0%
+``lpm_engine``      E9       ``aefb0bc``  SIGNOFF PASS                                     26.4%
+``lpm_top``         T30      ``9d45c51``  SIGNOFF OPEN, only the command's ``tool:`` rows  21.5%
+lane after ECO      LE9      ``87c05e0``  SIGNOFF PASS                                     9.3%
+top after ECO       TE4      ``87c05e0``  SIGNOFF OPEN, only the command's ``tool:`` rows  21.6%
+==================  =======  ===========  ===============================================  ==========
 
-T28 and LE6 ran on the scripts of the commit that records them. L11 is the lane in its
-portrait outline (78.192 x 108.000 um), and E9 the engine in its outline
-of 167.616 x 97.200 um. T28 is the top on the revised floorplan
-(180.144 x 345.600 um, 1.92:1), built against L11 and E9 with their folded
-timing views and with its taps set from their insertion files. It is routed
-and misses hold by 5.3 ps at the fast corner, so the block is not signed
-off, and the top's hand-off set has not been made from it.
+The commit is the one whose scripts first made the run. L12, E9 and T30
+were built again at ``87c05e0`` and gave the same figures. L12 is the lane in its portrait
+outline (78.192 x 108.000 um), E9 the engine in its outline of
+167.616 x 97.200 um, and T30 the top (180.144 x 345.600 um, 1.92:1), built
+against L12's and E9's folded timing views with its taps set from their
+insertion files. LE9 is the parity ECO on L12, and TE4 the ECO on T30 with
+LE9's views and layout. The SLVT share of the whole block is 12.4% before
+the ECO and 12.5% after it.
 
 For ``lpm_lane`` and ``lpm_engine``:
 
@@ -432,11 +434,12 @@ The flat results come from ``check-flat-timing-eco``, which reads the
 netlists and sign-off parasitics of ``lpm_lane_eco``, ``lpm_engine`` and
 ``lpm_top_eco`` and times both modes at the slow and fast corners.
 
-LE6 is the ECO on L11. It is routed with no marker, and its abstract lies
-inside L11's, with the same outline, pins and layers. Its sign-off misses
-setup by 6.1 ps at a fill-queue slot gate and the clock pin slew on 6 pins
-(runs/lane_credit_mend.rst). The ECO top and its flat check have not been
-run against it.
+LE9 is the ECO on L12. It is routed with no marker, its abstract lies
+inside L12's with the same outline, pins and layers, and it gives SIGNOFF
+PASS. TE4 is the ECO top on T30 with LE9. The lanes' insertion rises by
+4.0 ps with the ECO, so TE4's routed stage retrims three lane taps by a
+flavour swap and moves no cell. The flat check F14 on TE4, LE9 and E9
+passes in both modes at both corners, with setup +8.8 ps and hold +3.5 ps.
 
 Estimates
 ---------
@@ -456,15 +459,9 @@ port has its register at the pin and no port arc passes through an SRAM.
 Not checked
 -----------
 
-- T28 is routed and misses hold at the fast corner by 5.3 ps on 22
-  endpoints where the partitions' outputs enter the top.
-- ``make handoff`` has not run as a whole on the current levels. The
-  partition sets were made from L11 and E9 with their folded views
-  (``make handoff-lpm_lane handoff-lpm_engine``), and no set of the top or
-  of the ECO has been made.
 - ``make signoff`` and ``make release`` have not run from a clean checkout.
-  L11 and E9 were built from an empty build folder, but not by ``make
-  signoff``.
+  L12, E9, T30, LE9 and TE4 were built from an empty build folder by their
+  own make targets, not by ``make signoff``.
 - The timing views carry the functional mode only. Shift is timed flat and
   by each partition's own sign-off.
 - The parasitics in the hand-off are the flow's single extraction. The
@@ -475,5 +472,6 @@ Not checked
   clock-to-output arcs with the partition's netlist timing at the top's
   loads.
 - The command's port buffer reading is a fault of the command. The
-  project's ``check-port-buffers`` stands in for it and was last run on
-  T25 with L8 (316 of 316 pipe ports).
+  project's ``check-port-buffers`` stands in for it, and
+  ``check-port-buffers-eco`` after the ECO. They were last run on T30 with
+  L12 and on TE4 with LE9 (316 of 316 pipe ports each).

@@ -105,6 +105,9 @@ F12    (aa)        flat ECO    sign-off   -7.7      -133     +4.0    n/a       n
 L12    9d45c51     lpm_lane    sign-off   +20.8     0        +7.4    0         0      3,025        final_layouts
 T30    9d45c51     lpm_top     sign-off   +19.1     0        +6.0    0         0      2,441        final_layouts
 F13    9d45c51     flat        sign-off   +6.6      0        +3.5    n/a       n/a    n/a          final_layouts
+LE9    87c05e0     lane ECO    sign-off   +8.0      0        +3.1    0         0      3,142        final_layouts
+TE4    87c05e0     top ECO     sign-off   +20.8     0        +1.9    0         0      2,441        final_layouts
+F14    87c05e0     flat ECO    sign-off   +8.8      0        +3.5    n/a       n/a    n/a          final_layouts
 =====  ==========  ==========  =========  ========  =======  ======  ========  =====  ===========  ===================
 
 (a) ran on the working tree before commit 2c66d41, with ``PENDING_ENTRIES``
@@ -233,7 +236,11 @@ L12 is L11 built again from the committed files with the routed stage of
 ``9d45c51`` (register spread and pipe-input setup by flavour swaps), and E9
 was built again beside it with identical figures. T30 is the top against
 L12 and E9 on the same scripts, and F13 the flat check on T30 with L12
-and E9 (``final_layouts.rst``).
+and E9 (``final_layouts.rst``). LE9 is ``make eco-lane`` on L12, TE4 ``make
+eco-top`` on T30 with LE9, each read by its ``signoff run``, and F14 the flat
+check on TE4 with LE9 and E9. L12, E9 and T30 were built a second time at
+``87c05e0`` from an empty build folder, with the same router markers, route
+reports and sign-off figures, and LE9, TE4 and F14 ran on those.
 
 (r) ran on a worktree after commit ``8e9ef40``: T22 with a round of
 buffers, resized drivers and delay cells on the routed layout and a route

@@ -169,3 +169,107 @@ endpoints (all +8.0 to +9.3 ps). Port register skew is 18.0 ps, clock pin
 slew 37.8 ps and IR drop 0.25% on each rail. The ECO bench catches 30 of
 30 mutants (20 of 20 on control) and covers 99.6% of lines and 99.4% of
 branches.
+
+ECO top (TE4) and flat timing after the ECO (F14)
+-------------------------------------------------
+
+TE4 is the ECO top on T30 with LE9's views and layout. LE9's registers
+are clocked 4.0 ps later than L12's (insertion 210.5 ps against 206.5 ps
+at the slow corner), so the lanes' tap target moves from 273.2 to
+269.2 ps, and the routed stage swaps three tap buffers to meet it:
+
+::
+
+   before   setup 23.6 ps slow, hold 1.2 ps fast, 0 slew misses
+   swaps    0 for setup, 0 for hold, 0 for slew, 0 in the clock tree
+   tap      u_lane0    274.8 ->  268.8 ps, target  269.2 ps (slow corner)
+   tap      u_lane1    269.5 ->  269.5 ps, target  269.2 ps (slow corner)
+   tap      u_lane2    275.6 ->  269.1 ps, target  269.2 ps (slow corner)
+   tap      u_lane3    273.3 ->  269.5 ps, target  269.2 ps (slow corner)
+
+With three cells resized, TE4 is no longer the frozen top byte for byte,
+and the command's own frozen check runs on it. It finds no change of
+ports, outline, pins, pin order, placement, logic or any layer, and the
+ECO goals count 0 cells added, removed or moved, 0 nets routed again and
+3 cells resized. The project's byte-for-byte comparison, which stood in
+for that check on TE2 and TE3, now reports the three swaps and is taken
+out of ``make checks``.
+
+::
+
+   SIGNOFF OPEN lpm_top_eco (not signed off): 28 passed; open: ir, electrical; not applicable: antenna, rebuilt, faults, record
+
+TE4 reads setup +20.8 ps on ``lk2_req_tag[3]`` and hold +1.9 ps at the
+fast corner on ``lk1_req_valid``. The open items are the command's IR and
+port buffer readings (``tool:`` rows), with the same figures as T30.
+
+F14 is the flat check on TE4 with LE9 and E9:
+
+::
+
+   ok    setup/func/slow: worst slack 8.8 ps, total negative 0.0 ps
+   ok    hold/func/slow: worst slack 10.7 ps, total negative 0.0 ps
+   ok    setup/func/fast: worst slack 133.5 ps, total negative 0.0 ps
+   ok    hold/func/fast: worst slack 3.5 ps, total negative 0.0 ps
+   ok    setup/shift/slow: worst slack 404.1 ps, total negative 0.0 ps
+   ok    hold/shift/fast: worst slack 3.5 ps, total negative 0.0 ps
+   CHECK PASS flat-timing-eco
+
+The worst setup path is again a pipe input (``lk2_req_key[29]`` into
+``u_lane2/p1_key_q[29]``), and the worst hold is the engine's fill index
+into the top's fill register, as in F13. The lanes' slot gates, which F12
+missed by 6.6 to 7.7 ps, lie above the 8.8 ps worst slack.
+
+Hand-off and SLVT share
+-----------------------
+
+The hand-off sets were made from these databases by ``make
+handoff-lpm_lane handoff-lpm_engine handoff-lpm_top handoff-eco
+handoff-flat-timing handoff-flat-timing-eco``, which rebuilt no stage. The
+SLVT share of the routed cells, from ``checks/slvt_share.py``:
+
+==============  ==================  ==================
+level           frozen              after the ECO
+==============  ==================  ==================
+lane            9.0% (L12)          9.3% (LE9)
+engine          26.4% (E9)          26.4% (E9)
+top             21.5% (T30)         21.6% (TE4)
+whole block     12.4%               12.5%
+==============  ==================  ==================
+
+Before and after
+----------------
+
+=============================  ==============  ==============
+figure                         before          after
+=============================  ==============  ==============
+lane register spread           61.9 ps (L11)   53.7 ps (L12)
+lane pipe-input setup, flow    5.9 ps (L11)    20.5 ps (L12)
+lane sign-off setup            +6.5 ps (L11)   +20.8 ps (L12)
+top sign-off setup / hold      +6.9 / +1.9 ps  +19.1 / +6.0 ps
+                               (T29)           (T30)
+top register spread            54.0 ps (T29)   26.5 ps (T30)
+flat setup / hold              -5.8 / +2.9 ps  +6.6 / +3.5 ps
+                               (F11)           (F13)
+lane ECO setup / hold          -13.9 / +2.6    +8.0 / +3.1 ps
+                               ps (LE8)        (LE9)
+top ECO setup / hold           +6.4 / +0.6 ps  +20.8 / +1.9 ps
+                               (TE3)           (TE4)
+flat ECO setup / hold          -7.7 / +4.0 ps  +8.8 / +3.5 ps
+                               (F12)           (F14)
+=============================  ==============  ==============
+
+Not run or still open
+---------------------
+
+- ``make signoff`` and ``make release`` were not run from a clean
+  checkout. Every level here was built by its own make targets from an
+  empty build folder.
+- The command's IR and pipe port buffer items stay open as ``tool:`` rows
+  at the top and the ECO top. ``check-ir-grid`` (1.68% and 1.82% at most)
+  and ``check-port-buffers`` (316 of 316 pipe ports) stand in.
+- The partitions' insertion as the top drives it (lane 206.5 ps, engine
+  294.4 ps), the engine's register spread (67.5 ps), the engine's
+  utilization and the top's aspect ratio stay open as before.
+- The lane's insertion loop of the routed stage was tried and taken out
+  (see above), so no attempt on the lane's insertion is part of this round.

@@ -58,16 +58,16 @@ lpm_top,wire_length_um,161900
 lpm_top_eco,bench_cycles,33858
 lpm_top_eco,bench_hit_lookups_per_cycle,3.5
 lpm_top_eco,bench_top_misses_per_cycle,1
-lpm_top_eco,cell_area_um2,2438.37
+lpm_top_eco,cell_area_um2,2441.45
 lpm_top_eco,core_area_um2,60005.2
 lpm_top_eco,die_area_um2,62257.8
 lpm_top_eco,excepted_endpoints,180
 lpm_top_eco,exceptions,16
-lpm_top_eco,hold_slack_ns,0.000648
+lpm_top_eco,hold_slack_ns,0.001859
 lpm_top_eco,max_delays_ns,4.889
 lpm_top_eco,period_ns,0.889
-lpm_top_eco,power_mw,228.629
-lpm_top_eco,setup_slack_ns,0.006368
+lpm_top_eco,power_mw,228.697
+lpm_top_eco,setup_slack_ns,0.020802
 lpm_top_eco,synth_cells,12578
 lpm_top_eco,timed_endpoints,15956
-lpm_top_eco,wire_length_um,159900
+lpm_top_eco,wire_length_um,161900
