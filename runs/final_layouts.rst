@@ -237,6 +237,10 @@ top             21.5% (T30)         21.6% (TE4)
 whole block     12.4%               12.5%
 ==============  ==================  ==================
 
+``make checks-bad`` then ran on T30 with L12 and E9, and every planted
+fault gave its check's failure, so the stand-ins are seen to fail on these
+layouts as well.
+
 Before and after
 ----------------
 

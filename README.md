@@ -120,7 +120,7 @@ Closed:
   buffers, the IR stand-in, the lane margins and the timing views; each is
   seen to fail on a bad input (`make checks-bad`). The three whose bad
   input is made from the routed top (IR stand-in, flat timing in both
-  modes) were seen to fail as planted on T29. A lane ECO abstract whose
+  modes) were seen to fail as planted on T30. A lane ECO abstract whose
   obstruction grows past the frozen one stops the ECO top
   (`check-lane-obstruction-bad`).
 - `check-eco-top-frozen` compared the ECO top with the frozen top byte for
