@@ -67,7 +67,7 @@ commit.
 | lane after the parity ECO: setup / hold, SRAM write side, read stage | 0 ps, 30 ps, 150 ps | +8.0 ps / +3.1 ps, 32.7 ps (address; write data 99.1 ps), 151.2 ps | LE9 sign-off and ECO stage |
 | top after the parity ECO, setup / hold | 0 ps | +20.8 ps / +1.9 ps | TE4 sign-off |
 | flat after the parity ECO, setup / hold | 0 ps | +8.8 ps / +3.5 ps; shift +404.1 ps / +3.5 ps | F14 (TE4, LE9, E9) |
-| CI | about 20 minutes | 971 s from a fresh clone with an empty HOME | `.ci/run` at `f87ea96` |
+| CI | about 20 minutes | 877 s from a fresh clone with an empty HOME | `.ci/run` at `88449bd` |
 
 The SRAM delays come from a typical-only view, derated 10%, so every slack
 that crosses an SRAM is an estimate, and so are power and IR drop, which
